@@ -1,0 +1,478 @@
+Wuppertal-SQF specification
+===========================
+
+Wuppertal-SQF is the submission-queue front end of an enterprise SSD controller. The host places
+64-byte submission entries in rings in its own memory and writes a tail doorbell for a queue. The block
+coalesces those doorbells, reads the new entries from host memory through the PCIe controller, and hands
+them to the command processor in queue order, one entry at a time, with a head report for every read.
+It is one flat hardened block in ASAP7, clocked at 900 MHz (FULL) or 450 MHz (LOW), with about 50,000
+standard cells and 21 SRAM macros. The NVMe queue model that it serves is described in *NVMe Protocol
+Basics: Queue Mechanism* (section on submission queues and doorbells) and in the *NVMe IP for
+Enterprise SSD* white paper (section on queue management).
+
+Every port and register is listed in :doc:`interface`. What the neighbours must do is in
+:doc:`integration`. The findings of the design review and the tests that cover them are in
+:doc:`design_review`.
+
+Normal operation
+----------------
+
+You configure a queue over APB with its ring base, ring size, PCIe function and class, and then the
+host rings its doorbell. The block then works as a pipeline of units, all on ``clk_core``:
+
+1. The **coalescer** accepts one doorbell a cycle (``db_valid``, ``db_ready``). A doorbell for a queue
+   that already waits in one of the ``SLOTS`` slots overwrites that slot's tail, so the newest tail
+   wins. Otherwise it takes a new slot. Slots drain in arrival order.
+2. The **queue-state** engine holds 1,024 queues in four banks. Bank ``qid[1:0]`` keeps, at row
+   ``qid[9:2]``, the ring word and the state word. A drained doorbell becomes a tail update in its
+   bank's read-modify-write pipeline. A tail that leaves entries to fetch sets the queue's non-empty
+   flag.
+3. The **arbiter** picks the next queue to fetch: the admin queue first, then the urgent class, then
+   weighted round robin over the high, medium and low classes.
+4. A granted queue passes its bank's pipeline again as a **fetch plan**. The plan takes up to eight
+   contiguous entries, split at the ring's wrap and at 4 KiB boundaries, and advances the queue's fetch
+   head.
+5. The **fetch planner** gives each plan a tag and reserves buffer rows for its entries, writes a release
+   record, and issues the host read (``rd_valid``, 512 bytes at most).
+6. **Completions** return on a 256-bit port as 32-byte beats in any order, interleaved across tags, up
+   to one a cycle. Each beat is written into half a row of the **completion buffer**.
+7. The **dispatcher** releases buffer rows in the order in which they were reserved, one entry a cycle
+   on ``ent_data``, and sends a head report (``hd_valid``) after the last entry of each read.
+
+A separate **fabric pass-through** carries the buffer fabric's 512-bit bus and 40 control bits from the
+west edge to the east edge in exactly two ``clk_fab`` cycles. It shares nothing with the queue logic
+except the die.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit (module)
+     - Clock
+     - Function
+   * - Clock and reset (``sqf_clock_reset``)
+     - clk_a, clk_b
+     - Glitch-free clock mux with a clock gate on each leg, test bypass, forwarded clocks, reset
+       synchronizers.
+   * - Coalescer (``sqf_coalescer``)
+     - clk_core
+     - Input register, slot compare and write, drain in arrival order.
+   * - Queue state (``sqf_queue_state``, ``sqf_queue_bank``)
+     - clk_core
+     - One read-modify-write pipeline per bank for tail updates, fetch plans, configuration and the
+       reset sweep.
+   * - Arbiter (``sqf_arbiter``)
+     - clk_core
+     - Admin flag, class flag rows and summaries, weighted round robin, grants.
+   * - Fetch planner (``sqf_planner``)
+     - clk_core
+     - Plan queue, tag and row reservation, release records, ``rd_*`` port.
+   * - Tags (``sqf_tags``)
+     - clk_core
+     - Free list of 64 tags, first row and beat count of each tag in flight.
+   * - Completion (``sqf_completion``)
+     - clk_core
+     - ``cpl_*`` port, beat writes into half rows, half-row valid flags.
+   * - Dispatcher (``sqf_dispatcher``)
+     - clk_core
+     - Release in allocation order, ``ent_*`` and ``hd_*`` ports.
+   * - Commands (``sqf_command``)
+     - clk_core
+     - APB commands, weights, drop counters, the delete fence.
+   * - APB registers (``sqf_apb_registers``)
+     - pclk
+     - Register file and the request and acknowledge handshake into clk_core.
+   * - Fabric (``sqf_fabric``)
+     - clk_fab
+     - Two register stages, stage A at the west edge and stage B at the east edge.
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``sqf_ram_ring``, ``sqf_ram_state``, ``sqf_ram_flags``,
+``sqf_rf_records``, ``sqf_rf_buffer``). The fakeram macros are single-port and the fakeregfile macros
+have one read and one masked write port. Their read data appears after the clock edge that takes the
+address, and is captured by a register at the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 42 30
+
+   * - Macro
+     - Count
+     - Word
+     - Address
+   * - fakeram_256x64
+     - 4
+     - ring base address bits 51:12 in [63:24], ring size in entries minus one in [23:8], function in
+       [7:0]
+     - bank ``qid[1:0]``, row ``qid[9:2]``
+   * - fakeram7_256x34
+     - 4
+     - class in [33:32], shadow tail in [31:16], fetch head in [15:0]
+     - bank ``qid[1:0]``, row ``qid[9:2]``
+   * - fakeram_32x46
+     - 4
+     - 32 queue flags of one class in [31:0], bits 45:32 written zero
+     - macro ``qid[1:0]``, row ``{class, qid[9:7]}``, bit ``qid[6:2]``
+   * - fakeregfile_64x64
+     - 1
+     - two release records, one in each 32-bit half: queue [9:0], head after the read [25:10],
+       entries minus one [28:26]
+     - row = first buffer row of the read / 2, half = its bit 0
+   * - fakeregfile_128x64
+     - 8
+     - 64 bits of one 512-bit entry: beat 0's bits ``32m+31:32m`` in [31:0] and beat 1's in [63:32]
+       for column ``m``
+     - row = buffer row
+
+A ring size of zero marks a disabled queue. Rings therefore hold at least two entries. The admin queue
+(qid 0) keeps its non-empty flag in a flip-flop and its class field is ignored.
+
+Rules that keep the state consistent
+------------------------------------
+
+1. Every operation on a queue passes the one read-modify-write pipeline of its bank. A write that is
+   still in the pipeline is forwarded to a later read of the same row, the newest write first. This is
+   the only bypass in the pipeline.
+2. The arbiter masks a queue from the cycle it grants it until its plan has written the new head. At
+   most one plan per bank is in flight. A plan that leaves entries behind sets the flag again, so the
+   queue rejoins the round robin.
+3. The non-empty flag is cleared only by the write stage of a plan, which compares the new head with the
+   shadow tail that the same stage read or had forwarded.
+4. A tail update reads the ring word and the state word in the same pass. A doorbell to a disabled queue
+   is dropped and counted. A doorbell whose tail lies beyond the ring (tail greater than the ring size
+   field) is dropped and counted, and it also stops its queue: the ring size is written zero, the flag
+   is cleared and the queue is reported in the status word until firmware creates it again. Neither
+   case writes the tail or sets the flag.
+5. A doorbell that meets its queue's slot in the cycle that the slot drains takes a new slot.
+6. Buffer rows are reserved when the read issues, so a completion always finds room and the completion
+   port needs no ready. A tag returns to the free list with its last beat. The release record sits at
+   the read's first buffer row and lives until that row is released.
+7. Rows are allocated in issue order and released in the same order, which keeps every queue's entries
+   in order. A completion for a tag that is not in flight is dropped and counted.
+8. Each bank's pipeline sends flag events only for its own bank's flag macro. The arbiter keeps one
+   loaded row for every bank and class (16 rows of 32 flags) in flip-flops as the working copy, so that
+   grants and clears inside it need no macro access and fetch plans spread over the four banks. A flag
+   set into a row whose summary bit is clear is written without a read. Row loads and write-backs wait
+   for a free macro cycle.
+
+Two details follow from rule 4 and the coalescer. When a bad tail merges into a slot that already held a
+good tail for the same queue, the good tail is lost with it, and the queue stops. When a good tail
+merges over a bad one, the bad one is never seen or counted. Both are what you expect from a host that
+wrote a bad doorbell, and firmware recovers by creating the queue again.
+
+Fetch plans
+~~~~~~~~~~~
+
+For a granted queue with ring size field ``S`` (so ``S + 1`` entries), head ``H`` and shadow tail ``T``:
+
+* available entries ``A = (T - H) mod (S + 1)``,
+* entries to the end of the ring ``W = S + 1 - H``,
+* entries to the next 4 KiB boundary ``P = 64 - H[5:0]``, because rings start on a 4 KiB boundary,
+* entries in the read ``N = min(8, A, W, P)``.
+
+A plan with ``N = 0`` (an empty or disabled queue) issues no read and clears the flag. Otherwise the read
+address is ``base * 4096 + H * 64``, ``rd_len = N - 1``, the new head is ``(H + N) mod (S + 1)``, and the
+flag stays set exactly when the new head differs from the tail.
+
+Queue commands and the delete fence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commands written over APB run in clk_core through the bank's pipeline like any other operation. A queue
+is created only while it is disabled, and deleted only while it is enabled. A delete writes ring size
+zero at once, so every later doorbell and plan for the queue finds it disabled. It completes only after
+three steps, each counted from the moment the previous one ended:
+
+1. every slot that was occupied when the delete was written has drained,
+2. every plan that was waiting in the planner then has issued,
+3. every buffer row that was reserved then has been released.
+
+So entries of the deleted queue that were already being read still reach the command processor, with
+their head reports, before the delete completes, and no old doorbell or read can reach a queue that
+firmware creates again afterwards.
+
+Rates and latency
+-----------------
+
+The sustained rate is one entry every two cycles at a read latency of 120 cycles. That needs about 65
+entries in flight (120 cycles of read latency and about ten cycles of the block's own stages, at half an
+entry a cycle). The 128 buffer rows and their 128 release records hold that twice over. When every read
+carries one entry, a read needs its tag for about 126 cycles (issue to last beat), which 64 tags cover at
+one read every two cycles. A tag freed at release instead would be held about 130 cycles, which they
+would not.
+
+The completion port carries exactly one entry every two cycles at one beat a cycle, so the completion
+path accepts a beat in every cycle and the port sets the rate at saturation.
+
+Each bank's state macro takes four accesses for an entry that arrives alone (tail read and write, plan
+read and write), and a bank pipeline takes at most one access a cycle. Spread over the four banks, as
+consecutive queue IDs are, that is half an access a cycle per bank at two cycles an entry, out of a
+possible one, so the sustained rate holds. Traffic confined to one bank runs at one entry every four cycles, and
+that is the specified rate for it. Because the arbiter keeps a loaded row for every bank and class, one
+class of queues spread over the banks also keeps all four pipelines busy.
+
+The idle-queue latency from an accepted doorbell to ``rd_valid`` is at most 12 cycles. Its stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage (one clk_core cycle each)
+     - Cycles
+   * - doorbell input register
+     - 1
+   * - slot compare and write
+     - 1
+   * - drain into the bank's macro input register
+     - 1
+   * - state read, state data register, tail write with the flag event
+     - 3
+   * - arbiter grant register
+     - 1 or 2
+   * - plan read, plan data register, size and address
+     - 3
+   * - tag, row reservation and ``rd_valid`` output register
+     - 1
+   * - total
+     - 11 or 12
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 18 28
+
+   * - Clock
+     - Source
+     - FULL
+     - LOW
+     - SHIFT
+   * - clk_a
+     - port, core PLL
+     - 1.111 ns
+     - stopped (defined for timing)
+     - 10 ns from the tester
+   * - clk_b
+     - port, always-on PLL
+     - 2.222 ns
+     - 2.222 ns
+     - 10 ns from the tester
+   * - clk_core
+     - mux output
+     - from clk_a
+     - from clk_b
+     - from clk_a through the bypass
+   * - clk_fab
+     - port, buffer fabric
+     - 1.0 ns
+     - 1.0 ns
+     - 10 ns from the tester
+   * - pclk
+     - port, APB
+     - 10 ns
+     - 10 ns
+     - 10 ns
+
+clk_a, clk_b, clk_fab and pclk are asynchronous to each other. Setup uncertainty is 33 ps in FULL and
+67 ps in LOW and SHIFT, except 30 ps on clk_fab. Hold uncertainty is 8 ps everywhere.
+
+The clock mux gates each leg with the kit's integrated clock gate. Each leg's enable is synchronized to
+that leg's clock, and a leg turns on only after the other leg's enable, synchronized back, shows that it
+is off. Both legs are then low together for at least one phase, so no phase of clk_core is shorter than
+the source's half period, 555 ps. ``pm_low_req`` high asks for clk_b; ``pm_low_ack`` rises once clk_b
+drives clk_core in answer to it, and is low at every other time. clk_a must run before ``pm_low_req``
+falls. The neighbours on the north and south edges run on the forwarded clocks, so a switch pauses them
+with the block and traffic only pauses.
+
+In SHIFT, ``test_mode`` forces leg A on through its clock gate's test enable and leg B off, so clk_core
+follows clk_a, and every clock port carries the 100 MHz shift clock.
+
+clk_core has one tree below the mux, with every register and SRAM clock pin of the core on it. The
+targets are 80 ps of skew and 350 ps of insertion from the mux in both FULL and LOW. The forwarded
+clocks ``clk_core_north`` and ``clk_core_south`` are two matched buffered branches of the mux output,
+ahead of the tree. clk_fab has one tree for both register columns with 80 ps of skew. Port registers
+sit within 30 ps of their clock's mean arrival.
+
+Resets
+------
+
+Each reset is asynchronous at its port and synchronized in its own domain. Every flip-flop has a
+synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset. A reset must
+be held for at least four cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Clears
+     - Ports held off
+   * - rst_core_n
+     - coalescer, arbiter, tags, buffer flags, planner, dispatcher, command unit; then a 256-cycle
+       sweep deletes every queue (ring size zero) and clears every state and flag row
+     - ``db_ready``, ``rd_valid``, ``ent_valid`` and ``hd_valid`` low until the sweep ends;
+       ``cpl_valid`` ignored; APB queue commands answer with ``apb_pslverr``
+   * - rst_fab_n
+     - the fabric's control bits in both stages
+     - ``fab_out_ctl`` low, ``fab_in_*`` ignored
+   * - rst_apb_n
+     - APB registers and the pclk side of the handshake
+     - ``apb_pready`` low; a command that clk_core had already taken completes there
+
+A core reset turns both clock legs off, and the mux then turns on the leg that ``pm_low_req`` asks for,
+so clk_core pauses for a few cycles but never changes its source. Each leg keeps a count that is loaded
+while its reset is asserted and runs out only while that leg drives clk_core (or while it is not the
+requested leg). The core reset is held until both counts have run out, so the core sees at least six
+cycles of reset on a running clk_core after every reset and after power-up. This also covers power-up
+with clk_a stopped, ``pm_low_req`` high and a leg-A enable that powers up at one: the core stays in reset
+until clk_a has run, leg A has turned off, leg B has turned on and clk_core has run for those cycles.
+
+Software creates its queues again after a core reset. The PCIe controller drops its outstanding reads
+when rst_core_n is asserted, because a tag issued after the reset could otherwise meet an old completion.
+
+Floorplan
+---------
+
+The die is a landscape rectangle, width to height 1.6, so that the north-to-south data flow is short and
+the fabric bus takes the long side with a whole clk_fab cycle to cross it. The macros take
+7,063 um²:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 28 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um²)
+   * - fakeram_256x64
+     - 4
+     - 16.72 x 42.0
+     - 2,809
+   * - fakeram7_256x34
+     - 4
+     - 8.93 x 42.0
+     - 1,500
+   * - fakeram_32x46
+     - 4
+     - 6.08 x 11.2
+     - 272
+   * - fakeregfile_64x64
+     - 1
+     - 8.36 x 28.0
+     - 234
+   * - fakeregfile_128x64
+     - 8
+     - 8.36 x 33.6
+     - 2,247
+
+With an estimate of 6,100 um² of cells, 52 % utilization (cells and macros over the core) gives a core
+of about 25,300 um², about 201 x 126 um at 1.6:1. The synthesized area fixes the outline at RTL freeze.
+
+A horizontal corridor about 36 um tall crosses the middle of the die, which leaves two fields of about
+45 um for the 42 um macros and their halos. The fabric pins sit on the corridor's west and east edges on
+M4 and M6, two tracks apart: 375 places on M4 (48 nm pitch) and 281 on M6 (64 nm pitch), 656 in all for
+the 552 pins of each side, and no M6 strap crosses the pin zones. Stage A stands next to the west pins
+and stage B next to the east pins. The bus runs on M4 and M6 and takes no more than half of their
+tracks. Core cells may be placed in the corridor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - Field
+     - Macros
+     - Logic
+     - Pins
+   * - North
+     - 4 x fakeram_256x64 and 4 x fakeram7_256x34 along the north edge, the four fakeram_32x46 beside
+       the arbiter
+     - coalescer under the ``db_`` pins, queue state, arbiter, planner under the ``rd_`` pins
+     - ``db_`` west, ``rd_`` centre, ``cpl_`` east, clocks centre
+   * - South
+     - 8 x fakeregfile_128x64 along the south edge under the ``cpl_`` pins, the fakeregfile_64x64 at
+       the corridor's south edge
+     - completion write path, dispatcher
+     - ``ent_``, ``hd_``, ``clk_core_south`` and ``pclk`` centre; APB, resets, power management and
+       test west
+
+The macros' pins lie on their left edge on M4, so the macros stand in mirrored pairs with their pin
+edges facing a shared channel. The clock mux sits at the centre of the die under the clock pins.
+
+The power grid has M1 and M2 followpins, M5 vertical and M6 horizontal straps, denser over the macros
+whose supply pins are on M4, and a mesh on M8 and M9 that carries the block's supply pins. Signals stay
+on M1 to M7. The static drop limit is 3 % of the supply on each rail, with 1.5 mW in each 256-word macro
+and 1.0 mW in each smaller one, 25 mW of macro power in all. The chip's grid above the block gets its
+own share of the drop, because the two add.
+
+Timing
+------
+
+Port budgets are the outside's share of the cycle, counted from the mean clock arrival at the block's
+registers, with a minimum delay of zero. LOW keeps each share of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Interface
+     - FULL
+     - LOW
+     - Applied to
+   * - doorbells, host reads
+     - 0.45 ns
+     - 0.90 ns
+     - inputs and outputs, against clk_core
+   * - completions
+     - 0.50 ns
+     - 1.00 ns
+     - inputs
+   * - entries
+     - 0.50 ns
+     - 1.00 ns
+     - outputs and ``ent_ready``
+   * - head reports
+     - 0.61 ns
+     - 1.22 ns
+     - outputs
+   * - APB
+     - 5.0 ns
+     - 5.0 ns
+     - against pclk
+   * - fabric
+     - 0.50 ns
+     - 0.50 ns
+     - against clk_fab
+
+In SHIFT only the scan ports are constrained, against their domain's shift clock. Every port of a
+synchronous interface meets a register next to its pin, and ``db_ready`` is a register output. In FULL
+this leaves 1,111 - 450 - 33 = 628 ps inside the block for a doorbell or read port path, and 628 - 111 =
+517 ps for a head report.
+
+The fakeram and fakeregfile macros have a clock-to-output of 218 ps and only a typical view, so they
+carry a 10 % derate on top of the 5 % OCV derate of every cell and net. Their outputs go straight into
+registers and their inputs come straight from registers, with hold buffering for their 50 ps hold time.
+The two one-cycle loops are the slot compare with its slot write, and the arbiter's next-pointer search
+over a 32-bit registered request vector. Flip-flops and clock buffers use RVT, logic LVT, and SLVT is
+added only by repair, at most 25 % of cells.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is scanned, with chains inside one clock domain: eight balanced clk_core chains, two
+clk_fab chains (one per stage column), one pclk chain and one chain for each clock-mux leg. The
+``scan_in`` and ``scan_out`` pins are on the south edge. Clock gates use the kit's ICG cell with
+``scan_en`` on its test enable.
+
+Verification
+------------
+
+A reference model of this specification (``tb/sqf_reference.sv``) checks every entry, its queue, its
+order and every head report in the self-checking top-level testbench. The runs are listed in
+:doc:`verification`, with the two Murphi models that check rules 1 to 3, 6, 7 and 8 and the tag, row and
+record life cycles.

@@ -1,0 +1,72 @@
+Verification
+============
+
+The design is checked at three levels: two Murphi models of the ordering rules, a self-checking
+top-level testbench against a reference model of the specification, and the sign-off command
+``signoff`` with a few scripts of the project's own for what it does not measure.
+
+Models
+------
+
+``make model`` builds and runs both models with rumur. They are not run in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Model
+     - What it checks
+   * - ``model/messages.m``
+     - Doorbell, read, beat, release, head report and reset messages for two queues, a ring of four
+       entries and two tags. Ownership of tags and rows, entry data and order, no loss or repeat, the
+       delete fence, and deadlock.
+   * - ``model/pipeline.m``
+     - One bank's read-modify-write pipeline cycle by cycle, with the state, ring and flag tables, the
+       forwarding, the arbiter's mask and the flag row load and write-back stalls. No lost flag, no
+       stale state, no double grant, and deadlock.
+
+Testbench
+---------
+
+``tb/sqf_tb.sv`` drives the block at its ports through a host model, a command processor model and an
+APB driver, and checks every entry and head report against ``tb/sqf_reference.sv``. Every run prints
+``FIGURE core_phase_ps``, the shortest phase seen on ``clk_core_north``. The simulator runs without cell
+delays, so clk_a is driven with phases of 556 and 555 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Purpose
+   * - ``workload``
+     - Sustained traffic over many queues at a read latency of 120 cycles. Prints
+       ``FIGURE cycles_per_entry`` (at most 2.0).
+   * - ``latency``
+     - One doorbell to an idle queue. Prints ``FIGURE doorbell_to_read_cycles`` (at most 12).
+   * - ``switch``
+     - Ten switches from FULL to LOW and back under sustained traffic, with clk_a stopped in LOW. No
+       entry lost or repeated, no clk_core phase under 555 ps.
+   * - ``reset_core``, ``reset_fab``, ``reset_apb``
+     - Each reset alone in mid-traffic, with an access in the first cycle after it ends.
+   * - ``single_entry``
+     - Single-entry doorbells in one class with completions out of order and tags reused at once.
+   * - ``bad_doorbell``
+     - Tails at and beyond the ring, disabled queues, merged bad tails and unknown tags, with the
+       counters and status read over APB.
+   * - ``apb``
+     - Configuration, weights, read-back and command errors.
+   * - ``fabric``
+     - The exact two-cycle delay and the fabric reset.
+   * - ``delete``
+     - Delete and re-create a queue with reads in flight and a doorbell waiting in a slot.
+   * - ``powerup``
+     - Power-up with clk_a stopped and ``pm_low_req`` high, reset released before clk_a starts.
+
+Sign-off
+--------
+
+``signoff run signoff/sqf.toml`` checks the bench on RTL and netlists, coverage and mutants,
+equivalence, clock-domain crossings, timing in every mode and corner, the layout and the DRC and LVS
+decks. Its configuration is ``signoff/sqf.toml``. Open items stand in ``signoff/pending`` and
+``tb/pending``.

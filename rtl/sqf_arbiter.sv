@@ -1,0 +1,328 @@
+// Fetch arbiter
+
+module sqf_arbiter
+  import sqf_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset,
+  input  logic                              sweep_active,
+  input  logic [ROW_WIDTH-1:0]              sweep_row,
+  input  logic [BANKS-1:0]                  event_valid,
+  input  logic [BANKS-1:0][QID_WIDTH-1:0]   event_qid,
+  input  logic [BANKS-1:0][CLASS_WIDTH-1:0] event_class,
+  input  logic [BANKS-1:0]                  event_set,
+  input  logic [BANKS-1:0]                  event_plan_done,
+  input  logic [BANKS-1:0]                  plan_ready,
+  input  logic                              grant_allowed,
+  input  logic [23:0]                       weights,
+  output logic                              grant_valid,
+  output logic [QID_WIDTH-1:0]              grant_qid
+);
+
+  localparam int CLASSES = 4;
+
+  // admin queue flag
+  logic admin_flag_q;
+  logic admin_event;
+  logic admin_in_flight;
+  logic admin_ready;
+
+  // plan in flight, one per bank
+  logic [BANKS-1:0]                  mask_valid_q;
+  logic [BANKS-1:0]                  mask_admin_q;
+  logic [BANKS-1:0][QID_WIDTH-1:0]   mask_qid_q;
+  logic [BANKS-1:0][CLASS_WIDTH-1:0] mask_class_q;
+  logic [BANKS-1:0][FLAG_BITS-1:0]   mask_bits;
+
+  // working rows and their searches
+  logic [BANKS-1:0]                               bank_event_valid;
+  logic [BANKS-1:0][CLASSES-1:0][FLAG_BITS-1:0]   flags;
+  logic [BANKS-1:0][CLASSES-1:0][2:0]             loaded_row;
+  logic [BANKS-1:0][CLASSES-1:0]                  restart;
+  logic [BANKS-1:0][CLASSES-1:0]                  swap_wait;
+  logic [BANKS-1:0][CLASSES-1:0]                  plan_in_row;
+  logic [BANKS-1:0][CLASSES-1:0][FLAG_BITS-1:0]   request;
+  logic [BANKS-1:0][CLASSES-1:0]                  found;
+  logic [BANKS-1:0][CLASSES-1:0][4:0]             index;
+  logic [BANKS-1:0][CLASSES-1:0]                  wrapped;
+  logic [BANKS-1:0][CLASSES-1:0]                  advance;
+  logic [BANKS-1:0][CLASSES-1:0]                  rotate;
+
+  // class and bank choice
+  logic [BANKS-1:0]                  bank_ok;
+  logic [BANKS-1:0][CLASSES-1:0]     candidate;
+  logic [CLASSES-1:0]                class_ready;
+  logic [CLASSES-1:0][1:0]           bank_pointer_q;
+  logic [CLASSES-1:0][1:0]           bank_pick;
+  logic [1:0]                        wrr_class_q;
+  logic [7:0]                        wrr_count_q;
+  logic [1:0]                        weighted_class;
+  logic [CLASSES-1:0][7:0]           weight;
+  logic                              normal_valid;
+  logic [1:0]                        normal_class;
+  logic [1:0]                        normal_bank;
+
+  // grant straight from a set event
+  logic [BANKS-1:0]                  fast_ready;
+  logic                              fast_found;
+  logic [1:0]                        fast_bank;
+
+  // next grant
+  logic                              grant_next;
+  logic [QID_WIDTH-1:0]              grant_qid_next;
+  logic [1:0]                        grant_bank;
+  logic [CLASS_WIDTH-1:0]            grant_class;
+  logic                              grant_admin;
+  logic [1:0]                        wrr_class_next;
+  logic [7:0]                        wrr_count_next;
+  logic [7:0]                        wrr_count_step;
+
+  // keep the admin queue apart from the flag macros
+  assign admin_event = event_valid[0] && (event_qid[0] == '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      admin_flag_q <= 1'b0;
+    end else if (admin_event) begin
+      admin_flag_q <= event_set[0];
+    end
+  end
+
+  assign bank_event_valid = event_valid & {{(BANKS-1){1'b1}}, !admin_event};
+
+  // hide the queue of the plan in flight
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      mask_bits[b] = FLAG_BITS'(1) << mask_qid_q[b][6:2];
+      for (int k = 0; k < CLASSES; k++) begin
+        plan_in_row[b][k] = mask_valid_q[b] && !mask_admin_q[b] && (mask_class_q[b] == 2'(k))
+                            && (loaded_row[b][k] == mask_qid_q[b][9:7]);
+        request[b][k] = flags[b][k] & ~(plan_in_row[b][k] ? mask_bits[b] : '0);
+      end
+    end
+  end
+
+  // flag banks and row searches
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    sqf_arbiter_bank #(
+      .BANK (b)
+    ) u_bank (
+      .clk          (clk),
+      .reset        (reset),
+      .sweep_active (sweep_active),
+      .sweep_row    (sweep_row),
+      .event_valid  (bank_event_valid[b]),
+      .event_qid    (event_qid[b]),
+      .event_class  (event_class[b]),
+      .event_set    (event_set[b]),
+      .plan_in_row  (plan_in_row[b]),
+      .rotate       (rotate[b]),
+      .flags        (flags[b]),
+      .loaded_row   (loaded_row[b]),
+      .restart      (restart[b]),
+      .swap_wait    (swap_wait[b])
+    );
+
+    for (genvar k = 0; k < CLASSES; k++) begin : g_class
+      sqf_arbiter_search u_search (
+        .clk     (clk),
+        .reset   (reset),
+        .request (request[b][k]),
+        .restart (restart[b][k]),
+        .advance (advance[b][k]),
+        .found   (found[b][k]),
+        .index   (index[b][k]),
+        .wrapped (wrapped[b][k])
+      );
+    end
+  end
+
+  // A bank takes a grant when it is ready and its plan in flight reports done in this cycle
+  // or earlier. That queue itself stays masked until the next cycle, when its flag is current.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_ok[b] = plan_ready[b] && grant_allowed && !sweep_active
+                   && (!mask_valid_q[b] || (event_valid[b] && event_plan_done[b]));
+      for (int k = 0; k < CLASSES; k++) begin
+        candidate[b][k] = found[b][k] && !swap_wait[b][k] && bank_ok[b];
+      end
+    end
+    for (int k = 0; k < CLASSES; k++) begin
+      class_ready[k] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        class_ready[k] = class_ready[k] || candidate[b][k];
+      end
+    end
+  end
+
+  assign admin_in_flight = mask_valid_q[0] && mask_admin_q[0];
+  assign admin_ready = admin_flag_q && !admin_in_flight && bank_ok[0];
+
+  // rotate over the banks within each class
+  always_comb begin
+    for (int k = 0; k < CLASSES; k++) begin
+      bank_pick[k] = '0;
+      for (int offset = BANKS - 1; offset >= 0; offset--) begin
+        if (candidate[2'(bank_pointer_q[k] + 2'(offset))][k]) begin
+          bank_pick[k] = 2'(bank_pointer_q[k] + 2'(offset));
+        end
+      end
+    end
+  end
+
+  // weighted round robin over high, medium and low
+  assign weight[CLASS_URGENT] = 8'd1;
+  assign weight[CLASS_HIGH] = weights[7:0];
+  assign weight[CLASS_MEDIUM] = weights[15:8];
+  assign weight[CLASS_LOW] = weights[23:16];
+
+  always_comb begin
+    weighted_class = wrr_class_q;
+    if (!class_ready[wrr_class_q]) begin
+      if (class_ready[next_class(wrr_class_q)]) begin
+        weighted_class = next_class(wrr_class_q);
+      end else begin
+        weighted_class = next_class(next_class(wrr_class_q));
+      end
+    end
+  end
+
+  // admin queue, then urgent, then weighted
+  always_comb begin
+    normal_valid = admin_ready || (class_ready != '0);
+    normal_class = class_ready[CLASS_URGENT] ? CLASS_URGENT : weighted_class;
+    normal_bank = bank_pick[normal_class];
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < CLASSES; k++) begin
+        advance[b][k] = !admin_ready && (class_ready != '0) && (normal_class == 2'(k)) && (normal_bank == 2'(b));
+        rotate[b][k] = advance[b][k] && wrapped[b][k];
+      end
+    end
+  end
+
+  // pick a set event when nothing is waiting: admin queue, then the lowest class
+  always_comb begin
+    fast_found = 1'b0;
+    fast_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      fast_ready[b] = event_valid[b] && event_set[b] && bank_ok[b];
+    end
+    for (int rank = CLASSES; rank >= 0; rank--) begin
+      for (int b = BANKS - 1; b >= 0; b--) begin
+        if (fast_ready[b] && (fast_rank(event_qid[b], event_class[b]) == 3'(rank))) begin
+          fast_found = 1'b1;
+          fast_bank = 2'(b);
+        end
+      end
+    end
+  end
+
+  // form the grant
+  always_comb begin
+    grant_next = normal_valid || fast_found;
+    grant_admin = 1'b0;
+    if (admin_ready) begin
+      grant_qid_next = '0;
+      grant_bank = '0;
+      grant_class = '0;
+      grant_admin = 1'b1;
+    end else if (normal_valid) begin
+      grant_qid_next = {loaded_row[normal_bank][normal_class], index[normal_bank][normal_class], normal_bank};
+      grant_bank = normal_bank;
+      grant_class = normal_class;
+    end else begin
+      grant_qid_next = event_qid[fast_bank];
+      grant_bank = fast_bank;
+      grant_class = event_class[fast_bank];
+      grant_admin = event_qid[fast_bank] == '0;
+    end
+  end
+
+  // count grants of the current weighted class, a weight of zero counts as one
+  always_comb begin
+    wrr_class_next = wrr_class_q;
+    wrr_count_next = wrr_count_q;
+    wrr_count_step = ((normal_class == wrr_class_q) ? wrr_count_q : 8'd0) + 8'd1;
+    if (!admin_ready && !class_ready[CLASS_URGENT] && (class_ready != '0)) begin
+      if (wrr_count_step >= weight[normal_class]) begin
+        wrr_class_next = next_class(normal_class);
+        wrr_count_next = '0;
+      end else begin
+        wrr_class_next = normal_class;
+        wrr_count_next = wrr_count_step;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_valid <= 1'b0;
+      grant_qid <= '0;
+      mask_valid_q <= '0;
+      mask_admin_q <= '0;
+      bank_pointer_q <= '0;
+      wrr_class_q <= CLASS_HIGH;
+      wrr_count_q <= '0;
+    end else begin
+      grant_valid <= grant_next;
+      grant_qid <= grant_qid_next;
+      for (int b = 0; b < BANKS; b++) begin
+        if (grant_next && (grant_bank == 2'(b))) begin
+          mask_valid_q[b] <= 1'b1;
+          mask_admin_q[b] <= grant_admin;
+        end else if (event_valid[b] && event_plan_done[b]) begin
+          mask_valid_q[b] <= 1'b0;
+        end
+      end
+      for (int k = 0; k < CLASSES; k++) begin
+        if (advance[normal_bank][k]) begin
+          bank_pointer_q[k] <= normal_bank + 2'd1;
+        end
+      end
+      wrr_class_q <= wrr_class_next;
+      wrr_count_q <= wrr_count_next;
+    end
+  end
+
+  // remember the queue and class of each plan in flight
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (grant_next && (grant_bank == 2'(b))) begin
+        mask_qid_q[b] <= grant_qid_next;
+        mask_class_q[b] <= grant_class;
+      end
+    end
+  end
+
+  function automatic logic [1:0] next_class(input logic [1:0] current);
+    next_class = (current == CLASS_LOW) ? CLASS_HIGH : current + 2'd1;
+  endfunction
+
+  function automatic logic [2:0] fast_rank(input logic [QID_WIDTH-1:0] qid, input logic [1:0] queue_class);
+    fast_rank = (qid == '0) ? 3'd0 : {1'b0, queue_class} + 3'd1;
+  endfunction
+
+  // check the grant rules
+  logic [BANKS-1:0] done_matches;
+  logic             grant_flagged;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      done_matches[b] = !(event_valid[b] && event_plan_done[b]) || (mask_valid_q[b] && (event_qid[b] == mask_qid_q[b]));
+    end
+    grant_flagged = !normal_valid || admin_ready || request[normal_bank][normal_class][index[normal_bank][normal_class]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (done_matches == '1);
+      assert (!(sweep_active && (event_valid != '0)));
+      assert (!grant_next || (grant_allowed && plan_ready[grant_bank]));
+      assert (!grant_next || !mask_valid_q[grant_bank] || (event_valid[grant_bank] && event_plan_done[grant_bank]));
+      assert (!grant_next || (grant_qid_next[1:0] == grant_bank));
+      assert (grant_flagged);
+      assert (wrr_class_q != CLASS_URGENT);
+    end
+  end
+
+endmodule

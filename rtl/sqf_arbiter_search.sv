@@ -1,0 +1,52 @@
+// Arbiter row search
+
+module sqf_arbiter_search (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [31:0] request,
+  input  logic        restart,
+  input  logic        advance,
+  output logic        found,
+  output logic [4:0]  index,
+  output logic        wrapped
+);
+
+  logic [4:0]  pointer_q;
+  logic [31:0] upper;
+  logic        upper_found;
+  logic [4:0]  upper_index;
+  logic [4:0]  lowest_index;
+
+  // keep requests at or above the pointer
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      upper[i] = request[i] && (5'(i) >= pointer_q);
+    end
+  end
+
+  // search both vectors in parallel
+  sqf_arbiter_first u_upper (
+    .bits  (upper),
+    .found (upper_found),
+    .index (upper_index)
+  );
+
+  sqf_arbiter_first u_lowest (
+    .bits  (request),
+    .found (found),
+    .index (lowest_index)
+  );
+
+  assign wrapped = !upper_found;
+  assign index = upper_found ? upper_index : lowest_index;
+
+  // move past the granted queue
+  always_ff @(posedge clk) begin
+    if (reset || restart) begin
+      pointer_q <= '0;
+    end else if (advance) begin
+      pointer_q <= index + 5'd1;
+    end
+  end
+
+endmodule

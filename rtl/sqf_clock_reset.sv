@@ -1,0 +1,256 @@
+// Clock mux, forwarded clocks and resets
+
+module sqf_clock_reset (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic clk_fab,
+  input  logic pclk,
+  input  logic test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic pm_low_req,
+  input  logic rst_core_n,
+  input  logic rst_fab_n,
+  input  logic rst_apb_n,
+  output logic clk_core,
+  output logic clk_core_north,
+  output logic clk_core_south,
+  output logic pm_low_ack,
+  output logic core_reset,
+  output logic fab_reset,
+  output logic apb_reset
+);
+
+  // leg and core reset counts
+  localparam logic [3:0] HOLD_CYCLES = 4'd8;
+
+  logic leg_a_enable;
+  logic leg_b_enable;
+  logic leg_b_selected;
+  logic leg_a_hold;
+  logic leg_b_hold;
+
+  // leg A synchronizers
+  logic leg_a_reset_n;
+  logic leg_a_low_request;
+  logic leg_a_sees_b;
+
+  sqf_synchronizer u_leg_a_reset_sync (
+    .clk      (clk_a),
+    .reset    (1'b0),
+    .data_in  (rst_core_n),
+    .data_out (leg_a_reset_n)
+  );
+
+  sqf_synchronizer u_leg_a_request_sync (
+    .clk      (clk_a),
+    .reset    (1'b0),
+    .data_in  (pm_low_req),
+    .data_out (leg_a_low_request)
+  );
+
+  sqf_synchronizer u_leg_a_other_sync (
+    .clk      (clk_a),
+    .reset    (1'b0),
+    .data_in  (leg_b_selected),
+    .data_out (leg_a_sees_b)
+  );
+
+  // leg B synchronizers
+  logic leg_b_reset_n;
+  logic leg_b_low_request;
+  logic leg_b_sees_a;
+
+  sqf_synchronizer u_leg_b_reset_sync (
+    .clk      (clk_b),
+    .reset    (1'b0),
+    .data_in  (rst_core_n),
+    .data_out (leg_b_reset_n)
+  );
+
+  sqf_synchronizer u_leg_b_request_sync (
+    .clk      (clk_b),
+    .reset    (1'b0),
+    .data_in  (pm_low_req),
+    .data_out (leg_b_low_request)
+  );
+
+  sqf_synchronizer u_leg_b_other_sync (
+    .clk      (clk_b),
+    .reset    (1'b0),
+    .data_in  (leg_a_enable),
+    .data_out (leg_b_sees_a)
+  );
+
+  // A leg's enable falls at a rising edge, and its gate latch, transparent only while the clock is
+  // low, still passes the high phase that follows, so the last pulse is never cut short. The other
+  // leg sees the fall through two flops, then needs one edge for its enable and one for its gate,
+  // so its first pulse comes at least three of its own periods later, more than 2 ns here.
+  //
+  // The unsynchronized term on the other leg's enable guards power-up: a late-starting clk_a may
+  // find a stale 1 in its synchronizers while leg B runs. In normal switching that term is already
+  // low for two edges when the synchronized one lets the enable rise.
+  always_ff @(posedge clk_a) begin
+    leg_a_enable <= leg_a_reset_n & ~leg_a_low_request & ~leg_a_sees_b & ~leg_b_enable;
+  end
+
+  always_ff @(posedge clk_b) begin
+    leg_b_enable <= leg_b_reset_n & leg_b_low_request & ~leg_b_sees_a & ~leg_a_enable;
+  end
+
+  // hold counts, running while the leg drives clk_core or is not the requested one
+  logic [3:0] leg_a_count;
+  logic [3:0] leg_b_count;
+
+  always_ff @(posedge clk_a) begin
+    if (!leg_a_reset_n) begin
+      leg_a_count <= HOLD_CYCLES;
+    end else if (leg_a_count != '0 && (leg_a_enable || leg_a_low_request)) begin
+      leg_a_count <= leg_a_count - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_a) begin
+    leg_a_hold <= ~leg_a_reset_n | (leg_a_count != '0);
+  end
+
+  always_ff @(posedge clk_b) begin
+    if (!leg_b_reset_n) begin
+      leg_b_count <= HOLD_CYCLES;
+    end else if (leg_b_count != '0 && (leg_b_enable || !leg_b_low_request)) begin
+      leg_b_count <= leg_b_count - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_b) begin
+    leg_b_hold <= ~leg_b_reset_n | (leg_b_count != '0);
+  end
+
+  // Raise the acknowledge once leg B drives clk_core and keep it through a core reset pause, so it
+  // changes only in answer to pm_low_req. Leg A waits for both the enable and the acknowledge to
+  // fall, so the acknowledge is never high while clk_a drives clk_core.
+  always_ff @(posedge clk_b) begin
+    pm_low_ack <= leg_b_low_request & ~test_mode & (leg_b_enable | (pm_low_ack & ~leg_b_sees_a));
+  end
+
+  always_ff @(posedge clk_b) begin
+    leg_b_selected <= leg_b_enable | pm_low_ack;
+  end
+
+  // leg gates, test mode runs leg A alone
+  logic leg_b_gate_enable;
+  logic gated_clk_a;
+  logic gated_clk_b;
+
+  assign leg_b_gate_enable = leg_b_enable & ~test_mode;
+
+  sqf_clock_gate u_gate_a (
+    .clk         (clk_a),
+    .enable      (leg_a_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk_a)
+  );
+
+  sqf_clock_gate u_gate_b (
+    .clk         (clk_b),
+    .enable      (leg_b_gate_enable),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk_b)
+  );
+
+  // mux output and forwarded clocks
+  sqf_clock_or u_clock_or (
+    .clk_in_a (gated_clk_a),
+    .clk_in_b (gated_clk_b),
+    .clk_out  (clk_core)
+  );
+
+  sqf_clock_buffer u_buffer_north (
+    .clk_in  (clk_core),
+    .clk_out (clk_core_north)
+  );
+
+  sqf_clock_buffer u_buffer_south (
+    .clk_in  (clk_core),
+    .clk_out (clk_core_south)
+  );
+
+  // core reset sources
+  logic core_reset_n_seen;
+  logic core_hold_a_seen;
+  logic core_hold_b_seen;
+  logic core_low_request;
+
+  sqf_synchronizer u_core_reset_sync (
+    .clk      (clk_core),
+    .reset    (1'b0),
+    .data_in  (rst_core_n),
+    .data_out (core_reset_n_seen)
+  );
+
+  sqf_synchronizer u_core_hold_a_sync (
+    .clk      (clk_core),
+    .reset    (1'b0),
+    .data_in  (leg_a_hold),
+    .data_out (core_hold_a_seen)
+  );
+
+  sqf_synchronizer u_core_hold_b_sync (
+    .clk      (clk_core),
+    .reset    (1'b0),
+    .data_in  (leg_b_hold),
+    .data_out (core_hold_b_seen)
+  );
+
+  sqf_synchronizer u_core_request_sync (
+    .clk      (clk_core),
+    .reset    (1'b0),
+    .data_in  (pm_low_req),
+    .data_out (core_low_request)
+  );
+
+  // Take only the requested leg's hold. The other leg's count may power up nonzero while its clock
+  // is stopped, and would otherwise keep the core in reset until that clock starts. The core count
+  // bridges a switch that moves the request to a leg whose hold has already ended.
+  logic       core_reset_load;
+  logic [3:0] core_count;
+
+  assign core_reset_load = ~core_reset_n_seen
+                         | (core_hold_a_seen & ~core_low_request)
+                         | (core_hold_b_seen & core_low_request);
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset_load) begin
+      core_count <= HOLD_CYCLES;
+    end else if (core_count != '0) begin
+      core_count <= core_count - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    core_reset <= core_reset_load | (core_count != '0);
+  end
+
+  // fabric and APB resets
+  logic fab_reset_n_seen;
+  logic apb_reset_n_seen;
+
+  sqf_synchronizer u_fab_reset_sync (
+    .clk      (clk_fab),
+    .reset    (1'b0),
+    .data_in  (rst_fab_n),
+    .data_out (fab_reset_n_seen)
+  );
+
+  sqf_synchronizer u_apb_reset_sync (
+    .clk      (pclk),
+    .reset    (1'b0),
+    .data_in  (rst_apb_n),
+    .data_out (apb_reset_n_seen)
+  );
+
+  assign fab_reset = ~fab_reset_n_seen;
+  assign apb_reset = ~apb_reset_n_seen;
+
+endmodule

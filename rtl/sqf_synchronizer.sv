@@ -1,0 +1,39 @@
+// Two-flop synchronizer
+
+module sqf_synchronizer #(
+  parameter int   STAGES      = 2,
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic              first_stage;
+  logic [STAGES-2:0] stage;
+
+  // first stage takes the foreign signal
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_stage <= RESET_VALUE;
+    end else begin
+      first_stage <= data_in;
+    end
+  end
+
+  // later stages
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage <= {(STAGES - 1){RESET_VALUE}};
+    end else begin
+      stage[0] <= first_stage;
+      for (int index = 1; index < STAGES - 1; index++) begin
+        stage[index] <= stage[index - 1];
+      end
+    end
+  end
+
+  assign data_out = stage[STAGES-2];
+
+endmodule
