@@ -263,7 +263,10 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Bits not listed read zero and ignore writes. An access to
-an unlisted address completes with ``apb_pslverr``.
+an unlisted or unaligned address completes with ``apb_pslverr``. ``QID``, ``BASE_LOW``, ``BASE_HIGH``,
+``SIZE``, ``FUNC_CLASS`` and ``WEIGHTS`` have no reset value and keep their contents through
+``rst_apb_n``, because a command started before the reset may still be taken by clk_core after it.
+Write each of them before you use it.
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +310,8 @@ an unlisted address completes with ``apb_pslverr``.
      - ``WEIGHTS``
      - RW
      - ``[7:0]`` high, ``[15:8]`` medium, ``[23:16]`` low: grants in a row for each class of the
-       weighted round robin (zero counts as one). Applied by the set-weights command. Reset value 1
-       for each.
+       weighted round robin (zero counts as one). Applied by the set-weights command. The arbiter
+       starts with 1 for each class after a core reset.
    * - 0x020
      - ``RESULT0``
      - RO

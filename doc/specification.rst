@@ -450,7 +450,12 @@ registers, with a minimum delay of zero. LOW keeps each share of the period.
      - against clk_fab
 
 In SHIFT only the scan ports are constrained, against their domain's shift clock. Every port of a
-synchronous interface meets a register next to its pin, and ``db_ready`` is a register output. In FULL
+synchronous interface meets a register next to its pin, and ``db_ready`` is a register output. Two
+inputs pass one gate first. ``rd_ready`` and ``ent_ready`` select between holding and loading their
+port's output registers, so that an offer that was not taken stays unchanged and the entry port can
+still carry one entry a cycle. The APB address decode lies in front of the registered ``apb_prdata``,
+``apb_pready`` and ``apb_pslverr``, so that plain registers answer with no wait state, which the 5 ns
+budget covers. In FULL
 this leaves 1,111 - 450 - 33 = 628 ps inside the block for a doorbell or read port path, and 628 - 111 =
 517 ps for a head report.
 

@@ -57,6 +57,8 @@ module sqf_arbiter
   logic [1:0]                        wrr_class_q;
   logic [7:0]                        wrr_count_q;
   logic [1:0]                        weighted_class;
+  logic [CLASSES-1:0]                class_waiting;
+  logic                              weighted_counted;
   logic [CLASSES-1:0][7:0]           weight;
   logic                              normal_valid;
   logic [1:0]                        normal_class;
@@ -176,7 +178,15 @@ module sqf_arbiter
   assign weight[CLASS_MEDIUM] = weights[15:8];
   assign weight[CLASS_LOW] = weights[23:16];
 
+  // A class keeps its turn while it has flags that no ready bank can take this cycle, and
+  // another class is served meanwhile without being counted.
   always_comb begin
+    for (int k = 0; k < CLASSES; k++) begin
+      class_waiting[k] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        class_waiting[k] = class_waiting[k] || (found[b][k] && !swap_wait[b][k]);
+      end
+    end
     weighted_class = wrr_class_q;
     if (!class_ready[wrr_class_q]) begin
       if (class_ready[next_class(wrr_class_q)]) begin
@@ -185,6 +195,7 @@ module sqf_arbiter
         weighted_class = next_class(next_class(wrr_class_q));
       end
     end
+    weighted_counted = class_ready[wrr_class_q] || !class_waiting[wrr_class_q];
   end
 
   // admin queue, then urgent, then weighted
@@ -243,7 +254,7 @@ module sqf_arbiter
     wrr_class_next = wrr_class_q;
     wrr_count_next = wrr_count_q;
     wrr_count_step = ((normal_class == wrr_class_q) ? wrr_count_q : 8'd0) + 8'd1;
-    if (!admin_ready && !class_ready[CLASS_URGENT] && (class_ready != '0)) begin
+    if (!admin_ready && !class_ready[CLASS_URGENT] && (class_ready != '0) && weighted_counted) begin
       if (wrr_count_step >= weight[normal_class]) begin
         wrr_class_next = next_class(normal_class);
         wrr_count_next = '0;

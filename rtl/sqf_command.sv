@@ -63,30 +63,14 @@ module sqf_command
 
   state_t state;
 
-  // hold the command
-  logic [2:0]             op;
-  logic [QID_WIDTH-1:0]   qid;
-  logic [BASE_WIDTH-1:0]  base;
-  logic [SIZE_WIDTH-1:0]  size;
-  logic [FUNC_WIDTH-1:0]  func;
-  logic [CLASS_WIDTH-1:0] queue_class;
-
-  always_ff @(posedge clk) begin
-    if (command_valid & (state == STATE_IDLE)) begin
-      op <= command_op;
-      qid <= command_qid;
-      base <= command_base;
-      size <= command_size;
-      func <= command_func;
-      queue_class <= command_class;
-    end
-  end
-
-  assign config_qid = qid;
-  assign config_base = base;
-  assign config_size = size;
-  assign config_func = func;
-  assign config_class = queue_class;
+  // drive the configuration fields
+  // The command fields come from registers that stay unchanged from
+  // command_valid until command_done, so they are used without a copy.
+  assign config_qid = command_qid;
+  assign config_base = command_base;
+  assign config_size = command_size;
+  assign config_func = command_func;
+  assign config_class = command_class;
 
   // register the drop pulses
   logic [BANKS-1:0] drop_doorbell_seen;
@@ -162,7 +146,7 @@ module sqf_command
     end else if (bad_tail_any) begin
       stopped <= 1'b1;
       stopped_qid <= bad_tail_qid;
-    end else if (created & (qid == stopped_qid)) begin
+    end else if (created & (command_qid == stopped_qid)) begin
       stopped <= 1'b0;
     end
   end
@@ -246,11 +230,11 @@ module sqf_command
         end
         STATE_CHECK: begin
           if (config_done) begin
-            if (op == COMMAND_CREATE & ~queue_enabled) begin
+            if (command_op == COMMAND_CREATE & ~queue_enabled) begin
               state <= STATE_WRITE;
               config_valid <= 1'b1;
               config_op <= CONFIG_CREATE;
-            end else if (op == COMMAND_DELETE & queue_enabled) begin
+            end else if (command_op == COMMAND_DELETE & queue_enabled) begin
               state <= STATE_WRITE;
               config_valid <= 1'b1;
               config_op <= CONFIG_DELETE;
@@ -261,7 +245,7 @@ module sqf_command
         end
         STATE_WRITE: begin
           if (config_done) begin
-            if (op == COMMAND_DELETE) begin
+            if (command_op == COMMAND_DELETE) begin
               state <= STATE_FENCE_SLOTS;
               remaining <= fence_start;
             end else begin
@@ -299,7 +283,7 @@ module sqf_command
     end
   end
 
-  assign created = (state == STATE_WRITE) & config_done & (op == COMMAND_CREATE);
+  assign created = (state == STATE_WRITE) & config_done & (command_op == COMMAND_CREATE);
 
   // finish the command
   always_comb begin
@@ -338,7 +322,7 @@ module sqf_command
       end
       STATE_CHECK: begin
         if (config_done) begin
-          case (op)
+          case (command_op)
             COMMAND_CREATE: begin
               finish = queue_enabled;
               finish_error = 1'b1;
@@ -355,7 +339,7 @@ module sqf_command
         end
       end
       STATE_WRITE: begin
-        finish = config_done & (op == COMMAND_CREATE);
+        finish = config_done & (command_op == COMMAND_CREATE);
       end
       STATE_FENCE_ROWS: begin
         finish = remaining_zero;

@@ -102,7 +102,7 @@ module sqf_dispatcher
     return valid && pair == wanted && (high_ok || !need_high);
   endfunction
 
-  logic [WINDOW-1:0][PAIR_WIDTH-1:0] window_pair;
+  logic [PAIR_WIDTH-1:0]             window_pair [WINDOW];
   logic [WINDOW-1:0]                 low_allocated;
   logic [WINDOW-1:0]                 high_allocated;
   logic [WINDOW-1:0]                 wanted;

@@ -50,10 +50,8 @@ module sqf_planner
   output logic [FUNC_WIDTH-1:0]            rd_func
 );
 
-  localparam int BANK_ENTRIES = 3;
-  localparam int ENTRY_WIDTH = 4;
-  localparam int DEPTH = 16;
-  localparam int POINTER_WIDTH = 4;
+  localparam int DEPTH = 8;
+  localparam int POINTER_WIDTH = 3;
 
   typedef struct packed {
     logic [QID_WIDTH-1:0]  qid;
@@ -70,30 +68,26 @@ module sqf_planner
     logic [FUNC_WIDTH-1:0] func;
   } request_t;
 
-  // three entries per bank, and the arrival order of the entries
+  // two entries per bank, and the arrival order of the entries
   // An entry is written only from its own bank, so no entry needs a write multiplexer. The order
   // queue issues plans in arrival order, which keeps planner_count and planner_issue exact.
-  plan_t [BANKS-1:0][BANK_ENTRIES-1:0]   entry;
-  logic [BANKS-1:0][BANK_ENTRIES-1:0]    entry_full;
-  logic [DEPTH-1:0][ENTRY_WIDTH-1:0]     order;
+  plan_t                                 entry [2*BANKS];
+  logic [2*BANKS-1:0]                    entry_full;
+  logic [DEPTH-1:0][POINTER_WIDTH-1:0]   order;
   logic [POINTER_WIDTH-1:0]              order_head;
   logic [POINTER_WIDTH-1:0]              order_tail;
   logic [POINTER_WIDTH:0]                order_count;
   logic [BANKS-1:0]                      in_flight;
 
   // gather the arriving plans
-  plan_t [BANKS-1:0] arrival;
+  plan_t             arrival [BANKS];
   logic [BANKS-1:0]  arriving;
-  logic [BANKS-1:0][1:0] arrival_slot;
+  logic [BANKS-1:0]  arrival_slot;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      arrival[bank].qid = plan_qid[bank];
-      arrival[bank].addr = plan_addr[bank];
-      arrival[bank].len = plan_len[bank];
-      arrival[bank].func = plan_func[bank];
-      arrival[bank].head = plan_head[bank];
-      arrival_slot[bank] = !entry_full[bank][0] ? 2'd0 : !entry_full[bank][1] ? 2'd1 : 2'd2;
+      arrival[bank] = {plan_qid[bank], plan_addr[bank], plan_len[bank], plan_func[bank], plan_head[bank]};
+      arrival_slot[bank] = entry_full[2*bank];
     end
   end
 
@@ -112,8 +106,9 @@ module sqf_planner
   end
 
   // pick the oldest plan, or the first arrival into an empty queue
-  logic [ENTRY_WIDTH-1:0]   first_arrival_entry;
-  logic [ENTRY_WIDTH-1:0]   candidate_entry;
+  logic [POINTER_WIDTH-1:0] head_entry;
+  logic [POINTER_WIDTH-1:0] first_arrival_entry;
+  logic [POINTER_WIDTH-1:0] candidate_entry;
   plan_t                    candidate;
   logic                     candidate_valid;
 
@@ -126,9 +121,9 @@ module sqf_planner
     end
   end
 
-  assign candidate_entry = (order_count == '0) ? first_arrival_entry : order[order_head];
-  assign candidate = (order_count == '0) ? arrival[first_arrival_entry[3:2]]
-                                         : entry[candidate_entry[3:2]][candidate_entry[1:0]];
+  assign candidate_entry = (order_count == '0) ? first_arrival_entry : head_entry;
+  assign candidate = (order_count == '0) ? arrival[first_arrival_entry[2:1]]
+                                         : entry[candidate_entry];
   assign candidate_valid = (order_count != '0) || (arriving != '0);
 
   // check buffer room, tag and skid
@@ -162,6 +157,25 @@ module sqf_planner
     end
   end
 
+  // look up the next head entry a cycle early, to keep the order queue out of the issue path
+  logic [POINTER_WIDTH-1:0] order_head_next;
+  logic [POINTER_WIDTH-1:0] head_entry_next;
+
+  assign order_head_next = order_head + POINTER_WIDTH'(issue);
+
+  always_comb begin
+    head_entry_next = order[order_head_next];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (arriving[bank] && order_slot[bank] == order_head_next) begin
+        head_entry_next = {2'(bank), arrival_slot[bank]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_entry <= head_entry_next;
+  end
+
   // entries: an entry that issues in its arrival cycle is written and freed at once
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -169,11 +183,11 @@ module sqf_planner
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         if (arriving[bank]) begin
-          entry_full[bank][arrival_slot[bank]] <= 1'b1;
+          entry_full[{2'(bank), arrival_slot[bank]}] <= 1'b1;
         end
       end
       if (issue) begin
-        entry_full[candidate_entry[3:2]][candidate_entry[1:0]] <= 1'b0;
+        entry_full[candidate_entry] <= 1'b0;
       end
     end
   end
@@ -181,7 +195,7 @@ module sqf_planner
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (arriving[bank]) begin
-        entry[bank][arrival_slot[bank]] <= arrival[bank];
+        entry[{2'(bank), arrival_slot[bank]}] <= arrival[bank];
       end
     end
   end
@@ -196,8 +210,8 @@ module sqf_planner
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       in_flight_next[bank] = (in_flight[bank] && !plan_valid[bank]) || (grant_valid && grant_bank == 2'(bank));
-      bank_room[bank] = 3'(entry_full[bank][0]) + 3'(entry_full[bank][1]) + 3'(entry_full[bank][2])
-                      + 3'(arriving[bank]) + 3'(in_flight_next[bank]) <= 3'(BANK_ENTRIES - 1);
+      bank_room[bank] = 3'(entry_full[2*bank]) + 3'(entry_full[2*bank+1]) + 3'(arriving[bank])
+                      + 3'(in_flight_next[bank]) <= 3'd1;
     end
   end
 

@@ -35,8 +35,8 @@ module sqf_tags
 
   always_comb begin
     free_at_or_below = free;
-    for (int step = 1; step < TAGS; step = step * 2) begin
-      free_at_or_below = free_at_or_below | (free_at_or_below << step);
+    for (int level = 0; level < TAG_WIDTH; level++) begin
+      free_at_or_below = free_at_or_below | (free_at_or_below << (1 << level));
     end
   end
 
