@@ -50,8 +50,22 @@ module sqf_apb_registers
   logic       command_write;
   logic       op_valid;
 
+  // A transfer starts in its setup phase, or in its access phase when the setup phase fell inside
+  // apb_reset, so that an access right after the reset is still answered.
+  logic started;
+
+  always_ff @(posedge pclk) begin
+    if (apb_reset) begin
+      started <= 1'b0;
+    end else if (apb_pready) begin
+      started <= 1'b0;
+    end else if (setup) begin
+      started <= 1'b1;
+    end
+  end
+
   assign word = apb_paddr[11:2];
-  assign setup = apb_psel & ~apb_penable;
+  assign setup = apb_psel & ~apb_pready & ~started;
   assign write_done = apb_psel & apb_penable & apb_pready & apb_pwrite & mapped;
   assign mapped = (word <= WORD_RESULT1) && (apb_paddr[1:0] == 2'b00);
   assign command_write = mapped & apb_pwrite & (word == WORD_COMMAND);

@@ -19,68 +19,88 @@ module sqf_arbiter
   output logic [QID_WIDTH-1:0]              grant_qid
 );
 
+  // Each working row is addressed as {bank, class} in the vectors below.
   localparam int CLASSES = 4;
+  localparam int ROWS = BANKS * CLASSES;
+
+  // events, one per bank
+  logic [QID_WIDTH-1:0]          event_queue [BANKS];
+  logic [CLASS_WIDTH-1:0]        event_type [BANKS];
+  logic [BANKS-1:0]              bank_event_valid;
+  logic [BANKS-1:0]              plan_done;
 
   // admin queue flag
-  logic admin_flag_q;
-  logic admin_event;
-  logic admin_in_flight;
-  logic admin_ready;
+  logic                          admin_flag_q;
+  logic                          admin_event;
+  logic                          admin_in_flight;
+  logic                          admin_ready;
 
   // plan in flight, one per bank
-  logic [BANKS-1:0]                  mask_valid_q;
-  logic [BANKS-1:0]                  mask_admin_q;
-  logic [BANKS-1:0][QID_WIDTH-1:0]   mask_qid_q;
-  logic [BANKS-1:0][CLASS_WIDTH-1:0] mask_class_q;
-  logic [BANKS-1:0][FLAG_BITS-1:0]   mask_bits;
+  logic [BANKS-1:0]              mask_valid_q;
+  logic [BANKS-1:0]              mask_admin_q;
+  logic [QID_WIDTH-1:0]          mask_qid_q [BANKS];
+  logic [CLASS_WIDTH-1:0]        mask_class_q [BANKS];
+  logic [FLAG_BITS-1:0]          mask_bits [BANKS];
 
   // working rows and their searches
-  logic [BANKS-1:0]                               bank_event_valid;
-  logic [BANKS-1:0][CLASSES-1:0][FLAG_BITS-1:0]   flags;
-  logic [BANKS-1:0][CLASSES-1:0][2:0]             loaded_row;
-  logic [BANKS-1:0][CLASSES-1:0]                  restart;
-  logic [BANKS-1:0][CLASSES-1:0]                  swap_wait;
-  logic [BANKS-1:0][CLASSES-1:0]                  plan_in_row;
-  logic [BANKS-1:0][CLASSES-1:0][FLAG_BITS-1:0]   request;
-  logic [BANKS-1:0][CLASSES-1:0]                  found;
-  logic [BANKS-1:0][CLASSES-1:0][4:0]             index;
-  logic [BANKS-1:0][CLASSES-1:0]                  wrapped;
-  logic [BANKS-1:0][CLASSES-1:0]                  advance;
-  logic [BANKS-1:0][CLASSES-1:0]                  rotate;
+  logic [4*FLAG_BITS-1:0]        bank_flags [BANKS];
+  logic [11:0]                   bank_lines [BANKS];
+  logic [FLAG_BITS-1:0]          request [ROWS];
+  logic [4:0]                    index [ROWS];
+  logic [ROWS-1:0]               found;
+  logic [ROWS-1:0]               wrapped;
+  logic [ROWS-1:0]               restart;
+  logic [ROWS-1:0]               swap_wait;
+  logic [ROWS-1:0]               plan_in_row;
+  logic [ROWS-1:0]               advance;
+  logic [ROWS-1:0]               rotate;
 
   // class and bank choice
-  logic [BANKS-1:0]                  bank_ok;
-  logic [BANKS-1:0][CLASSES-1:0]     candidate;
-  logic [CLASSES-1:0]                class_ready;
-  logic [CLASSES-1:0][1:0]           bank_pointer_q;
-  logic [CLASSES-1:0][1:0]           bank_pick;
-  logic [1:0]                        wrr_class_q;
-  logic [7:0]                        wrr_count_q;
-  logic [1:0]                        weighted_class;
-  logic [CLASSES-1:0]                class_waiting;
-  logic                              weighted_counted;
-  logic [CLASSES-1:0][7:0]           weight;
-  logic                              normal_valid;
-  logic [1:0]                        normal_class;
-  logic [1:0]                        normal_bank;
+  logic [BANKS-1:0]              bank_ok;
+  logic [ROWS-1:0]               candidate;
+  logic [CLASSES-1:0]            class_ready;
+  logic [CLASSES-1:0]            class_waiting;
+  logic [BANKS-1:0]              class_banks [CLASSES];
+  logic [1:0]                    bank_pointer_q [CLASSES];
+  logic [1:0]                    bank_pick [CLASSES];
+  logic [1:0]                    wrr_class_q;
+  logic [7:0]                    wrr_count_q;
+  logic [1:0]                    weighted_class;
+  logic                          weighted_counted;
+  logic [7:0]                    weight [CLASSES];
+  logic                          normal_valid;
+  logic                          normal_weighted;
+  logic [1:0]                    normal_class;
+  logic [1:0]                    normal_bank;
+  logic [3:0]                    normal_row;
 
   // grant straight from a set event
-  logic [BANKS-1:0]                  fast_ready;
-  logic                              fast_found;
-  logic [1:0]                        fast_bank;
+  logic [BANKS-1:0]              fast_ready;
+  logic                          fast_found;
+  logic [1:0]                    fast_bank;
 
   // next grant
-  logic                              grant_next;
-  logic [QID_WIDTH-1:0]              grant_qid_next;
-  logic [1:0]                        grant_bank;
-  logic [CLASS_WIDTH-1:0]            grant_class;
-  logic                              grant_admin;
-  logic [1:0]                        wrr_class_next;
-  logic [7:0]                        wrr_count_next;
-  logic [7:0]                        wrr_count_step;
+  logic                          grant_next;
+  logic [QID_WIDTH-1:0]          grant_qid_next;
+  logic [1:0]                    grant_bank;
+  logic [CLASS_WIDTH-1:0]        grant_class;
+  logic                          grant_admin;
+  logic [1:0]                    wrr_class_next;
+  logic [7:0]                    wrr_count_next;
+  logic [7:0]                    wrr_count_step;
+
+  // unpack the events
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      event_queue[b] = event_qid[b];
+      event_type[b] = event_class[b];
+      plan_done[b] = event_valid[b] && event_plan_done[b];
+    end
+  end
 
   // keep the admin queue apart from the flag macros
-  assign admin_event = event_valid[0] && (event_qid[0] == '0);
+  assign admin_event = event_valid[0] && (event_queue[0] == '0);
+  assign bank_event_valid = event_valid & {{(BANKS-1){1'b1}}, !admin_event};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,16 +110,15 @@ module sqf_arbiter
     end
   end
 
-  assign bank_event_valid = event_valid & {{(BANKS-1){1'b1}}, !admin_event};
-
   // hide the queue of the plan in flight
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       mask_bits[b] = FLAG_BITS'(1) << mask_qid_q[b][6:2];
       for (int k = 0; k < CLASSES; k++) begin
-        plan_in_row[b][k] = mask_valid_q[b] && !mask_admin_q[b] && (mask_class_q[b] == 2'(k))
-                            && (loaded_row[b][k] == mask_qid_q[b][9:7]);
-        request[b][k] = flags[b][k] & ~(plan_in_row[b][k] ? mask_bits[b] : '0);
+        plan_in_row[b*CLASSES+k] = mask_valid_q[b] && !mask_admin_q[b] && (mask_class_q[b] == 2'(k))
+                                   && (bank_lines[b][k*3 +: 3] == mask_qid_q[b][9:7]);
+        request[b*CLASSES+k] = bank_flags[b][k*FLAG_BITS +: FLAG_BITS]
+                               & ~(plan_in_row[b*CLASSES+k] ? mask_bits[b] : '0);
       end
     end
   end
@@ -117,24 +136,24 @@ module sqf_arbiter
       .event_qid    (event_qid[b]),
       .event_class  (event_class[b]),
       .event_set    (event_set[b]),
-      .plan_in_row  (plan_in_row[b]),
-      .rotate       (rotate[b]),
-      .flags        (flags[b]),
-      .loaded_row   (loaded_row[b]),
-      .restart      (restart[b]),
-      .swap_wait    (swap_wait[b])
+      .plan_in_row  (plan_in_row[b*CLASSES +: CLASSES]),
+      .rotate       (rotate[b*CLASSES +: CLASSES]),
+      .flags        (bank_flags[b]),
+      .loaded_row   (bank_lines[b]),
+      .restart      (restart[b*CLASSES +: CLASSES]),
+      .swap_wait    (swap_wait[b*CLASSES +: CLASSES])
     );
 
     for (genvar k = 0; k < CLASSES; k++) begin : g_class
       sqf_arbiter_search u_search (
         .clk     (clk),
         .reset   (reset),
-        .request (request[b][k]),
-        .restart (restart[b][k]),
-        .advance (advance[b][k]),
-        .found   (found[b][k]),
-        .index   (index[b][k]),
-        .wrapped (wrapped[b][k])
+        .request (request[b*CLASSES+k]),
+        .restart (restart[b*CLASSES+k]),
+        .advance (advance[b*CLASSES+k]),
+        .found   (found[b*CLASSES+k]),
+        .index   (index[b*CLASSES+k]),
+        .wrapped (wrapped[b*CLASSES+k])
       );
     end
   end
@@ -143,16 +162,17 @@ module sqf_arbiter
   // or earlier. That queue itself stays masked until the next cycle, when its flag is current.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_ok[b] = plan_ready[b] && grant_allowed && !sweep_active
-                   && (!mask_valid_q[b] || (event_valid[b] && event_plan_done[b]));
-      for (int k = 0; k < CLASSES; k++) begin
-        candidate[b][k] = found[b][k] && !swap_wait[b][k] && bank_ok[b];
-      end
+      bank_ok[b] = plan_ready[b] && grant_allowed && !sweep_active && (!mask_valid_q[b] || plan_done[b]);
     end
     for (int k = 0; k < CLASSES; k++) begin
-      class_ready[k] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        class_ready[k] = class_ready[k] || candidate[b][k];
+        candidate[b*CLASSES+k] = found[b*CLASSES+k] && !swap_wait[b*CLASSES+k] && bank_ok[b];
+        class_banks[k][b] = candidate[b*CLASSES+k];
+      end
+      class_ready[k] = class_banks[k] != '0;
+      class_waiting[k] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        class_waiting[k] = class_waiting[k] || (found[b*CLASSES+k] && !swap_wait[b*CLASSES+k]);
       end
     end
   end
@@ -163,30 +183,21 @@ module sqf_arbiter
   // rotate over the banks within each class
   always_comb begin
     for (int k = 0; k < CLASSES; k++) begin
-      bank_pick[k] = '0;
-      for (int offset = BANKS - 1; offset >= 0; offset--) begin
-        if (candidate[2'(bank_pointer_q[k] + 2'(offset))][k]) begin
-          bank_pick[k] = 2'(bank_pointer_q[k] + 2'(offset));
-        end
-      end
+      bank_pick[k] = next_bank(class_banks[k], bank_pointer_q[k]);
     end
   end
 
   // weighted round robin over high, medium and low
-  assign weight[CLASS_URGENT] = 8'd1;
-  assign weight[CLASS_HIGH] = weights[7:0];
-  assign weight[CLASS_MEDIUM] = weights[15:8];
-  assign weight[CLASS_LOW] = weights[23:16];
+  always_comb begin
+    weight[CLASS_URGENT] = 8'd1;
+    weight[CLASS_HIGH] = weights[7:0];
+    weight[CLASS_MEDIUM] = weights[15:8];
+    weight[CLASS_LOW] = weights[23:16];
+  end
 
   // A class keeps its turn while it has flags that no ready bank can take this cycle, and
   // another class is served meanwhile without being counted.
   always_comb begin
-    for (int k = 0; k < CLASSES; k++) begin
-      class_waiting[k] = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        class_waiting[k] = class_waiting[k] || (found[b][k] && !swap_wait[b][k]);
-      end
-    end
     weighted_class = wrr_class_q;
     if (!class_ready[wrr_class_q]) begin
       if (class_ready[next_class(wrr_class_q)]) begin
@@ -201,13 +212,13 @@ module sqf_arbiter
   // admin queue, then urgent, then weighted
   always_comb begin
     normal_valid = admin_ready || (class_ready != '0);
+    normal_weighted = !admin_ready && !class_ready[CLASS_URGENT] && (class_ready != '0);
     normal_class = class_ready[CLASS_URGENT] ? CLASS_URGENT : weighted_class;
     normal_bank = bank_pick[normal_class];
-    for (int b = 0; b < BANKS; b++) begin
-      for (int k = 0; k < CLASSES; k++) begin
-        advance[b][k] = !admin_ready && (class_ready != '0) && (normal_class == 2'(k)) && (normal_bank == 2'(b));
-        rotate[b][k] = advance[b][k] && wrapped[b][k];
-      end
+    normal_row = {normal_bank, normal_class};
+    for (int r = 0; r < ROWS; r++) begin
+      advance[r] = !admin_ready && (class_ready != '0) && (normal_row == 4'(r));
+      rotate[r] = advance[r] && wrapped[r];
     end
   end
 
@@ -220,7 +231,7 @@ module sqf_arbiter
     end
     for (int rank = CLASSES; rank >= 0; rank--) begin
       for (int b = BANKS - 1; b >= 0; b--) begin
-        if (fast_ready[b] && (fast_rank(event_qid[b], event_class[b]) == 3'(rank))) begin
+        if (fast_ready[b] && (fast_rank(event_queue[b], event_type[b]) == 3'(rank))) begin
           fast_found = 1'b1;
           fast_bank = 2'(b);
         end
@@ -238,14 +249,14 @@ module sqf_arbiter
       grant_class = '0;
       grant_admin = 1'b1;
     end else if (normal_valid) begin
-      grant_qid_next = {loaded_row[normal_bank][normal_class], index[normal_bank][normal_class], normal_bank};
+      grant_qid_next = {bank_lines[normal_bank][normal_class*3 +: 3], index[normal_row], normal_bank};
       grant_bank = normal_bank;
       grant_class = normal_class;
     end else begin
-      grant_qid_next = event_qid[fast_bank];
+      grant_qid_next = event_queue[fast_bank];
       grant_bank = fast_bank;
-      grant_class = event_class[fast_bank];
-      grant_admin = event_qid[fast_bank] == '0;
+      grant_class = event_type[fast_bank];
+      grant_admin = event_queue[fast_bank] == '0;
     end
   end
 
@@ -254,7 +265,7 @@ module sqf_arbiter
     wrr_class_next = wrr_class_q;
     wrr_count_next = wrr_count_q;
     wrr_count_step = ((normal_class == wrr_class_q) ? wrr_count_q : 8'd0) + 8'd1;
-    if (!admin_ready && !class_ready[CLASS_URGENT] && (class_ready != '0) && weighted_counted) begin
+    if (normal_weighted && weighted_counted) begin
       if (wrr_count_step >= weight[normal_class]) begin
         wrr_class_next = next_class(normal_class);
         wrr_count_next = '0;
@@ -271,7 +282,9 @@ module sqf_arbiter
       grant_qid <= '0;
       mask_valid_q <= '0;
       mask_admin_q <= '0;
-      bank_pointer_q <= '0;
+      for (int k = 0; k < CLASSES; k++) begin
+        bank_pointer_q[k] <= '0;
+      end
       wrr_class_q <= CLASS_HIGH;
       wrr_count_q <= '0;
     end else begin
@@ -281,14 +294,12 @@ module sqf_arbiter
         if (grant_next && (grant_bank == 2'(b))) begin
           mask_valid_q[b] <= 1'b1;
           mask_admin_q[b] <= grant_admin;
-        end else if (event_valid[b] && event_plan_done[b]) begin
+        end else if (plan_done[b]) begin
           mask_valid_q[b] <= 1'b0;
         end
       end
-      for (int k = 0; k < CLASSES; k++) begin
-        if (advance[normal_bank][k]) begin
-          bank_pointer_q[k] <= normal_bank + 2'd1;
-        end
+      if (!admin_ready && (class_ready != '0)) begin
+        bank_pointer_q[normal_class] <= normal_bank + 2'd1;
       end
       wrr_class_q <= wrr_class_next;
       wrr_count_q <= wrr_count_next;
@@ -313,23 +324,42 @@ module sqf_arbiter
     fast_rank = (qid == '0) ? 3'd0 : {1'b0, queue_class} + 3'd1;
   endfunction
 
+  // first bank at or after the pointer, else the first one
+  function automatic logic [1:0] next_bank(input logic [BANKS-1:0] banks, input logic [1:0] pointer);
+    logic [BANKS-1:0] upper;
+    next_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      upper[b] = banks[b] && (2'(b) >= pointer);
+    end
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (banks[b]) begin
+        next_bank = 2'(b);
+      end
+    end
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (upper[b]) begin
+        next_bank = 2'(b);
+      end
+    end
+  endfunction
+
   // check the grant rules
   logic [BANKS-1:0] done_matches;
   logic             grant_flagged;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      done_matches[b] = !(event_valid[b] && event_plan_done[b]) || (mask_valid_q[b] && (event_qid[b] == mask_qid_q[b]));
+      done_matches[b] = !plan_done[b] || (mask_valid_q[b] && (event_queue[b] == mask_qid_q[b]));
     end
-    grant_flagged = !normal_valid || admin_ready || request[normal_bank][normal_class][index[normal_bank][normal_class]];
+    grant_flagged = !normal_valid || admin_ready || request[normal_row][index[normal_row]];
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset) begin
       assert (done_matches == '1);
       assert (!(sweep_active && (event_valid != '0)));
       assert (!grant_next || (grant_allowed && plan_ready[grant_bank]));
-      assert (!grant_next || !mask_valid_q[grant_bank] || (event_valid[grant_bank] && event_plan_done[grant_bank]));
+      assert (!grant_next || !mask_valid_q[grant_bank] || plan_done[grant_bank]);
       assert (!grant_next || (grant_qid_next[1:0] == grant_bank));
       assert (grant_flagged);
       assert (wrr_class_q != CLASS_URGENT);

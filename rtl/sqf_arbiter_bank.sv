@@ -16,8 +16,8 @@ module sqf_arbiter_bank
   input  logic                         event_set,
   input  logic [3:0]                   plan_in_row,
   input  logic [3:0]                   rotate,
-  output logic [3:0][FLAG_BITS-1:0]    flags,
-  output logic [3:0][2:0]              loaded_row,
+  output logic [4*FLAG_BITS-1:0]       flags,
+  output logic [11:0]                  loaded_row,
   output logic [3:0]                   restart,
   output logic [3:0]                   swap_wait
 );
@@ -27,8 +27,8 @@ module sqf_arbiter_bank
   localparam int SLOT_WIDTH = $clog2(PENDING);
 
   // working rows, one per class
-  logic [CLASSES-1:0][FLAG_BITS-1:0]    flags_q;
-  logic [CLASSES-1:0][2:0]              line_q;
+  logic [FLAG_BITS-1:0]                 flags_q [CLASSES];
+  logic [2:0]                           line_q [CLASSES];
   logic [CLASSES-1:0]                   loaded_q;
   logic [CLASSES-1:0]                   loading_q;
   logic [CLASSES-1:0]                   swap_q;
@@ -41,8 +41,8 @@ module sqf_arbiter_bank
 
   // pending bit updates for rows that are not loaded
   logic [PENDING-1:0]                   pending_valid_q;
-  logic [PENDING-1:0][4:0]              pending_row_q;
-  logic [PENDING-1:0][4:0]              pending_bit_q;
+  logic [4:0]                           pending_row_q [PENDING];
+  logic [4:0]                           pending_bit_q [PENDING];
   logic [PENDING-1:0]                   pending_value_q;
   logic [PENDING-1:0]                   pending_fresh_q;
   logic [SLOT_WIDTH-1:0]                pending_pointer_q;
@@ -105,11 +105,12 @@ module sqf_arbiter_bank
   logic [FLAG_ROWS-1:0]                 busy;
   logic                                 macro_free;
   logic                                 merge_free;
-  logic [CLASSES-1:0][LINES-1:0]        load_candidates;
-  logic [CLASSES-1:0][2:0]              load_line;
+  logic [LINES-1:0]                     load_candidates [CLASSES];
+  logic [2:0]                           load_line [CLASSES];
   logic [CLASSES-1:0]                   load_wanted;
   logic [CLASSES-1:0]                   writeback_wanted;
-  logic [CLASSES-1:0][LINES-1:0]        others;
+  logic [LINES-1:0]                     others [CLASSES];
+  logic [CLASSES-1:0]                   others_found;
   logic [PENDING-1:0]                   pending_busy;
   logic [PENDING-1:0]                   pending_ready;
   logic [PENDING-1:0]                   pending_upper;
@@ -128,17 +129,17 @@ module sqf_arbiter_bank
   logic [FLAG_ROW_WIDTH-1:0]            issue_row;
 
   // next state
-  logic [CLASSES-1:0][FLAG_BITS-1:0]    flags_event;
-  logic [CLASSES-1:0][FLAG_BITS-1:0]    flags_next;
-  logic [CLASSES-1:0][2:0]              line_next;
+  logic [FLAG_BITS-1:0]                 flags_event [CLASSES];
+  logic [FLAG_BITS-1:0]                 flags_next [CLASSES];
+  logic [2:0]                           line_next [CLASSES];
   logic [CLASSES-1:0]                   loaded_next;
   logic [CLASSES-1:0]                   loading_next;
   logic [CLASSES-1:0]                   swap_next;
   logic [FLAG_ROWS-1:0]                 summary_next;
   logic [FLAG_ROWS-1:0]                 fresh_next;
   logic [PENDING-1:0]                   pending_valid_next;
-  logic [PENDING-1:0][4:0]              pending_row_next;
-  logic [PENDING-1:0][4:0]              pending_bit_next;
+  logic [4:0]                           pending_row_next [PENDING];
+  logic [4:0]                           pending_bit_next [PENDING];
   logic [PENDING-1:0]                   pending_value_next;
   logic [PENDING-1:0]                   pending_fresh_next;
   logic                                 macro_enable_next;
@@ -258,10 +259,8 @@ module sqf_arbiter_bank
   // Loads skip fresh rows: their pending write goes first, so a load never reads a stale word.
   always_comb begin
     for (int k = 0; k < CLASSES; k++) begin
-      others[k] = summary_q[k*LINES +: LINES];
-      if (loaded_q[k]) begin
-        others[k][line_q[k]] = 1'b0;
-      end
+      others[k] = summary_q[k*LINES +: LINES] & ~(loaded_q[k] ? (LINES'(1) << line_q[k]) : '0);
+      others_found[k] = others[k] != '0;
       load_candidates[k] = others[k] & ~fresh_q[k*LINES +: LINES] & ~busy[k*LINES +: LINES];
       load_line[k] = next_line(load_candidates[k], line_q[k]);
       load_wanted[k] = class_idle[k] && (load_candidates[k] != '0) && macro_free;
@@ -352,7 +351,7 @@ module sqf_arbiter_bank
       if (issue_load && (load_class == 2'(k))) begin
         loading_next[k] = 1'b1;
       end
-      swap_next[k] = (swap_q[k] || rotate[k]) && loaded_next[k] && !class_claim[k] && (others[k] != '0);
+      swap_next[k] = (swap_q[k] || rotate[k]) && loaded_next[k] && !class_claim[k] && others_found[k];
     end
   end
 
@@ -384,8 +383,10 @@ module sqf_arbiter_bank
   // retire merged updates and store the new one
   always_comb begin
     pending_valid_next = pending_valid_q & ~merge_take;
-    pending_row_next = pending_row_q;
-    pending_bit_next = pending_bit_q;
+    for (int e = 0; e < PENDING; e++) begin
+      pending_row_next[e] = pending_row_q[e];
+      pending_bit_next[e] = pending_bit_q[e];
+    end
     pending_value_next = pending_value_q;
     pending_fresh_next = pending_fresh_q;
     if (event_insert) begin
@@ -405,8 +406,8 @@ module sqf_arbiter_bank
   always_comb begin
     macro_enable_next = 1'b0;
     macro_write_next = 1'b0;
-    macro_row_next = macro_row_q;
-    macro_data_next = macro_data_q;
+    macro_row_next = issue_row;
+    macro_data_next = merge_word;
     if (sweep_active) begin
       macro_enable_next = sweep_row[ROW_WIDTH-1:FLAG_ROW_WIDTH] == '0;
       macro_write_next = 1'b1;
@@ -431,8 +432,10 @@ module sqf_arbiter_bank
   // control registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      flags_q <= '0;
-      line_q <= '0;
+      for (int k = 0; k < CLASSES; k++) begin
+        flags_q[k] <= '0;
+        line_q[k] <= '0;
+      end
       loaded_q <= '0;
       loading_q <= '0;
       swap_q <= '0;
@@ -447,8 +450,10 @@ module sqf_arbiter_bank
       capture_valid_q <= 1'b0;
       merge_valid_q <= 1'b0;
     end else begin
-      flags_q <= flags_next;
-      line_q <= line_next;
+      for (int k = 0; k < CLASSES; k++) begin
+        flags_q[k] <= flags_next[k];
+        line_q[k] <= line_next[k];
+      end
       loaded_q <= loaded_next;
       loading_q <= loading_next;
       swap_q <= swap_next;
@@ -471,8 +476,10 @@ module sqf_arbiter_bank
 
   // data registers
   always_ff @(posedge clk) begin
-    pending_row_q <= pending_row_next;
-    pending_bit_q <= pending_bit_next;
+    for (int e = 0; e < PENDING; e++) begin
+      pending_row_q[e] <= pending_row_next[e];
+      pending_bit_q[e] <= pending_bit_next[e];
+    end
     pending_value_q <= pending_value_next;
     pending_fresh_q <= pending_fresh_next;
     macro_row_q <= macro_row_next;
@@ -487,8 +494,13 @@ module sqf_arbiter_bank
     merge_row_q <= capture_valid_q ? capture_row_q : pending_row_q[pending_slot];
   end
 
-  assign flags = flags_q;
-  assign loaded_row = line_q;
+  always_comb begin
+    for (int k = 0; k < CLASSES; k++) begin
+      flags[k*FLAG_BITS +: FLAG_BITS] = flags_q[k];
+      loaded_row[k*3 +: 3] = line_q[k];
+    end
+  end
+
   assign swap_wait = swap_q;
 
   // first candidate after the last position, else the first one
@@ -544,7 +556,7 @@ module sqf_arbiter_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset) begin
       assert (!(event_insert && !pending_hit && !pending_free_found));
       assert (!event_valid || (event_qid[1:0] == 2'(BANK)));

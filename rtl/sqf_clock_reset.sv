@@ -228,9 +228,14 @@ module sqf_clock_reset (
     end
   end
 
+  // Keep the register active low, so that a simulation that starts from zero starts in reset.
+  logic core_running;
+
   always_ff @(posedge clk_core) begin
-    core_reset <= core_reset_load | (core_count != '0);
+    core_running <= ~(core_reset_load | (core_count != '0));
   end
+
+  assign core_reset = ~core_running;
 
   // fabric and APB resets
   logic fab_reset_n_seen;

@@ -1,0 +1,1606 @@
+// Wuppertal-SQF top-level testbench
+
+module sqf_tb;
+  import sqf_pkg::*;
+  import sqf_reference_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_COMMAND = 12'h004;
+  localparam logic [11:0] REG_QID = 12'h008;
+  localparam logic [11:0] REG_BASE_LOW = 12'h00C;
+  localparam logic [11:0] REG_BASE_HIGH = 12'h010;
+  localparam logic [11:0] REG_SIZE = 12'h014;
+  localparam logic [11:0] REG_FUNC_CLASS = 12'h018;
+  localparam logic [11:0] REG_WEIGHTS = 12'h01C;
+  localparam logic [11:0] REG_RESULT0 = 12'h020;
+  localparam logic [11:0] REG_RESULT1 = 12'h024;
+  localparam logic [31:0] ID_VALUE = 32'h5351_4601;
+
+  // clock source rules for clk_core_north
+  localparam int SOURCE_ANY = 0;
+  localparam int SOURCE_A = 1;
+  localparam int SOURCE_B = 2;
+
+  // clocks
+  logic    clk_a = 0;
+  logic    clk_b = 0;
+  logic    clk_fab = 0;
+  logic    pclk = 0;
+  bit      clk_a_run = 1;
+  bit      clk_a_stopped = 0;
+  realtime clk_a_high = 0.556;
+  realtime clk_a_low = 0.555;
+  realtime clk_a_rise_time = -1.0;
+  realtime clk_b_rise_time = -1.0;
+  longint  clk_a_cycles = 0;
+
+  // resets and power management
+  logic rst_core_n = 0;
+  logic rst_apb_n = 0;
+  logic rst_fab_n;
+  logic pm_low_req = 0;
+  logic pm_low_ack;
+  logic test_mode = 0;
+
+  // block ports
+  logic                         clk_core_north;
+  logic                         clk_core_south;
+  logic                         db_valid;
+  logic                         db_ready;
+  logic [QID_WIDTH-1:0]         db_qid;
+  logic [TAIL_WIDTH-1:0]        db_tail;
+  logic                         rd_valid;
+  logic                         rd_ready;
+  logic [51:6]                  rd_addr;
+  logic [LEN_WIDTH-1:0]         rd_len;
+  logic [TAG_WIDTH-1:0]         rd_tag;
+  logic [FUNC_WIDTH-1:0]        rd_func;
+  logic                         cpl_valid;
+  logic [TAG_WIDTH-1:0]         cpl_tag;
+  logic [BEAT_WIDTH-1:0]        cpl_beat;
+  logic [BEAT_DATA_WIDTH-1:0]   cpl_data;
+  logic                         ent_valid;
+  logic                         ent_ready;
+  logic [ENTRY_WIDTH-1:0]       ent_data;
+  logic [QID_WIDTH-1:0]         ent_qid;
+  logic                         hd_valid;
+  logic [QID_WIDTH-1:0]         hd_qid;
+  logic [TAIL_WIDTH-1:0]        hd_head;
+  logic                         apb_psel;
+  logic                         apb_penable;
+  logic                         apb_pwrite;
+  logic [11:0]                  apb_paddr;
+  logic [31:0]                  apb_pwdata;
+  logic [31:0]                  apb_prdata;
+  logic                         apb_pready;
+  logic                         apb_pslverr;
+  logic [FABRIC_DATA_WIDTH-1:0] fab_in_data;
+  logic [FABRIC_CTL_WIDTH-1:0]  fab_in_ctl;
+  logic [FABRIC_DATA_WIDTH-1:0] fab_out_data;
+  logic [FABRIC_CTL_WIDTH-1:0]  fab_out_ctl;
+  logic [SCAN_CHAINS-1:0]       scan_out;
+
+  sqf dut (
+    .clk_a          (clk_a),
+    .clk_b          (clk_b),
+    .clk_fab        (clk_fab),
+    .pclk           (pclk),
+    .clk_core_north (clk_core_north),
+    .clk_core_south (clk_core_south),
+    .rst_core_n     (rst_core_n),
+    .rst_fab_n      (rst_fab_n),
+    .rst_apb_n      (rst_apb_n),
+    .pm_low_req     (pm_low_req),
+    .pm_low_ack     (pm_low_ack),
+    .db_valid       (db_valid),
+    .db_ready       (db_ready),
+    .db_qid         (db_qid),
+    .db_tail        (db_tail),
+    .rd_valid       (rd_valid),
+    .rd_ready       (rd_ready),
+    .rd_addr        (rd_addr),
+    .rd_len         (rd_len),
+    .rd_tag         (rd_tag),
+    .rd_func        (rd_func),
+    .cpl_valid      (cpl_valid),
+    .cpl_tag        (cpl_tag),
+    .cpl_beat       (cpl_beat),
+    .cpl_data       (cpl_data),
+    .ent_valid      (ent_valid),
+    .ent_ready      (ent_ready),
+    .ent_data       (ent_data),
+    .ent_qid        (ent_qid),
+    .hd_valid       (hd_valid),
+    .hd_qid         (hd_qid),
+    .hd_head        (hd_head),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .fab_in_data    (fab_in_data),
+    .fab_in_ctl     (fab_in_ctl),
+    .fab_out_data   (fab_out_data),
+    .fab_out_ctl    (fab_out_ctl),
+    .test_mode      (test_mode),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  // neighbours on the north edge
+  sqf_host u_host (
+    .clk       (clk_core_north),
+    .db_valid  (db_valid),
+    .db_ready  (db_ready),
+    .db_qid    (db_qid),
+    .db_tail   (db_tail),
+    .rd_valid  (rd_valid),
+    .rd_ready  (rd_ready),
+    .rd_addr   (rd_addr),
+    .rd_len    (rd_len),
+    .rd_tag    (rd_tag),
+    .rd_func   (rd_func),
+    .cpl_valid (cpl_valid),
+    .cpl_tag   (cpl_tag),
+    .cpl_beat  (cpl_beat),
+    .cpl_data  (cpl_data)
+  );
+
+  // neighbours on the south edge
+  sqf_command_processor u_processor (
+    .clk       (clk_core_south),
+    .ent_valid (ent_valid),
+    .ent_ready (ent_ready),
+    .ent_data  (ent_data),
+    .ent_qid   (ent_qid),
+    .hd_valid  (hd_valid),
+    .hd_qid    (hd_qid),
+    .hd_head   (hd_head)
+  );
+
+  sqf_apb_master u_apb (
+    .pclk        (pclk),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // buffer fabric on the west and east edges
+  sqf_fabric_monitor u_fabric (
+    .clk          (clk_fab),
+    .rst_n        (rst_fab_n),
+    .fab_in_data  (fab_in_data),
+    .fab_in_ctl   (fab_in_ctl),
+    .fab_out_data (fab_out_data),
+    .fab_out_ctl  (fab_out_ctl)
+  );
+
+  // clk_a, the core PLL; it stops only after a whole low phase
+  initial begin
+    #0.3ns;
+    forever begin
+      if (!clk_a_run) begin
+        clk_a_stopped = 1;
+        wait (clk_a_run);
+        clk_a_stopped = 0;
+      end
+      clk_a_rise_time = $realtime;
+      clk_a = 1;
+      clk_a_cycles++;
+      #(clk_a_high);
+      clk_a = 0;
+      #(clk_a_low);
+    end
+  end
+
+  // clk_b, the always-on PLL, 0.4 ns away from clk_a's edges
+  initial begin
+    #0.7ns;
+    forever begin
+      clk_b_rise_time = $realtime;
+      clk_b = 1;
+      #1.111ns;
+      clk_b = 0;
+      #1.111ns;
+    end
+  end
+
+  initial begin
+    #0.21ns;
+    forever begin
+      clk_fab = 1;
+      #0.5ns;
+      clk_fab = 0;
+      #0.5ns;
+    end
+  end
+
+  initial begin
+    #1.7ns;
+    forever begin
+      pclk = 1;
+      #5ns;
+      pclk = 0;
+      #5ns;
+    end
+  end
+
+  // clk_core_north: phases, source and cycle count
+  bit      phase_watch = 0;
+  bit      source_watch = 0;
+  int      source_rule = SOURCE_A;
+  int      core_phase_min = 1000000;
+  int      phase_limit = 555;
+  realtime core_edge_time = -1.0;
+  bit      core_from_a = 0;
+  bit      core_from_b = 0;
+  bit      ack_at_last_edge = 0;
+
+  always @(clk_core_north) begin
+    realtime now;
+    int      phase;
+    now = $realtime;
+    if (phase_watch && core_edge_time >= 0.0) begin
+      phase = $rtoi((now - core_edge_time) * 1000.0 + 0.5);
+      if (phase < core_phase_min) begin
+        core_phase_min = phase;
+      end
+      if (phase < phase_limit) begin
+        fail($sformatf("clk_core_north phase of %0d ps, shorter than clk_a's %0d ps", phase, phase_limit));
+      end
+    end
+    core_edge_time = now;
+    if (clk_core_north === 1'b1) begin
+      cycle++;
+      core_from_a = (now == clk_a_rise_time);
+      core_from_b = (now == clk_b_rise_time);
+      if (source_watch) begin
+        if (!core_from_a && !core_from_b) begin
+          fail("clk_core_north rises with neither clk_a nor clk_b");
+        end else if (source_rule == SOURCE_A && !core_from_a) begin
+          fail("clk_core_north follows clk_b where clk_a is the source");
+        end else if (source_rule == SOURCE_B && !core_from_b) begin
+          fail("clk_core_north follows clk_a where clk_b is the source");
+        end
+        if (ack_at_last_edge && pm_low_ack === 1'b1 && !core_from_b) begin
+          fail("pm_low_ack is high while clk_b does not drive clk_core");
+        end
+      end
+      ack_at_last_edge = (pm_low_ack === 1'b1);
+    end
+  end
+
+  // pm_low_ack must stay low while nothing asks for LOW
+  bit ack_watch = 0;
+  bit ack_low_rule = 1;
+
+  always @(posedge clk_b) begin
+    if (ack_watch && ack_low_rule && pm_low_ack !== 1'b0) begin
+      fail("pm_low_ack is high although pm_low_req is low");
+    end
+  end
+
+  // outputs stay quiet from a core reset until the sweep ends
+  bit     quiet_watch = 0;
+  int     quiet_skip = 0;
+  bit     reset_released = 0;
+  bit     ready_fell = 0;
+  bit     sweep_upper_check = 1;
+  longint release_cycle = 0;
+  longint sweep_cycles = -1;
+
+  initial begin
+    forever begin
+      @(posedge clk_core_north);
+      #50ps;
+      quiet_step();
+    end
+  end
+
+  function automatic void quiet_step();
+    if (!quiet_watch) begin
+      return;
+    end
+    if (quiet_skip > 0) begin
+      quiet_skip--;
+      return;
+    end
+    if (!db_ready) begin
+      ready_fell = 1;
+    end else if (reset_released && ready_fell) begin
+      quiet_watch = 0;
+      ports_open = 1;
+      sweep_cycles = cycle - release_cycle;
+      note($sformatf("sweep over, db_ready high %0d cycles after rst_core_n rose", sweep_cycles));
+      if (sweep_cycles < 256) begin
+        fail($sformatf("db_ready high %0d cycles after the core reset, before a 256-cycle sweep", sweep_cycles));
+      end
+      if (sweep_upper_check && sweep_cycles > 320) begin
+        fail($sformatf("db_ready high only %0d cycles after the core reset", sweep_cycles));
+      end
+      return;
+    end else begin
+      fail("db_ready high during a core reset");
+      ready_fell = 1;
+    end
+    if (rd_valid !== 1'b0 || ent_valid !== 1'b0 || hd_valid !== 1'b0) begin
+      fail($sformatf("valid output during a core reset or sweep (rd %b ent %b hd %b)", rd_valid, ent_valid, hd_valid));
+    end
+  endfunction
+
+  // run settings
+  string  test_name = "workload";
+  int     seed = 1;
+  real    period_ns = 1.111;
+  longint watchdog_ns = 200000;
+  longint next_page = 40'h9C_3A50_0000;
+  bit     test_start = 0;
+
+  // watchdog
+  initial begin
+    #1ns;
+    #(watchdog_ns * 1ns);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+    finish_test();
+  end
+
+  initial begin
+    forever begin
+      #1us;
+      if (errors > 20) begin
+        finish_test();
+      end
+    end
+  end
+
+  task automatic finish_test();
+    $display("FIGURE core_phase_ps %0d", core_phase_min);
+    $display("entries %0d, reads %0d, head reports %0d, doorbells %0d, beats %0d",
+             entries_delivered, reads_issued, heads_reported, u_host.doorbells_accepted, u_host.beats_sent);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core_north);
+  endtask
+
+  task automatic wait_entries(longint count, longint timeout_cycles);
+    longint start;
+    start = cycle;
+    while (entries_delivered < count) begin
+      wait_core(16);
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("only %0d of %0d entries delivered after %0d cycles", entries_delivered, count, timeout_cycles));
+        report_outstanding();
+        finish_test();
+      end
+    end
+  endtask
+
+  // wait for the sweep that follows a core reset
+  task automatic wait_sweep(int timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (quiet_watch && $realtime < limit) begin
+      #10ns;
+    end
+    if (quiet_watch) begin
+      fail("db_ready never rose after the core reset");
+      finish_test();
+    end
+  endtask
+
+  // stop new traffic and wait until every rung entry has been read, delivered and reported
+  task automatic drain(longint timeout_cycles);
+    longint start;
+    u_host.traffic = 0;
+    start = cycle;
+    while (!(u_host.idle() && quiet())) begin
+      wait_core(16);
+      if (cycle - start > timeout_cycles) begin
+        fail($sformatf("traffic did not drain in %0d cycles", timeout_cycles));
+        report_outstanding();
+        finish_test();
+      end
+    end
+  endtask
+
+  // APB registers, with a copy of what was written
+  logic [31:0] shadow [16];
+  bit          shadow_valid [16];
+
+  task automatic forget_shadow();
+    for (int index = 0; index < 16; index++) begin
+      shadow_valid[index] = 0;
+    end
+  endtask
+
+  task automatic register_write(logic [11:0] address, logic [31:0] data);
+    bit error;
+    u_apb.write(address, data, error);
+    if (error) begin
+      fail($sformatf("APB write of %h to %h answered with an error", data, address));
+    end
+    shadow[address[5:2]] = data;
+    shadow_valid[address[5:2]] = 1;
+  endtask
+
+  task automatic register_set(logic [11:0] address, logic [31:0] data);
+    if (!(shadow_valid[address[5:2]] && shadow[address[5:2]] == data)) begin
+      register_write(address, data);
+    end
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    u_apb.read(address, data, error);
+    if (error) begin
+      fail($sformatf("APB read of %h answered with an error", address));
+    end
+  endtask
+
+  task automatic register_expect(logic [11:0] address, logic [31:0] expected_value, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    register_read(address, data);
+    if ((data & mask) !== (expected_value & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected_value, mask));
+    end
+  endtask
+
+  // the error bit of the last command; busy may still show the handshake returning to idle
+  task automatic command_status_expect(bit error);
+    register_expect(REG_COMMAND, {30'd0, error, 1'b0}, 32'hFFFF_FFFE);
+  endtask
+
+  task automatic command(logic [2:0] op, output bit error);
+    u_apb.write(REG_COMMAND, {29'd0, op}, error);
+  endtask
+
+  task automatic command_expect(logic [2:0] op, bit expect_error, string what);
+    bit error;
+    command(op, error);
+    if (error !== expect_error) begin
+      fail($sformatf("%s: apb_pslverr %b, expected %b", what, error, expect_error));
+    end
+  endtask
+
+  // load the queue registers for a CREATE and return the ring's page
+  task automatic queue_registers(int qid, int size, int func, int class_code, output longint base_page);
+    logic [11:0] addresses [5];
+    logic [31:0] values [5];
+    base_page = next_page;
+    next_page += (size + PAGE_ENTRIES - 1) / PAGE_ENTRIES + 1;
+    addresses = '{REG_QID, REG_BASE_LOW, REG_BASE_HIGH, REG_SIZE, REG_FUNC_CLASS};
+    values = '{32'(qid), base_page[31:0], {24'd0, base_page[39:32]}, 32'(size - 1), {22'd0, class_code[1:0], func[7:0]}};
+    for (int index = 0; index < 5; index++) begin
+      register_set(addresses[index], values[index]);
+    end
+  endtask
+
+  task automatic queue_create(int qid, int size, int func, int class_code, bit expect_error = 0);
+    longint base_page;
+    bit     error;
+    queue_registers(qid, size, func, class_code, base_page);
+    command(COMMAND_CREATE, error);
+    if (error !== expect_error) begin
+      fail($sformatf("CREATE of queue %0d: apb_pslverr %b, expected %b", qid, error, expect_error));
+    end
+    if (!error) begin
+      void'(ring_create(qid, base_page, size, func, class_code));
+    end
+  endtask
+
+  task automatic queue_delete(int qid, bit expect_error = 0);
+    bit error;
+    register_set(REG_QID, qid);
+    command(COMMAND_DELETE, error);
+    if (error !== expect_error) begin
+      fail($sformatf("DELETE of queue %0d: apb_pslverr %b, expected %b", qid, error, expect_error));
+    end
+    if (!error) begin
+      ring_delete(qid);
+    end
+  endtask
+
+  task automatic results_read(output logic [31:0] result0, output logic [31:0] result1);
+    logic [31:0] results [2];
+    for (int index = 0; index < 2; index++) begin
+      register_read(REG_RESULT0 + 12'(4 * index), results[index]);
+    end
+    result0 = results[0];
+    result1 = results[1];
+  endtask
+
+  task automatic queue_read(int qid, output logic [31:0] result0, output logic [31:0] result1);
+    register_set(REG_QID, qid);
+    command_expect(COMMAND_READ_QUEUE, 0, $sformatf("READ_QUEUE of queue %0d", qid));
+    results_read(result0, result1);
+  endtask
+
+  // READ_QUEUE against the model, once the queue is quiet
+  task automatic queue_expect(int qid);
+    logic [31:0] result0;
+    logic [31:0] result1;
+    logic [31:0] expect0;
+    logic [31:0] expect1;
+    int          id;
+    queue_read(qid, result0, result1);
+    id = queue_ring[qid];
+    if (id < 0) begin
+      return;
+    end
+    if (rings[id].live) begin
+      expect0 = {rings[id].rung_tail[15:0], rings[id].fetch_head[15:0]};
+      expect1 = {6'd0, rings[id].class_code[1:0], rings[id].func[7:0], 16'(rings[id].size - 1)};
+      if (result0 !== expect0 || result1 !== expect1) begin
+        fail($sformatf("READ_QUEUE of queue %0d gives %h %h, expected %h %h", qid, result1, result0, expect1, expect0));
+      end
+    end else if (result1[15:0] !== 16'd0) begin
+      fail($sformatf("READ_QUEUE of deleted or stopped queue %0d gives size %0d", qid, result1[15:0]));
+    end
+  endtask
+
+  task automatic status_read(output logic [31:0] result0, output logic [31:0] result1);
+    command_expect(COMMAND_READ_STATUS, 0, "READ_STATUS");
+    results_read(result0, result1);
+  endtask
+
+  // READ_STATUS against the model's counters
+  task automatic status_expect();
+    logic [31:0] result0;
+    logic [31:0] result1;
+    status_read(result0, result1);
+    if (result0 !== {16'(expected_drop_tag), 16'(expected_drop_doorbell)}) begin
+      fail($sformatf("READ_STATUS drops: tag %0d doorbell %0d, expected %0d and %0d",
+                     result0[31:16], result0[15:0], expected_drop_tag, expected_drop_doorbell));
+    end
+    if (result1[31] !== expected_stopped || result1[30:10] !== '0
+        || (expected_stopped && result1[9:0] !== 10'(expected_stopped_qid))) begin
+      fail($sformatf("READ_STATUS stopped %b queue %0d, expected %b queue %0d",
+                     result1[31], result1[9:0], expected_stopped, expected_stopped_qid));
+    end
+  endtask
+
+  task automatic weights_set(int weight_high, int weight_medium, int weight_low);
+    register_set(REG_WEIGHTS, {8'd0, weight_low[7:0], weight_medium[7:0], weight_high[7:0]});
+    command_expect(COMMAND_SET_WEIGHTS, 0, "SET_WEIGHTS");
+  endtask
+
+  // distinct random queue numbers, apart from the admin queue and those a test keeps for itself
+  bit reserved [QUEUES];
+
+  task automatic pick_queues(int count, int bank, ref int qids [$]);
+    int qid;
+    bit taken [QUEUES];
+    foreach (qids[index]) begin
+      taken[qids[index]] = 1;
+    end
+    while (count > 0) begin
+      qid = $urandom_range(QUEUES - 1);
+      if (bank >= 0) begin
+        qid = {qid[9:2], bank[1:0]};
+      end
+      if (!taken[qid] && !reserved[qid] && qid != 0) begin
+        taken[qid] = 1;
+        qids.push_back(qid);
+        count--;
+      end
+    end
+  endtask
+
+  // create queues for traffic, with mixed sizes, classes and depths
+  task automatic traffic_queues(int qids [$], int depth_max);
+    int sizes [6] = '{32, 48, 64, 100, 128, 256};
+    foreach (qids[index]) begin
+      queue_create(qids[index], sizes[$urandom_range(5)], $urandom_range(255), $urandom_range(3));
+      u_host.traffic_queues.push_back(qids[index]);
+      u_host.depth[qids[index]] = 1 + $urandom_range(depth_max - 1);
+    end
+  endtask
+
+  // power-up: every reset asserted, then released in turn
+  task automatic power_on(bit low_start);
+    model_start();
+    forget_shadow();
+    for (int qid = 0; qid < QUEUES; qid++) begin
+      reserved[qid] = 0;
+    end
+    pm_low_req = low_start;
+    clk_a_run = !low_start;
+    rst_core_n = 0;
+    rst_apb_n = 0;
+    quiet_watch = 1;
+    quiet_skip = 4;
+    reset_released = 0;
+    ready_fell = 0;
+    source_rule = low_start ? SOURCE_ANY : SOURCE_A;
+    ack_low_rule = !low_start;
+    #15ns;
+    phase_watch = 1;
+    source_watch = 1;
+    ack_watch = 1;
+    #5ns;
+    u_fabric.reset_request = 0;
+    #10ns;
+    rst_core_n = 1;
+    reset_released = 1;
+    release_cycle = cycle;
+    #30ns;
+    rst_apb_n = 1;
+    if (!low_start) begin
+      wait_sweep(2000);
+    end
+  endtask
+
+  // a core reset in mid-traffic, with a doorbell and a queue command in the first cycle after it
+  task automatic core_reset_in_traffic(int doorbell_qid, int create_qid);
+    longint base_page;
+    bit     error;
+
+    // prepare a CREATE that the sweep must refuse
+    queue_registers(create_qid, 64, 8'h3C, CLASS_HIGH, base_page);
+
+    // assert in mid-traffic; the PCIe controller drops its reads
+    @(posedge clk_a);
+    #0.3ns;
+    note("rst_core_n asserted");
+    u_host.stop_doorbells();
+    u_host.serve = 0;
+    u_host.drop_reads();
+    u_host.hold_check = 0;
+    u_processor.hold_check = 0;
+    quiet_watch = 1;
+    quiet_skip = 4;
+    reset_released = 0;
+    ready_fell = 0;
+    rst_core_n = 0;
+    #20ns;
+
+    // release, with a doorbell and beats waiting at the ports
+    core_reset();
+    u_processor.forget_held();
+    u_host.ring_tail(doorbell_qid, 5);
+    u_host.junk_beats = 1;
+    rst_core_n = 1;
+    reset_released = 1;
+    release_cycle = cycle;
+    note("rst_core_n released");
+    fork
+      begin
+        command(COMMAND_CREATE, error);
+        if (!error) begin
+          fail("CREATE during the sweep was accepted");
+        end
+      end
+      begin
+        wait_core(200);
+        u_host.junk_beats = 0;
+      end
+    join
+    wait_sweep(3000);
+
+    // first command after the sweep
+    command(COMMAND_CREATE, error);
+    if (error) begin
+      fail("CREATE right after the sweep answered with an error");
+    end else begin
+      void'(ring_create(create_qid, base_page, 64, 8'h3C, CLASS_HIGH));
+    end
+    wait_core(32);
+    if (u_host.doorbells.size() != 0 || db_valid) begin
+      fail("doorbell waiting since the core reset was not taken after the sweep");
+    end
+    u_host.serve = 1;
+    u_host.hold_check = 1;
+    u_processor.hold_check = 1;
+    status_expect();
+  endtask
+
+  // FULL to LOW: ask, wait for the acknowledge, then stop the core PLL
+  task automatic go_low();
+    realtime limit;
+    source_rule = SOURCE_ANY;
+    ack_low_rule = 0;
+    pm_low_req = 1;
+    limit = $realtime + 2000.0;
+    while (pm_low_ack !== 1'b1 && $realtime < limit) begin
+      #1ns;
+    end
+    if (pm_low_ack !== 1'b1) begin
+      fail("pm_low_ack did not rise within 2 us of pm_low_req");
+      finish_test();
+    end
+    source_rule = SOURCE_B;
+    repeat ($urandom_range(10)) @(posedge clk_a);
+    clk_a_run = 0;
+    wait (clk_a_stopped);
+  endtask
+
+  // LOW to FULL: start the core PLL, let it run, then withdraw the request
+  task automatic go_full();
+    realtime limit;
+    int      edges;
+    clk_a_run = 1;
+    repeat (16 + $urandom_range(24)) @(posedge clk_a);
+    source_rule = SOURCE_ANY;
+    pm_low_req = 0;
+    limit = $realtime + 2000.0;
+    while (pm_low_ack !== 1'b0 && $realtime < limit) begin
+      #1ns;
+    end
+    if (pm_low_ack !== 1'b0) begin
+      fail("pm_low_ack did not fall within 2 us of pm_low_req falling");
+      finish_test();
+    end
+    edges = 0;
+    while (!core_from_a && edges < 64) begin
+      @(posedge clk_core_north);
+      edges++;
+    end
+    if (!core_from_a) begin
+      fail("clk_core does not follow clk_a again after LOW");
+    end
+    source_rule = SOURCE_A;
+    ack_low_rule = 1;
+  endtask
+
+  // test: sustained traffic at 120-cycle read latency
+  task automatic test_workload();
+    int  qids [$];
+    real rate;
+    power_on(0);
+    weights_set(4, 2, 1);
+    queue_create(0, 64, 8'h00, CLASS_URGENT);
+    u_host.traffic_queues.push_back(0);
+    u_host.depth[0] = 2;
+    pick_queues(47, -1, qids);
+    traffic_queues(qids, 8);
+    u_host.latency = 120;
+    u_host.interleave = 2;
+    u_host.traffic = 1;
+    note("workload: 48 queues, 120-cycle reads");
+    wait_entries(1500, 20000);
+    u_processor.start_measure();
+    wait_entries(1500 + 6000, 40000);
+    rate = u_processor.cycles_per_entry();
+    u_processor.measure = 0;
+    note($sformatf("steady state: %0d entries, %.4f cycles per entry", u_processor.measured, rate));
+    drain(20000);
+    for (int index = 0; index < 8; index++) begin
+      queue_expect(qids[index]);
+    end
+    queue_expect(0);
+    status_expect();
+    $display("reads by class: urgent %0d, high %0d, medium %0d, low %0d",
+             reads_by_class[0], reads_by_class[1], reads_by_class[2], reads_by_class[3]);
+    $display("FIGURE cycles_per_entry %.2f", rate);
+  endtask
+
+  // test: doorbell to first read on an idle block
+  task automatic test_latency();
+    int qids [8] = '{0, 5, 10, 15, 300, 812, 644, 1023};
+    int classes [8] = '{0, CLASS_URGENT, CLASS_HIGH, CLASS_MEDIUM, CLASS_LOW, CLASS_LOW, CLASS_HIGH, CLASS_LOW};
+    int worst;
+    int latency;
+    power_on(0);
+    for (int index = 0; index < 8; index++) begin
+      queue_create(qids[index], 64, index + 1, classes[index]);
+    end
+    worst = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 8; index++) begin
+        drain(2000);
+        wait_core(40);
+        u_host.ring(qids[index], 1 + round);
+        wait_core(40);
+        if (u_host.first_read_cycle < 0 || u_host.last_doorbell_qid != qids[index]) begin
+          fail($sformatf("no read within 40 cycles of a doorbell to idle queue %0d", qids[index]));
+          continue;
+        end
+        latency = int'(u_host.first_read_cycle - u_host.doorbell_cycle);
+        note($sformatf("queue %0d: doorbell to read %0d cycles", qids[index], latency));
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+    end
+    drain(2000);
+    if (worst > 12) begin
+      fail($sformatf("doorbell to first read takes %0d cycles, more than 12", worst));
+    end
+    $display("FIGURE doorbell_to_read_cycles %0d", worst);
+  endtask
+
+  // test: ten FULL to LOW switches and back under sustained traffic
+  task automatic test_switch();
+    int qids [$];
+    power_on(0);
+    pick_queues(24, -1, qids);
+    traffic_queues(qids, 8);
+    u_host.traffic = 1;
+    u_host.read_ready_percent = 90;
+    u_processor.ready_percent = 95;
+    wait_core(1000);
+    for (int round = 1; round <= 10; round++) begin
+      wait_core(200 + $urandom_range(200));
+      go_low();
+      note($sformatf("switch %0d: LOW", round));
+      wait_core(200 + $urandom_range(200));
+      go_full();
+      note($sformatf("switch %0d: FULL", round));
+    end
+    wait_core(300);
+    drain(20000);
+    status_expect();
+  endtask
+
+  // test: core reset alone, in mid-traffic
+  task automatic test_reset_core();
+    int qids [$];
+    power_on(0);
+    pick_queues(24, -1, qids);
+    traffic_queues(qids, 8);
+    u_host.traffic = 1;
+    u_host.read_ready_percent = 85;
+    u_host.beat_idle_percent = 10;
+    u_processor.ready_percent = 80;
+    wait_core(2500);
+    core_reset_in_traffic(qids[0], qids[1]);
+    u_host.traffic_queues.delete();
+    u_host.traffic_queues.push_back(qids[1]);
+    qids.delete(0);
+    qids.delete(0);
+    traffic_queues(qids, 8);
+    u_host.traffic = 1;
+    wait_core(2000);
+    drain(20000);
+    queue_expect(qids[0]);
+    status_expect();
+  endtask
+
+  // test: fabric reset alone, in mid-traffic
+  task automatic test_reset_fab();
+    int     qids [$];
+    longint zero_before;
+    power_on(0);
+    pick_queues(16, -1, qids);
+    traffic_queues(qids, 8);
+    u_host.traffic = 1;
+    u_host.read_ready_percent = 90;
+    u_processor.ready_percent = 85;
+    u_fabric.all_words = 1;
+    for (int round = 0; round < 3; round++) begin
+      wait_core(300 + $urandom_range(500));
+      zero_before = u_fabric.zero_checked;
+      u_fabric.reset_request = 1;
+      repeat (4 + $urandom_range(6)) @(posedge clk_fab);
+      u_fabric.reset_request = 0;
+      repeat (8) @(posedge clk_fab);
+      note($sformatf("fabric reset %0d done", round));
+      if (u_fabric.zero_checked == zero_before) begin
+        fail("fabric reset not observed");
+      end
+    end
+
+    // hold ent_ready low until the 128 buffer rows are full
+    foreach (qids[index]) begin
+      u_host.depth[qids[index]] = 31;
+    end
+    u_processor.ready_percent = 0;
+    wait_core(1200);
+    note($sformatf("entry port held off: %0d entries read and not delivered", entries_owed));
+    if (entries_owed < 120) begin
+      fail($sformatf("only %0d entries read while the entry port was held off", entries_owed));
+    end
+    u_processor.ready_percent = 85;
+    wait_core(500);
+
+    // hold rd_ready low: requests wait unchanged and the planner fills
+    u_host.read_ready_percent = 0;
+    wait_core(400);
+    u_host.read_ready_percent = 90;
+    wait_core(500);
+    drain(20000);
+    status_expect();
+  endtask
+
+  // test: APB reset alone, in mid-traffic and in the middle of a command
+  task automatic test_reset_apb();
+    int          qids [$];
+    int          pending_qid;
+    longint      base_page;
+    bit          error;
+    logic [31:0] data;
+    logic [31:0] result0;
+    logic [31:0] result1;
+    power_on(0);
+    pick_queues(17, -1, qids);
+    pending_qid = qids.pop_back();
+    traffic_queues(qids, 8);
+    u_host.traffic = 1;
+    u_processor.ready_percent = 85;
+    wait_core(800);
+
+    // reset while a CREATE waits for clk_core
+    queue_registers(pending_qid, 32, 8'hA7, CLASS_MEDIUM, base_page);
+    fork
+      begin
+        command(COMMAND_CREATE, error);
+      end
+      begin
+        wait (apb_penable && apb_paddr == REG_COMMAND);
+        @(posedge pclk);
+        #50ps;
+        note("rst_apb_n asserted during a CREATE");
+        u_apb.abort = 1;
+        rst_apb_n = 0;
+      end
+    join
+    if (u_apb.completed) begin
+      note("the CREATE finished before the reset");
+    end
+    repeat (5) @(posedge pclk);
+    #50ps;
+    u_apb.abort = 0;
+    rst_apb_n = 1;
+    u_apb.mark_aligned();
+
+    // a read in the first cycle after the reset must wait out the synchronizer
+    u_apb.read(REG_ID, data, error);
+    if (error || data !== ID_VALUE) begin
+      fail($sformatf("first APB read after the reset gives %h, error %b", data, error));
+    end
+    if (u_apb.waits < 1) begin
+      fail("APB read completed while the APB logic was still in reset");
+    end
+    forget_shadow();
+
+    // the command parameters keep their contents through the reset
+    register_expect(REG_QID, pending_qid);
+    register_expect(REG_SIZE, 32'd31);
+
+    // the CREATE taken by clk_core before the reset has completed there
+    queue_read(pending_qid, result0, result1);
+    if (result1 !== {6'd0, CLASS_MEDIUM, 8'hA7, 16'd31} || result0 !== 32'd0) begin
+      fail($sformatf("queue %0d after the interrupted CREATE reads %h %h", pending_qid, result1, result0));
+    end else begin
+      void'(ring_create(pending_qid, base_page, 32, 8'hA7, CLASS_MEDIUM));
+      u_host.traffic_queues.push_back(pending_qid);
+    end
+
+    // second reset, held over a read that starts while the reset is asserted
+    wait_core(500);
+    @(posedge pclk);
+    #50ps;
+    rst_apb_n = 0;
+    repeat (3) @(posedge pclk);
+    #50ps;
+    u_apb.mark_aligned();
+    fork
+      begin
+        u_apb.read(REG_ID, data, error);
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        #50ps;
+        rst_apb_n = 1;
+      end
+    join
+    if (error || data !== ID_VALUE) begin
+      fail($sformatf("APB read held over the reset gives %h, error %b", data, error));
+    end
+    if (u_apb.waits < 4) begin
+      fail($sformatf("APB read held over the reset waited %0d cycles, less than the reset and its synchronizer", u_apb.waits));
+    end
+    forget_shadow();
+    wait_core(1000);
+    drain(20000);
+    queue_expect(pending_qid);
+    status_expect();
+  endtask
+
+  // test: single-entry doorbells in one class, completions out of order
+  task automatic test_single_entry();
+    longint start_entries;
+    real    rate;
+    power_on(0);
+    for (int qid = 128; qid < 256; qid++) begin
+      queue_create(qid, 2, qid & 255, CLASS_MEDIUM);
+      u_host.traffic_queues.push_back(qid);
+      u_host.depth[qid] = 1;
+    end
+    for (int qid = 1; qid <= 8; qid++) begin
+      queue_create(qid, 16, qid, CLASS_MEDIUM);
+      u_host.traffic_queues.push_back(qid);
+      u_host.depth[qid] = 3;
+    end
+    u_host.batch_max = 1;
+    u_host.latency = 116;
+    u_host.latency_jitter = 8;
+    u_host.interleave = 64;
+    u_processor.ready_percent = 95;
+    u_host.traffic = 1;
+    wait_entries(500, 20000);
+    start_entries = entries_delivered;
+    u_processor.start_measure();
+    wait_entries(start_entries + 2500, 40000);
+    rate = u_processor.cycles_per_entry();
+    u_processor.measure = 0;
+    drain(20000);
+    for (int qid = 128; qid < 256; qid += 37) begin
+      queue_expect(qid);
+    end
+    status_expect();
+    $display("tags reissued within two cycles of taking their last beat: %0d, shortest gap %0d cycles",
+             tag_reuse_quick, tag_reuse_min);
+    if (tag_reuse_quick == 0) begin
+      fail("no tag was issued again within two cycles of taking its last beat");
+    end
+    $display("FIGURE single_entry_cycles_per_entry %.2f", rate);
+  endtask
+
+  // test: bad tails, disabled queues and unknown tags
+  task automatic test_bad_doorbell();
+    int qids [$];
+    int flood [$];
+    int ring_a;
+    int ring_c;
+    int ring_d;
+    logic [31:0] result0;
+    logic [31:0] result1;
+    power_on(0);
+    queue_create(20, 16, 8'h21, CLASS_HIGH);
+    queue_create(21, 16, 8'h22, CLASS_HIGH);
+    queue_create(22, 32, 8'h23, CLASS_LOW);
+    queue_create(23, 16, 8'h24, CLASS_MEDIUM);
+    for (int index = 0; index < 60; index++) begin
+      flood.push_back(27 + 4 * index);
+      queue_create(27 + 4 * index, 64, 8'h40, CLASS_LOW);
+    end
+    reserved[20] = 1;
+    reserved[700] = 1;
+    pick_queues(8, 0, qids);
+    traffic_queues(qids, 6);
+    u_host.doorbell_percent = 30;
+    u_host.read_ready_percent = 80;
+    u_host.traffic = 1;
+
+    // good traffic first
+    u_host.ring(20, 5);
+    u_host.ring(22, 3);
+    wait_core(400);
+
+    // tail equal to the ring size stops the queue
+    u_host.ring_tail(20, 16);
+    wait_core(100);
+    status_expect();
+    queue_expect(20);
+
+    // tail above the ring size
+    u_host.ring_tail(21, 200);
+    wait_core(100);
+    status_expect();
+
+    // never created, and stopped
+    u_host.ring_tail(700, 3);
+    wait_core(60);
+    u_host.ring_tail(20, 2);
+    wait_core(60);
+
+    // the same tail again fetches nothing
+    u_host.ring_tail(22, rings[queue_ring[22]].rung_tail);
+    wait_core(100);
+    status_expect();
+
+    // a bad tail right behind a good one, behind a full coalescer
+    foreach (flood[index]) begin
+      u_host.ring(flood[index], 1);
+    end
+    u_host.ring(23, 5);
+    u_host.ring_tail(23, 17);
+    drain(20000);
+    note($sformatf("queue 23: %0d of 5 entries read before the stop", rings[queue_ring[23]].fetch_head));
+    status_expect();
+
+    // unknown tags while no read is in flight
+    wait_core(50);
+    for (int index = 0; index < 5; index++) begin
+      u_host.raw_beats.push_back('{tag: $urandom_range(63), beat: $urandom_range(15)});
+    end
+    expected_drop_tag += 5;
+    wait_core(50);
+    status_expect();
+
+    // re-creating a stopped queue clears the stopped flag
+    queue_create(23, 16, 8'h25, CLASS_MEDIUM);
+    status_expect();
+    queue_create(20, 16, 8'h26, CLASS_HIGH);
+    u_host.ring(23, 6);
+    u_host.ring(20, 9);
+    u_host.traffic = 1;
+    wait_core(600);
+    drain(20000);
+    queue_expect(20);
+    queue_expect(23);
+    status_expect();
+  endtask
+
+  // test: registers, commands, errors and arbitration weights
+  task automatic test_apb();
+    int          spread [8] = '{1, 2, 255, 256, 511, 512, 1022, 1023};
+    int          classes [$];
+    int          start_count [4];
+    int          counts [4];
+    int          total;
+    logic [31:0] masks [6] = '{32'h3FF, 32'hFFFF_FFFF, 32'hFF, 32'hFFFF, 32'h3FF, 32'hFF_FFFF};
+    logic [11:0] writable [6] = '{REG_QID, REG_BASE_LOW, REG_BASE_HIGH, REG_SIZE, REG_FUNC_CLASS, REG_WEIGHTS};
+    logic [31:0] pattern;
+    logic [31:0] data;
+    bit          error;
+    real         share;
+    real         goal;
+    power_on(0);
+
+    // identity and reset values
+    register_expect(REG_ID, ID_VALUE);
+    register_expect(REG_COMMAND, 32'd0);
+    register_expect(REG_RESULT0, 32'd0);
+    register_expect(REG_RESULT1, 32'd0);
+
+    // read-write fields and their widths
+    for (int index = 0; index < 6; index++) begin
+      register_write(writable[index], 32'hFFFF_FFFF);
+      register_expect(writable[index], masks[index]);
+      pattern = $urandom;
+      register_write(writable[index], pattern);
+      register_expect(writable[index], pattern & masks[index]);
+      register_write(writable[index], 32'd0);
+      register_expect(writable[index], 32'd0);
+    end
+
+    // read-only and unused addresses
+    register_write(REG_ID, 32'd0);
+    register_expect(REG_ID, ID_VALUE);
+    register_write(REG_RESULT0, 32'hFFFF_FFFF);
+    register_expect(REG_RESULT0, 32'd0);
+    u_apb.read(12'h028, data, error);
+    if (!error) begin
+      fail("read of unlisted address 028 completed without apb_pslverr");
+    end
+    u_apb.write(12'hFFC, 32'hFFFF_FFFF, error);
+    if (!error) begin
+      fail("write to unlisted address FFC completed without apb_pslverr");
+    end
+    register_expect(REG_QID, 32'd0);
+    forget_shadow();
+
+    // commands and their errors
+    command_expect(COMMAND_NONE, 1, "command code 0");
+    command_status_expect(1);
+    command_expect(3'd6, 1, "command code 6");
+    command_expect(3'd7, 1, "command code 7");
+    queue_create(3, 8, 8'h5A, CLASS_HIGH);
+    command_status_expect(0);
+    queue_expect(3);
+    queue_create(3, 16, 8'h11, CLASS_LOW, 1);
+    command_status_expect(1);
+    queue_expect(3);
+    queue_create(4, 1, 8'h11, CLASS_LOW, 1);
+    queue_delete(9, 1);
+    queue_delete(3);
+    command_status_expect(0);
+    queue_expect(3);
+    queue_delete(3, 1);
+    queue_create(3, 40, 8'hC3, CLASS_URGENT);
+    queue_expect(3);
+
+    // every bank and row keeps its own queue
+    foreach (spread[index]) begin
+      queue_create(spread[index], 16 + 8 * index, 8'h80 + index, index % 4);
+    end
+    foreach (spread[index]) begin
+      queue_expect(spread[index]);
+    end
+    u_host.ring(3, 39);
+    foreach (spread[index]) begin
+      u_host.ring(spread[index], 5 + index);
+    end
+    drain(5000);
+    queue_expect(3);
+    foreach (spread[index]) begin
+      queue_expect(spread[index]);
+    end
+    status_expect();
+
+    // weighted round robin: high, medium and low queues in every bank, all kept busy
+    for (int class_code = CLASS_HIGH; class_code <= CLASS_LOW; class_code++) begin
+      for (int index = 0; index < 8; index++) begin
+        int qid;
+        qid = 64 + 32 * class_code + index;
+        queue_create(qid, 16, 8'h90, class_code);
+        u_host.traffic_queues.push_back(qid);
+        u_host.depth[qid] = 15;
+      end
+    end
+    weights_set(4, 2, 1);
+    register_expect(REG_WEIGHTS, 32'h0001_0204);
+    u_host.latency = 24;
+    u_host.traffic = 1;
+    wait_core(600);
+    for (int class_code = 0; class_code < 4; class_code++) begin
+      start_count[class_code] = reads_by_class[class_code];
+    end
+    wait_core(3000);
+    total = 0;
+    for (int class_code = 0; class_code < 4; class_code++) begin
+      counts[class_code] = reads_by_class[class_code] - start_count[class_code];
+      total += counts[class_code];
+    end
+    note($sformatf("reads with weights 4, 2, 1: high %0d, medium %0d, low %0d", counts[1], counts[2], counts[3]));
+    for (int class_code = CLASS_HIGH; class_code <= CLASS_LOW; class_code++) begin
+      goal = (class_code == CLASS_HIGH) ? 4.0 / 7.0 : (class_code == CLASS_MEDIUM) ? 2.0 / 7.0 : 1.0 / 7.0;
+      share = (total > 0) ? real'(counts[class_code]) / real'(total) : 0.0;
+      if (share < 0.75 * goal || share > 1.25 * goal) begin
+        fail($sformatf("class %0d has %.3f of the reads, expected %.3f for weights 4, 2, 1", class_code, share, goal));
+      end
+    end
+
+    // a weight of zero counts as one
+    weights_set(1, 0, 3);
+    wait_core(600);
+    for (int class_code = 0; class_code < 4; class_code++) begin
+      start_count[class_code] = reads_by_class[class_code];
+    end
+    wait_core(3000);
+    total = 0;
+    for (int class_code = 0; class_code < 4; class_code++) begin
+      counts[class_code] = reads_by_class[class_code] - start_count[class_code];
+      total += counts[class_code];
+    end
+    note($sformatf("reads with weights 1, 0, 3: high %0d, medium %0d, low %0d", counts[1], counts[2], counts[3]));
+    for (int class_code = CLASS_HIGH; class_code <= CLASS_LOW; class_code++) begin
+      goal = (class_code == CLASS_LOW) ? 3.0 / 5.0 : 1.0 / 5.0;
+      share = (total > 0) ? real'(counts[class_code]) / real'(total) : 0.0;
+      if (share < 0.75 * goal || share > 1.25 * goal) begin
+        fail($sformatf("class %0d has %.3f of the reads, expected %.3f for weights 1, 0, 3", class_code, share, goal));
+      end
+    end
+
+    // an urgent queue in every bank, deep enough to fill the buffer, takes nearly every grant
+    for (int index = 0; index < 4; index++) begin
+      queue_create(40 + index, 256, 8'h91, CLASS_URGENT);
+      u_host.traffic_queues.push_back(40 + index);
+      u_host.depth[40 + index] = 255;
+    end
+    wait_core(600);
+    for (int class_code = 0; class_code < 4; class_code++) begin
+      start_count[class_code] = reads_by_class[class_code];
+    end
+    wait_core(2000);
+    total = 0;
+    for (int class_code = 0; class_code < 4; class_code++) begin
+      counts[class_code] = reads_by_class[class_code] - start_count[class_code];
+      total += counts[class_code];
+    end
+    note($sformatf("reads with urgent queues busy: urgent %0d of %0d", counts[0], total));
+    if (total == 0 || real'(counts[0]) / real'(total) < 0.75) begin
+      fail($sformatf("urgent queues took only %0d of %0d reads", counts[0], total));
+    end
+    drain(20000);
+    status_expect();
+  endtask
+
+  // test: the fabric's two-cycle pass-through and its reset
+  task automatic test_fabric();
+    power_on(0);
+    u_fabric.all_words = 1;
+    repeat (600) @(posedge clk_fab);
+    u_fabric.reset_request = 1;
+    repeat (4) @(posedge clk_fab);
+    u_fabric.reset_request = 0;
+    repeat (300) @(posedge clk_fab);
+    u_fabric.reset_request = 1;
+    repeat (9) @(posedge clk_fab);
+    u_fabric.reset_request = 0;
+    repeat (300) @(posedge clk_fab);
+    note($sformatf("fabric: %0d cycles compared, %0d in reset", u_fabric.checked, u_fabric.zero_checked));
+    if (u_fabric.checked < 1000 || u_fabric.zero_checked < 8) begin
+      fail("fabric checker compared too few cycles");
+    end
+
+    // test_mode keeps clk_core on clk_a even when LOW is asked for
+    test_mode = 1;
+    wait_core(20);
+    pm_low_req = 1;
+    repeat (300) @(posedge clk_a);
+    if (pm_low_ack !== 1'b0) begin
+      fail("pm_low_ack rose while test_mode holds clk_core on clk_a");
+    end
+    pm_low_req = 0;
+    repeat (50) @(posedge clk_a);
+    test_mode = 0;
+    wait_core(50);
+  endtask
+
+  // test: delete and re-create a queue with reads in flight and a doorbell in a slot
+  task automatic test_delete();
+    int          qids [$];
+    int          flood [$];
+    int          target;
+    int          slot_doorbells;
+    bit          error;
+    logic [31:0] result0;
+    logic [31:0] result1;
+    power_on(0);
+    target = 9;
+    queue_create(target, 64, 8'h09, CLASS_HIGH);
+    for (int index = 0; index < 60; index++) begin
+      flood.push_back(13 + 4 * index);
+      queue_create(13 + 4 * index, 64, 8'h41, CLASS_LOW);
+    end
+    for (int bank = 0; bank < 4; bank += 2) begin
+      pick_queues(4, bank, qids);
+    end
+    traffic_queues(qids, 6);
+    u_host.latency = 400;
+    u_host.interleave = 4;
+    u_host.read_ready_percent = 85;
+    u_host.beat_idle_percent = 10;
+    u_processor.ready_percent = 80;
+    u_host.traffic = 1;
+    wait_core(600);
+
+    // reads of the target in flight
+    u_host.ring(target, 20);
+    wait_core(30);
+    if (head_order[target].size() == 0) begin
+      fail("no read of the target queue in flight before the delete");
+    end
+
+    // a full coalescer with the target's doorbell at its end, and DELETE on its way
+    foreach (flood[index]) begin
+      u_host.ring(flood[index], 1);
+    end
+    u_host.ring(target, 5);
+    register_set(REG_QID, target);
+    while (u_host.doorbells.size() > 20) begin
+      wait_core(1);
+    end
+    note("DELETE with reads in flight and a doorbell in a slot");
+    command(COMMAND_DELETE, error);
+    if (error) begin
+      fail("DELETE answered with an error");
+    end
+    if (expected[target].size() != 0 || head_order[target].size() != 0) begin
+      fail($sformatf("DELETE finished with %0d entries and %0d head reports of the queue still owed",
+                     expected[target].size(), head_order[target].size()));
+    end
+    ring_delete(target);
+
+    // the doorbell in the slot is dropped if it drained after the delete
+    status_read(result0, result1);
+    if (result0[15:0] == 16'(expected_drop_doorbell + 1)) begin
+      note("the doorbell waiting in a slot was dropped by the delete");
+      expected_drop_doorbell++;
+    end else begin
+      note("the doorbell in a slot drained before the delete reached its bank");
+    end
+    status_expect();
+    queue_expect(target);
+
+    // the new queue starts empty and reads only its own ring
+    queue_create(target, 32, 8'h99, CLASS_URGENT);
+    queue_expect(target);
+    u_host.ring(target, 10);
+    wait_core(300);
+
+    // delete with reads in flight and re-create at once
+    u_host.ring(target, 12);
+    wait_core(30);
+    queue_delete(target);
+    if (expected[target].size() != 0 || head_order[target].size() != 0) begin
+      fail("second DELETE finished with entries of the queue still owed");
+    end
+    queue_create(target, 16, 8'h77, CLASS_MEDIUM);
+    u_host.ring(target, 7);
+    u_host.traffic_queues.push_back(target);
+    wait_core(1500);
+    drain(20000);
+    queue_expect(target);
+    status_expect();
+  endtask
+
+  // test: power-up in LOW with clk_a stopped, then clk_a starts
+  task automatic test_powerup();
+    int      qids [$];
+    realtime limit;
+    int      edges;
+    sweep_upper_check = 0;
+    power_on(1);
+    #800ns;
+
+    // a core that left reset on clk_b alone runs in LOW, and says so
+    if (!quiet_watch && pm_low_ack !== 1'b1) begin
+      fail("core out of reset on clk_b with pm_low_req high, but pm_low_ack is low");
+    end
+    note("clk_a starts");
+    clk_a_run = 1;
+    repeat (40) @(posedge clk_a);
+    pm_low_req = 0;
+    limit = $realtime + 2000.0;
+    while (pm_low_ack !== 1'b0 && $realtime < limit) begin
+      #1ns;
+    end
+    if (pm_low_ack !== 1'b0) begin
+      fail("pm_low_ack still high 2 us after pm_low_req fell");
+    end
+    edges = 0;
+    while (!core_from_a && edges < 400) begin
+      @(posedge clk_core_north);
+      edges++;
+    end
+    if (!core_from_a) begin
+      fail("clk_core does not follow clk_a after power-up");
+      finish_test();
+    end
+    source_rule = SOURCE_A;
+    ack_low_rule = 1;
+    wait_sweep(5000);
+    pick_queues(16, -1, qids);
+    traffic_queues(qids, 8);
+    u_host.traffic = 1;
+    wait_core(2000);
+    drain(20000);
+    queue_expect(qids[0]);
+    status_expect();
+  endtask
+
+  // run settings from the plusargs, then the test
+  initial begin
+    int low_ps;
+    int period_ps;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    low_ps = period_ps / 2;
+    phase_limit = low_ps;
+    clk_a_low = real'(low_ps) / 1000.0;
+    clk_a_high = real'(period_ps - low_ps) / 1000.0;
+    case (test_name)
+      "workload":     watchdog_ns = 80000;
+      "single_entry": watchdog_ns = 80000;
+      "switch":       watchdog_ns = 80000;
+      default:        watchdog_ns = 60000;
+    endcase
+    $display("test %s, seed %0d, clk_a phases %0d and %0d ps", test_name, seed, period_ps - low_ps, low_ps);
+    test_start = 1;
+  end
+
+  // each test in its own process
+
+  initial begin
+    wait (test_start);
+    case (test_name)
+      "workload", "latency", "switch", "reset_core", "reset_fab", "reset_apb",
+      "single_entry", "bad_doorbell", "apb", "fabric", "delete", "powerup": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_test();
+      end
+    endcase
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "switch") begin
+      test_switch();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_fab") begin
+      test_reset_fab();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "single_entry") begin
+      test_single_entry();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "bad_doorbell") begin
+      test_bad_doorbell();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "apb") begin
+      test_apb();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "fabric") begin
+      test_fabric();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "delete") begin
+      test_delete();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "powerup") begin
+      test_powerup();
+      finish_test();
+    end
+  end
+
+endmodule
