@@ -105,7 +105,8 @@ Completions (north edge, clk_core)
      - 32 bytes of the entry, the lower half of the entry for an even beat.
 
 A read of ``N`` entries returns exactly ``2N`` beats, each index once, in any order. Beats of different
-tags may interleave. The host model must not reuse a tag before the block has issued it again.
+tags may interleave. A beat for a tag that is not in flight, or with an index beyond its read's length,
+is dropped and counted.
 
 Entries (south edge, clk_core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,7 +152,8 @@ Head reports (south edge, clk_core)
    * - ``hd_valid``
      - out
      - 1
-     - One cycle per read, after the read's last entry has been taken on ``ent_*``. No ready.
+     - One cycle per read, in a later cycle than the transfer of the read's last entry on ``ent_*``
+       and at most 32 cycles after it. Head reports of one queue come in read order. No ready.
    * - ``hd_qid``
      - out
      - 10
@@ -195,8 +197,9 @@ Buffer fabric (west and east edges, clk_fab)
    * - ``fab_out_ctl``
      - out
      - 40
-     - ``fab_in_ctl`` two clk_fab cycles later; zero while rst_fab_n is applied and for two cycles
-       after it.
+     - ``fab_in_ctl`` two clk_fab cycles later. Zero from the fourth clk_fab cycle after rst_fab_n
+       falls until the third cycle after it rises, because the reset passes a two-stage
+       synchronizer.
 
 Clocks, resets, power management and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -160,6 +160,20 @@ Rules that keep the state consistent
    set into a row whose summary bit is clear is written without a read. Row loads and write-backs wait
    for a free macro cycle.
 
+Every operation, including a dropped doorbell and an empty plan, writes back in its slot three cycles
+after its read, so the select stage never has to look ahead. Forwarding has exactly two sources: the
+write in the macro input register and the write of the cycle before, the newer one first.
+
+The flag rows follow four more rules, which the pipeline model showed to be needed:
+
+* A row counts as loaded from the cycle its load read is issued. Events for the incoming row that
+  arrive during the load are held in set and clear masks and merged when the row is captured.
+* A row load waits until no update of that row is queued or in progress.
+* A read-modify-write clear clears the row's summary bit only when no other update of that row is
+  queued.
+* The arbiter gives each bank a room signal. A bank selects a tail update or a configuration operation
+  only when the arbiter has room for the flag events that it can still send.
+
 Two details follow from rule 4 and the coalescer. When a bad tail merges into a slot that already held a
 good tail for the same queue, the good tail is lost with it, and the queue stops. When a good tail
 merges over a bad one, the bad one is never seen or counted. Both are what you expect from a host that
@@ -193,7 +207,10 @@ three steps, each counted from the moment the previous one ended:
 
 So entries of the deleted queue that were already being read still reach the command processor, with
 their head reports, before the delete completes, and no old doorbell or read can reach a queue that
-firmware creates again afterwards.
+firmware creates again afterwards. A buffer row counts as released when its entry is taken at the port,
+and the last row of a read only once its head report has been sent. A grant that is in flight at the
+delete needs no wait, because its plan finds the queue disabled and issues nothing. The host must not
+ring a deleted queue before its create has completed, which PCIe's ordering of posted writes gives.
 
 Rates and latency
 -----------------
@@ -323,6 +340,11 @@ be held for at least four cycles of its clock.
    * - rst_apb_n
      - APB registers and the pclk side of the handshake
      - ``apb_pready`` low; a command that clk_core had already taken completes there
+
+The reset reaches the ports through the core reset synchronizer, so ``rd_valid``, ``ent_valid`` and
+``hd_valid`` may stay high for up to four clk_core edges after rst_core_n falls. ``db_ready`` rises 256
+to 320 clk_core cycles after rst_core_n rises. A core reset clears the drop counters. Reading the status
+does not clear them.
 
 A core reset turns both clock legs off, and the mux then turns on the leg that ``pm_low_req`` asks for,
 so clk_core pauses for a few cycles but never changes its source. Each leg keeps a count that is loaded

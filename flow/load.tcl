@@ -1,0 +1,62 @@
+# Libraries and design for every stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_masters {fakeram_256x64 fakeram7_256x34 fakeram_32x46 fakeregfile_64x64 fakeregfile_128x64}
+set results $::env(FLOW_DIR)/results
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+# The kit's Liberty has known harmless warnings.
+source $platform/liberty_suppressions.tcl
+
+# Read the cells' slow corner before the macros, so that the session's units are ps and fF.
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach master $macro_masters {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# design, from the netlist at the floorplan and from the last database after it
+if {[file extension $stage_input] eq ".odb"} {
+  read_db $stage_input
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+  read_verilog $stage_input
+  link_design sqf
+}
+# Stages repair in FULL unless a mode is named.
+if {![info exists mode]} {
+  set mode full
+}
+read_sdc constraints/$mode.sdc
+source $platform/setRC.tcl
+
+# Signals route on M2 to M7, clocks on M4 to M7, once the floorplan has made the tracks.
+if {[file extension $stage_input] eq ".odb"} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+# cells kept out of repair
+# The platform keeps its small and fractional drives out to ease congestion. RVT logic stays out so
+# that repair works in LVT and SLVT, and registers and clock gates keep the RVT masters that synthesis
+# and scan gave them. Resizing a register before the clock tree exists changes a load of the
+# unbuffered clk_core net, whose 9,500-pin delay the timer then computes afresh, which made repair
+# fifteen times slower.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFH*}
+foreach family {A B C F H INV M N O X} {
+  set_dont_use ${family}*_ASAP7_75t_R
+}
+foreach vt {L SL} {
+  set_dont_use [list DFF*_ASAP7_75t_$vt DHL*_ASAP7_75t_$vt DLL*_ASAP7_75t_$vt ICG*_ASAP7_75t_$vt]
+}
+set_dont_use {DFFL* DFFASRHQN* SDFL* DHL* DLL*}
