@@ -3,7 +3,7 @@
 module sqf
   import sqf_pkg::*;
 #(
-  parameter int SLOTS = 64
+  parameter int SLOTS = 32
 ) (
   // clocks
   input  logic                          clk_a,
@@ -326,7 +326,7 @@ module sqf
   );
 
   // tags
-  logic                        beat_valid;
+  logic [TAGS-1:0]             beat_select;
   logic [TAG_WIDTH-1:0]        beat_tag;
   logic [BEAT_WIDTH-1:0]       beat_index;
   logic                        beat_known;
@@ -340,7 +340,7 @@ module sqf
     .tag_take      (tag_take),
     .tag_take_row  (tag_take_row),
     .tag_take_len  (tag_take_len),
-    .beat_valid    (beat_valid),
+    .beat_select   (beat_select),
     .beat_tag      (beat_tag),
     .beat_index    (beat_index),
     .beat_known    (beat_known),
@@ -365,7 +365,7 @@ module sqf
     .cpl_tag           (cpl_tag),
     .cpl_beat          (cpl_beat),
     .cpl_data          (cpl_data),
-    .beat_valid        (beat_valid),
+    .beat_select       (beat_select),
     .beat_tag          (beat_tag),
     .beat_index        (beat_index),
     .beat_known        (beat_known),

@@ -51,7 +51,7 @@ module sqf_arbiter
   logic [ROWS-1:0]               wrapped;
   logic [ROWS-1:0]               restart;
   logic [ROWS-1:0]               swap_wait;
-  logic [ROWS-1:0]               plan_in_row;
+  logic [ROWS-1:0]               mask_apply;
   logic [ROWS-1:0]               advance;
   logic [ROWS-1:0]               rotate;
 
@@ -110,15 +110,15 @@ module sqf_arbiter
     end
   end
 
-  // hide the queue of the plan in flight
+  // The queue of a plan in flight is hidden from its row search. The banks register the row
+  // test and the found bits with the mask one cycle late. This is safe because the mask only
+  // matters in the cycle of the plan_done event, at least four cycles after the grant.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       mask_bits[b] = FLAG_BITS'(1) << mask_qid_q[b][6:2];
       for (int k = 0; k < CLASSES; k++) begin
-        plan_in_row[b*CLASSES+k] = mask_valid_q[b] && !mask_admin_q[b] && (mask_class_q[b] == 2'(k))
-                                   && (bank_lines[b][k*3 +: 3] == mask_qid_q[b][9:7]);
         request[b*CLASSES+k] = bank_flags[b][k*FLAG_BITS +: FLAG_BITS]
-                               & ~(plan_in_row[b*CLASSES+k] ? mask_bits[b] : '0);
+                               & ~(mask_apply[b*CLASSES+k] ? mask_bits[b] : '0);
       end
     end
   end
@@ -136,10 +136,14 @@ module sqf_arbiter
       .event_qid    (event_qid[b]),
       .event_class  (event_class[b]),
       .event_set    (event_set[b]),
-      .plan_in_row  (plan_in_row[b*CLASSES +: CLASSES]),
+      .mask_valid   (mask_valid_q[b] && !mask_admin_q[b]),
+      .mask_class   (mask_class_q[b]),
+      .mask_qid     (mask_qid_q[b]),
       .rotate       (rotate[b*CLASSES +: CLASSES]),
       .flags        (bank_flags[b]),
       .loaded_row   (bank_lines[b]),
+      .mask_apply   (mask_apply[b*CLASSES +: CLASSES]),
+      .found        (found[b*CLASSES +: CLASSES]),
       .restart      (restart[b*CLASSES +: CLASSES]),
       .swap_wait    (swap_wait[b*CLASSES +: CLASSES])
     );
@@ -151,7 +155,6 @@ module sqf_arbiter
         .request (request[b*CLASSES+k]),
         .restart (restart[b*CLASSES+k]),
         .advance (advance[b*CLASSES+k]),
-        .found   (found[b*CLASSES+k]),
         .index   (index[b*CLASSES+k]),
         .wrapped (wrapped[b*CLASSES+k])
       );
@@ -159,10 +162,10 @@ module sqf_arbiter
   end
 
   // A bank takes a grant when it is ready and its plan in flight reports done in this cycle
-  // or earlier. That queue itself stays masked until the next cycle, when its flag is current.
+  // or earlier. That queue itself stays hidden until its flag is current.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_ok[b] = plan_ready[b] && grant_allowed && !sweep_active && (!mask_valid_q[b] || plan_done[b]);
+      bank_ok[b] = plan_ready[b] && grant_allowed && (!mask_valid_q[b] || plan_done[b]);
     end
     for (int k = 0; k < CLASSES; k++) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -346,12 +349,16 @@ module sqf_arbiter
   // check the grant rules
   logic [BANKS-1:0] done_matches;
   logic             grant_flagged;
+  logic [ROWS-1:0]  found_matches;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       done_matches[b] = !plan_done[b] || (mask_valid_q[b] && (event_queue[b] == mask_qid_q[b]));
     end
     grant_flagged = !normal_valid || admin_ready || request[normal_row][index[normal_row]];
+    for (int r = 0; r < ROWS; r++) begin
+      found_matches[r] = !bank_ok[r / CLASSES] || (found[r] == (request[r] != '0));
+    end
   end
 
   always @(posedge clk) begin
@@ -362,6 +369,8 @@ module sqf_arbiter
       assert (!grant_next || !mask_valid_q[grant_bank] || plan_done[grant_bank]);
       assert (!grant_next || (grant_qid_next[1:0] == grant_bank));
       assert (grant_flagged);
+      assert (found_matches == '1);
+      assert (!(sweep_active && grant_next));
       assert (wrr_class_q != CLASS_URGENT);
     end
   end

@@ -14,10 +14,14 @@ module sqf_arbiter_bank
   input  logic [QID_WIDTH-1:0]         event_qid,
   input  logic [CLASS_WIDTH-1:0]       event_class,
   input  logic                         event_set,
-  input  logic [3:0]                   plan_in_row,
+  input  logic                         mask_valid,
+  input  logic [CLASS_WIDTH-1:0]       mask_class,
+  input  logic [QID_WIDTH-1:0]         mask_qid,
   input  logic [3:0]                   rotate,
   output logic [4*FLAG_BITS-1:0]       flags,
   output logic [11:0]                  loaded_row,
+  output logic [3:0]                   mask_apply,
+  output logic [3:0]                   found,
   output logic [3:0]                   restart,
   output logic [3:0]                   swap_wait
 );
@@ -82,6 +86,9 @@ module sqf_arbiter_bank
   logic [CLASSES-1:0]                   class_claim;
   logic [CLASSES-1:0]                   class_empty;
   logic [CLASSES-1:0]                   class_idle;
+  logic [CLASSES-1:0]                   plan_in_row;
+  logic [FLAG_BITS-1:0]                 mask_onehot;
+  logic                                 mask_event;
 
   // pending lookup
   logic [PENDING-1:0]                   pending_match;
@@ -96,7 +103,10 @@ module sqf_arbiter_bank
   logic [FLAG_BITS-1:0]                 merge_hit;
   logic [FLAG_BITS-1:0]                 merge_value;
   logic [FLAG_BITS-1:0]                 merge_word;
-  logic [PENDING-1:0]                   merge_take;
+  logic [PENDING-1:0]                   merge_take_q;
+  logic [PENDING-1:0]                   merge_take_next;
+  logic                                 merge_valid_next;
+  logic [FLAG_ROW_WIDTH-1:0]            merge_row_next;
   logic [1:0]                           merge_class;
   logic                                 merge_loaded;
   logic                                 merge_write;
@@ -135,6 +145,14 @@ module sqf_arbiter_bank
   logic [CLASSES-1:0]                   loaded_next;
   logic [CLASSES-1:0]                   loading_next;
   logic [CLASSES-1:0]                   swap_next;
+  logic [CLASSES-1:0]                   apply_q;
+  logic [CLASSES-1:0]                   apply_next;
+  logic [CLASSES-1:0]                   found_q;
+  logic [CLASSES-1:0]                   found_next;
+  logic [CLASSES-1:0]                   found_kept;
+  logic [CLASSES-1:0]                   found_other;
+  logic [CLASSES-1:0]                   found_event;
+  logic                                 found_merge;
   logic [FLAG_ROWS-1:0]                 summary_next;
   logic [FLAG_ROWS-1:0]                 fresh_next;
   logic [PENDING-1:0]                   pending_valid_next;
@@ -167,6 +185,16 @@ module sqf_arbiter_bank
   assign event_summary = summary_q[event_row];
   assign event_fresh = fresh_q[event_row];
 
+  // locate the plan in flight of this bank
+  assign mask_onehot = FLAG_BITS'(1) << mask_qid[6:2];
+  assign mask_event = mask_valid && (mask_class == event_class) && (mask_qid[9:2] == event_qid[9:2]);
+
+  always_comb begin
+    for (int k = 0; k < CLASSES; k++) begin
+      plan_in_row[k] = mask_valid && (mask_class == 2'(k)) && (line_q[k] == mask_qid[9:7]);
+    end
+  end
+
   // A class may take over a new row without a macro access when its working row is empty
   // or absent and no load is in flight for it.
   always_comb begin
@@ -178,8 +206,7 @@ module sqf_arbiter_bank
   end
 
   // claim an empty row with a set, queue every other update to a row that is not loaded
-  assign event_claim = event_valid && event_set && !event_loaded && !event_merge && !event_summary
-                       && class_idle[event_class];
+  assign event_claim = event_valid && event_set && !event_loaded && !event_summary && class_idle[event_class];
   assign event_insert = event_valid && !event_loaded && !event_merge
                         && (event_summary || (event_set && !event_claim));
   assign class_claim = {CLASSES{event_claim}} & class_event;
@@ -209,14 +236,11 @@ module sqf_arbiter_bank
 
   // merge the pending updates of the row and the current event into its word
   always_comb begin
-    for (int e = 0; e < PENDING; e++) begin
-      merge_take[e] = merge_valid_q && pending_valid_q[e] && (pending_row_q[e] == merge_row_q);
-    end
     for (int i = 0; i < FLAG_BITS; i++) begin
       merge_hit[i] = 1'b0;
       merge_value[i] = 1'b0;
       for (int e = 0; e < PENDING; e++) begin
-        if (merge_take[e] && (pending_bit_q[e] == 5'(i))) begin
+        if (merge_take_q[e] && (pending_bit_q[e] == 5'(i))) begin
           merge_hit[i] = 1'b1;
           merge_value[i] = pending_value_q[e];
         end
@@ -344,14 +368,40 @@ module sqf_arbiter_bank
         loaded_next[k] = 1'b1;
         loading_next[k] = 1'b0;
       end
-      if ((choose_writeback && (writeback_class == 2'(k))) || (issue_load && (load_class == 2'(k)))) begin
+      // A load replaces an empty working row, and an event to that row cancels the load, so
+      // only the write-back has flags to drop.
+      if (choose_writeback && (writeback_class == 2'(k))) begin
         flags_next[k] = '0;
         loaded_next[k] = 1'b0;
       end
       if (issue_load && (load_class == 2'(k))) begin
+        loaded_next[k] = 1'b0;
         loading_next[k] = 1'b1;
       end
       swap_next[k] = (swap_q[k] || rotate[k]) && loaded_next[k] && !class_claim[k] && others_found[k];
+    end
+  end
+
+  // Work out which rows will hold a queue to grant, with the plan in flight hidden. Each term is
+  // formed in parallel and picked like the next working row, to keep the event off the OR tree.
+  always_comb begin
+    found_merge = (merge_word & ~((mask_valid && (mask_class == merge_class) && (mask_qid[9:7] == merge_row_q[2:0]))
+                                  ? mask_onehot : '0)) != '0;
+    for (int k = 0; k < CLASSES; k++) begin
+      apply_next[k] = mask_valid && (mask_class == 2'(k)) && (line_next[k] == mask_qid[9:7]);
+      found_kept[k] = (flags_q[k] & ~(plan_in_row[k] ? mask_onehot : '0)) != '0;
+      found_other[k] = (flags_q[k] & ~event_onehot & ~(plan_in_row[k] ? mask_onehot : '0)) != '0;
+      found_event[k] = found_other[k] || (event_set && !(plan_in_row[k] && (mask_qid[6:2] == event_bit)));
+      found_next[k] = (event_loaded && class_event[k]) ? found_event[k] : found_kept[k];
+      if (class_claim[k]) begin
+        found_next[k] = !mask_event;
+      end
+      if (merge_loaded && (merge_class == 2'(k))) begin
+        found_next[k] = found_merge;
+      end
+      if (choose_writeback && (writeback_class == 2'(k))) begin
+        found_next[k] = 1'b0;
+      end
     end
   end
 
@@ -382,7 +432,7 @@ module sqf_arbiter_bank
 
   // retire merged updates and store the new one
   always_comb begin
-    pending_valid_next = pending_valid_q & ~merge_take;
+    pending_valid_next = pending_valid_q & ~merge_take_q;
     for (int e = 0; e < PENDING; e++) begin
       pending_row_next[e] = pending_row_q[e];
       pending_bit_next[e] = pending_bit_q[e];
@@ -399,6 +449,19 @@ module sqf_arbiter_bank
         pending_value_next[pending_free_slot] = event_set;
         pending_fresh_next[pending_free_slot] = !event_summary || event_fresh;
       end
+    end
+  end
+
+  // find the pending updates of the row that merges next
+  always_comb begin
+    merge_valid_next = capture_valid_q || issue_direct;
+    merge_row_next = capture_valid_q ? capture_row_q : pending_row_q[pending_slot];
+    // the updates merged now belong to another row, and a new update may join this one
+    for (int e = 0; e < PENDING; e++) begin
+      merge_take_next[e] = merge_valid_next
+                           && ((pending_valid_q[e] && (pending_row_q[e] == merge_row_next))
+                               || (event_insert && !pending_hit && (pending_free_slot == SLOT_WIDTH'(e))
+                                   && (event_row == merge_row_next)));
     end
   end
 
@@ -449,6 +512,9 @@ module sqf_arbiter_bank
       access_valid_q <= 1'b0;
       capture_valid_q <= 1'b0;
       merge_valid_q <= 1'b0;
+      merge_take_q <= '0;
+      apply_q <= '0;
+      found_q <= '0;
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         flags_q[k] <= flags_next[k];
@@ -470,7 +536,10 @@ module sqf_arbiter_bank
       macro_write_q <= macro_write_next;
       access_valid_q <= issue_read;
       capture_valid_q <= access_valid_q;
-      merge_valid_q <= capture_valid_q || issue_direct;
+      merge_valid_q <= merge_valid_next;
+      merge_take_q <= merge_take_next;
+      apply_q <= apply_next;
+      found_q <= found_next;
     end
   end
 
@@ -491,7 +560,7 @@ module sqf_arbiter_bank
     capture_row_q <= access_row_q;
     merge_load_q <= capture_valid_q && capture_load_q;
     merge_fresh_q <= !capture_valid_q;
-    merge_row_q <= capture_valid_q ? capture_row_q : pending_row_q[pending_slot];
+    merge_row_q <= merge_row_next;
   end
 
   always_comb begin
@@ -502,6 +571,8 @@ module sqf_arbiter_bank
   end
 
   assign swap_wait = swap_q;
+  assign mask_apply = apply_q;
+  assign found = found_q;
 
   // first candidate after the last position, else the first one
   function automatic logic [2:0] next_line(input logic [LINES-1:0] candidates, input logic [2:0] last);
@@ -534,6 +605,8 @@ module sqf_arbiter_bank
   logic [PENDING-1:0] pending_unique;
   logic [PENDING-1:0] pending_placed;
   logic [CLASSES-1:0] loading_consistent;
+  logic [PENDING-1:0] merge_take_check;
+  logic [CLASSES-1:0] found_check;
 
   always_comb begin
     for (int e = 0; e < PENDING; e++) begin
@@ -550,6 +623,12 @@ module sqf_arbiter_bank
                               && !(loaded_q[pending_row_q[e][4:3]] && (line_q[pending_row_q[e][4:3]] == pending_row_q[e][2:0])));
     end
     for (int k = 0; k < CLASSES; k++) begin
+      found_check[k] = found_next[k] == ((flags_next[k] & ~(apply_next[k] ? mask_onehot : '0)) != '0);
+    end
+    for (int e = 0; e < PENDING; e++) begin
+      merge_take_check[e] = merge_valid_q && pending_valid_q[e] && (pending_row_q[e] == merge_row_q);
+    end
+    for (int k = 0; k < CLASSES; k++) begin
       loading_consistent[k] = loading_q[k] == ((access_valid_q && access_load_q && (access_row_q[4:3] == 2'(k)))
                                                || (capture_valid_q && capture_load_q && (capture_row_q[4:3] == 2'(k)))
                                                || (merge_valid_q && merge_load_q && (merge_row_q[4:3] == 2'(k))));
@@ -560,6 +639,7 @@ module sqf_arbiter_bank
     if (!reset) begin
       assert (!(event_insert && !pending_hit && !pending_free_found));
       assert (!event_valid || (event_qid[1:0] == 2'(BANK)));
+      assert (!mask_valid || (mask_qid[1:0] == 2'(BANK)));
       assert (!(event_loaded && event_merge));
       assert (!(merge_valid_q && merge_load_q && loaded_q[merge_class]));
       assert (!(merge_valid_q && !summary_q[merge_row_q]));
@@ -571,9 +651,13 @@ module sqf_arbiter_bank
       assert (!(sweep_active && (event_valid || access_valid_q || capture_valid_q || merge_valid_q)));
       assert (!(sweep_active && (choose_pending || choose_writeback || choose_load)));
       assert (pending_unique == '1);
+      assert (merge_take_q == merge_take_check);
+      assert (found_check == '1);
       assert (pending_placed == '1);
       assert (loading_consistent == '1);
       assert ((loading_q & loaded_q) == '0);
+      assert (!(issue_load && (flags_event[load_class] != '0)));
+      assert (!(event_merge && !event_summary));
     end
   end
 

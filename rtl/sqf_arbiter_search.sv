@@ -6,7 +6,6 @@ module sqf_arbiter_search (
   input  logic [31:0] request,
   input  logic        restart,
   input  logic        advance,
-  output logic        found,
   output logic [4:0]  index,
   output logic        wrapped
 );
@@ -16,6 +15,7 @@ module sqf_arbiter_search (
   logic        upper_found;
   logic [4:0]  upper_index;
   logic [4:0]  lowest_index;
+  logic        lowest_found;
 
   // keep requests at or above the pointer
   always_comb begin
@@ -33,7 +33,7 @@ module sqf_arbiter_search (
 
   sqf_arbiter_first u_lowest (
     .bits  (request),
-    .found (found),
+    .found (lowest_found),
     .index (lowest_index)
   );
 
@@ -46,6 +46,13 @@ module sqf_arbiter_search (
       pointer_q <= '0;
     end else if (advance) begin
       pointer_q <= index + 5'd1;
+    end
+  end
+
+  // check that a grant comes from a row with a request
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!advance || lowest_found);
     end
   end
 

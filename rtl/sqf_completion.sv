@@ -15,7 +15,7 @@ module sqf_completion
   input  logic [BEAT_DATA_WIDTH-1:0]  cpl_data,
 
   // tag lookup
-  output logic                        beat_valid,
+  output logic [TAGS-1:0]             beat_select,
   output logic [TAG_WIDTH-1:0]        beat_tag,
   output logic [BEAT_WIDTH-1:0]       beat_index,
   input  logic                        beat_known,
@@ -59,18 +59,33 @@ module sqf_completion
     end
   end
 
+  logic beat_valid;
+
   assign beat_valid = port_valid && accepting;
   assign beat_tag = port_tag;
   assign beat_index = port_beat;
 
+  // decode the tag for the one-hot reads of the tag table
+  always_comb begin
+    for (int tag = 0; tag < TAGS; tag++) begin
+      beat_select[tag] = beat_valid && port_tag == TAG_WIDTH'(tag);
+    end
+  end
+
   // buffer write register
+  // A beat that did not lead to a buffer write is counted as dropped one cycle later, so that the
+  // counter's input comes from registers and not from the tag lookup.
+  logic beat_looked_up;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_write <= 1'b0;
+      beat_looked_up <= 1'b0;
       drop_tag <= 1'b0;
     end else begin
-      buffer_write <= beat_valid && beat_known;
-      drop_tag <= beat_valid && !beat_known;
+      buffer_write <= beat_known;
+      beat_looked_up <= beat_valid;
+      drop_tag <= beat_looked_up && !buffer_write;
     end
   end
 

@@ -109,6 +109,7 @@ module sqf_planner
   logic [POINTER_WIDTH-1:0] head_entry;
   logic [POINTER_WIDTH-1:0] first_arrival_entry;
   logic [POINTER_WIDTH-1:0] candidate_entry;
+  plan_t                    head_plan;
   plan_t                    candidate;
   logic                     candidate_valid;
 
@@ -122,18 +123,34 @@ module sqf_planner
   end
 
   assign candidate_entry = (order_count == '0) ? first_arrival_entry : head_entry;
-  assign candidate = (order_count == '0) ? arrival[first_arrival_entry[2:1]]
-                                         : entry[candidate_entry];
+  assign head_plan = entry[head_entry];
+  assign candidate = (order_count == '0) ? arrival[first_arrival_entry[2:1]] : head_plan;
   assign candidate_valid = (order_count != '0) || (arriving != '0);
 
   // check buffer room, tag and skid
-  logic [8:0] rows_after;
-  logic       rows_fit;
-  logic       skid_valid;
-  logic       issue;
+  // The free rows are kept in a register, and each plan's fit is found before the candidate is
+  // chosen, so that the issue decision is a few gates from registers and the arriving plans.
+  logic [7:0]           rows_free;
+  logic [BANKS-1:0]     arrival_fits;
+  logic                 head_fits;
+  logic                 first_arrival_fits;
+  logic                 rows_fit;
+  logic                 skid_valid;
+  logic                 issue;
 
-  assign rows_after = 9'(rows_outstanding) + 9'(candidate.len) + 9'd1;
-  assign rows_fit = rows_after <= 9'(BUFFER_ROWS);
+  function automatic logic fits(logic [7:0] free_rows, logic [LEN_WIDTH-1:0] len);
+    return free_rows[7:LEN_WIDTH] != '0 || free_rows[LEN_WIDTH-1:0] > len;
+  endfunction
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      arrival_fits[bank] = fits(rows_free, plan_len[bank]);
+    end
+  end
+
+  assign head_fits = fits(rows_free, head_plan.len);
+  assign first_arrival_fits = arrival_fits[first_arrival_entry[2:1]];
+  assign rows_fit = (order_count == '0) ? first_arrival_fits : head_fits;
   assign issue = candidate_valid && rows_fit && tag_available && !skid_valid && !sweep_active;
 
   // order queue
@@ -158,19 +175,24 @@ module sqf_planner
   end
 
   // look up the next head entry a cycle early, to keep the order queue out of the issue path
-  logic [POINTER_WIDTH-1:0] order_head_next;
-  logic [POINTER_WIDTH-1:0] head_entry_next;
-
-  assign order_head_next = order_head + POINTER_WIDTH'(issue);
+  // The entry is looked up for both outcomes of the issue decision, and issue only picks one.
+  logic [POINTER_WIDTH-1:0]      head_entry_next;
+  logic [1:0][POINTER_WIDTH-1:0] head_entry_after;
 
   always_comb begin
-    head_entry_next = order[order_head_next];
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (arriving[bank] && order_slot[bank] == order_head_next) begin
-        head_entry_next = {2'(bank), arrival_slot[bank]};
+    for (int step = 0; step < 2; step++) begin
+      logic [POINTER_WIDTH-1:0] position;
+      position = order_head + POINTER_WIDTH'(step);
+      head_entry_after[step] = order[position];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (arriving[bank] && order_slot[bank] == position) begin
+          head_entry_after[step] = {2'(bank), arrival_slot[bank]};
+        end
       end
     end
   end
+
+  assign head_entry_next = head_entry_after[issue];
 
   always_ff @(posedge clk) begin
     head_entry <= head_entry_next;
@@ -232,18 +254,30 @@ module sqf_planner
   assign tag_take_row = allocate_row;
   assign tag_take_len = candidate.len;
 
+  // count rows with and without this cycle's read, then let issue pick
+  logic [7:0] rows_released;
+  logic [7:0] rows_returned;
+
+  assign rows_released = rows_outstanding - 8'(row_release);
+  assign rows_returned = rows_free + 8'(row_release);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       allocate_row <= '0;
       rows_outstanding <= '0;
+      rows_free <= 8'(BUFFER_ROWS);
       record_write <= 1'b0;
       planner_count <= '0;
       planner_issue <= 1'b0;
     end else begin
       if (issue) begin
         allocate_row <= allocate_row + BUFFER_ROW_WIDTH'(candidate.len) + 1'b1;
+        rows_outstanding <= rows_released + 8'(candidate.len) + 8'd1;
+        rows_free <= rows_returned - 8'(candidate.len) - 8'd1;
+      end else begin
+        rows_outstanding <= rows_released;
+        rows_free <= rows_returned;
       end
-      rows_outstanding <= rows_outstanding + (issue ? 8'(candidate.len) + 8'd1 : 8'd0) - 8'(row_release);
       record_write <= issue;
       planner_count <= order_count;
       planner_issue <= issue;
@@ -251,8 +285,9 @@ module sqf_planner
   end
 
   // release record at the first row
+  // The record registers follow the candidate and are used only in the cycle after an issue.
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (candidate_valid) begin
       record_row <= allocate_row;
       record_qid <= candidate.qid;
       record_head <= candidate.head;
@@ -263,6 +298,7 @@ module sqf_planner
   // read port with a skid entry
   // rd_ready only selects whether the port register holds or loads. The issue decision sees the
   // skid state, a register, so a request offered in the same cycle as a stall lands in the skid.
+  // The skid follows the new request until it holds one, because it is used only after a stall.
   request_t new_request;
   request_t skid;
   logic     port_free;
@@ -291,7 +327,7 @@ module sqf_planner
     end else if (port_free && issue) begin
       {rd_addr, rd_len, rd_tag, rd_func} <= new_request;
     end
-    if (issue) begin
+    if (!skid_valid) begin
       skid <= new_request;
     end
   end

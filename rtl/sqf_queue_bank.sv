@@ -10,13 +10,14 @@ module sqf_queue_bank
 
   // sweep
   input  logic                   sweep_active,
+  input  logic                   sweep_next,
   input  logic [ROW_WIDTH-1:0]   sweep_row,
 
   // tail updates
-  input  logic                   drain_request,
   input  logic [ROW_WIDTH-1:0]   drain_row,
   input  logic [TAIL_WIDTH-1:0]  drain_tail,
-  output logic                   drain_take,
+  input  logic                   drain_take,
+  output logic                   drain_open,
 
   // grants
   input  logic                   grant_request,
@@ -24,15 +25,13 @@ module sqf_queue_bank
   output logic                   plan_ready,
 
   // configuration
-  input  logic                   config_pending,
-  input  logic                   config_request,
+  input  logic                   config_capture,
   input  logic [ROW_WIDTH-1:0]   config_row,
   input  logic [1:0]             config_op,
   input  logic [BASE_WIDTH-1:0]  config_base,
   input  logic [SIZE_WIDTH-1:0]  config_size,
   input  logic [FUNC_WIDTH-1:0]  config_func,
   input  logic [CLASS_WIDTH-1:0] config_class,
-  output logic                   config_take,
   output logic                   config_finish,
   output logic [63:0]            config_ring_word,
   output logic [33:0]            config_state_word,
@@ -90,7 +89,11 @@ module sqf_queue_bank
 
   // compute stage
   logic                  compute_valid;
-  logic [1:0]            compute_operation;
+  logic                  compute_tail_update;
+  logic                  compute_plan;
+  logic                  compute_config;
+  logic                  compute_create;
+  logic                  compute_delete;
   logic [ROW_WIDTH-1:0]  compute_row;
   logic [TAIL_WIDTH-1:0] compute_tail;
   logic [63:0]           ring_read;
@@ -98,6 +101,9 @@ module sqf_queue_bank
   logic                  forward_newer;
   logic                  forward_older;
   logic                  forward_none;
+  logic                  outcome_skip_newer;
+  logic                  outcome_skip_older;
+  logic                  outcome_skip_read;
 
   // words of the last two computed operations, the newer in the macro input register
   logic                  write_words_valid;
@@ -124,21 +130,53 @@ module sqf_queue_bank
   logic                  result_drop;
   logic                  result_bad_tail;
 
+  // hold a configuration operation, armed one cycle after capture so that a grant already
+  // promised to this bank goes first
+  logic config_waiting;
+  logic config_request;
+  logic config_request_next;
+  logic config_pending;
+
+  // select conditions registered one cycle ahead
+  // The unit takes a drain on drain_open alone, so the coalescer's pop logic never sees the write,
+  // sweep or configuration priority.
+  logic select_sweep;
+  logic select_free;
+  logic select_open;
+
   // pick one operation, a due write first
   assign write_due = compute_valid;
-  assign take_sweep = !write_due && sweep_active;
-  assign take_config = !write_due && !sweep_active && config_request;
-  assign take_grant = !write_due && !sweep_active && !config_request && grant_request;
-  assign take_drain = !write_due && !sweep_active && !config_request && !grant_request && drain_request;
+  assign take_sweep = select_sweep;
+  assign take_config = select_free && config_request;
+  assign take_grant = select_open && grant_request;
+  assign take_drain = drain_take;
   assign take_read = take_config || take_grant || take_drain;
 
-  assign drain_take = take_drain;
-  assign config_take = take_config;
+  assign drain_open = select_open;
+
+  assign config_request_next = config_waiting && !take_config;
+  assign config_pending = config_capture || config_waiting;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_waiting <= 1'b0;
+      config_request <= 1'b0;
+      select_sweep <= 1'b1;
+      select_free <= 1'b0;
+      select_open <= 1'b0;
+    end else begin
+      config_waiting <= config_capture || config_request_next;
+      config_request <= config_request_next;
+      select_sweep <= sweep_next && !data_valid;
+      select_free <= !sweep_next && !data_valid;
+      select_open <= !sweep_next && !data_valid && !config_request_next;
+    end
+  end
 
   always_comb begin
     if (write_due) begin
       select_row = compute_row;
-    end else if (sweep_active) begin
+    end else if (select_sweep) begin
       select_row = sweep_row;
     end else if (config_request) begin
       select_row = config_row;
@@ -185,7 +223,7 @@ module sqf_queue_bank
 
   // load the write words, or zero during the sweep
   always_ff @(posedge clk) begin
-    if (sweep_active) begin
+    if (select_sweep) begin
       ring_write_data <= '0;
       state_write_data <= '0;
     end else begin
@@ -235,7 +273,7 @@ module sqf_queue_bank
     data_tail <= read_tail;
   end
 
-  // capture the read words and decide forwarding one stage early, as one-hot selects
+  // capture the read words, decode the operation and decide forwarding one stage early
   // An operation one or two cycles ahead writes its row only after this read, so its words replace
   // the read words. Every computed operation leaves its words in the macro input register, written or
   // not, and they move on to the older register a cycle later. The newest match wins.
@@ -246,14 +284,21 @@ module sqf_queue_bank
   assign older_match = write_words_valid && macro_row == data_row;
 
   always_ff @(posedge clk) begin
-    compute_operation <= data_operation;
     compute_row <= data_row;
     compute_tail <= data_tail;
+    compute_tail_update <= data_operation == OPERATION_TAIL;
+    compute_plan <= data_operation == OPERATION_PLAN;
+    compute_config <= data_operation == OPERATION_CONFIG;
+    compute_create <= data_operation == OPERATION_CONFIG && config_op == CONFIG_CREATE;
+    compute_delete <= data_operation == OPERATION_CONFIG && config_op == CONFIG_DELETE;
     ring_read <= ring_read_data;
     state_read <= state_read_data;
     forward_newer <= newer_match;
     forward_older <= !newer_match && older_match;
     forward_none <= !newer_match && !older_match;
+    outcome_skip_newer <= !newer_match;
+    outcome_skip_older <= newer_match || !older_match;
+    outcome_skip_read <= newer_match || older_match;
   end
 
   // move the words in the macro input register on to the older register
@@ -270,112 +315,127 @@ module sqf_queue_bank
     older_state <= state_write_data;
   end
 
-  // forward pending writes, newest first
+  // gather the candidate words, as read and from the two pending writes
+  localparam int CANDIDATES = 3;
+
+  logic [CANDIDATES-1:0]       forward;
+  logic [CANDIDATES-1:0]       outcome_skip;
+  logic [CANDIDATES-1:0][63:0] candidate_ring;
+  logic [CANDIDATES-1:0][33:0] candidate_state;
+
+  assign forward = {forward_older, forward_newer, forward_none};
+  assign outcome_skip = {outcome_skip_older, outcome_skip_newer, outcome_skip_read};
+  assign candidate_ring = {older_ring, ring_write_data, ring_read};
+  assign candidate_state = {older_state, state_write_data, state_read};
+
+  // Every candidate gets its own checks and plan, and the finished outcome is picked last, so the wide
+  // select nets stay off the arithmetic. The plan relies on head and tail never exceeding the size of
+  // an enabled ring, which the tail check and the plan itself guarantee.
+  typedef struct packed {
+    logic                  disabled;
+    logic                  beyond;
+    logic                  moved;
+    logic                  empty;
+    logic                  more;
+    logic [LEN_WIDTH-1:0]  length;
+    logic [TAIL_WIDTH-1:0] head;
+    logic [ADDR_WIDTH-1:0] address;
+  } outcome_t;
+
+  outcome_t [CANDIDATES-1:0] candidate_outcome;
+
+  for (genvar c = 0; c < CANDIDATES; c++) begin : g_candidate
+    logic [BASE_WIDTH-1:0] base;
+    logic [SIZE_WIDTH-1:0] size;
+    logic [TAIL_WIDTH-1:0] tail;
+    logic [TAIL_WIDTH-1:0] head;
+
+    assign base = candidate_ring[c][63:24];
+    assign size = candidate_ring[c][23:8];
+    assign tail = candidate_state[c][31:16];
+    assign head = candidate_state[c][15:0];
+
+    // find the ring end, the page end and the tail ahead of the head
+    logic [16:0]           to_ring_end;
+    logic [6:0]            to_tail;
+    logic [TAIL_WIDTH-1:0] page_end;
+    logic [TAIL_WIDTH-1:0] head_eight;
+    logic                  short_read;
+    logic                  wrap_first;
+    logic                  page_first;
+
+    assign to_ring_end = {1'b0, size} - {1'b0, head};
+    assign to_tail = {1'b0, tail[5:0]} - {1'b0, head[5:0]};
+    assign page_end = {head[15:6] + 10'd1, 6'd0};
+    assign head_eight = {head[15:3] + 13'd1, head[2:0]};
+
+    // A read stops short at a tail less than eight entries ahead in the same page. Otherwise it
+    // ends at the ring end if that comes first (ties included), then at the page end, else after eight.
+    assign short_read = tail[15:6] == head[15:6] && !to_tail[6] && to_tail[5:3] == 3'd0 && to_tail[2:0] != 3'd0;
+    assign wrap_first = to_ring_end[16:3] == '0 && size[15:6] == head[15:6];
+    assign page_first = head[5:3] == 3'b111;
+
+    // count the entries less one for each end
+    logic [LEN_WIDTH-1:0] tail_length;
+    logic [LEN_WIDTH-1:0] wrap_length;
+    logic [LEN_WIDTH-1:0] page_length;
+
+    assign tail_length = to_tail[2:0] - 3'd1;
+    assign wrap_length = to_ring_end[2:0];
+    assign page_length = ~head[2:0];
+
+    // fill in the outcome
+    assign candidate_outcome[c].disabled = size == '0;
+    assign candidate_outcome[c].beyond = compute_tail > size;
+    assign candidate_outcome[c].moved = compute_tail != head;
+    assign candidate_outcome[c].empty = size == '0 || tail == head;
+    assign candidate_outcome[c].more = !short_read && (wrap_first ? tail != '0 : page_first ? tail != page_end : tail != head_eight);
+    assign candidate_outcome[c].length = short_read ? tail_length : wrap_first ? wrap_length : page_first ? page_length : 3'd7;
+    assign candidate_outcome[c].head = short_read ? tail : wrap_first ? '0 : page_first ? page_end : head_eight;
+
+    // form the read address, bits 51:6
+    assign candidate_outcome[c].address = {base + BASE_WIDTH'(head[15:6]), head[5:0]};
+  end
+
+  // select the forwarded words and outcome
+  // The outcome has its own selects in inverted polarity. Synthesis would merge equal select registers
+  // and could then rebuild the outcome from the selected words, with the wide select nets in front.
   logic [63:0] ring_now;
   logic [33:0] state_now;
+  outcome_t    outcome;
 
-  assign ring_now = ({64{forward_newer}} & ring_write_data) | ({64{forward_older}} & older_ring) | ({64{forward_none}} & ring_read);
-  assign state_now = ({34{forward_newer}} & state_write_data) | ({34{forward_older}} & older_state) | ({34{forward_none}} & state_read);
+  always_comb begin
+    ring_now = '0;
+    state_now = '0;
+    outcome = '0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      ring_now = ring_now | ({64{forward[c]}} & candidate_ring[c]);
+      state_now = state_now | ({34{forward[c]}} & candidate_state[c]);
+      outcome = outcome | ({$bits(outcome_t){!outcome_skip[c]}} & candidate_outcome[c]);
+    end
+  end
 
-  logic [BASE_WIDTH-1:0]  base;
-  logic [SIZE_WIDTH-1:0]  size;
   logic [FUNC_WIDTH-1:0]  func;
   logic [CLASS_WIDTH-1:0] queue_class;
-  logic [TAIL_WIDTH-1:0]  tail;
-  logic [TAIL_WIDTH-1:0]  head;
+  logic                   disabled;
+  logic                   tail_beyond;
+  logic                   tail_moved;
+  logic                   fetch_empty;
+  logic                   more_left;
+  logic [LEN_WIDTH-1:0]   fetch_length;
+  logic [TAIL_WIDTH-1:0]  new_head;
+  logic [ADDR_WIDTH-1:0]  address;
 
-  assign base = ring_now[63:24];
-  assign size = ring_now[23:8];
   assign func = ring_now[7:0];
   assign queue_class = state_now[33:32];
-  assign tail = state_now[31:16];
-  assign head = state_now[15:0];
-
-  // check the doorbell against the ring
-  logic disabled;
-  logic tail_beyond;
-
-  assign disabled = size == '0;
-  assign tail_beyond = compute_tail > size;
-
-  // count entries to the tail, the ring end and the 4 KiB page end
-  logic [16:0] gap;
-  logic [16:0] gap_wrapped;
-  logic [16:0] to_wrap;
-  logic [6:0]  to_page;
-
-  assign gap = {1'b0, tail} - {1'b0, head};
-  assign gap_wrapped = {1'b0, tail} + {1'b0, size} + 17'd1 - {1'b0, head};
-  assign to_wrap = {1'b0, size} + 17'd1 - {1'b0, head};
-  assign to_page = 7'd64 - {1'b0, head[5:0]};
-
-  // cap each count at 15 so that the minimum is taken on four bits
-  logic [3:0] gap_cap;
-  logic [3:0] gap_wrapped_cap;
-  logic [3:0] available_cap;
-  logic [3:0] wrap_cap;
-  logic [3:0] page_cap;
-
-  assign gap_cap = |gap[15:4] ? 4'd15 : gap[3:0];
-  assign gap_wrapped_cap = |gap_wrapped[16:4] ? 4'd15 : gap_wrapped[3:0];
-  assign available_cap = gap[16] ? gap_wrapped_cap : gap_cap;
-  assign wrap_cap = |to_wrap[16:4] ? 4'd15 : to_wrap[3:0];
-  assign page_cap = |to_page[6:4] ? 4'd15 : to_page[3:0];
-
-  // limit the read by eight entries, the ring end and the page end
-  logic [3:0] limit;
-  logic       limit_at_wrap;
-  logic       limit_at_page;
-
-  always_comb begin
-    limit = 4'd8;
-    if (wrap_cap < limit) begin
-      limit = wrap_cap;
-    end
-    if (page_cap < limit) begin
-      limit = page_cap;
-    end
-  end
-
-  assign limit_at_wrap = limit == wrap_cap;
-  assign limit_at_page = limit == page_cap;
-
-  // stop at the tail when fewer entries are available than the limit
-  logic [3:0] count;
-  logic       short_of_limit;
-  logic       more_left;
-  logic       fetch_empty;
-
-  assign short_of_limit = available_cap < limit;
-  assign count = short_of_limit ? available_cap : limit;
-  assign more_left = available_cap > limit;
-  assign fetch_empty = disabled || tail == head;
-
-  // select the new head without adding the count: a short read ends at the tail, and a full one
-  // ends at the ring end, the page end or eight entries on
-  logic [TAIL_WIDTH-1:0] page_end;
-  logic [TAIL_WIDTH-1:0] head_eight;
-  logic [TAIL_WIDTH-1:0] new_head;
-
-  assign page_end = {head[15:6] + 10'd1, 6'd0};
-  assign head_eight = head + 16'd8;
-
-  always_comb begin
-    if (short_of_limit) begin
-      new_head = tail;
-    end else if (limit_at_wrap) begin
-      new_head = '0;
-    end else if (limit_at_page) begin
-      new_head = page_end;
-    end else begin
-      new_head = head_eight;
-    end
-  end
-
-  // form the read address, bits 51:6
-  logic [ADDR_WIDTH-1:0] address;
-
-  assign address = {base + BASE_WIDTH'(head[15:6]), head[5:0]};
+  assign disabled = outcome.disabled;
+  assign tail_beyond = outcome.beyond;
+  assign tail_moved = outcome.moved;
+  assign fetch_empty = outcome.empty;
+  assign more_left = outcome.more;
+  assign fetch_length = outcome.length;
+  assign new_head = outcome.head;
+  assign address = outcome.address;
 
   // compute the new words and the event
   always_comb begin
@@ -387,51 +447,41 @@ module sqf_queue_bank
     result_set = 1'b0;
     result_drop = 1'b0;
     result_bad_tail = 1'b0;
-    case (compute_operation)
-      OPERATION_TAIL: begin
-        if (disabled) begin
-          result_drop = 1'b1;
-        end else if (tail_beyond) begin
-          result_ring[23:8] = '0;
-          result_write_ring = 1'b1;
-          result_event = 1'b1;
-          result_drop = 1'b1;
-          result_bad_tail = 1'b1;
-        end else begin
-          result_state[31:16] = compute_tail;
-          result_write_state = 1'b1;
-          result_event = compute_tail != head;
-          result_set = 1'b1;
-        end
-      end
-      OPERATION_PLAN: begin
+    if (compute_tail_update) begin
+      if (disabled) begin
+        result_drop = 1'b1;
+      end else if (tail_beyond) begin
+        result_ring[23:8] = '0;
+        result_write_ring = 1'b1;
         result_event = 1'b1;
-        if (!fetch_empty) begin
-          result_state[15:0] = new_head;
-          result_write_state = 1'b1;
-          result_set = more_left;
-        end
+        result_drop = 1'b1;
+        result_bad_tail = 1'b1;
+      end else begin
+        result_state[31:16] = compute_tail;
+        result_write_state = 1'b1;
+        result_event = tail_moved;
+        result_set = 1'b1;
       end
-      OPERATION_CONFIG: begin
-        case (config_op)
-          CONFIG_CREATE: begin
-            result_ring = {config_base, config_size, config_func};
-            result_state = {config_class, 16'd0, 16'd0};
-            result_write_ring = 1'b1;
-            result_write_state = 1'b1;
-          end
-          CONFIG_DELETE: begin
-            result_ring[23:8] = '0;
-            result_write_ring = 1'b1;
-            result_event = 1'b1;
-          end
-          default: begin
-          end
-        endcase
+    end
+    if (compute_plan) begin
+      result_event = 1'b1;
+      if (!fetch_empty) begin
+        result_state[15:0] = new_head;
+        result_write_state = 1'b1;
+        result_set = more_left;
       end
-      default: begin
-      end
-    endcase
+    end
+    if (compute_create) begin
+      result_ring = {config_base, config_size, config_func};
+      result_state = {config_class, 16'd0, 16'd0};
+      result_write_ring = 1'b1;
+      result_write_state = 1'b1;
+    end
+    if (compute_delete) begin
+      result_ring[23:8] = '0;
+      result_write_ring = 1'b1;
+      result_event = 1'b1;
+    end
   end
 
   // register events, plans and drops
@@ -443,34 +493,42 @@ module sqf_queue_bank
       drop_bad_tail <= 1'b0;
     end else begin
       event_valid <= compute_valid && result_event;
-      plan_valid <= compute_valid && compute_operation == OPERATION_PLAN;
+      plan_valid <= compute_valid && compute_plan;
       drop_doorbell <= compute_valid && result_drop;
       drop_bad_tail <= compute_valid && result_bad_tail;
     end
   end
 
-  logic [QID_WIDTH-1:0] operation_qid;
-
+  // load each group of outputs only with its own valid, so that the arbiter's event registers
+  // carry no plan or drop loads
   always_ff @(posedge clk) begin
-    if (compute_valid) begin
-      operation_qid <= {compute_row, BANK_INDEX};
+    if (compute_valid && result_event) begin
+      event_qid <= {compute_row, BANK_INDEX};
       event_class <= queue_class;
       event_set <= result_set;
-      event_plan_done <= compute_operation == OPERATION_PLAN;
+      event_plan_done <= compute_plan;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compute_valid && compute_plan) begin
+      plan_qid <= {compute_row, BANK_INDEX};
       plan_empty <= fetch_empty;
       plan_addr <= address;
-      plan_len <= LEN_WIDTH'(count - 4'd1);
+      plan_len <= fetch_length;
       plan_func <= func;
       plan_head <= new_head;
     end
   end
 
-  assign event_qid = operation_qid;
-  assign plan_qid = operation_qid;
-  assign drop_qid = operation_qid;
+  always_ff @(posedge clk) begin
+    if (compute_valid && result_drop) begin
+      drop_qid <= {compute_row, BANK_INDEX};
+    end
+  end
 
   // hand the words as read to the configuration result register of the unit
-  assign config_finish = compute_valid && compute_operation == OPERATION_CONFIG;
+  assign config_finish = compute_valid && compute_config;
   assign config_ring_word = ring_now;
   assign config_state_word = state_now;
 

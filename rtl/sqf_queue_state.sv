@@ -57,22 +57,23 @@ module sqf_queue_state
 );
 
   // count the sweep rows
+  logic sweep_next;
+
+  assign sweep_next = sweep_active && sweep_row != '1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sweep_active <= 1'b1;
       sweep_row <= '0;
     end else if (sweep_active) begin
+      sweep_active <= sweep_next;
       sweep_row <= sweep_row + 1'b1;
-      if (sweep_row == '1) begin
-        sweep_active <= 1'b0;
-      end
     end
   end
 
   // hold one configuration operation until its bank finishes it
   logic                   config_capture;
   logic [BANKS-1:0]       config_capture_bank;
-  logic [BANKS-1:0]       config_pending;
   logic                   config_busy;
   logic [1:0]             held_op;
   logic [QID_WIDTH-1:0]   held_qid;
@@ -80,9 +81,6 @@ module sqf_queue_state
   logic [SIZE_WIDTH-1:0]  held_size;
   logic [FUNC_WIDTH-1:0]  held_func;
   logic [CLASS_WIDTH-1:0] held_class;
-  logic [BANKS-1:0]       config_waiting;
-  logic [BANKS-1:0]       config_armed;
-  logic [BANKS-1:0]       config_take;
   logic [BANKS-1:0]       config_finish;
 
   assign config_capture = config_valid && config_ready;
@@ -90,8 +88,6 @@ module sqf_queue_state
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_config
     assign config_capture_bank[bank] = config_capture && config_qid[1:0] == 2'(bank);
   end
-
-  assign config_pending = config_capture_bank | config_waiting;
 
   always_ff @(posedge clk) begin
     if (config_capture) begin
@@ -114,19 +110,16 @@ module sqf_queue_state
     end
   end
 
-  // arm a held operation one cycle after capture, so that a grant already promised to its bank goes first
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      config_waiting <= '0;
-      config_armed <= '0;
-    end else begin
-      config_waiting <= config_capture_bank | (config_waiting & ~config_take);
-      config_armed <= config_waiting & ~config_take;
-    end
-  end
+  // take a drain when its bank is open and no grant to that bank arrives in the same cycle
+  logic [1:0]              drain_bank;
+  logic [BANKS-1:0]        drain_open;
+  logic                    drain_granted;
+
+  assign drain_bank = drain_qid[1:0];
+  assign drain_granted = grant_valid && grant_qid[1:0] == drain_bank;
+  assign drain_accept = drain_valid && drain_open[drain_bank] && !drain_granted;
 
   // route each operation to bank qid[1:0]
-  logic [BANKS-1:0]        drain_take;
   logic [BANKS-1:0][63:0]  bank_ring_word;
   logic [BANKS-1:0][33:0]  bank_state_word;
 
@@ -137,23 +130,22 @@ module sqf_queue_state
       .clk               (clk),
       .reset             (reset),
       .sweep_active      (sweep_active),
+      .sweep_next        (sweep_next),
       .sweep_row         (sweep_row),
-      .drain_request     (drain_valid && drain_qid[1:0] == 2'(bank)),
       .drain_row         (drain_qid[QID_WIDTH-1:2]),
       .drain_tail        (drain_tail),
-      .drain_take        (drain_take[bank]),
+      .drain_take        (drain_accept && drain_bank == 2'(bank)),
+      .drain_open        (drain_open[bank]),
       .grant_request     (grant_valid && grant_qid[1:0] == 2'(bank)),
       .grant_row         (grant_qid[QID_WIDTH-1:2]),
       .plan_ready        (plan_ready[bank]),
-      .config_pending    (config_pending[bank]),
-      .config_request    (config_armed[bank]),
+      .config_capture    (config_capture_bank[bank]),
       .config_row        (held_qid[QID_WIDTH-1:2]),
       .config_op         (held_op),
       .config_base       (held_base),
       .config_size       (held_size),
       .config_func       (held_func),
       .config_class      (held_class),
-      .config_take       (config_take[bank]),
       .config_finish     (config_finish[bank]),
       .config_ring_word  (bank_ring_word[bank]),
       .config_state_word (bank_state_word[bank]),
@@ -174,8 +166,6 @@ module sqf_queue_state
       .drop_qid          (drop_qid[bank])
     );
   end
-
-  assign drain_accept = |drain_take;
 
   // return the words as read, from the held operation's bank
   always_ff @(posedge clk) begin

@@ -14,86 +14,176 @@ module sqf_tags
   input  logic [LEN_WIDTH-1:0]        tag_take_len,
 
   // beat lookup
-  input  logic                        beat_valid,
+  input  logic [TAGS-1:0]             beat_select,
   input  logic [TAG_WIDTH-1:0]        beat_tag,
   input  logic [BEAT_WIDTH-1:0]       beat_index,
   output logic                        beat_known,
   output logic [BUFFER_ROW_WIDTH-1:0] beat_row
 );
 
+  localparam int GROUPS = 8;
+  localparam int GROUP_SIZE = TAGS / GROUPS;
+
   logic [TAGS-1:0]                       busy;
   logic [TAGS-1:0][BUFFER_ROW_WIDTH-1:0] first_row;
   logic [TAGS-1:0][LEN_WIDTH-1:0]        length;
   logic [TAGS-1:0][BEAT_WIDTH-1:0]       beats_left;
 
-  // find the lowest free tag
-  logic [TAGS-1:0] free;
-  logic [TAGS-1:0] free_at_or_below;
-  logic [TAGS-1:0] take_select;
-
-  assign free = ~busy;
-
-  always_comb begin
-    free_at_or_below = free;
-    for (int level = 0; level < TAG_WIDTH; level++) begin
-      free_at_or_below = free_at_or_below | (free_at_or_below << (1 << level));
-    end
-  end
-
-  assign take_select = free & ~(free_at_or_below << 1);
-  assign tag_available = free_at_or_below[TAGS-1];
-
-  always_comb begin
-    tag_next = '0;
-    for (int tag = 0; tag < TAGS; tag++) begin
-      if (take_select[tag]) begin
-        tag_next = tag_next | TAG_WIDTH'(tag);
+  // lowest set bit of a tag vector, in groups of eight
+  function automatic logic [TAG_WIDTH:0] lowest(logic [TAGS-1:0] vector);
+    logic [GROUPS-1:0]      group_any;
+    logic [GROUPS-1:0][2:0] group_low;
+    logic [2:0]             group;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |vector[GROUP_SIZE*g +: GROUP_SIZE];
+      group_low[g] = '0;
+      for (int member = GROUP_SIZE - 1; member >= 0; member--) begin
+        if (vector[GROUP_SIZE*g + member]) begin
+          group_low[g] = 3'(member);
+        end
       end
     end
-  end
+    group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    return {|group_any, group, group_low[group]};
+  endfunction
 
-  // match a beat against the tags in flight
-  logic [LEN_WIDTH-1:0] beat_entry;
-  logic [TAGS-1:0]      beat_hit;
+  // read the beat's tag entry
+  // beat_select is the one-hot decode of the beat's tag, so every read below is an AND-OR.
+  logic [TAGS-1:0]             one_left;
+  logic                        selected_busy;
+  logic [LEN_WIDTH-1:0]        selected_length;
+  logic [BUFFER_ROW_WIDTH-1:0] selected_row;
+  logic [LEN_WIDTH-1:0]        beat_entry;
+  logic                        freeing;
+  logic [TAGS-1:0]             beat_hit;
+  logic [TAGS-1:0]             beat_last;
 
   assign beat_entry = beat_index[BEAT_WIDTH-1:1];
+
+  always_comb begin
+    selected_length = '0;
+    selected_row = '0;
+    for (int tag = 0; tag < TAGS; tag++) begin
+      one_left[tag] = beats_left[tag] == '0;
+      selected_length = selected_length | (beat_select[tag] ? length[tag] : '0);
+      selected_row = selected_row | (beat_select[tag] ? first_row[tag] : '0);
+    end
+  end
+
+  assign selected_busy = (beat_select & busy) != '0;
+  assign beat_known = selected_busy && beat_entry <= selected_length;
+  assign beat_row = selected_row + BUFFER_ROW_WIDTH'(beat_entry);
+
+  // The counters decide their hits on their own, to keep beat_known off their enables.
+  always_comb begin
+    for (int tag = 0; tag < TAGS; tag++) begin
+      beat_hit[tag] = beat_select[tag] && busy[tag] && beat_entry <= length[tag];
+      beat_last[tag] = beat_hit[tag] && one_left[tag];
+    end
+  end
+
+  assign freeing = beat_last != '0;
 
   // the half is for the buffer write only
   logic unused_beat_half;
 
   assign unused_beat_half = beat_index[0];
 
+  // free tags, one cycle ahead
+  // first_tag is the lowest free tag and second_tag the lowest but one. A take is registered and
+  // only chooses between the two, so tag_take reaches no logic of the search. The tag taken in the
+  // previous cycle turns busy at the end of this one, and its table entry is written with it.
+  logic                        take_previous;
+  logic [TAG_WIDTH-1:0]        taken_tag;
+  logic [BUFFER_ROW_WIDTH-1:0] write_row;
+  logic [LEN_WIDTH-1:0]        write_len;
+  logic                        first_valid;
+  logic [TAG_WIDTH-1:0]        first_tag;
+  logic                        second_valid;
+  logic [TAG_WIDTH-1:0]        second_tag;
+
+  assign tag_available = take_previous ? second_valid : first_valid;
+  assign tag_next = take_previous ? second_tag : first_tag;
+
+  // search the tags free after this cycle, with and without tag_next
+  logic [TAGS-1:0]    taken_select;
+  logic [TAGS-1:0]    next_select;
+  logic [TAGS-1:0]    free_after;
+  logic [TAGS-1:0]    free_other;
+  logic [TAG_WIDTH:0] first_search;
+  logic [TAG_WIDTH:0] second_search;
+  logic [TAGS-1:0]    none_below_first;
+  logic [TAGS-1:0]    none_below_second;
+  logic               freed_first;
+  logic               freed_second;
+
   always_comb begin
     for (int tag = 0; tag < TAGS; tag++) begin
-      beat_hit[tag] = beat_valid && beat_tag == TAG_WIDTH'(tag) && busy[tag] && beat_entry <= length[tag];
+      taken_select[tag] = take_previous && taken_tag == TAG_WIDTH'(tag);
+      next_select[tag] = tag_next == TAG_WIDTH'(tag);
     end
   end
 
-  assign beat_known = |beat_hit;
-  assign beat_row = first_row[beat_tag] + BUFFER_ROW_WIDTH'(beat_entry);
+  assign free_after = ~busy & ~taken_select;
+  assign free_other = free_after & ~next_select;
+  assign first_search = lowest(free_after);
+  assign second_search = lowest(free_other);
 
-  // take a tag at issue, free it with its last beat
+  // A tag freed by this cycle's beat wins when no free tag lies below it. The test is made for every
+  // tag from registers and picked by the tag's own last-beat term, to keep it off the lookup.
+  always_comb begin
+    for (int tag = 0; tag < TAGS; tag++) begin
+      none_below_first[tag] = (free_after & ((TAGS'(1) << tag) - 1'b1)) == '0;
+      none_below_second[tag] = (free_other & ((TAGS'(1) << tag) - 1'b1)) == '0;
+    end
+  end
+
+  assign freed_first = (beat_last & none_below_first) != '0;
+  assign freed_second = (beat_last & none_below_second) != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_previous <= 1'b0;
+      first_valid <= 1'b1;
+      first_tag <= '0;
+      second_valid <= 1'b1;
+      second_tag <= TAG_WIDTH'(1);
+    end else begin
+      take_previous <= tag_take;
+      first_valid <= first_search[TAG_WIDTH] || freeing;
+      first_tag <= freed_first ? beat_tag : first_search[TAG_WIDTH-1:0];
+      second_valid <= second_search[TAG_WIDTH] || freeing;
+      second_tag <= freed_second ? beat_tag : second_search[TAG_WIDTH-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_tag <= tag_next;
+    write_row <= tag_take_row;
+    write_len <= tag_take_len;
+  end
+
+  // mark a tag busy one cycle after its take, free it with its last beat
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= '0;
     end else begin
-      for (int tag = 0; tag < TAGS; tag++) begin
-        if (tag_take && take_select[tag]) begin
-          busy[tag] <= 1'b1;
-        end else if (beat_hit[tag] && beats_left[tag] == '0) begin
-          busy[tag] <= 1'b0;
-        end
-      end
+      busy <= taken_select | (busy & ~beat_last);
     end
   end
 
-  // count the beats still expected, less one
+  // write the table entry, count the beats still expected less one
   always_ff @(posedge clk) begin
     for (int tag = 0; tag < TAGS; tag++) begin
-      if (tag_take && take_select[tag]) begin
-        first_row[tag] <= tag_take_row;
-        length[tag] <= tag_take_len;
-        beats_left[tag] <= {tag_take_len, 1'b1};
+      if (taken_select[tag]) begin
+        first_row[tag] <= write_row;
+        length[tag] <= write_len;
+        beats_left[tag] <= {write_len, 1'b1};
       end else if (beat_hit[tag]) begin
         beats_left[tag] <= beats_left[tag] - 1'b1;
       end
