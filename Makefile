@@ -79,3 +79,31 @@ check-floorplan: $(RESULTS)/4_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ---------------------------------------------------------------------------------------------
+# continuous integration and models
+
+.PHONY: ci ci-signoff ci-check-bad-case image
+
+# the test command: bench and mutants, the flow through global placement, the check's bad case
+ci: ci-signoff ci-flow ci-check-bad-case
+
+ci-signoff:
+	signoff lock
+	signoff run signoff/sqf.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff-ci
+
+# The floorplan check must fail on its deliberate bad case.
+ci-check-bad-case: $(RESULTS)/4_1_global.odb
+	@if CASE=tests/cases/bad_floorplan.tcl STAGE_DB=$(RESULTS)/4_1_global.odb \
+	    $(OPENROAD) tests/check_floorplan.tcl > $(LOGS)/check_bad_case.log 2>&1; then \
+	  echo "check-floorplan passed its bad case"; exit 1; \
+	else \
+	  grep -E "^Check|FAIL" $(LOGS)/check_bad_case.log | tail -n 8; \
+	  echo "check-floorplan fails on its bad case, as it must"; \
+	fi
+
+# layout picture of the placed design
+image: $(RESULTS)/4_place.odb
+	STAGE_DB=$< IMAGE=$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/image.tcl
+
+include model/model.mk

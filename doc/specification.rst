@@ -28,7 +28,9 @@ host rings its doorbell. The block then works as a pipeline of units, all on ``c
    bank's read-modify-write pipeline. A tail that leaves entries to fetch sets the queue's non-empty
    flag.
 3. The **arbiter** picks the next queue to fetch: the admin queue first, then the urgent class, then
-   weighted round robin over the high, medium and low classes.
+   weighted round robin over the high, medium and low classes. A class keeps its turn while its flags
+   sit only in banks that are busy with a plan, and grants to other classes in the meantime do not
+   count against its weight.
 4. A granted queue passes its bank's pipeline again as a **fetch plan**. The plan takes up to eight
    contiguous entries, split at the ring's wrap and at 4 KiB boundaries, and advances the queue's fetch
    head.
@@ -171,8 +173,9 @@ The flag rows follow four more rules, which the pipeline model showed to be need
 * A row load waits until no update of that row is queued or in progress.
 * A read-modify-write clear clears the row's summary bit only when no other update of that row is
   queued.
-* The arbiter gives each bank a room signal. A bank selects a tail update or a configuration operation
-  only when the arbiter has room for the flag events that it can still send.
+* Each bank sends at most one flag event a cycle, at most (n + 3) / 2 in any n cycles, and none during
+  reset or the sweep. The arbiter's queue of updates for rows that are not loaded is sized for that rate.
+* A set into an empty row of an idle class takes over the working row with no macro access.
 
 Two details follow from rule 4 and the coalescer. When a bad tail merges into a slot that already held a
 good tail for the same queue, the good tail is lost with it, and the queue stops. When a good tail
@@ -228,8 +231,9 @@ path accepts a beat in every cycle and the port sets the rate at saturation.
 Each bank's state macro takes four accesses for an entry that arrives alone (tail read and write, plan
 read and write), and a bank pipeline takes at most one access a cycle. Spread over the four banks, as
 consecutive queue IDs are, that is half an access a cycle per bank at two cycles an entry, out of a
-possible one, so the sustained rate holds. Traffic confined to one bank runs at one entry every four cycles, and
-that is the specified rate for it. Because the arbiter keeps a loaded row for every bank and class, one
+possible one, so the sustained rate holds. Traffic confined to one bank runs at one entry every five cycles,
+because a bank holds one plan at a time from its grant until its write, and that is the specified rate
+for it. Because the arbiter keeps a loaded row for every bank and class, one
 class of queues spread over the banks also keeps all four pipelines busy.
 
 The idle-queue latency from an accepted doorbell to ``rd_valid`` is at most 12 cycles. Its stages are:

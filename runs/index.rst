@@ -1,0 +1,39 @@
+Runs
+====
+
+Every run that decided something has a record here. Figures are at the slow corner (SS, 0.63 V,
+100 C) with placement parasitics estimated by OpenROAD, 5 % OCV derates, 10 % on the typical-only
+macros and the specification's uncertainty. The macros have only a typical view, so every figure that
+involves them is an estimate. Hold is not judged before the clock tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 12 12 8 10 8 18
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS FULL (ps)
+     - TNS FULL (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`r0`
+     - between 240257d and 9cabc02
+     - global placement, before timing repair
+     - -609
+     - -978,312
+     - not run
+     - not run
+     - not run
+     - 16,348 um² cells, 53 %
+   * - :doc:`r1`
+     - 392ee64
+     - detailed placement
+     - +10 (LOW +155)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,102 um² cells and macros, 55 %
