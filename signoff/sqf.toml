@@ -35,3 +35,10 @@ model = ["model/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
+
+# scan ports in SHIFT: half of the 10 ns shift cycle outside the block
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
