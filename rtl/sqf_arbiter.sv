@@ -230,7 +230,7 @@ module sqf_arbiter
     fast_found = 1'b0;
     fast_bank = '0;
     for (int b = 0; b < BANKS; b++) begin
-      fast_ready[b] = event_valid[b] && event_set[b] && bank_ok[b];
+      fast_ready[b] = event_valid[b] && event_set[b] && bank_ok[b] && !swap_wait[b*CLASSES + event_type[b]];
     end
     for (int rank = CLASSES; rank >= 0; rank--) begin
       for (int b = BANKS - 1; b >= 0; b--) begin

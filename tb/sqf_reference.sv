@@ -88,6 +88,17 @@ package sqf_reference_pkg;
   longint tag_reuse_min = 1000000;
   longint tag_reuse_quick = 0;
   longint reads_by_class [4];
+  int     tags_busy = 0;
+  int     tags_busy_peak = 0;
+
+  // arbitration order within one bank and class, for the queues that a test marks
+  bit     order_watch = 0;
+  bit     order_member [QUEUES];
+  int     order_wait [QUEUES];
+  int     order_limit [4][4];
+  int     order_last [4][4];
+  longint order_checked = 0;
+  int     order_wait_peak = 0;
 
   // report a mismatch
   function automatic void fail(string message);
@@ -113,6 +124,7 @@ package sqf_reference_pkg;
   function automatic void model_start();
     for (int qid = 0; qid < QUEUES; qid++) begin
       queue_ring[qid] = -1;
+      order_member[qid] = 0;
     end
     for (int tag = 0; tag < TAGS; tag++) begin
       tag_read[tag] = -1;
@@ -228,6 +240,94 @@ package sqf_reference_pkg;
     tail_rung[ring_key(id, tail)] = 1;
   endfunction
 
+  function automatic bit has_entries(int qid);
+    int id;
+    id = queue_ring[qid];
+    return (id >= 0) && rings[id].live && rings[id].fetch_head != rings[id].rung_tail;
+  endfunction
+
+  // start the order check once every marked queue has its entries rung and its flag set
+  // A queue of a bank and class waits at most one read of every other queue of them, plus the
+  // wrap-around read of each flag row, so the limit is the queue count plus the row count.
+  function automatic void order_start();
+    bit rows [4][4][8];
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int class_code = 0; class_code < 4; class_code++) begin
+        order_limit[bank][class_code] = 0;
+        order_last[bank][class_code] = -1;
+        for (int line = 0; line < 8; line++) begin
+          rows[bank][class_code][line] = 0;
+        end
+      end
+    end
+    for (int qid = 0; qid < QUEUES; qid++) begin
+      order_wait[qid] = 0;
+      if (order_member[qid] && has_entries(qid)) begin
+        order_limit[qid % 4][rings[queue_ring[qid]].class_code]++;
+        rows[qid % 4][rings[queue_ring[qid]].class_code][qid / 128] = 1;
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int class_code = 0; class_code < 4; class_code++) begin
+        for (int line = 0; line < 8; line++) begin
+          order_limit[bank][class_code] += rows[bank][class_code][line];
+        end
+      end
+    end
+    order_checked = 0;
+    order_wait_peak = 0;
+    order_watch = 1;
+  endfunction
+
+  // a read of a marked queue, before it moves the fetch head
+  function automatic void order_read(int qid);
+    int bank;
+    int class_code;
+    int line;
+    int last;
+    int expected_qid;
+    int member;
+    bank = qid % 4;
+    class_code = rings[queue_ring[qid]].class_code;
+    line = qid / 128;
+    last = order_last[bank][class_code];
+
+    // within a flag row the search goes on after the last queue granted
+    if (last >= 0 && last / 128 == line) begin
+      expected_qid = -1;
+      for (int step = 1; step <= 32 && expected_qid < 0; step++) begin
+        member = line * 128 + (((last / 4) % 32 + step) % 32) * 4 + bank;
+        if (order_member[member] && has_entries(member) && rings[queue_ring[member]].class_code == class_code) begin
+          expected_qid = member;
+        end
+      end
+      if (expected_qid != qid) begin
+        fail($sformatf("bank %0d class %0d: queue %0d read after queue %0d of the same flag row, expected queue %0d",
+                       bank, class_code, qid, last, expected_qid));
+      end
+      order_checked++;
+    end
+    order_last[bank][class_code] = qid;
+
+    // no queue of the bank and class waits longer than one round
+    for (int index = 0; index < 256; index++) begin
+      member = index * 4 + bank;
+      if (member != qid && order_member[member] && has_entries(member)
+          && rings[queue_ring[member]].class_code == class_code) begin
+        order_wait[member]++;
+        if (order_wait[member] > order_wait_peak) begin
+          order_wait_peak = order_wait[member];
+        end
+        if (order_wait[member] > order_limit[bank][class_code]) begin
+          fail($sformatf("bank %0d class %0d: queue %0d passed over by %0d reads of its bank and class, more than %0d",
+                         bank, class_code, member, order_wait[member], order_limit[bank][class_code]));
+          order_wait[member] = 0;
+        end
+      end
+    end
+    order_wait[qid] = 0;
+  endfunction
+
   // a read request taken by the host; returns the read or -1
   function automatic int read_issued(longint address, int length, int tag, int func);
     read_t  read;
@@ -313,9 +413,16 @@ package sqf_reference_pkg;
     end
     head_order[rings[id].qid].push_back(read_id);
     tag_read[tag] = read_id;
+    tags_busy++;
+    if (tags_busy > tags_busy_peak) begin
+      tags_busy_peak = tags_busy;
+    end
     entries_owed += count;
     if (entries_owed > BUFFER_LIMIT) begin
       fail($sformatf("%0d entries read and not delivered, more than the 128 buffer rows hold", entries_owed));
+    end
+    if (order_watch && order_member[rings[id].qid]) begin
+      order_read(rings[id].qid);
     end
     rings[id].fetch_head = end_head;
     reads_issued++;
@@ -335,6 +442,7 @@ package sqf_reference_pkg;
       reads[read_id].last_beat_cycle = cycle;
       tag_read[tag] = -1;
       tag_free_cycle[tag] = cycle;
+      tags_busy--;
     end
   endfunction
 
@@ -425,6 +533,8 @@ package sqf_reference_pkg;
     awaiting_head.delete();
     issue_order.delete();
     entries_owed = 0;
+    tags_busy = 0;
+    order_watch = 0;
     expected_drop_doorbell = 0;
     expected_drop_tag = 0;
     expected_stopped = 0;

@@ -21,6 +21,7 @@ module sqf_tb;
   localparam int SOURCE_ANY = 0;
   localparam int SOURCE_A = 1;
   localparam int SOURCE_B = 2;
+  localparam int CLK_B_PERIOD_PS = 2222;
 
   // clocks
   logic    clk_a = 0;
@@ -246,9 +247,21 @@ module sqf_tb;
   bit      core_from_b = 0;
   bit      ack_at_last_edge = 0;
 
+  // source changes: the new leg may start only after the old leg's enable has passed the new
+  // leg's two-stage synchronizer, its enable register and its clock gate, so clk_core stays low
+  // for at least three periods of the new source
+  bit      gap_watch = 0;
+  int      last_rise_source = SOURCE_ANY;
+  realtime last_rise_time = -1.0;
+  int      switch_gap_min_ps = 1000000;
+  int      switches_seen = 0;
+
   always @(clk_core_north) begin
     realtime now;
     int      phase;
+    int      source;
+    int      gap;
+    int      gap_limit;
     now = $realtime;
     if (phase_watch && core_edge_time >= 0.0) begin
       phase = $rtoi((now - core_edge_time) * 1000.0 + 0.5);
@@ -275,6 +288,23 @@ module sqf_tb;
         if (ack_at_last_edge && pm_low_ack === 1'b1 && !core_from_b) begin
           fail("pm_low_ack is high while clk_b does not drive clk_core");
         end
+      end
+      if (core_from_a != core_from_b) begin
+        source = core_from_a ? SOURCE_A : SOURCE_B;
+        if (gap_watch && last_rise_source != SOURCE_ANY && source != last_rise_source) begin
+          gap = $rtoi((now - last_rise_time) * 1000.0 + 0.5);
+          gap_limit = 3 * ((source == SOURCE_A) ? $rtoi((clk_a_high + clk_a_low) * 1000.0 + 0.5) : CLK_B_PERIOD_PS);
+          switches_seen++;
+          if (gap < switch_gap_min_ps) begin
+            switch_gap_min_ps = gap;
+          end
+          if (gap < gap_limit) begin
+            fail($sformatf("clk_core_north changes to clk_%s only %0d ps after its last clk_%s edge, less than %0d ps",
+                           (source == SOURCE_A) ? "a" : "b", gap, (source == SOURCE_A) ? "b" : "a", gap_limit));
+          end
+        end
+        last_rise_source = source;
+        last_rise_time = now;
       end
       ack_at_last_edge = (pm_low_ack === 1'b1);
     end
@@ -365,8 +395,11 @@ module sqf_tb;
 
   task automatic finish_test();
     $display("FIGURE core_phase_ps %0d", core_phase_min);
-    $display("entries %0d, reads %0d, head reports %0d, doorbells %0d, beats %0d",
-             entries_delivered, reads_issued, heads_reported, u_host.doorbells_accepted, u_host.beats_sent);
+    if (switches_seen > 0) begin
+      $display("clock source changes %0d, shortest gap %0d ps", switches_seen, switch_gap_min_ps);
+    end
+    $display("entries %0d, reads %0d, head reports %0d, doorbells %0d, beats %0d, tags in flight at most %0d",
+             entries_delivered, reads_issued, heads_reported, u_host.doorbells_accepted, u_host.beats_sent, tags_busy_peak);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -417,6 +450,16 @@ module sqf_tb;
         report_outstanding();
         finish_test();
       end
+    end
+  endtask
+
+  // stop grants: hold rd_ready low and let a long queue fill the planner behind the held read
+  task automatic hold_grants(int filler_qid, int filler_entries);
+    u_host.read_ready_percent = 0;
+    u_host.ring(filler_qid, filler_entries);
+    wait_core(60);
+    if (rd_valid !== 1'b1) begin
+      fail("no read request waits while rd_ready is held low");
     end
   endtask
 
@@ -630,6 +673,8 @@ module sqf_tb;
     ready_fell = 0;
     source_rule = low_start ? SOURCE_ANY : SOURCE_A;
     ack_low_rule = !low_start;
+    gap_watch = 0;
+    last_rise_source = SOURCE_ANY;
     #15ns;
     phase_watch = 1;
     source_watch = 1;
@@ -714,6 +759,7 @@ module sqf_tb;
   // FULL to LOW: ask, wait for the acknowledge, then stop the core PLL
   task automatic go_low();
     realtime limit;
+    gap_watch = 1;
     source_rule = SOURCE_ANY;
     ack_low_rule = 0;
     pm_low_req = 1;
@@ -737,6 +783,7 @@ module sqf_tb;
     int      edges;
     clk_a_run = 1;
     repeat (16 + $urandom_range(24)) @(posedge clk_a);
+    gap_watch = 1;
     source_rule = SOURCE_ANY;
     pm_low_req = 0;
     limit = $realtime + 2000.0;
@@ -1037,10 +1084,15 @@ module sqf_tb;
     u_host.traffic = 1;
     wait_entries(500, 20000);
     start_entries = entries_delivered;
+    tags_busy_peak = tags_busy;
     u_processor.start_measure();
     wait_entries(start_entries + 2500, 40000);
     rate = u_processor.cycles_per_entry();
     u_processor.measure = 0;
+    if (tags_busy_peak != TAGS) begin
+      fail($sformatf("at most %0d tags in flight at once in the steady state, with one-entry reads at 120-cycle latency",
+                     tags_busy_peak));
+    end
     drain(20000);
     for (int qid = 128; qid < 256; qid += 37) begin
       queue_expect(qid);
@@ -1061,6 +1113,8 @@ module sqf_tb;
     int ring_a;
     int ring_c;
     int ring_d;
+    int pending_bits [4] = '{3, 9, 17, 26};
+    int row_queue [4][4];
     logic [31:0] result0;
     logic [31:0] result1;
     power_on(0);
@@ -1074,6 +1128,11 @@ module sqf_tb;
     end
     reserved[20] = 1;
     reserved[700] = 1;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int line = 4; line < 8; line++) begin
+        reserved[128 * line + 4 * pending_bits[line - 4] + bank] = 1;
+      end
+    end
     pick_queues(8, 0, qids);
     traffic_queues(qids, 6);
     u_host.doorbell_percent = 30;
@@ -1107,6 +1166,50 @@ module sqf_tb;
     wait_core(100);
     status_expect();
 
+    // set, clear and set events of one bank and class, each into a flag row that is not loaded,
+    // in consecutive cycles while grants are held off; rows 4 to 7 of the medium class in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int line = 4; line < 8; line++) begin
+        row_queue[bank][line - 4] = 128 * line + 4 * pending_bits[line - 4] + bank;
+        queue_create(row_queue[bank][line - 4], 64, 8'h50 + line, CLASS_MEDIUM);
+      end
+    end
+    drain(20000);
+    hold_grants(flood[0], 40);
+    for (int bank = 0; bank < 4; bank++) begin
+      u_host.ring(row_queue[bank][0], 3);
+    end
+    wait_core(20);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int line = 1; line < 4; line++) begin
+        u_host.ring(row_queue[bank][line], 4);
+      end
+    end
+    wait_core(60);
+    for (int bank = 0; bank < 4; bank++) begin
+      u_host.ring(row_queue[bank][1], 2);
+      u_host.ring_tail(row_queue[bank][2], 64 + bank);
+      u_host.ring(row_queue[bank][3], 2);
+    end
+    wait_core(60);
+
+    // delete queues whose rows are not loaded; their fences finish once the reads flow again
+    fork
+      begin
+        for (int bank = 2; bank < 4; bank++) begin
+          queue_delete(row_queue[bank][1]);
+        end
+      end
+      begin
+        wait_core(80);
+        note("flag rows updated behind the loaded row with grants held; releasing the reads");
+        u_host.read_ready_percent = 80;
+      end
+    join
+    drain(20000);
+    status_expect();
+    u_host.traffic = 1;
+
     // a bad tail right behind a good one, behind a full coalescer
     foreach (flood[index]) begin
       u_host.ring(flood[index], 1);
@@ -1117,13 +1220,14 @@ module sqf_tb;
     note($sformatf("queue 23: %0d of 5 entries read before the stop", rings[queue_ring[23]].fetch_head));
     status_expect();
 
-    // unknown tags while no read is in flight
+    // unknown tags while no read is in flight: every tag once
     wait_core(50);
-    for (int index = 0; index < 5; index++) begin
-      u_host.raw_beats.push_back('{tag: $urandom_range(63), beat: $urandom_range(15)});
+    note($sformatf("up to %0d tags were in flight; a beat for each tag now", tags_busy_peak));
+    for (int tag = 0; tag < TAGS; tag++) begin
+      u_host.raw_beats.push_back('{tag: tag, beat: tag % 2});
     end
-    expected_drop_tag += 5;
-    wait_core(50);
+    expected_drop_tag += TAGS;
+    wait_core(100);
     status_expect();
 
     // re-creating a stopped queue clears the stopped flag
@@ -1143,6 +1247,9 @@ module sqf_tb;
   // test: registers, commands, errors and arbitration weights
   task automatic test_apb();
     int          spread [8] = '{1, 2, 255, 256, 511, 512, 1022, 1023};
+    int          order_lines [5] = '{2, 2, 2, 5, 5};
+    int          order_bits [5] = '{1, 14, 27, 6, 20};
+    int          order_queues [$];
     int          classes [$];
     int          start_count [4];
     int          counts [4];
@@ -1227,6 +1334,33 @@ module sqf_tb;
     end
     status_expect();
 
+    // round robin within a bank and class: three queues in flag row 2 and two in row 5 of the high
+    // class in every bank, all rung while grants are held, then read with the buffer mostly full
+    for (int bank = 0; bank < 4; bank++) begin
+      foreach (order_lines[index]) begin
+        int qid;
+        qid = 128 * order_lines[index] + 4 * order_bits[index] + bank;
+        queue_create(qid, 64, 8'hA0 + bank, CLASS_HIGH);
+        order_member[qid] = 1;
+        order_queues.push_back(qid);
+      end
+    end
+    hold_grants(3, 30);
+    foreach (order_queues[index]) begin
+      u_host.ring(order_queues[index], 48);
+    end
+    wait_core(100);
+    order_start();
+    u_host.read_ready_percent = 70;
+    drain(20000);
+    order_watch = 0;
+    u_host.read_ready_percent = 100;
+    note($sformatf("row order: %0d reads followed their predecessor in the row, longest wait %0d reads",
+                   order_checked, order_wait_peak));
+    if (order_checked < 60) begin
+      fail($sformatf("only %0d reads checked for their order within a flag row", order_checked));
+    end
+
     // weighted round robin: high, medium and low queues in every bank, all kept busy
     for (int class_code = CLASS_HIGH; class_code <= CLASS_LOW; class_code++) begin
       for (int index = 0; index < 8; index++) begin
@@ -1245,7 +1379,7 @@ module sqf_tb;
     for (int class_code = 0; class_code < 4; class_code++) begin
       start_count[class_code] = reads_by_class[class_code];
     end
-    wait_core(3000);
+    wait_core(2000);
     total = 0;
     for (int class_code = 0; class_code < 4; class_code++) begin
       counts[class_code] = reads_by_class[class_code] - start_count[class_code];
@@ -1266,7 +1400,7 @@ module sqf_tb;
     for (int class_code = 0; class_code < 4; class_code++) begin
       start_count[class_code] = reads_by_class[class_code];
     end
-    wait_core(3000);
+    wait_core(2000);
     total = 0;
     for (int class_code = 0; class_code < 4; class_code++) begin
       counts[class_code] = reads_by_class[class_code] - start_count[class_code];
@@ -1291,7 +1425,7 @@ module sqf_tb;
     for (int class_code = 0; class_code < 4; class_code++) begin
       start_count[class_code] = reads_by_class[class_code];
     end
-    wait_core(2000);
+    wait_core(1500);
     total = 0;
     for (int class_code = 0; class_code < 4; class_code++) begin
       counts[class_code] = reads_by_class[class_code] - start_count[class_code];
@@ -1441,6 +1575,7 @@ module sqf_tb;
     note("clk_a starts");
     clk_a_run = 1;
     repeat (40) @(posedge clk_a);
+    gap_watch = 1;
     pm_low_req = 0;
     limit = $realtime + 2000.0;
     while (pm_low_ack !== 1'b0 && $realtime < limit) begin
