@@ -90,7 +90,7 @@ ci: ci-signoff ci-flow ci-check-bad-case
 
 ci-signoff:
 	signoff lock
-	signoff run signoff/sqf.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/sqf.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # The floorplan check must fail on its deliberate bad case.
 ci-check-bad-case: $(RESULTS)/4_1_global.odb
