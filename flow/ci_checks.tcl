@@ -4,24 +4,51 @@ set mode $::env(MODE)
 set stage_input $::env(STAGE_DB)
 set failures {}
 
-# Make every object query that the constraints run fail when it matches nothing.
+# Make every pattern of an object query that the constraints run fail when it matches nothing.
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query checked_$query
   proc $query {args} [string map [list QUERY $query] {
     set found [checked_QUERY {*}$args]
-    if {"-quiet" ni $args && ![llength $found]} {
-      lappend ::failures "QUERY [lindex $args end] matches nothing"
+    if {"-quiet" ni $args && "-of_objects" ni $args} {
+      set options [lrange $args 0 end-1]
+      foreach pattern [lindex $args end] {
+        if {![llength [checked_QUERY -quiet {*}$options $pattern]]} {
+          lappend ::failures "QUERY $pattern matches nothing"
+        }
+      }
     }
     return $found
   }]
 }
+
 source flow/load.tcl
 estimate_parasitics -placement
 puts "Checks: constraints of $mode read"
 
+# Collect the ports that full false paths cut, from the constraints as the timer holds them. Their
+# endpoints are untimed on purpose.
+set cut_from {}
+set cut_to {}
+set written $reports/ci_constraints_[file tail $mode].sdc
+write_sdc $written
+set sdc [open $written]
+set text [string map [list "\\\n" " "] [read $sdc]]
+close $sdc
+foreach line [split $text "\n"] {
+  if {![string match set_false_path* $line] || [regexp -- {-(setup|hold)} $line]} continue
+  foreach {option list} {from cut_from to cut_to} {
+    if {[regexp -- "-$option (.*?)( -(from|to|through) |$)" $line -> section]} {
+      foreach {match name} [regexp -all -inline {get_ports \{([^\}]*)\}} $section] {
+        lappend $list $name
+      }
+    }
+  }
+}
+
 # unconstrained endpoints
-# Constant pins, clock pins and outputs that drive nothing are no endpoints of a path. In SHIFT, OpenSTA passes no clock edge through a clock gate whose test enable is held high, so
-# clk_core reaches no register there; that mode's endpoints are left to signoff's early run.
+# Constant pins, clock pins and outputs that drive nothing end no path. In SHIFT, OpenSTA passes no
+# clock edge through a clock gate whose test enable is held high, so clk_core reaches no register
+# there; that mode's endpoints are left to sign-off's early run.
 set block [ord::get_db_block]
 if {$mode ne "shift"} {
   set clock_ports [list [get_ports clk_core_north] [get_ports clk_core_south]]
@@ -32,6 +59,9 @@ if {$mode ne "shift"} {
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
     if {($setup eq "" || $setup > 1e20) && ($hold eq "" || $hold > 1e20)} {
+      if {[get_full_name $pin] in $cut_to} continue
+      set starts [lmap start [get_fanin -to $pin -startpoints_only -flat] {get_full_name $start}]
+      if {[llength $starts] && [llength [lmap start $starts { expr {$start in $cut_from ? [continue] : $start} }]] == 0} continue
       if {[incr unconstrained] <= 10} {
         lappend failures "unconstrained endpoint [get_full_name $pin]"
       }

@@ -8,7 +8,6 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
-# ---------------------------------------------------------------------------------------------
 # outline
 
 # sum the synthesized cell and macro areas
@@ -54,7 +53,6 @@ if {$corridor < 30.0} {
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, corridor %.2f um" \
   $cell_area $macro_area $core_width $core_height $corridor]
 
-# ---------------------------------------------------------------------------------------------
 # macros
 
 # list the instances of a master in name order, which is bank and column order
@@ -143,13 +141,13 @@ set records_height 28.0
 put_macro [lindex $records 0] [expr {$buffer_west - $channel - $buffer_width}] \
   [expr {$field - $records_height}] R0
 
+# fix the macros
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
 }
 
-# ---------------------------------------------------------------------------------------------
 # fabric stages
 
 # Stage A registers take the fabric inputs and stage B registers drive the outputs. Each stage is
@@ -164,6 +162,7 @@ proc fence {name registers x_low x_high} {
   puts [format "Fence %s: %d registers in %.1f to %.1f um" $name [llength $registers] $x_low $x_high]
 }
 
+# find each stage from its ports
 set stage_a [get_fanout -from [get_ports {fab_in_data[*] fab_in_ctl[*]}] -endpoints_only -only_cells]
 set stage_b [get_fanin -to [get_ports {fab_out_data[*] fab_out_ctl[*]}] -startpoints_only -only_cells]
 set stage_a [lmap cell $stage_a { expr {[string match DFF* [get_property $cell ref_name]] ? $cell : [continue]} }]
@@ -174,7 +173,6 @@ set fence_width [expr {0.3645 * max([llength $stage_a], [llength $stage_b]) / (0
 fence fabric_stage_a $stage_a $margin [expr {$margin + $fence_width}]
 fence fabric_stage_b $stage_b [expr {$margin + $core_width - $fence_width}] [expr {$margin + $core_width}]
 
-# ---------------------------------------------------------------------------------------------
 # power grid and taps
 
 # Rows stop 1.08 um from every macro, which is the keep-out around each one.
@@ -224,15 +222,9 @@ set removed 0
 foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
-      set layers {}
       if {[$box isVia]} {
-        if {[$box getTechVia] ne "NULL"} {
-          set via [$box getTechVia]
-          set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
-        } else {
-          set via [$box getBlockVia]
-          set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
-        }
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
       } else {
         set layers [list [[$box getTechLayer] getName]]
       }
@@ -248,7 +240,6 @@ foreach net {VDD VSS} {
 }
 puts "Removed $removed M6 strap and via shapes from the corridor"
 
-# ---------------------------------------------------------------------------------------------
 # pins
 
 # Slots on a layer's tracks along one edge, two tracks apart, as {position layer} pairs.
@@ -359,6 +350,7 @@ place_group [ports ent_*] south {M5 M7} [expr {$centre + 18.0}]
 place_group [ports rst_* pm_* test_mode scan_en scan_in* scan_out*] south {M5 M7} [expr {0.08 * $die_width}]
 place_group [ports apb_*] south {M5 M7} [expr {0.2 * $die_width}]
 
+# every port must have a pin
 set unplaced [lmap term [$block getBTerms] {
   if {[$term getFirstPinPlacementStatus] ne "NONE"} continue
   $term getName
@@ -367,9 +359,7 @@ if {[llength $unplaced]} {
   error "ports without a pin: $unplaced"
 }
 
-# ---------------------------------------------------------------------------------------------
-# checks and result
-
+# check the grid and save
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 report_design_area

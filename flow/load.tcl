@@ -33,6 +33,7 @@ if {[file extension $stage_input] eq ".odb"} {
   read_verilog $stage_input
   link_design sqf
 }
+
 # Stages repair in FULL unless a mode is named.
 if {![info exists mode]} {
   set mode full
@@ -48,15 +49,10 @@ if {[file extension $stage_input] eq ".odb"} {
 
 # cells kept out of repair
 # The platform keeps its small and fractional drives out to ease congestion. RVT logic stays out so
-# that repair works in LVT and SLVT, and registers and clock gates keep the RVT masters that synthesis
-# and scan gave them. Resizing a register before the clock tree exists changes a load of the
-# unbuffered clk_core net, whose 9,500-pin delay the timer then computes afresh, which made repair
-# fifteen times slower.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFH*}
+# that repair works in LVT and SLVT. Registers and clock gates keep the masters that synthesis and
+# scan gave them: resizing one before the clock tree exists changes a load of the unbuffered clk_core
+# net, whose 9,500-pin delay the timer then computes afresh, and that made repair fifteen times slower.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*}
 foreach family {A B C F H INV M N O X} {
   set_dont_use ${family}*_ASAP7_75t_R
 }
-foreach vt {L SL} {
-  set_dont_use [list DFF*_ASAP7_75t_$vt DHL*_ASAP7_75t_$vt DLL*_ASAP7_75t_$vt ICG*_ASAP7_75t_$vt]
-}
-set_dont_use {DFFL* DFFASRHQN* SDFL* DHL* DLL*}

@@ -1,27 +1,28 @@
-# Detailed placement and timing repair
+# Timing repair and detailed placement
 
 set stage_input $::env(FLOW_DIR)/results/4_1_global.odb
 source flow/load.tcl
 
-# Leave scan_en free, so that repair buffers its tree and times the scan paths. The modes of
-# sign-off hold it by case analysis.
+# Leave scan_en free, so that repair buffers its tree and times the scan paths. Sign-off's modes
+# hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
 
-# legalize
-detailed_placement
+# report the start
 estimate_parasitics -placement
 report_tns
 report_wns
 
-# Repair setup with a 5 ps margin, then legalize the new and resized cells.
+# Repair setup to a 5 ps margin; hold waits for the clock tree.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-detailed_placement
-check_placement -verbose
-optimize_mirroring
 
-estimate_parasitics -placement
-# connect the new cells to the supplies
+# legalize the new and resized cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
 global_connect
+
+# report the result
+estimate_parasitics -placement
 report_design_area
 report_tns
 report_wns

@@ -7,8 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# ---------------------------------------------------------------------------------------------
-# swap every flip-flop for its scan twin
+# scan flip-flops
 
 # ASAP7's scan flip-flop SDFH has the same QN function for SE low as DFFHQN, with SE and SI added.
 # scan_replace fails on this kit, so each flip-flop is rebuilt in place under its own name. The scan
@@ -40,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# Every register must now be a scan flip-flop, clock gates aside.
+# Check that every register is now a scan flip-flop, clock gates aside.
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -54,13 +53,10 @@ if {[llength $plain]} {
 }
 puts "Scan: $swapped flip-flops swapped to SDFH"
 
-# ---------------------------------------------------------------------------------------------
-# rough placement for the chain order
-
+# place roughly for the chain order
 global_placement -density 0.65
 
-# ---------------------------------------------------------------------------------------------
-# clock domains
+# synchronizers
 
 # Synchronizers are instances of sqf_synchronizer, which synthesis keeps as modules of their own.
 set synchronizers {}
@@ -72,8 +68,7 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 
-# Group each synchronizer's stages, so that a chain passes from one stage to the next and never ends
-# on a first stage. Other flip-flops form groups of one.
+# the synchronizer that a flip-flop belongs to, or none
 proc synchronizer_of {name} {
   foreach prefix $::synchronizers {
     if {[string first $prefix $name] == 0} {
@@ -134,6 +129,8 @@ proc feeds {from to} {
   return 0
 }
 
+# clock domains
+
 # sort scan flip-flops into domains by the clock at their clock pin
 set domains {}
 foreach inst [$block getInsts] {
@@ -150,10 +147,11 @@ dict for {clock names} $domains {
   puts "Scan: [llength $names] flip-flops on $clock"
 }
 
-# ---------------------------------------------------------------------------------------------
 # chain order
 
-# Order groups along a serpentine of 5.4 um bands, so that each chain stays in one region.
+# Order flip-flops along a serpentine of 5.4 um bands, so that each chain stays in one region. Each
+# synchronizer's stages form one group in stage order, so that a chain passes from one stage to the
+# next and never ends on a first stage; other flip-flops form groups of one.
 proc serpentine {names} {
   set groups {}
   set seen {}
@@ -200,9 +198,8 @@ proc split_chains {groups count} {
   return $chains
 }
 
-set chains {}
-set core_groups [serpentine [dict get $domains clk_core]]
-set chains [split_chains $core_groups 8]
+# clk_core: eight chains of about equal length
+set chains [split_chains [serpentine [dict get $domains clk_core]] 8]
 
 # clk_fab: stage B in its own chain, stage A and the reset synchronizer in the other
 set west {}
@@ -212,11 +209,12 @@ foreach name [dict get $domains clk_fab] {
   if {$region ne "NULL" && [$region getName] eq "fabric_stage_b"} { lappend east $name } else { lappend west $name }
 }
 lappend chains [concat {*}[serpentine $west]] [concat {*}[serpentine $east]]
+
+# pclk, then one chain for each leg of the clock mux
 foreach clock {pclk clk_a clk_b} {
   lappend chains [concat {*}[serpentine [dict get $domains $clock]]]
 }
 
-# ---------------------------------------------------------------------------------------------
 # stitch
 
 # The scan outputs leave synthesis as buffers of a tie cell. Each buffer becomes the chain's output
@@ -226,6 +224,7 @@ foreach chain $chains {
   if {![llength $chain]} {
     error "scan chain $chain_index has no flip-flops"
   }
+  # link the scan input and each QN to the next SI
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
   set in_net [$scan_in getNet]
   if {$in_net eq "NULL"} {
@@ -239,6 +238,7 @@ foreach chain $chains {
     set previous [[$inst findITerm QN] getNet]
   }
 
+  # move the scan output buffer from the tie cell to the last QN
   set out_net [[$block findBTerm "scan_out\[$chain_index\]"] getNet]
   set driver ""
   foreach iterm [$out_net getITerms] {

@@ -7,7 +7,6 @@ estimate_parasitics -placement
 
 set report [open $reports/timing_$mode.txt w]
 puts $report "mode $mode, [file tail $stage_input], slow corner, estimated parasitics"
-puts $report [format "setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max]]
 
 # worst endpoint of each unit, named by its first level of hierarchy
 set worst {}
@@ -21,7 +20,9 @@ foreach pin [sta::endpoints] {
   }
 }
 
-# start, end, slack and logic levels of each
+# worst slack, total negative slack, then start, end, slack and logic levels of each unit
+set worst_slack [tcl::mathfunc::min {*}[lmap entry [dict values $worst] {lindex $entry 0}]]
+puts $report [format "setup worst slack %.1f ps, TNS %.1f ps" $worst_slack [sta::total_negative_slack_cmd max]]
 puts $report [format "%-16s %9s %6s  %s" unit slack levels "start -> end"]
 foreach unit [lsort [dict keys $worst]] {
   lassign [dict get $worst $unit] slack pin

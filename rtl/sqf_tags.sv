@@ -56,6 +56,7 @@ module sqf_tags
   // beat_select is the one-hot decode of the beat's tag, so every read below is an AND-OR.
   logic [TAGS-1:0]             one_left;
   logic                        selected_busy;
+  logic                        selected_last;
   logic [LEN_WIDTH-1:0]        selected_length;
   logic [BUFFER_ROW_WIDTH-1:0] selected_row;
   logic [LEN_WIDTH-1:0]        beat_entry;
@@ -76,8 +77,10 @@ module sqf_tags
   end
 
   assign selected_busy = (beat_select & busy) != '0;
+  assign selected_last = (beat_select & one_left) != '0;
   assign beat_known = selected_busy && beat_entry <= selected_length;
   assign beat_row = selected_row + BUFFER_ROW_WIDTH'(beat_entry);
+  assign freeing = beat_known && selected_last;
 
   // The counters decide their hits on their own, to keep beat_known off their enables.
   always_comb begin
@@ -87,27 +90,35 @@ module sqf_tags
     end
   end
 
-  assign freeing = beat_last != '0;
-
   // the half is for the buffer write only
   logic unused_beat_half;
 
   assign unused_beat_half = beat_index[0];
 
   // free tags, one cycle ahead
-  // first_tag is the lowest free tag and second_tag the lowest but one. A take is registered and
-  // only chooses between the two, so tag_take reaches no logic of the search. The tag taken in the
-  // previous cycle turns busy at the end of this one, and its table entry is written with it.
+  // The search registers the lowest free tag and the lowest but one. A tag freed by this cycle's beat
+  // is registered apart, with whether it lies below each of them, and the choice is made after the
+  // registers. A take is registered and only chooses between the two candidates, so tag_take reaches
+  // no search logic. The tag taken in the previous cycle turns busy at the end of this one, and its
+  // table entry is written with it.
   logic                        take_previous;
   logic [TAG_WIDTH-1:0]        taken_tag;
   logic [BUFFER_ROW_WIDTH-1:0] write_row;
   logic [LEN_WIDTH-1:0]        write_len;
-  logic                        first_valid;
+  logic                        first_found;
+  logic [TAG_WIDTH-1:0]        first_found_tag;
+  logic                        second_found;
+  logic [TAG_WIDTH-1:0]        second_found_tag;
+  logic                        freed;
+  logic [TAG_WIDTH-1:0]        freed_tag;
+  logic                        freed_first;
+  logic                        freed_second;
   logic [TAG_WIDTH-1:0]        first_tag;
-  logic                        second_valid;
   logic [TAG_WIDTH-1:0]        second_tag;
 
-  assign tag_available = take_previous ? second_valid : first_valid;
+  assign first_tag = freed_first ? freed_tag : first_found_tag;
+  assign second_tag = freed_second ? freed_tag : second_found_tag;
+  assign tag_available = freed || (take_previous ? second_found : first_found);
   assign tag_next = take_previous ? second_tag : first_tag;
 
   // search the tags free after this cycle, with and without tag_next
@@ -119,8 +130,6 @@ module sqf_tags
   logic [TAG_WIDTH:0] second_search;
   logic [TAGS-1:0]    none_below_first;
   logic [TAGS-1:0]    none_below_second;
-  logic               freed_first;
-  logic               freed_second;
 
   always_comb begin
     for (int tag = 0; tag < TAGS; tag++) begin
@@ -134,8 +143,8 @@ module sqf_tags
   assign first_search = lowest(free_after);
   assign second_search = lowest(free_other);
 
-  // A tag freed by this cycle's beat wins when no free tag lies below it. The test is made for every
-  // tag from registers and picked by the tag's own last-beat term, to keep it off the lookup.
+  // A freed tag wins when no free tag lies below it. The test is made for every tag from registers
+  // and read out with the beat's select, so that beat_known comes last.
   always_comb begin
     for (int tag = 0; tag < TAGS; tag++) begin
       none_below_first[tag] = (free_after & ((TAGS'(1) << tag) - 1'b1)) == '0;
@@ -143,27 +152,31 @@ module sqf_tags
     end
   end
 
-  assign freed_first = (beat_last & none_below_first) != '0;
-  assign freed_second = (beat_last & none_below_second) != '0;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       take_previous <= 1'b0;
-      first_valid <= 1'b1;
-      first_tag <= '0;
-      second_valid <= 1'b1;
-      second_tag <= TAG_WIDTH'(1);
+      first_found <= 1'b1;
+      first_found_tag <= '0;
+      second_found <= 1'b1;
+      second_found_tag <= TAG_WIDTH'(1);
+      freed <= 1'b0;
+      freed_first <= 1'b0;
+      freed_second <= 1'b0;
     end else begin
       take_previous <= tag_take;
-      first_valid <= first_search[TAG_WIDTH] || freeing;
-      first_tag <= freed_first ? beat_tag : first_search[TAG_WIDTH-1:0];
-      second_valid <= second_search[TAG_WIDTH] || freeing;
-      second_tag <= freed_second ? beat_tag : second_search[TAG_WIDTH-1:0];
+      first_found <= first_search[TAG_WIDTH];
+      first_found_tag <= first_search[TAG_WIDTH-1:0];
+      second_found <= second_search[TAG_WIDTH];
+      second_found_tag <= second_search[TAG_WIDTH-1:0];
+      freed <= freeing;
+      freed_first <= beat_known && (beat_select & one_left & none_below_first) != '0;
+      freed_second <= beat_known && (beat_select & one_left & none_below_second) != '0;
     end
   end
 
   always_ff @(posedge clk) begin
     taken_tag <= tag_next;
+    freed_tag <= beat_tag;
     write_row <= tag_take_row;
     write_len <= tag_take_len;
   end

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something has a record here. Figures are at the slow corner (SS, 0.63 V,
+Every run that decided something has a record here. :doc:`placement-bringup` covers the flow's
+bring-up runs and :doc:`repair-time` the change that took design repair from 503 s to 35 s. Figures are at the slow corner (SS, 0.63 V,
 100 C) with placement parasitics estimated by OpenROAD, 5 % OCV derates, 10 % on the typical-only
 macros and the specification's uncertainty. The macros have only a typical view, so every figure that
 involves them is an estimate. Hold is not judged before the clock tree is built.

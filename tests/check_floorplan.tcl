@@ -18,7 +18,6 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# ---------------------------------------------------------------------------------------------
 # outline and utilization
 
 puts "Check: outline"
@@ -40,7 +39,6 @@ if {$utilization < 0.52 || $utilization > 0.70} {
   fail [format "utilization %.1f %% outside 52 to 70 %%" [expr {100 * $utilization}]]
 }
 
-# ---------------------------------------------------------------------------------------------
 # macros: orientation, pin edge and keep-out
 
 puts "Check: macros"
@@ -106,7 +104,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ---------------------------------------------------------------------------------------------
 # pins: sides and layers
 
 puts "Check: pins"
@@ -178,7 +175,6 @@ foreach net {VDD VSS} {
   }
 }
 
-# ---------------------------------------------------------------------------------------------
 # routing layers
 
 puts "Check: routing layers"
@@ -206,7 +202,6 @@ foreach net [$block getNets] {
   break
 }
 
-# ---------------------------------------------------------------------------------------------
 # scan chains
 
 puts "Check: scan chains"
@@ -339,7 +334,6 @@ if {$longest > 1.05 * $shortest} {
   fail "clk_core chains run from $shortest to $longest flip-flops"
 }
 
-# ---------------------------------------------------------------------------------------------
 # threshold voltages
 
 puts "Check: threshold voltages"
@@ -363,7 +357,6 @@ if {$registers_off} {
   fail "$registers_off flip-flops or clock gates are not RVT"
 }
 
-# ---------------------------------------------------------------------------------------------
 # verdict
 
 foreach failure $failures {
