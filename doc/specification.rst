@@ -430,8 +430,15 @@ tracks. Core cells may be placed in the corridor.
 The macros' pins lie on their left edge on M4, so the macros stand in mirrored pairs with their pin
 edges facing a shared channel. The clock mux sits at the centre of the die under the clock pins.
 
+The synthesized cells came out at about 8,900 um², 45 % above the estimate, so the first placed
+outline (r1) is a core of 221.18 x 138.24 um at 52 %. Each field keeps its 42 um macros and a 3 um
+halo, so the corridor grows to about 48 um, and the fabric registers are fenced at the corridor's two
+ends, stage A at the west and stage B at the east.
+
 The power grid has M1 and M2 followpins, M5 vertical and M6 horizontal straps, denser over the macros
-whose supply pins are on M4, and a mesh on M8 and M9 that carries the block's supply pins. Signals stay
+whose supply pins are on M4, and a mesh on M8 and M9 that carries the block's supply pins. An M7 strap
+under each M9 strap carries the via stack from M6 to M8. The M6 straps are removed from the corridor,
+so that none crosses the fabric pin zones. Signals stay
 on M1 to M7. The static drop limit is 3 % of the supply on each rail, with 1.5 mW in each 256-word macro
 and 1.0 mW in each smaller one, 25 mW of macro power in all. The chip's grid above the block gets its
 own share of the drop, because the two add.

@@ -46,16 +46,20 @@ delays, so clk_a is driven with phases of 556 and 555 ps.
      - One doorbell to an idle queue. Prints ``FIGURE doorbell_to_read_cycles`` (at most 12).
    * - ``switch``
      - Ten switches from FULL to LOW and back under sustained traffic, with clk_a stopped in LOW. No
-       entry lost or repeated, no clk_core phase under 555 ps.
+       entry lost or repeated, no clk_core phase under 555 ps, and after each change of source no
+       rising edge of clk_core for three periods of the new clock.
    * - ``reset_core``, ``reset_fab``, ``reset_apb``
      - Each reset alone in mid-traffic, with an access in the first cycle after it ends.
    * - ``single_entry``
-     - Single-entry doorbells in one class with completions out of order and tags reused at once.
+     - Single-entry doorbells in one class with completions out of order, tags reused at once and
+       all 64 tags in flight. Prints ``FIGURE single_entry_cycles_per_entry``.
    * - ``bad_doorbell``
-     - Tails at and beyond the ring, disabled queues, merged bad tails and unknown tags, with the
-       counters and status read over APB.
+     - Tails at and beyond the ring, disabled queues, merged bad tails and a beat for each of the 64
+       tags while it is not in flight, with the counters and status read over APB. Sets and clears
+       into flag rows that are not loaded, with deletes, and every rung entry fetched.
    * - ``apb``
-     - Configuration, weights, read-back and command errors.
+     - Configuration, weights, read-back and command errors. Weighted shares, and round-robin order
+       within one bank's flag row and across rows.
    * - ``fabric``
      - The exact two-cycle delay and the fabric reset.
    * - ``delete``
