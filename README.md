@@ -53,6 +53,13 @@ Open, and listed in `signoff/pending`:
   shows the case; an assertion catches it in simulation. A room signal from the arbiter to the banks
   would close it.
 - `make` rebuilds stages by file dates, not content.
+- CI takes about 45 minutes, over its 20-minute aim: timing- and routability-driven global placement
+  takes about 20 minutes and `signoff --early` about 10.
+
+The figures above come from run r1 at commit 392ee64 and the sign-off bench, coverage and mutants runs
+named in the table. At commit bc1220a, `make ci-flow` passes its checks in all three modes, the
+floorplan check (55.8 % utilization, 0 % SLVT, all 10,550 flip-flops on 13 chains) and
+`signoff --early` (lock, placement, sdc, constrained and exceptions).
 
 ## Using the repository
 
