@@ -56,7 +56,9 @@ delays, so clk_a is driven with phases of 556 and 555 ps.
    * - ``bad_doorbell``
      - Tails at and beyond the ring, disabled queues, merged bad tails and a beat for each of the 64
        tags while it is not in flight, with the counters and status read over APB. Sets and clears
-       into flag rows that are not loaded, with deletes, and every rung entry fetched.
+       into flag rows that are not loaded, with deletes, and every rung entry fetched. Bursts of
+       back-to-back doorbells to 64 queues of one bank and class, spread over its eight flag rows, with
+       grants held and then flowing, and no entry lost or repeated.
    * - ``apb``
      - Configuration, weights, read-back and command errors. Weighted shares, and round-robin order
        within one bank's flag row and across rows.

@@ -1110,6 +1110,7 @@ module sqf_tb;
   task automatic test_bad_doorbell();
     int qids [$];
     int flood [$];
+    int burst [$];
     int ring_a;
     int ring_c;
     int ring_d;
@@ -1241,6 +1242,34 @@ module sqf_tb;
     drain(20000);
     queue_expect(20);
     queue_expect(23);
+    status_expect();
+
+    // eight low-class queues in each of the eight flag rows of bank 1, none of them loaded
+    for (int position = 0; position < 8; position++) begin
+      for (int line = 0; line < 8; line++) begin
+        burst.push_back(128 * line + 4 * (4 * position + 2 + line % 2) + 1);
+        queue_create(burst[$], 64, 8'h60 + line, CLASS_LOW);
+      end
+    end
+
+    // ring them back to back with grants held, the rows taking turns, then with the reads flowing
+    for (int round = 0; round < 3; round++) begin
+      drain(20000);
+      hold_grants(flood[0], 40);
+      foreach (burst[index]) begin
+        u_host.ring(burst[index], 1 + round);
+      end
+      wait_core(2 * burst.size() + 100);
+      note($sformatf("flag burst %0d: %0d doorbells into bank 1 with grants held; releasing the reads", round, burst.size()));
+      u_host.read_ready_percent = 100;
+    end
+    foreach (burst[index]) begin
+      u_host.ring(burst[index], 2);
+    end
+    drain(20000);
+    for (int index = 0; index < burst.size(); index += 9) begin
+      queue_expect(burst[index]);
+    end
     status_expect();
   endtask
 

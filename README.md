@@ -48,10 +48,12 @@ Open, and listed in `signoff/pending`:
   four update queues, which cost about 30,000 cells; `SLOTS` was set to its lowest accepted value, 32.
 - The single-entry run in one class measures 2.02 cycles an entry, against 2.67 before the flag rows
   were kept per bank; the locked goal is on the sustained workload, which measures 2.00.
-- A sustained burst of flag sets into rows that are not loaded, all in one bank and class, can fill the
-  arbiter's eight-entry update queue faster than its read-modify-writes drain it. The pipeline model
-  shows the case; an assertion catches it in simulation. A room signal from the arbiter to the banks
-  would close it.
+- The arbiter's eight-entry update queue for flag rows that are not loaded has no room signal back to
+  the queue-state banks. No bench run comes near filling it: the bursts of `bad_doorbell`, back to back
+  into the eight flag rows of one bank and class, reach three entries, and random bursts over four
+  classes reached four once. With the queue cut to two entries in a copy, the same burst trips the
+  overflow assertion. Whether eight entries can overflow at all rests on the event rate bound in the
+  specification; the assertion stays in every run.
 - `make` rebuilds stages by file dates, not content.
 - CI takes about 45 minutes, over its 20-minute aim: timing- and routability-driven global placement
   takes about 20 minutes and `signoff --early` about 10.
