@@ -217,8 +217,7 @@ foreach clock {pclk clk_a clk_b} {
 
 # stitch
 
-# The scan outputs leave synthesis as buffers of a tie cell. Each buffer becomes the chain's output
-# buffer, and the tie cell goes once nothing reads it.
+# The scan outputs leave synthesis as buffers of a tie cell.
 set chain_index 0
 foreach chain $chains {
   if {![llength $chain]} {
@@ -238,7 +237,8 @@ foreach chain $chains {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # move the scan output buffer from the tie cell to the last QN
+  # Replace the scan output buffer by an AND with scan_en, so that in functional mode the port stays
+  # low instead of showing the unreset state of the chain's last flip-flop.
   set out_net [[$block findBTerm "scan_out\[$chain_index\]"] getNet]
   set driver ""
   foreach iterm [$out_net getITerms] {
@@ -247,9 +247,14 @@ foreach chain $chains {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     error "scan_out\[$chain_index\] is not driven by a buffer"
   }
-  set input [$driver findITerm A]
-  set tie_net [$input getNet]
-  $input connect $previous
+  set tie_net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain_index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out_net
+
+  # remove the tie cell once nothing reads it
   set readers 0
   foreach iterm [$tie_net getITerms] {
     if {[$iterm isInputSignal]} { incr readers }

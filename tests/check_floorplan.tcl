@@ -262,7 +262,7 @@ proc feeds_stage {inst prefix} {
   return 0
 }
 
-# True when a net reaches the named port through at most a few buffers.
+# True when a net reaches the named port through at most a few buffers and the scan output gate.
 proc reaches_port {net port depth} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} { return 1 }
@@ -270,7 +270,10 @@ proc reaches_port {net port depth} {
   if {$depth == 0} { return 0 }
   foreach sink [$net getITerms] {
     set inst [$sink getInst]
-    if {![$sink isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    if {![$sink isInputSignal]} continue
+    set master [[$inst getMaster] getName]
+    set scan_gate [expr {[string match AND2* $master] && [[$inst findITerm B] getNet] eq [[$::block findBTerm scan_en] getNet]}]
+    if {![regexp {^(BUF|HB)} $master] && !$scan_gate} continue
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && [reaches_port $output $port [expr {$depth - 1}]]} { return 1 }
   }
