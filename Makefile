@@ -58,10 +58,33 @@ timing: $(RESULTS)/4_place.odb flow/timing.tcl
 	MODE=full STAGE_DB=$(RESULTS)/4_place.odb $(OPENROAD) -log $(LOGS)/timing_full.log flow/timing.tcl
 	MODE=low STAGE_DB=$(RESULTS)/4_place.odb $(OPENROAD) -log $(LOGS)/timing_low.log flow/timing.tcl
 
-# Clock tree, routing and the final views are not built yet.
-cts route final:
-	@echo "make $@: this stage is not built yet; the flow ends at placement (make place)"
-	@false
+# clock trees, routing and the final views
+# Detailed routing takes more threads than the other stages, pinned so that runs repeat.
+ROUTE_CORES := 10
+ROUTER := openroad -no_init -threads $(ROUTE_CORES) -exit
+
+cts: $(RESULTS)/5_cts.odb
+route: $(RESULTS)/5_2_route.odb
+final: $(RESULTS)/final.gds
+
+$(RESULTS)/5_cts.odb: flow/cts.tcl flow/load.tcl constraints/full.sdc $(RESULTS)/4_place.odb
+	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
+
+$(RESULTS)/5_1_grt.odb: flow/grt.tcl $(RESULTS)/5_cts.odb
+	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/grt.tcl
+
+$(RESULTS)/5_2_route.odb: flow/droute.tcl $(RESULTS)/5_1_grt.odb
+	$(ROUTER) -log $(LOGS)/5_2_route.log flow/droute.tcl
+
+$(RESULTS)/final.odb: flow/final.tcl $(RESULTS)/5_2_route.odb
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
+
+# The platform's stream script merges the cell layouts into the routed DEF. The kit has no layout for
+# the SRAM macros, which stay empty cells.
+$(RESULTS)/final.gds: $(RESULTS)/final.odb
+	$(ORFS) $(FLOW_DIR)/objects/klayout.lyt
+	$(ORFS) do-gds-merged
+	cp $(RESULTS)/6_1_merged.gds $@
 
 # ---------------------------------------------------------------------------------------------
 # checks
@@ -102,8 +125,49 @@ ci-check-bad-case: $(RESULTS)/4_1_global.odb
 	  echo "check-floorplan fails on its bad case, as it must"; \
 	fi
 
-# layout picture of the placed design
+# layout pictures of the placed and the final design
 image: $(RESULTS)/4_place.odb
 	STAGE_DB=$< IMAGE=$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/image.tcl
 
+image-final: $(RESULTS)/final.odb
+	STAGE_DB=$< IMAGE=$(REPORTS)/final.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/image.tcl
+
+# ---------------------------------------------------------------------------------------------
+# sign-off: the command on the final layout, then the project's own checks and their bad cases
+
+.PHONY: signoff signoff-command own-checks check-final
+
+signoff: $(RESULTS)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-command: $(RESULTS)/final.gds
+	signoff run signoff/sqf.toml -j $(NUM_CORES) --out build/signoff
+
+# Each own check runs even when one before it failed, and the summary lists them all.
+OWN_CHECKS := check-final clock-report scan-shift reset-check ci-check-bad-case clock-report-bad-case sims-bad-cases
+own-checks: $(RESULTS)/final.odb
+	@mkdir -p build/checks
+	@rm -f build/checks/summary.txt
+	@for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check CLOCK_DB=$(RESULTS)/final.odb DB=$(RESULTS)/final.odb \
+	      > build/checks/$$check.log 2>&1; then \
+	    echo "PASS $$check" >> build/checks/summary.txt; \
+	  else \
+	    echo "FAIL $$check (build/checks/$$check.log)" >> build/checks/summary.txt; \
+	  fi; \
+	done
+	@cat build/checks/summary.txt
+	@! grep -q ^FAIL build/checks/summary.txt
+
+# floorplan, utilization, threshold voltage and scan targets on the final database
+check-final: $(RESULTS)/final.odb
+	STAGE_DB=$< $(OPENROAD) tests/check_floorplan.tcl
+
 include model/model.mk
+include flow/clocks.mk
+include flow/handoff.mk
+include tests/sims.mk

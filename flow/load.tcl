@@ -9,14 +9,26 @@ file mkdir $reports
 # The kit's Liberty has known harmless warnings.
 source $platform/liberty_suppressions.tcl
 
-# Read the cells' slow corner before the macros, so that the session's units are ps and fF.
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
+# Read the cells' slow corner before the macros, so that the session's units are ps and fF. From the
+# clock tree on, stages also load the fast corner for hold; the macros have one typical view for both.
+if {![info exists corners]} {
+  set corners {SS}
 }
-foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      # The fast RVT SIMPLE library comes in two releases: take the older one, which the platform names.
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+      read_liberty {*}$corner_option [lindex $files 0]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$master.lib
+  }
 }
 
 # design, from the netlist at the floorplan and from the last database after it

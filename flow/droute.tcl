@@ -1,0 +1,21 @@
+# Detailed routing
+
+set stage_input $::env(FLOW_DIR)/results/5_1_grt.odb
+source flow/load.tcl
+
+# The router reads the guides that global routing left in the database.
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $reports/5_2_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter 64 \
+  -verbose 1
+
+check_antennas -report_file $reports/5_2_antennas.rpt
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+report_design_area
+
+write_db $results/5_2_route.odb

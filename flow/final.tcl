@@ -1,0 +1,20 @@
+# Fill and final views
+
+set stage_input $::env(FLOW_DIR)/results/5_2_route.odb
+source flow/load.tcl
+
+# fill the rows
+set fillers {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fillers ${name}_ASAP7_75t_R
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+report_design_area
+
+# write the final database, DEF and netlist
+write_db $results/final.odb
+write_def $results/6_final.def
+write_verilog $results/final.v
+write_verilog -include_pwr_gnd $results/final_power.v
