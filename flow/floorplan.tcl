@@ -23,14 +23,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# size the core at 52 % utilization and 1.6:1, on whole rows and sites
-set utilization 0.52
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_height 0.270
-set site_width 0.054
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
-set core_width [expr {4 * $site_width * round($core_height * $aspect / (4 * $site_width))}]
+# The outline was fixed at RTL freeze: 52 % utilization of the frozen netlist's cell and macro area
+# (15,944 um2) at 1.6:1, on whole rows and sites. A netlist that strays from that area stops here.
+set core_width 221.184
+set core_height 138.24
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization < 0.50 || $utilization > 0.54} {
+  error [format "the netlist fills %.1f %% of the frozen core, not about 52 %%" [expr {100 * $utilization}]]
+}
 
 # The 0.54 um margin keeps the pins outside the core and its straps.
 set margin 0.540
