@@ -67,8 +67,11 @@ cts: $(RESULTS)/5_cts.odb
 route: $(RESULTS)/5_2_route.odb
 final: $(RESULTS)/final.gds
 
-$(RESULTS)/5_cts.odb: flow/cts.tcl flow/load.tcl constraints/full.sdc $(RESULTS)/4_place.odb
-	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
+$(RESULTS)/5_1_cts.odb: flow/cts.tcl flow/load.tcl constraints/full.sdc $(RESULTS)/4_place.odb
+	$(OPENROAD) -log $(LOGS)/5_1_cts.log flow/cts.tcl
+
+$(RESULTS)/5_cts.odb: flow/hold.tcl $(RESULTS)/5_1_cts.odb
+	$(OPENROAD) -log $(LOGS)/5_cts.log flow/hold.tcl
 
 $(RESULTS)/5_1_grt.odb: flow/grt.tcl $(RESULTS)/5_cts.odb
 	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/grt.tcl

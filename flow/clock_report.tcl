@@ -165,6 +165,7 @@ proc summary {entries} {
 set table {}
 lappend table [format "%-14s %-10s %6s %8s %8s %8s %7s" clock sinks count min mean max spread]
 set means {}
+set skews {}
 foreach clock {clk_core clk_fab pclk clk_a clk_b} {
   if {![dict exists $sinks $clock]} {
     fail "$clock reaches no register or macro clock pin"

@@ -1,7 +1,6 @@
 # Clock trees, hold and setup repair
 
 set stage_input $::env(FLOW_DIR)/results/4_place.odb
-set corners {SS FF}
 source flow/load.tcl
 
 set block [ord::get_db_block]
@@ -170,7 +169,7 @@ proc gated_lateness {gated} {
   set counts {0 0}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk_core] {
     set index [expr {[dict exists $gated [[sta::sta_to_db_inst [$pin instance]] getName]] ? 0 : 1}]
-    lset sums $index [expr {[lindex $sums $index] + [dict get $corners SS]}]
+    lset sums $index [expr {[lindex $sums $index] + [lindex [dict values $corners] 0]}]
     lset counts $index [expr {[lindex $counts $index] + 1}]
   }
   if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
@@ -234,10 +233,10 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Repair setup first, then hold at both corners. The 20 ps hold margin leaves room for the routed
-# parasitics and the macros' 50 ps hold.
+# Repair setup at the slow corner. Hold is repaired at the fast corner in a session of its own, because
+# with both corners loaded the generated clk_core takes the slow latency up to the mux at the fast
+# corner too, which shows hold misses that the fast corner alone does not have.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 20 -max_utilization 70 -max_buffer_percent 30
 
 # legalize and report
 detailed_placement
@@ -247,10 +246,8 @@ global_connect
 
 estimate_parasitics -placement
 report_design_area
-report_clock_skew
 report_tns
 report_wns
-report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $results/5_cts.odb
+write_db $results/5_1_cts.odb
