@@ -1,7 +1,6 @@
 # Global routing and repair on its parasitics
 
 set stage_input $::env(FLOW_DIR)/results/5_cts.odb
-set corners {SS FF}
 source flow/load.tcl
 
 unset_case_analysis [get_ports scan_en]
@@ -17,24 +16,21 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 estimate_parasitics -global_routing
 report_tns
 report_wns
-report_worst_slack -min
 
-# Repair what the routed wires changed, then route the changed nets again.
+# Repair what the routed wires changed at the slow corner, then route the changed nets again. Hold
+# keeps the margin of the clock tree stage; what the routed parasitics leave goes to the ECO stage.
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 72
-repair_timing -hold -hold_margin 15 -max_utilization 72 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_after_repair.rpt
 
 # report the result
 estimate_parasitics -global_routing
 report_design_area
-report_clock_skew
 report_tns
 report_wns
-report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_guides $results/5_1_grt.guide
