@@ -9,6 +9,12 @@ read_sdc constraints/full.sdc
 unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 
+# Relax the track reserve on M4 and M6 from the stage's 25 % to 15 %. A trial route with 5 extra
+# iterations left an overflow of 57, all on M2, M4 and M6 where the 256 cpl_data nets leave their
+# north-edge pins and beside the queue-state macros' pin channel; the layers average under 50 % use.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
+
 # route
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
