@@ -103,7 +103,8 @@ proc driver_location {net} {
 # Give each SRAM a clock buffer of its own beside its clock pins, driven from the net that feeds the
 # nearest leaf buffer, so that the SRAM is clocked with the registers. A leaf net stretched to the
 # macro's pins would add about 50 ps, which the 50 ps hold of the macro inputs cannot afford.
-# The forwarded clock buffers go back on the mux output, ahead of the tree.
+# The forwarded clock buffers go back on the mux output, ahead of the tree, until the branch buffer
+# below takes them.
 set db [ord::get_db]
 set macro_buffers {}
 foreach entry $held {
@@ -155,6 +156,25 @@ foreach entry $held {
     puts [format "CTS: %s clocked by clkbuf_macro_%d from %s" $inst_name $index [$parent getName]]
   }
   [$inst findITerm $pin] connect [dict get $macro_buffers $inst_name]
+}
+
+# The mux output drives the tree roots and, over about 70 um each, the two forwarded branches. One
+# buffer beside the mux takes both branches, so that they stay matched and the mux output keeps its
+# slew, and the mux's OR gate is sized up for the roots.
+set mux [$block findInst u_clock_reset/u_clock_or/u_or]
+$mux swapMaster [$db findMaster OR2x6_ASAP7_75t_L]
+set mux_output [[$mux findITerm Y] getNet]
+set forward_net [odb::dbNet_create $block clk_core_forward]
+$forward_net setSigType CLOCK
+set forward [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clkbuf_forward]
+[$forward findITerm A] connect $mux_output
+[$forward findITerm Y] connect $forward_net
+$forward setLocation {*}[$mux getLocation]
+$forward setPlacementStatus PLACED
+foreach side {north south} {
+  set input [[$block findInst u_clock_reset/u_buffer_$side/u_buffer] findITerm A]
+  $input disconnect
+  $input connect $forward_net
 }
 
 # legalize the tree buffers and moved cells
