@@ -3,10 +3,9 @@
 set stage_input $::env(FLOW_DIR)/results/5_1_grt.odb
 source flow/load.tcl
 
-# The router reads the guides that global routing left in the database.
+# The router reads the guides that global routing left in the database, and the layers that
+# set_routing_layers gave (signals on M2 to M7).
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 \
   -droute_end_iter 64 \
