@@ -3,10 +3,12 @@
 set stage_input $::env(FLOW_DIR)/results/5_2_route.odb
 source flow/load.tcl
 
-# fill the rows
+# Fill the rows. Each gap takes fillers of its neighbours' threshold voltage, so every flavor is listed.
 set fillers {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${name}_ASAP7_75t_R
+foreach vt {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fillers
 global_connect
