@@ -430,8 +430,11 @@ tracks. Core cells may be placed in the corridor.
 The macros' pins lie on their left edge on M4, so the macros stand in mirrored pairs with their pin
 edges facing a shared channel. The clock mux sits at the centre of the die under the clock pins.
 
-The synthesized cells came out at about 8,900 um², 45 % above the estimate, so the first placed
-outline (r1) is a core of 221.18 x 138.24 um at 52 %. Each field keeps its 42 um macros and a 3 um
+The synthesized cells came out at about 8,900 um², 45 % above the estimate. The RTL is frozen, and
+the outline with it: 8,881 um² of cells and 7,063 um² of macros at 52 % give a core of
+221.184 x 138.24 um (1.6:1) and, with a 0.54 um margin for the pins, a die of 222.264 x 139.32 um
+(30,966 um²). The floorplan stage stops if a netlist fills this core outside 50 to 54 %. After freeze an
+RTL change needs a reason from a report, a review or a failing test, given in its commit. Each field keeps its 42 um macros and a 3 um
 halo, so the corridor grows to about 48 um, and the fabric registers are fenced at the corridor's two
 ends, stage A at the west and stage B at the east.
 
@@ -496,7 +499,7 @@ The fakeram and fakeregfile macros have a clock-to-output of 218 ps and only a t
 carry a 10 % derate on top of the 5 % OCV derate of every cell and net. Their outputs go straight into
 registers and their inputs come straight from registers, with hold buffering for their 50 ps hold time.
 The two one-cycle loops are the slot compare with its slot write, and the arbiter's next-pointer search
-over a 32-bit registered request vector. Flip-flops and clock buffers use RVT, logic LVT, and SLVT is
+over a 32-bit registered request vector. Flip-flops use RVT, logic and clock buffers LVT, and SLVT is
 added only by repair, at most 25 % of cells.
 
 Scan and clock gating
@@ -504,8 +507,29 @@ Scan and clock gating
 
 Every flip-flop is scanned, with chains inside one clock domain: eight balanced clk_core chains, two
 clk_fab chains (one per stage column), one pclk chain and one chain for each clock-mux leg. The
-``scan_in`` and ``scan_out`` pins are on the south edge. Clock gates use the kit's ICG cell with
+``scan_in`` and ``scan_out`` pins are on the south edge. Each ``scan_out`` is the last flip-flop's
+output ANDed with ``scan_en``, so it is low in functional mode. Clock gates use the kit's ICG cell with
 ``scan_en`` on its test enable.
+
+Clock trees
+-----------
+
+The clock tree stage builds one tree for each clock net from large LVT buffers (BUFx16f at the root,
+BUFx12f below), with register clusters of at most 20 sinks and 30 um across. Three steps follow the tree
+builder, because it handles macros, clock gates and forwarded clocks poorly:
+
+* Every SRAM gets a BUFx12f beside its clock pins, driven from the net that feeds the nearest leaf
+  buffer, so that the macro is clocked with the registers. Hung on a leaf net, the macro's clock came
+  about 50 ps late, which the macros' 50 ps input hold cannot afford.
+* The two clock gates of the completion and dispatcher hang near the mux output. Their branches are
+  longer than the register tree, so buffers ahead of the register tree's root delay it until the mean
+  arrival of the gated registers is within 10 ps of the others.
+* One buffer beside the mux drives both forwarded branches, each about 70 um long to its buffer next to
+  the ``clk_core_north`` or ``clk_core_south`` pin. The mux gate is sized up to an OR2x6 for the tree
+  roots.
+
+Hold is repaired at the fast corner alone, after setup at the slow corner. With both corners loaded in
+one session, the generated clk_core takes the slow latency up to the mux at the fast corner too.
 
 Verification
 ------------

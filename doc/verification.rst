@@ -76,3 +76,38 @@ Sign-off
 equivalence, clock-domain crossings, timing in every mode and corner, the layout and the DRC and LVS
 decks. Its configuration is ``signoff/sqf.toml``. Open items stand in ``signoff/pending`` and
 ``tb/pending``.
+
+The clock-domain crossings are listed under ``[[crossing]]`` in the configuration. The power-up guard
+between the two leg enables is listed as ``other`` with its reason, so the command prints it as not
+verified; the ``powerup`` and ``switch`` runs exercise it.
+
+Own checks
+----------
+
+The command does not measure every target, so ``make signoff`` runs these checks on the final database
+after it. Each one fails on a deliberate bad case in ``tests/cases``, which ``make signoff`` applies too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Check
+     - Bad case
+   * - outline, utilization, SLVT share, pins, keep-outs, chains
+     - ``tests/check_floorplan.tcl`` (also in CI on the placed design)
+     - ``bad_floorplan.tcl``: a turned macro, a moved pin and a cut chain
+   * - skew, insertion, forwarded clocks, port registers
+     - ``flow/clock_report.tcl`` in FULL and LOW at SS and FF, one corner a session
+     - ``bad_clock_tree.tcl``: a register moved to the mux output
+   * - scan shift through every chain
+     - ``tests/scan_chains.tcl`` traces the 13 chains from the database and ``tests/scan_shift_tb.sv``
+       shifts a pseudo-random stream through all of them in SHIFT (Icarus, zero delay)
+     - ``scan_short_chain.tcl``: one flip-flop left out of chain 3
+   * - no unknown control output after reset
+     - ``tests/reset_check_tb.sv`` in Icarus on the RTL and on the netlist of the database
+     - ``reset_check_pready_no_reset.patch``: ``apb_pready`` without reset
+
+The simulations use copies of the kit's cell models with 20 ps on register outputs and no timing
+checks, and copies of the fakeram models that write the word instead of ORing it in. They say nothing
+about timing. The reset check holds the inputs idle, so it covers reset release, not traffic.
