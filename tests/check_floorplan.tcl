@@ -272,7 +272,7 @@ proc reaches_port {net port depth} {
     set inst [$sink getInst]
     if {![$sink isInputSignal]} continue
     set master [[$inst getMaster] getName]
-    set scan_gate [expr {[string match AND2* $master] && [[$inst findITerm B] getNet] eq [[$::block findBTerm scan_en] getNet]}]
+    set scan_gate [expr {[string match AND2* $master] && [string match scan_out_gate_* [$inst getName]]}]
     if {![regexp {^(BUF|HB)} $master] && !$scan_gate} continue
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL" && [reaches_port $output $port [expr {$depth - 1}]]} { return 1 }

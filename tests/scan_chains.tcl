@@ -17,10 +17,10 @@ proc is_buffer {master} {
   regexp {^(BUF|HB)} $master
 }
 
-# The scan output gate passes the chain while scan_en is high.
+# The scan output gate, which the scan stage names, passes the chain on its A input while scan_en is
+# high. Its B input comes from the buffered scan_en tree.
 proc is_scan_gate {inst pin} {
-  set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
-  expr {[string match AND2* [[$inst getMaster] getName]] && $pin eq "A" && [[$inst findITerm B] getNet] eq $scan_enable}
+  expr {[string match AND2* [[$inst getMaster] getName]] && [string match scan_out_gate_* [$inst getName]] && $pin eq "A"}
 }
 
 # Return the scan inputs and scan outputs that a net reaches through buffers and inverters, each as
