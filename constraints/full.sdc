@@ -88,10 +88,9 @@ foreach clock {clk_core clk_core clk_core clk_core clk_core clk_core clk_core cl
   incr chain
 }
 
-# With scan_en low no register takes its scan input, and the scan outputs carry nothing that the
-# outside reads, so the scan ports have no functional path.
+# With scan_en low no register takes its scan input, so the scan inputs have no functional path. The
+# scan outputs are gated by scan_en and stay low, so they need no exception.
 set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
 
 # west and east: buffer fabric
 set fabric_inputs [get_ports {fab_in_data[*] fab_in_ctl[*]}]

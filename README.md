@@ -66,7 +66,7 @@ floorplan check (55.8 % utilization, 0 % SLVT, all 10,550 flip-flops on 13 chain
 ## Using the repository
 
 You need the installed EDA tools of this machine: Yosys with `read_slang`, OpenROAD, OpenROAD-flow-scripts
-in `$FLOW_HOME`, Verilator, and the sign-off command `signoff`, which is the project's sign-off: only its
+in `$FLOW_HOME`, Verilator, Icarus Verilog 13, KLayout, and the sign-off command `signoff`, which is the project's sign-off: only its
 `SIGNOFF PASS` counts as signed off. `rumur` (Debian package) runs the Murphi models.
 
 | Command | What it does |
@@ -75,7 +75,10 @@ in `$FLOW_HOME`, Verilator, and the sign-off command `signoff`, which is the pro
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages, each from the database of the one before, in `build/flow/`. |
 | `make timing` | Placed timing in FULL and LOW at the slow corner. |
 | `make model` | The two Murphi models (not in CI). |
-| `make cts`, `make route`, `make final`, `make signoff` | Not built yet: they stop with a message. |
+| `make cts`, `make route`, `make final` | Clock trees with hold repair, global and detailed routing, fill, the final netlist and the GDS (`build/flow/results/final.*`). |
+| `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/sqf.toml` and the own checks with their bad cases (summary in `build/checks/summary.txt`). It takes about three hours. |
+| `make clock-report`, `make scan-shift`, `make reset-check`, `make check-final` | The own checks one at a time, on `CLOCK_DB` or `DB` (default: the final database). |
+| `make handoff` | The hand-off views in `build/handoff/`: netlist, LEF abstract, SPEF, the SDC of each mode and a Liberty model for each mode and corner. |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files.
 
