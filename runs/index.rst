@@ -2,7 +2,9 @@ Runs
 ====
 
 Every run that decided something has a record here. :doc:`placement-bringup` covers the flow's
-bring-up runs and :doc:`repair-time` the change that took design repair from 503 s to 35 s. Figures are at the slow corner (SS, 0.63 V,
+bring-up runs and :doc:`repair-time` the change that took design repair from 503 s to 35 s. :doc:`r2`
+is the trial of the clock tree and routing stages and :doc:`r3` the first ``make signoff`` from a
+clean checkout. Figures are at the slow corner (SS, 0.63 V,
 100 C) with placement parasitics estimated by OpenROAD, 5 % OCV derates, 10 % on the typical-only
 macros and the specification's uncertainty. The macros have only a typical view, so every figure that
 involves them is an estimate. Hold is not judged before the clock tree is built.
@@ -38,3 +40,21 @@ involves them is an estimate. Hold is not judged before the clock tree is built.
      - not run
      - not run
      - 17,102 um² cells and macros, 55 %
+   * - :doc:`r2`
+     - ab3016a (placement), stages of af3588c
+     - global routing (detailed routing stopped for r3)
+     - met at global routing after repair (-28 before)
+     - 0 (-130 before repair)
+     - FF +13.0 after 4,166 buffers (placement parasitics)
+     - 0
+     - not run
+     - 17,523 um², 57 %
+   * - :doc:`r3`
+     - dd0062a, clean checkout, later stage scripts pulled
+     - detailed routing, second pass running at the time of writing
+     - met at global routing after repair (-35 before)
+     - 0 (-125 before repair)
+     - FF +12.9 after 4,270 buffers (placement parasitics)
+     - 0
+     - 34,324 after the first pass
+     - 17,532 um², 57 %

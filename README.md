@@ -6,44 +6,61 @@ from host memory, and hands them to the command processor in queue order. It is 
 ASAP7 at 900 MHz (450 MHz in its low-power mode) with 21 SRAM macros, built from SystemVerilog RTL to a
 placed design with OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
-![Placed layout](runs/figures/placed.png)
+![Layout of run r3 after global routing](runs/figures/r3_global_route.png)
+
+The picture shows run r3 after global routing: the queue-state and arbiter macros along the north
+edge, the register files along the south edge, and the fabric corridor across the middle.
 
 ## Targets and results
 
-Measured figures come from the run named beside them (see `runs/index.rst`); the placed figures are
-estimates from placement parasitics and typical-only macro models, before the clock tree.
+Each figure names the run that made it (`runs/index.rst`). Figures before detailed routing use
+OpenROAD's placement or global-routing parasitics, not extraction, and every figure that involves a
+macro rests on its typical-only model, so all of them are estimates.
 
-| Target (specification) | Measured | Run, commit | State |
+| Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Setup at SS in FULL, 1.111 ns | WNS +10 ps, TNS 0 (placed) | r1, 392ee64 | met at placement; sign-off open |
-| Setup at SS in LOW, 2.222 ns | WNS +155 ps (placed) | r1, 392ee64 | met at placement; sign-off open |
-| Hold at SS and FF, 8 ps uncertainty | not run | | open: no clock tree |
-| Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload`, 392ee64 | met |
-| Doorbell to first read, at most 12 cycles | 12 | bench `latency`, 392ee64 | met |
-| Shortest clk_core phase, at least 555 ps | 555 ps | bench, all 12 runs, 392ee64 | met (RTL only) |
-| About 50,000 cells | 71,248 after synthesis, 73,751 placed | r1, 392ee64 | missed: the arbiter takes 30,169 |
-| SLVT at most 25 % of cells | 0 % | r1, 392ee64 | met at placement |
-| Rectangle 1.6:1 at 52 % starting utilization | 223.13 x 139.86 um, 52 % at the floorplan, 55 % placed | r1, 392ee64 | met; outline not yet frozen |
-| Full scan, chains inside one clock domain | 10,541 flip-flops in 13 chains | r1, 392ee64 | stitched; shift not simulated |
-| Skew 80 ps, insertion 350 ps | not built | | open |
-| Static IR drop 3 % per rail | not run | | open |
-| Signals on M1 to M7 | set for routing | | open: not routed |
-| DRC and LVS | not run | | open |
-| Mutants: 85 % of 30, 70 % of 20 in control | 26 of 30, 17 of 20 | signoff mutants, 392ee64 | met; the new tests of 9bf61ec catch 30 of 30 and 19 of 20 on a copy |
-| Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | signoff coverage, 9bf61ec | met |
+| Setup at SS in FULL, 1.111 ns | met after repair at global routing (WNS -35 ps before it) | r3 | sign-off open: not routed |
+| Setup at SS in LOW, 2.222 ns | +155 ps placed | r1 | sign-off open |
+| Hold at FF, 8 ps uncertainty | +12.9 ps after 4,270 buffers (placement parasitics) | r3 | sign-off open |
+| Skew 80 ps on clk_core, FULL and LOW | 56.7 ps at SS, 44.3 ps at FF (global-routing parasitics) | r3, `flow/clock_report.tcl` | met before extraction |
+| clk_core insertion 350 ps from the mux | 274.7 ps at SS, 182.4 ps at FF | r3 | met before extraction |
+| Skew 80 ps on clk_fab | 46.1 ps at SS | r3 | met before extraction |
+| Port registers within 30 ps of the mean | 26.8 ps at SS (clk_core), 24.7 ps (clk_fab) | r3 | met before extraction, 3 ps to spare |
+| Forwarded clocks matched | north and south 1.2 ps apart, 119 ps ahead of the register mean | r3 | met |
+| Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload`, d03e7c8 | met |
+| Doorbell to first read, at most 12 cycles | 12 | bench `latency`, d03e7c8 | met |
+| Shortest clk_core phase, at least 555 ps | 555 ps | bench on RTL, d03e7c8 | met on RTL; the 24 gate-level runs pass on the r3 netlist after global routing |
+| About 50,000 cells | 70,802 after synthesis | r3 | missed: the arbiter takes 29,826 |
+| SLVT at most 25 % of cells | 0 % | r3, floorplan check at global placement | met |
+| Rectangle 1.6:1 at 52 % starting utilization | core 221.184 x 138.24 um, die 222.264 x 139.32 um, 52 % at the floorplan, 57 % after hold repair | r3 | met, frozen |
+| Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r3 (chains), r1 netlist (shift) | met |
+| Static IR drop 3 % per rail | not run | | open: not routed |
+| Signals on M1 to M7 | no overflow at global routing on M2 to M7 | r3 | open: detailed routing running |
+| DRC and LVS | not run | | open: no GDS yet |
+| Mutants: 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 | signoff mutants, d03e7c8 | met |
+| Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | signoff coverage, d03e7c8 | met, in CI |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, two Murphi models (`make model`), the whole RTL at full size with
-all 21 macros, the self-checking testbench with its reference model (all 12 runs pass under
-`signoff run --only design,bench`), mutants at the bars, constraints for FULL, LOW and SHIFT, and the
-flow through synthesis, floorplan, power grid, scan stitching and placement, where both functional modes
-meet setup at the slow corner.
+The RTL is frozen at the RTL of commit d03e7c8, and the outline with it (see the specification,
+Floorplan). Closed: the specification and interface, two Murphi models (`make model`), the RTL at full
+size with all 21 macros, the self-checking testbench (all 12 runs pass under `signoff run --only
+design,bench`), coverage and mutants at their bars, constraints for FULL, LOW and SHIFT, and the flow
+through synthesis, floorplan, scan, placement, clock trees, hold repair and global routing, where both
+functional modes meet setup and the clock targets hold at both corners. The own checks run on the
+databases so far: the clock report, the scan shift through all 13 chains, and the reset check on the
+RTL.
+
+On the netlist of r3 after global routing, which detailed routing and fill leave unchanged in logic,
+`signoff run --only gatesim,size,equiv,structure,crossings` passed (24 gate-level runs, equivalence with
+the synthesized netlist, 11 crossing items). These are not sign-off figures, because the final database
+did not exist yet.
 
 Open, and listed in `signoff/pending`:
 
-- The flow ends at placement. Clock tree, routing, the GDS and the final netlist are not built, so
-  `signoff run signoff/sqf.toml` as a whole cannot pass yet, and the design is **not signed off**.
+- **Not signed off.** Run r3 (`make signoff` from a clean checkout) was in detailed routing at the
+  time of writing, with 34,324 violations after the first pass and about 37 minutes a pass. The final
+  database, the GDS and the whole `signoff run` in three modes have not been made.
 - The cell count is 40 % over the plan. The arbiter keeps 16 working flag rows, 16 search units and
   four update queues, which cost about 30,000 cells; `SLOTS` was set to its lowest accepted value, 32.
 - The single-entry run in one class measures 2.02 cycles an entry, against 2.67 before the flag rows
@@ -54,14 +71,14 @@ Open, and listed in `signoff/pending`:
   classes reached four once. With the queue cut to two entries in a copy, the same burst trips the
   overflow assertion. Whether eight entries can overflow at all rests on the event rate bound in the
   specification; the assertion stays in every run.
+- `ent_ready` drives the enable of the dispatcher's clock gate, whose clock pin is about 120 ps ahead
+  of the register mean, so that port does not meet a register first.
+- The reset check on the netlist ran only on r1's placed netlist, before the scan output gates, where
+  six `scan_out` bits were unknown after reset; the gates of 004b8c6 are meant to close that, and the
+  check has not yet run on a netlist with them.
 - `make` rebuilds stages by file dates, not content.
 - CI takes about 45 minutes, over its 20-minute aim: timing- and routability-driven global placement
-  takes about 20 minutes and `signoff --early` about 10.
-
-The figures above come from run r1 at commit 392ee64 and the sign-off bench, coverage and mutants runs
-named in the table. At commit bc1220a, `make ci-flow` passes its checks in all three modes, the
-floorplan check (55.8 % utilization, 0 % SLVT, all 10,550 flip-flops on 13 chains) and
-`signoff --early` (lock, placement, sdc, constrained and exceptions).
+  takes about 20 minutes and `signoff --early` about 14.
 
 ## Using the repository
 
