@@ -37,3 +37,22 @@ Stages
        37 buffers for 19 slew misses and 4 for 9 setup endpoints; 17,532 um² (57 %)
    * - detailed routing
      - 34,324 violations after the first pass (27 minutes), 25,754 at the start of the second
+
+Own checks after global routing
+-------------------------------
+
+The own checks ran on ``5_1_grt.odb`` while detailed routing went on, because routing changes no
+logic and no clock arrival beyond the wires:
+
+* ``flow/clock_report.tcl`` in FULL, with global-routing parasitics, passes at SS and FF: clk_core skew
+  56.7 and 44.3 ps, insertion from the mux 274.7 and 182.4 ps, clk_fab skew 46.1 and 36.4 ps, clk_core
+  port registers 26.8 and 18.7 ps from their mean, the forwarded clocks 1.2 ps apart
+  (``runs/excerpts/r3_clock_full_ss.txt``, ``r3_clock_full_ff.txt``). The port registers have only
+  3 ps to spare at SS.
+* The scan shift passes on all 13 chains, and the four-state reset check finds no unknown control
+  output on the RTL or the netlist, the 13 gated ``scan_out`` bits included
+  (``runs/excerpts/r3_scan_shift.txt``, ``r3_reset_check.txt``).
+* The floorplan check passes: 57.3 % utilization, 40 SLVT cells (0.1 %), all chains.
+* ``signoff run --only gatesim,size,equiv,structure,crossings`` on a copy of the configuration that
+  names ``5_1_grt.odb`` passed every item: 24 gate-level runs, equivalence with the synthesized netlist
+  with scan held off, the structure rules and 11 crossing items. These are probes, not sign-off.

@@ -31,9 +31,10 @@ macro rests on its typical-only model, so all of them are estimates.
 | Doorbell to first read, at most 12 cycles | 12 | bench `latency`, d03e7c8 | met |
 | Shortest clk_core phase, at least 555 ps | 555 ps | bench on RTL, d03e7c8 | met on RTL; the 24 gate-level runs pass on the r3 netlist after global routing |
 | About 50,000 cells | 70,802 after synthesis | r3 | missed: the arbiter takes 29,826 |
-| SLVT at most 25 % of cells | 0 % | r3, floorplan check at global placement | met |
+| SLVT at most 25 % of cells | 0.1 % (40 cells) | r3 after global routing, floorplan check | met |
 | Rectangle 1.6:1 at 52 % starting utilization | core 221.184 x 138.24 um, die 222.264 x 139.32 um, 52 % at the floorplan, 57 % after hold repair | r3 | met, frozen |
-| Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r3 (chains), r1 netlist (shift) | met |
+| Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r3 after global routing | met |
+| No control output unknown after reset (Icarus) | none on the RTL or the netlist | r3 after global routing | met |
 | Static IR drop 3 % per rail | not run | | open: not routed |
 | Signals on M1 to M7 | no overflow at global routing on M2 to M7 | r3 | open: detailed routing running |
 | DRC and LVS | not run | | open: no GDS yet |
@@ -47,9 +48,10 @@ Floorplan). Closed: the specification and interface, two Murphi models (`make mo
 size with all 21 macros, the self-checking testbench (all 12 runs pass under `signoff run --only
 design,bench`), coverage and mutants at their bars, constraints for FULL, LOW and SHIFT, and the flow
 through synthesis, floorplan, scan, placement, clock trees, hold repair and global routing, where both
-functional modes meet setup and the clock targets hold at both corners. The own checks run on the
-databases so far: the clock report, the scan shift through all 13 chains, and the reset check on the
-RTL.
+functional modes meet setup and the clock targets hold at both corners. The own checks pass on
+r3's database after global routing: the clock report in FULL at SS and FF, the scan shift through all
+13 chains, the four-state reset check on the RTL and on the netlist (no control output unknown, the
+`scan_out` gates included), and the floorplan check (57.3 %, SLVT 0.1 %).
 
 On the netlist of r3 after global routing, which detailed routing and fill leave unchanged in logic,
 `signoff run --only gatesim,size,equiv,structure,crossings` passed (24 gate-level runs, equivalence with
@@ -73,9 +75,6 @@ Open, and listed in `signoff/pending`:
   specification; the assertion stays in every run.
 - `ent_ready` drives the enable of the dispatcher's clock gate, whose clock pin is about 120 ps ahead
   of the register mean, so that port does not meet a register first.
-- The reset check on the netlist ran only on r1's placed netlist, before the scan output gates, where
-  six `scan_out` bits were unknown after reset; the gates of 004b8c6 are meant to close that, and the
-  check has not yet run on a netlist with them.
 - `make` rebuilds stages by file dates, not content.
 - CI takes about 45 minutes, over its 20-minute aim: timing- and routability-driven global placement
   takes about 20 minutes and `signoff --early` about 14.
