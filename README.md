@@ -56,7 +56,11 @@ r3's database after global routing: the clock report in FULL at SS and FF, the s
 On the netlist of r3 after global routing, which detailed routing and fill leave unchanged in logic,
 `signoff run --only gatesim,size,equiv,structure,crossings` passed (24 gate-level runs, equivalence with
 the synthesized netlist, 11 crossing items). These are not sign-off figures, because the final database
-did not exist yet.
+did not exist yet. The same probe's `rtl` check failed: 1,182 of 10,471 registers were unmatched or
+differed from the RTL, all in the arbiter's unpacked arrays (`pending_bit_q`, `flags_q` and others),
+which synthesis flattened under other flip-flop names. The gate-level runs and the netlist equivalence
+pass on that netlist, so the miss is one of register naming until shown otherwise; synthesis must keep
+the RTL's register names for the check to judge it.
 
 Open, and listed in `signoff/pending`:
 
