@@ -36,7 +36,19 @@ Stages
      - no overflow after 11 extra iterations; SS setup -34.8 ps (TNS -125 ps) before repair, met after
        37 buffers for 19 slew misses and 4 for 9 setup endpoints; 17,532 um² (57 %)
    * - detailed routing
-     - 34,324 violations after the first pass (27 minutes), 25,754 at the start of the second
+     - 34,324 violations after the first pass (27 minutes), 6,029, 4,906 and 190 after the next three,
+       0 after the fifth; 1 h 57 min at ten threads, 28 GB at the peak; 744,716 um of wire on M2 to M7
+       (none on M1, M8 or M9) and 958,039 vias
+   * - final
+     - 107,108 fillers and decaps, 17,532 um² of cells (57 %), ``final.odb``, ``final.v`` and a 138 MB
+       GDS from the platform's merge, with the SRAMs as empty cells
+   * - sign-off
+     - ``signoff run signoff/sqf.toml`` on the final layout; see below
+
+The layout after detailed routing and fill:
+
+.. image:: figures/r3_final.png
+   :width: 600
 
 Own checks after global routing
 -------------------------------
@@ -56,3 +68,14 @@ logic and no clock arrival beyond the wires:
 * ``signoff run --only gatesim,size,equiv,structure,crossings`` on a copy of the configuration that
   names ``5_1_grt.odb`` passed every item: 24 gate-level runs, equivalence with the synthesized netlist
   with scan held off, the structure rules and 11 crossing items. These are probes, not sign-off.
+
+Sign-off so far
+---------------
+
+The whole ``signoff run`` was still running when this record was written. Its first results on the
+final layout: lock, size, design, frozen (N/A), rebuilt (N/A), and the checks antenna (the kit has no
+antenna rules), placement, structure, grid, equiv and crossings passed every item of their own; each reported
+one more failure only because the clone's ``signoff/pending`` still listed it as open, and the
+command fails a pending row under which nothing fails. Those rows are removed. Not yet seen when this
+was written: gatesim, rtl, routing, power, ir, drc, lvs, the timing group, goals and
+record, and the own checks that ``make signoff`` runs after the command.

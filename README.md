@@ -6,10 +6,10 @@ from host memory, and hands them to the command processor in queue order. It is 
 ASAP7 at 900 MHz (450 MHz in its low-power mode) with 21 SRAM macros, built from SystemVerilog RTL to a
 placed design with OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
-![Layout of run r3 after global routing](runs/figures/r3_global_route.png)
+![Routed layout of run r3](runs/figures/r3_final.png)
 
-The picture shows run r3 after global routing: the queue-state and arbiter macros along the north
-edge, the register files along the south edge, and the fabric corridor across the middle.
+The picture shows run r3 after detailed routing and fill: the queue-state and arbiter macros along the
+north edge, the register files along the south edge, and the fabric corridor across the middle.
 
 ## Targets and results
 
@@ -36,14 +36,14 @@ macro rests on its typical-only model, so all of them are estimates.
 | Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r3 after global routing | met |
 | No control output unknown after reset (Icarus) | none on the RTL or the netlist | r3 after global routing | met |
 | Static IR drop 3 % per rail | not run | | open: not routed |
-| Signals on M1 to M7 | no overflow at global routing on M2 to M7 | r3 | open: detailed routing running |
+| Signals on M1 to M7 | routed on M2 to M7 with 0 router violations after five passes, nothing on M8 or M9 | r3 | met in the router; the command's routing and DRC checks not yet seen |
 | DRC and LVS | not run | | open: no GDS yet |
 | Mutants: 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 | signoff mutants, d03e7c8 | met |
 | Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | signoff coverage, d03e7c8 | met, in CI |
 
 ## What is closed and what is open
 
-The RTL is frozen at the RTL of commit d03e7c8, and the outline with it (see the specification,
+The RTL is frozen as it stands since commit 5b8455d, and the outline with it (see the specification,
 Floorplan). Closed: the specification and interface, two Murphi models (`make model`), the RTL at full
 size with all 21 macros, the self-checking testbench (all 12 runs pass under `signoff run --only
 design,bench`), coverage and mutants at their bars, constraints for FULL, LOW and SHIFT, and the flow
@@ -64,9 +64,12 @@ the RTL's register names for the check to judge it.
 
 Open, and listed in `signoff/pending`:
 
-- **Not signed off.** Run r3 (`make signoff` from a clean checkout) was in detailed routing at the
-  time of writing, with 34,324 violations after the first pass and about 37 minutes a pass. The final
-  database, the GDS and the whole `signoff run` in three modes have not been made.
+- **Not signed off.** Run r3 (`make signoff` from a clean checkout) routed with no router violation
+  and wrote the final database and the GDS; its `signoff run` in three modes was still running at the
+  time of writing. So far lock, size, design, antenna, placement, structure, grid, equiv and crossings passed on the
+  final layout (each also failed one item only because the clone's pending list still named it; those
+  rows are gone). The timing group, gatesim, rtl, routing, power, IR drop, DRC and LVS, the
+  own checks on the final database and the hand-off views were not seen.
 - The cell count is 40 % over the plan. The arbiter keeps 16 working flag rows, 16 search units and
   four update queues, which cost about 30,000 cells; `SLOTS` was set to its lowest accepted value, 32.
 - The single-entry run in one class measures 2.02 cycles an entry, against 2.67 before the flag rows
