@@ -74,8 +74,12 @@ Sign-off so far
 
 The whole ``signoff run`` was still running when this record was written. Its first results on the
 final layout: lock, size, design, frozen (N/A), rebuilt (N/A), and the checks antenna (the kit has no
-antenna rules), placement, structure, grid, equiv and crossings passed every item of their own; each reported
+antenna rules), placement, structure, grid, equiv, crossings and lvs passed every item of their own; each reported
 one more failure only because the clone's ``signoff/pending`` still listed it as open, and the
 command fails a pending row under which nothing fails. Those rows are removed. Not yet seen when this
-was written: gatesim, rtl, routing, power, ir, drc, lvs, the timing group, goals and
+was written: gatesim, rtl, routing, power, ir, drc, the timing group, goals and
 record, and the own checks that ``make signoff`` runs after the command.
+
+LVS passed with two notes from the command: the five SRAM masters have no layout and were taken as
+their LEF pins, and ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins
+without device extraction.

@@ -37,7 +37,7 @@ macro rests on its typical-only model, so all of them are estimates.
 | No control output unknown after reset (Icarus) | none on the RTL or the netlist | r3 after global routing | met |
 | Static IR drop 3 % per rail | not run | | open: not routed |
 | Signals on M1 to M7 | routed on M2 to M7 with 0 router violations after five passes, nothing on M8 or M9 | r3 | met in the router; the command's routing and DRC checks not yet seen |
-| DRC and LVS | not run | | open: no GDS yet |
+| DRC and LVS | LVS passed (metal traced to cell pins; SRAMs as LEF black boxes); DRC not yet seen | r3 | LVS met; DRC open |
 | Mutants: 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 | signoff mutants, d03e7c8 | met |
 | Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | signoff coverage, d03e7c8 | met, in CI |
 
@@ -66,9 +66,9 @@ Open, and listed in `signoff/pending`:
 
 - **Not signed off.** Run r3 (`make signoff` from a clean checkout) routed with no router violation
   and wrote the final database and the GDS; its `signoff run` in three modes was still running at the
-  time of writing. So far lock, size, design, antenna, placement, structure, grid, equiv and crossings passed on the
+  time of writing. So far lock, size, design, antenna, placement, structure, grid, equiv, crossings and LVS passed on the
   final layout (each also failed one item only because the clone's pending list still named it; those
-  rows are gone). The timing group, gatesim, rtl, routing, power, IR drop, DRC and LVS, the
+  rows are gone). The timing group, gatesim, rtl, routing, power, IR drop and DRC, the
   own checks on the final database and the hand-off views were not seen.
 - The cell count is 40 % over the plan. The arbiter keeps 16 working flag rows, 16 search units and
   four update queues, which cost about 30,000 cells; `SLOTS` was set to its lowest accepted value, 32.
