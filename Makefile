@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(RESULTS)/1_synth.v
 
-$(RESULTS)/1_synth.v: $(wildcard rtl/*.sv) $(wildcard model/macros/*.v) flow/config.mk
+$(RESULTS)/1_synth.v: $(wildcard rtl/*.sv) $(wildcard model/macros/*.v) flow/config.mk flow/synth_names.tcl
 	$(ORFS) $(RESULTS)/1_2_yosys.v
 	cp $(RESULTS)/1_2_yosys.v $@
 	python3 flow/unit_cells.py $(REPORTS)/synth_stat.txt | tee $(REPORTS)/unit_cells.txt

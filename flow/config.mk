@@ -33,3 +33,6 @@ export SYNTH_ARGS = -noabc
 # Keep every unit as its own module so that cells carry their unit's name and the stat counts units.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Map the RTL's register arrays to flip-flops word by word, so that they keep the RTL's names.
+export SYNTH_CANONICALIZE_TCL = $(abspath flow/synth_names.tcl)
