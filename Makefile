@@ -9,7 +9,7 @@ REPORTS := $(FLOW_DIR)/reports
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 export FLOW_HOME FLOW_DIR
 
-.PHONY: synth floorplan scan place timing cts route final ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan scan place timing cts route eco final ci-flow check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 # ---------------------------------------------------------------------------------------------
@@ -65,6 +65,7 @@ ROUTER := openroad -no_init -threads $(ROUTE_CORES) -exit
 
 cts: $(RESULTS)/5_cts.odb
 route: $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/5_5_eco_hold.odb
 final: $(RESULTS)/final.gds
 
 $(RESULTS)/5_1_cts.odb: flow/cts.tcl flow/load.tcl constraints/full.sdc $(RESULTS)/4_place.odb
@@ -79,7 +80,18 @@ $(RESULTS)/5_1_grt.odb: flow/grt.tcl $(RESULTS)/5_cts.odb
 $(RESULTS)/5_2_route.odb: flow/droute.tcl $(RESULTS)/5_1_grt.odb
 	$(ROUTER) -log $(LOGS)/5_2_route.log flow/droute.tcl
 
-$(RESULTS)/final.odb: flow/final.tcl $(RESULTS)/5_2_route.odb
+# ECO on the routed database, one corner and one mode a session: setup at SS in FULL, then hold at
+# FF in SHIFT and in FULL. A step with no miss passes its database on unchanged.
+$(RESULTS)/5_3_eco_setup.odb: flow/eco.tcl $(RESULTS)/5_2_route.odb
+	ECO_STEP=setup $(ROUTER) -log $(LOGS)/5_3_eco_setup.log flow/eco.tcl
+
+$(RESULTS)/5_4_eco_hold_shift.odb: flow/eco.tcl $(RESULTS)/5_3_eco_setup.odb
+	ECO_STEP=hold_shift $(ROUTER) -log $(LOGS)/5_4_eco_hold_shift.log flow/eco.tcl
+
+$(RESULTS)/5_5_eco_hold.odb: flow/eco.tcl $(RESULTS)/5_4_eco_hold_shift.odb
+	ECO_STEP=hold_full $(ROUTER) -log $(LOGS)/5_5_eco_hold.log flow/eco.tcl
+
+$(RESULTS)/final.odb: flow/final.tcl $(RESULTS)/5_5_eco_hold.odb
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 
 # The platform's stream script merges the cell layouts into the routed DEF. The kit has no layout for

@@ -1,6 +1,6 @@
 # Fill and final views
 
-set stage_input $::env(FLOW_DIR)/results/5_2_route.odb
+set stage_input $::env(FLOW_DIR)/results/5_5_eco_hold.odb
 source flow/load.tcl
 
 # Fill the rows. Each gap takes fillers of its neighbours' threshold voltage, so every flavor is listed.
