@@ -152,14 +152,18 @@ image-final: $(RESULTS)/final.odb
 
 .PHONY: signoff signoff-command own-checks check-final
 
+# The command and the own checks run side by side; the command's jobs are independent checks, so
+# their number changes only the time, not a result.
+SIGNOFF_JOBS := 10
 signoff: $(RESULTS)/final.gds
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory signoff-command & command=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$command || status=1; \
 	exit $$status
 
 signoff-command: $(RESULTS)/final.gds
-	signoff run signoff/sqf.toml -j $(NUM_CORES) --out build/signoff
+	signoff run signoff/sqf.toml -j $(SIGNOFF_JOBS) --out build/signoff
 
 # Each own check runs even when one before it failed, and the summary lists them all.
 OWN_CHECKS := check-final clock-report scan-shift reset-check ci-check-bad-case clock-report-bad-case sims-bad-cases

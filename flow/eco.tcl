@@ -1,30 +1,33 @@
 # ECO on the routed database: one corner and one mode a session, repair what extraction shows
 #
-#   ECO_STEP      input            corner  mode   repairs  output
-#   setup         5_2_route.odb    SS      full   setup    5_3_eco_setup.odb
-#   hold_shift    5_3_eco_setup    FF      shift  hold     5_4_eco_hold_shift.odb
-#   hold_full     5_4_eco_hold_... FF      full   hold     5_5_eco_hold.odb
+#   ECO_STEP      input              corner  mode   repairs  margin  output
+#   setup         5_2_route          SS      full   setup    5 ps    5_3_eco_setup
+#   hold_shift    5_3_eco_setup      FF      shift  hold     15 ps   5_4_eco_hold_shift
+#   hold_full     5_4_eco_hold_shift FF      full   hold     5 ps    5_5_eco_hold
 #
 # Each step extracts the routed wires (the kit has one set of extraction rules), reads its mode's
 # constraints once, with the clock tree built, as sign-off does, and changes the layout only where
-# it misses. A step with nothing to mend writes its input unchanged, so the stage always runs.
+# it misses its margin. A step with nothing to mend writes its input unchanged, so the stage always runs.
 # SHIFT has a step of its own because the functional modes cut the scan inputs (set_false_path
 # -from scan_in), so no earlier stage repaired their hold: on r3, sign-off found scan_in[11] to
-# the first stage of clk_a's reset synchronizer 17.9 ps short of hold in SHIFT.
+# the first stage of clk_a's reset synchronizer 17.9 ps short of hold in SHIFT at FF, and the scan
+# inputs 36 ps short at SS, where the clock tree's spread is wider. The SHIFT step's margin at FF is
+# therefore 15 ps: the buffers it adds are slower at SS by about the ratio of the corners' delays.
+# The FULL step also repairs the scan inputs (SI) of flip-flops, which FULL times with scan_en low.
 #
 # A change is routed as an incremental global route followed by detailed routing. Nets whose pins
 # were moved, resized or rewired lose their detailed wires first, so that the router draws them anew.
 
 set step $::env(ECO_STEP)
 set steps {
-  setup      {5_2_route        SS full  setup 5_3_eco_setup}
-  hold_shift {5_3_eco_setup    FF shift hold  5_4_eco_hold_shift}
-  hold_full  {5_4_eco_hold_shift FF full hold  5_5_eco_hold}
+  setup      {5_2_route          SS full  setup 5  5_3_eco_setup}
+  hold_shift {5_3_eco_setup      FF shift hold  15 5_4_eco_hold_shift}
+  hold_full  {5_4_eco_hold_shift FF full  hold  5  5_5_eco_hold}
 }
 if {![dict exists $steps $step]} {
   error "ECO_STEP must be one of [dict keys $steps], not '$step'"
 }
-lassign [dict get $steps $step] input corner mode kind stage_output
+lassign [dict get $steps $step] input corner mode kind margin stage_output
 set stage_input $::env(FLOW_DIR)/results/$input.odb
 set corners [list $corner]
 # The constraints are read once, by load.tcl, with port delays taken from the built tree.
@@ -77,8 +80,16 @@ proc signatures {} {
 
 set_propagated_clock [all_clocks]
 extract
-if {[step_slack] >= 0.0} {
-  puts "ECO $step: no miss; the database passes unchanged"
+# A step acts when its slack is under its margin, since sign-off's figures can differ by a few ps.
+# The setup step also mends slew and capacitance misses: on r3, nine long nets into output port
+# buffers had up to 370 ps of slew at SS against the constraints' 320.
+set electrical 0
+if {$kind eq "setup"} {
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "ECO $step: $electrical slew and capacitance misses"
+}
+if {[step_slack] >= $margin && $electrical == 0} {
+  puts "ECO $step: slack at or above the $margin ps margin; the database passes unchanged"
   write_db $results/$stage_output.odb
   exit
 }
@@ -91,9 +102,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 if {$kind eq "setup"} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 72
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization 72
 } else {
-  repair_timing -hold -hold_margin 5 -max_utilization 72 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $margin -max_utilization 72 -max_buffer_percent 5
 }
 # Only new and resized cells move: the others are locked while the placer legalizes.
 set locked {}
