@@ -51,10 +51,10 @@ involves them is an estimate. Hold is not judged before the clock tree is built.
      - 17,523 um², 57 %
    * - :doc:`r3`
      - dd0062a, clean checkout, later stage scripts pulled
-     - final database and GDS; ``signoff run`` running at the time of writing
+     - final database and GDS; whole ``signoff run``: FAIL on rtl, slack (hold), electrical, clocks, ir and record
      - met at global routing after repair (-35 before)
      - 0 (-125 before repair)
      - FF +12.9 after 4,270 buffers (placement parasitics)
      - 0
-     - router: 0 after five passes (34,324 after the first); decks not yet run
+     - router: 0 after five passes (34,324 after the first); signoff drc and lvs passed
      - 17,532 um², 57 %

@@ -69,8 +69,71 @@ logic and no clock arrival beyond the wires:
   names ``5_1_grt.odb`` passed every item: 24 gate-level runs, equivalence with the synthesized netlist
   with scan held off, the structure rules and 11 crossing items. These are probes, not sign-off.
 
-Sign-off so far
----------------
+Whole sign-off run on the final layout
+--------------------------------------
+
+The first ``signoff run`` of ``make signoff`` stopped with the session. The command ran again, whole,
+on the same final database and GDS, in the clone brought to e3cb36f (the SDC without the unused
+``scan_out`` false paths, and the pending list of that commit); no stage was rebuilt. It took 1 h 57 min
+with four jobs. Verdict: SIGNOFF FAIL. Status lines and failed items are in
+``runs/excerpts/r3_signoff.txt``.
+
+* Passed every item of their own: lock, placement, size, structure, grid, design, equiv, crossings,
+  lvs, coverage, bench (18 runs), gatesim (24 runs), routing, power (123.3 mW), macros, drc (65 of the
+  die's 322 windows, the command's default draw), mutants, corners, parasitics, sdc, constrained,
+  exceptions and goals. Ten of them still failed, on one item only, because the pending list named
+  them; those rows are gone.
+* rtl: 1,182 of 10,471 registers differ, as in the probe after global routing (register names).
+* slack: hold in FULL and LOW at FF -9.5 ps (14 scan inputs of flip-flops, which FULL times with
+  ``scan_en`` low), and in SHIFT -36.3 ps at SS, -28.6 at TT and -27.7 at FF (the ``scan_in`` ports
+  into each chain's first flip-flop, which the functional modes cut, so no stage had repaired them).
+  Setup passed at every corner: +5.9 ps in FULL at SS.
+* electrical: 9 pins over the 320 ps slew limit at SS, the longest 370 ps, all inputs of output port
+  buffers (``output1041/A``).
+* clocks: clk_fab port registers up to 51.0 ps from their mean at SS against 50 (20 of 1,104), and
+  clock-pin slew up to 73.2 ps at TT against 60 on 10 pins of one leaf (``u_completion/port_data``).
+* ir: VDD 5.83 % and VSS 4.74 % against 3 %, along the cell band across the middle of the core.
+* record: no ``runs/signoff.csv`` yet.
+
+IR drop, where it comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command's own solver script for VDD was run again on r3's database with one group of layers made
+nearly ideal (resistance 0.0001), or scaled, to find which part of the grid binds. Worst VDD drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Worst drop
+   * - none (sign-off)
+     - 5.83 %
+   * - M5 ideal
+     - 3.09 %
+   * - M6 ideal
+     - 4.97 %
+   * - V5 and V6 ideal
+     - 5.73 %
+   * - M5, M6, V5 and V6 ideal
+     - 1.16 %
+   * - M7 to M9 with their vias ideal
+     - 4.73 %
+   * - M1 to M4 with their vias ideal
+     - 3.17 %
+   * - M5 at a third of its resistance (three times wider)
+     - 3.81 %
+   * - as above, and M6 at half
+     - 3.47 %
+
+The drop hardly changes with the distance from a cell to the nearest M7 and M9 column (2.75 % on
+average under a column, 2.84 % 10 um away), so the M6 span between columns is not the cause. The
+0.12 um M5 stripes and the 0.288 um M6 stripes, both at a 5.4 um pitch, carry most of it; widening
+them alone does not reach 3 %, so the next grid also needs a shorter M5 span between M6 stripes. The
+grid is made at the floorplan, which run r4 keeps unchanged.
+
+Sign-off so far (as first recorded)
+-----------------------------------
+
 
 The whole ``signoff run`` was still running when this record was written. Its first results on the
 final layout: lock, size, design, frozen (N/A), rebuilt (N/A), and the checks antenna (the kit has no
