@@ -80,19 +80,20 @@ $(RESULTS)/5_1_grt.odb: flow/grt.tcl $(RESULTS)/5_cts.odb
 $(RESULTS)/5_2_route.odb: flow/droute.tcl $(RESULTS)/5_1_grt.odb
 	$(ROUTER) -log $(LOGS)/5_2_route.log flow/droute.tcl
 
-# ECO on the routed database, one corner and one mode a session: setup at SS in FULL, then hold at
-# FF in SHIFT and in FULL. A step with no miss passes its database on unchanged.
+# ECO on the routed database, one corner a session: slew, capacitance and setup at SS, then hold at
+# FF in FULL and SHIFT and one detailed route. A session with nothing to mend passes its database on.
 $(RESULTS)/5_3_eco_setup.odb: flow/eco.tcl $(RESULTS)/5_2_route.odb
-	ECO_STEP=setup $(ROUTER) -log $(LOGS)/5_3_eco_setup.log flow/eco.tcl
+	ECO_STEP=setup $(OPENROAD) -log $(LOGS)/5_3_eco_setup.log flow/eco.tcl
 
-$(RESULTS)/5_4_eco_hold_shift.odb: flow/eco.tcl $(RESULTS)/5_3_eco_setup.odb
-	ECO_STEP=hold_shift $(ROUTER) -log $(LOGS)/5_4_eco_hold_shift.log flow/eco.tcl
+$(RESULTS)/5_5_eco_hold.odb: flow/eco.tcl $(RESULTS)/5_3_eco_setup.odb
+	ECO_STEP=hold $(ROUTER) -log $(LOGS)/5_5_eco_hold.log flow/eco.tcl
 
-$(RESULTS)/5_5_eco_hold.odb: flow/eco.tcl $(RESULTS)/5_4_eco_hold_shift.odb
-	ECO_STEP=hold_full $(ROUTER) -log $(LOGS)/5_5_eco_hold.log flow/eco.tcl
-
-$(RESULTS)/final.odb: flow/final.tcl $(RESULTS)/5_5_eco_hold.odb
-	$(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
+# The final views come from the ECO's database with ECO=1, and from the routed one with ECO=0, the
+# default until the ECO stage has run through on a whole layout.
+ECO ?= 0
+FINAL_INPUT := $(if $(filter 1,$(ECO)),5_5_eco_hold,5_2_route)
+$(RESULTS)/final.odb: flow/final.tcl $(RESULTS)/$(FINAL_INPUT).odb
+	FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) -log $(LOGS)/6_final.log flow/final.tcl
 
 # The platform's stream script merges the cell layouts into the routed DEF. The kit has no layout for
 # the SRAM macros, which stay empty cells.

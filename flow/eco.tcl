@@ -1,61 +1,70 @@
-# ECO on the routed database: one corner and one mode a session, repair what extraction shows
+# ECO on the routed database: one corner a session, one detailed route at the end
 #
-#   ECO_STEP      input              corner  mode   repairs  margin  output
-#   setup         5_2_route          SS      full   setup    5 ps    5_3_eco_setup
-#   hold_shift    5_3_eco_setup      FF      shift  hold     15 ps   5_4_eco_hold_shift
-#   hold_full     5_4_eco_hold_shift FF      full   hold     5 ps    5_5_eco_hold
+#   ECO_STEP  input          corner  repairs                                   output
+#   setup     5_2_route      SS      slew and capacitance, setup in FULL (5 ps)  5_3_eco_setup
+#   hold      5_3_eco_setup  FF      hold in FULL (5 ps), then SHIFT (15 ps)    5_5_eco_hold
 #
-# Each step extracts the routed wires (the kit has one set of extraction rules), reads its mode's
-# constraints once, with the clock tree built, as sign-off does, and changes the layout only where
-# it misses its margin. A step with nothing to mend writes its input unchanged, so the stage always runs.
-# SHIFT has a step of its own because the functional modes cut the scan inputs (set_false_path
-# -from scan_in), so no earlier stage repaired their hold: on r3, sign-off found scan_in[11] to
-# the first stage of clk_a's reset synchronizer 17.9 ps short of hold in SHIFT at FF, and the scan
-# inputs 36 ps short at SS, where the clock tree's spread is wider. The SHIFT step's margin at FF is
-# therefore 15 ps: the buffers it adds are slower at SS by about the ratio of the corners' delays.
-# The FULL step also repairs the scan inputs (SI) of flip-flops, which FULL times with scan_en low.
+# Each session extracts the routed wires (the kit has one set of extraction rules) and reads the
+# constraints with the clock tree built, as sign-off does. A change is placed with the unchanged cells
+# locked, the nets whose pins changed or moved lose their detailed wires, and an incremental global
+# route gives them guides. The setup session stops there; the hold session then routes every net
+# that has no wires, its own and the setup session's, in one detailed route. A session whose
+# figures all meet their margins changes nothing.
 #
-# A change is routed as an incremental global route followed by detailed routing. Nets whose pins
-# were moved, resized or rewired lose their detailed wires first, so that the router draws them anew.
+# Why these repairs (sign-off on r3's final layout): nine long nets into output port buffers had up
+# to 370 ps of slew at SS against 320; hold missed by 9.5 ps in FULL at FF on scan inputs (SI) of
+# flip-flops, which FULL times with scan_en low; and in SHIFT the scan_in ports into each chain's first
+# flip-flop missed by up to 36 ps at SS and 28 ps at FF. FULL cuts those ports (set_false_path -from
+# scan_in), so no earlier stage repaired them. SHIFT's margin at FF is 15 ps to cover SS, where the
+# added buffers are slower by about the ratio of the corners' delays.
+#
+# The hold session reads FULL, repairs, then reads SHIFT over it and removes FULL's cut of the scan
+# inputs (unset_path_exceptions); FULL's remaining exceptions touch only crossings and asynchronous
+# ports, which no scan path uses. Nets that the setup session rerouted have no wires in the hold session, so their
+# hold delays are read without wire load, which errs on the side of more repair.
 
 set step $::env(ECO_STEP)
-set steps {
-  setup      {5_2_route          SS full  setup 5  5_3_eco_setup}
-  hold_shift {5_3_eco_setup      FF shift hold  15 5_4_eco_hold_shift}
-  hold_full  {5_4_eco_hold_shift FF full  hold  5  5_5_eco_hold}
+switch $step {
+  setup {
+    set stage_input $::env(FLOW_DIR)/results/5_2_route.odb
+    set corners {SS}
+    set stage_output 5_3_eco_setup
+  }
+  hold {
+    set stage_input $::env(FLOW_DIR)/results/5_3_eco_setup.odb
+    set corners {FF}
+    set stage_output 5_5_eco_hold
+  }
+  default {
+    error "ECO_STEP must be setup or hold, not '$step'"
+  }
 }
-if {![dict exists $steps $step]} {
-  error "ECO_STEP must be one of [dict keys $steps], not '$step'"
-}
-lassign [dict get $steps $step] input corner mode kind margin stage_output
-set stage_input $::env(FLOW_DIR)/results/$input.odb
-set corners [list $corner]
-# The constraints are read once, by load.tcl, with port delays taken from the built tree.
+set mode full
+# The constraints are read by load.tcl, with port delays taken from the built tree.
 set ::clock_tree_built 1
 source flow/load.tcl
 set block [ord::get_db_block]
+set corner [lindex $corners 0]
 
 proc extract {} {
   global platform
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  # the SPEF is read back so that every net carries the extracted values
+  # the SPEF is read back so that every routed net carries the extracted values
   set spef [file join $::env(FLOW_DIR) results eco_$::step.spef]
   write_spef $spef
   read_spef $spef
 }
 
-# worst slack of the step's kind in the loaded mode, in ps
-proc step_slack {} {
-  if {$::kind eq "setup"} {
-    set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    report_tns
-  } else {
-    set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    report_tns -min
-  }
-  puts "ECO $::step: mode $::mode, corner $::corner: worst $::kind slack [format %.1f $slack] ps"
+proc slack_ps {kind} {
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd [expr {$kind eq "setup" ? "max" : "min"}]]]
+  puts "ECO $::step: mode $::mode, corner $::corner: worst $kind slack [format %.1f $slack] ps"
+  if {$kind eq "setup"} { report_tns } else { report_tns -min }
   return $slack
+}
+
+proc worst_paths {kind} {
+  report_checks -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -group_path_count 5 -format end
 }
 
 # pins and places of every net, to find the nets that a repair touched
@@ -78,35 +87,69 @@ proc signatures {} {
   return $result
 }
 
+proc masters {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set result [$inst getName] [[$inst getMaster] getName]
+  }
+  return $result
+}
+
 set_propagated_clock [all_clocks]
 extract
-# A step acts when its slack is under its margin, since sign-off's figures can differ by a few ps.
-# The setup step also mends slew and capacitance misses: on r3, nine long nets into output port
-# buffers had up to 370 ps of slew at SS against the constraints' 320.
-set electrical 0
-if {$kind eq "setup"} {
+
+# what to repair
+set work {}
+if {$step eq "setup"} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts "ECO $step: $electrical slew and capacitance misses"
+  puts "ECO $step: $electrical slew and capacitance misses at $corner"
+  if {$electrical > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+    lappend work design
+  }
+  if {[slack_ps setup] < 5.0} {
+    worst_paths setup
+    lappend work setup
+  }
+} else {
+  if {[slack_ps hold] < 5.0} {
+    worst_paths hold
+    lappend work hold_full
+  }
 }
-if {[step_slack] >= $margin && $electrical == 0} {
-  puts "ECO $step: slack at or above the $margin ps margin; the database passes unchanged"
+
+set old [signatures]
+set old_masters [masters]
+global_route -start_incremental
+foreach item $work {
+  switch $item {
+    design { repair_design -slew_margin 10 -cap_margin 10 }
+    setup { repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 72 }
+    hold_full { repair_timing -hold -hold_margin 5 -max_utilization 72 -max_buffer_percent 5 }
+  }
+}
+
+# SHIFT, over FULL in the same session
+if {$step eq "hold"} {
+  set mode shift
+  read_sdc constraints/shift.sdc
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  set_propagated_clock [all_clocks]
+  if {[slack_ps hold] < 15.0} {
+    worst_paths hold
+    repair_timing -hold -hold_margin 15 -max_utilization 72 -max_buffer_percent 5
+    lappend work hold_shift
+  }
+}
+
+# The hold session also routes what the setup session left without wires.
+set unrouted [expr {$step eq "hold" && ![design_is_routed]}]
+if {![llength $work] && !$unrouted} {
+  puts "ECO $step: every figure meets its margin; the database passes unchanged"
   write_db $results/$stage_output.odb
   exit
 }
-report_checks -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -group_path_count 5 -format end
 
-set old [signatures]
-set old_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-if {$kind eq "setup"} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization 72
-} else {
-  repair_timing -hold -hold_margin $margin -max_utilization 72 -max_buffer_percent 5
-}
 # Only new and resized cells move: the others are locked while the placer legalizes.
 set locked {}
 foreach inst [$block getInsts] {
@@ -136,21 +179,25 @@ foreach net [$block getNets] {
     incr changed
   }
 }
-puts "ECO $step: $changed nets to route again"
+puts "ECO $step: repaired [join $work {, }]; $changed nets lose their wires"
 global_route -end_incremental -congestion_report_file $reports/${stage_output}_congestion.rpt
 global_connect
 
-detailed_route \
-  -output_drc $reports/${stage_output}_drc.rpt \
-  -drc_report_iter_step 5 \
-  -droute_end_iter 64 \
-  -verbose 1
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
+# ECO_SKIP_ROUTE=1 stops before detailed routing, for trials of the repairs alone.
+if {[info exists ::env(ECO_SKIP_ROUTE)] && $::env(ECO_SKIP_ROUTE) eq "1"} {
+  puts "ECO $step: detailed routing skipped (ECO_SKIP_ROUTE=1); the database is not routed"
+} elseif {$step eq "hold"} {
+  detailed_route \
+    -output_drc $reports/${stage_output}_drc.rpt \
+    -drc_report_iter_step 5 \
+    -droute_end_iter 64 \
+    -verbose 1
+  if {![design_is_routed]} {
+    error "the design has unrouted nets after the ECO"
+  }
+  # the result in SHIFT, with the new wires
+  extract
+  slack_ps hold
 }
-
-# the result, with the new wires
-extract
-step_slack
 report_design_area
 write_db $results/$stage_output.odb

@@ -1,6 +1,7 @@
 # Fill and final views
 
-set stage_input $::env(FLOW_DIR)/results/5_5_eco_hold.odb
+# the routed database (FINAL_INPUT=5_2_route) or the ECO's (5_5_eco_hold), as the Makefile chooses
+set stage_input $::env(FLOW_DIR)/results/$::env(FINAL_INPUT).odb
 source flow/load.tcl
 
 # Fill the rows. Each gap takes fillers of its neighbours' threshold voltage, so every flavor is listed.
