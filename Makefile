@@ -154,8 +154,9 @@ image-final: $(RESULTS)/final.odb
 .PHONY: signoff signoff-command own-checks check-final
 
 # The command and the own checks run side by side; the command's jobs are independent checks, so
-# their number changes only the time, not a result.
-SIGNOFF_JOBS := 10
+# their number changes only the time, not a result. Six jobs leave memory for the own checks: on this
+# 47 GB machine, a detailed route beside other runs was stopped by the kernel for want of memory.
+SIGNOFF_JOBS := 6
 signoff: $(RESULTS)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command & command=$$!; \
