@@ -19,59 +19,69 @@ macro rests on its typical-only model, so all of them are estimates.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Setup at SS in FULL, 1.111 ns | met after repair at global routing (WNS -35 ps before it) | r3 | sign-off open: not routed |
-| Setup at SS in LOW, 2.222 ns | +155 ps placed | r1 | sign-off open |
-| Hold at FF, 8 ps uncertainty | +12.9 ps after 4,270 buffers (placement parasitics) | r3 | sign-off open |
+| Setup at SS in FULL, 1.111 ns | +5.9 ps, extracted, all corners met | r3 sign-off | met |
+| Setup in LOW, 2.222 ns | met at every corner | r3 sign-off | met |
+| Hold at every corner | FULL and LOW at FF -9.5 ps (14 scan inputs of flip-flops); SHIFT -36.3 ps at SS (scan_in ports into each chain's first flip-flop) | r3 sign-off | missed; the ECO stage repairs both in trials (not yet routed through) |
+| Slew 320 ps | 9 pins up to 370 ps at SS, inputs of output port buffers | r3 sign-off | missed; the ECO's setup session finds and rewires them in a trial |
 | Skew 80 ps on clk_core, FULL and LOW | 56.7 ps at SS, 44.3 ps at FF (global-routing parasitics) | r3, `flow/clock_report.tcl` | met before extraction |
-| clk_core insertion 350 ps from the mux | 274.7 ps at SS, 182.4 ps at FF | r3 | met before extraction |
-| Skew 80 ps on clk_fab | 46.1 ps at SS | r3 | met before extraction |
-| Port registers within 30 ps of the mean | 26.8 ps at SS (clk_core), 24.7 ps (clk_fab) | r3 | met before extraction, 3 ps to spare |
-| Forwarded clocks matched | north and south 1.2 ps apart, 119 ps ahead of the register mean | r3 | met |
-| Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload`, d03e7c8 | met |
-| Doorbell to first read, at most 12 cycles | 12 | bench `latency`, d03e7c8 | met |
-| Shortest clk_core phase, at least 555 ps | 555 ps | bench on RTL, d03e7c8 | met on RTL; the 24 gate-level runs pass on the r3 netlist after global routing |
-| About 50,000 cells | 70,802 after synthesis | r3 | missed: the arbiter takes 29,826 |
+| clk_core insertion 350 ps from the mux | 274.7 ps at SS, 182.4 ps at FF | r3, `flow/clock_report.tcl` | met before extraction |
+| Skew 80 ps on clk_fab | 46.1 ps at SS | r3, `flow/clock_report.tcl` | met before extraction |
+| Port registers within 30 ps of the mean | sign-off: clk_fab up to 51.0 ps at SS on 20 of 1,104 registers (its bar is 50 ps); own script 24.7 ps on fewer registers, before extraction | r3 sign-off | missed |
+| Clock-pin slew 60 ps at TT (the command's ASAP7 bar) | 73.2 ps on 10 pins of one leaf net | r3 sign-off | missed |
+| Forwarded clocks matched | north and south 1.2 ps apart, 119 ps ahead of the register mean | r3, `flow/clock_report.tcl` | met |
+| Static IR drop 3 % per rail | VDD 5.83 %, VSS 4.74 % | r3 sign-off | missed; probes put a denser grid at 3.19 % (see runs/r3.rst) |
+| Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload` (sign-off bench on r3) | met |
+| Doorbell to first read, at most 12 cycles | 12 | bench `latency` (sign-off bench on r3) | met |
+| Shortest clk_core phase, at least 555 ps | 555 ps | bench on RTL; gatesim 24 runs on r3's final netlist | met |
+| About 50,000 cells | 70,644 after synthesis | r4 | missed: the arbiter takes 29,386 |
 | SLVT at most 25 % of cells | 0.1 % (40 cells) | r3 after global routing, floorplan check | met |
-| Rectangle 1.6:1 at 52 % starting utilization | core 221.184 x 138.24 um, die 222.264 x 139.32 um, 52 % at the floorplan, 57 % after hold repair | r3 | met, frozen |
+| Rectangle 1.6:1 at 52 % starting utilization | core 221.184 x 138.24 um, die 222.264 x 139.32 um, 52.1 % at the floorplan, 57 % after hold repair | r3, r4 | met, frozen |
 | Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r3 after global routing | met |
 | No control output unknown after reset (Icarus) | none on the RTL or the netlist | r3 after global routing | met |
-| Static IR drop 3 % per rail | not run | | open: not routed |
-| Signals on M1 to M7 | routed on M2 to M7 with 0 router violations after five passes, nothing on M8 or M9 | r3 | met in the router; the command's routing and DRC checks not yet seen |
-| DRC and LVS | LVS passed (metal traced to cell pins; SRAMs as LEF black boxes); DRC not yet seen | r3 | LVS met; DRC open |
-| Mutants: 85 % of 30, 70 % of 20 in control | 30 of 30, 18 of 20 | signoff mutants, d03e7c8 | met |
-| Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | signoff coverage, d03e7c8 | met, in CI |
+| Signals on M1 to M7 | routed on M2 to M7, no router violation, signoff routing passed | r3 sign-off | met |
+| DRC and LVS | both passed (DRC on 65 of 322 windows, the command's draw; LVS traces metal to cell pins, SRAMs as LEF black boxes) | r3 sign-off | met |
+| RTL matches the netlist (rtl check) | r3: 1,182 registers misnamed; r4's scan netlist: passes, with the constant qid bits listed under `[[retimed]]` | r3 sign-off, r4 probe | open until r4's whole run |
+| Mutants: 85 % of 30, 70 % of 20 in control | passed | r3 sign-off | met |
+| Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | signoff coverage, d03e7c8; passed again in r3's run | met, in CI |
 
 ## What is closed and what is open
 
+**Not signed off.** The figures above come from run r3's whole `signoff run` on its final layout
+(commit e3cb36f's configuration; layout of dd0062a) and from run r4 (`make signoff` from a clean
+checkout of 33965fd, later stage scripts pulled), as `runs/r3.rst` and `runs/r4.rst` record. R4_STATE
+
 The RTL is frozen as it stands since commit 5b8455d, and the outline with it (see the specification,
 Floorplan). Closed: the specification and interface, two Murphi models (`make model`), the RTL at full
-size with all 21 macros, the self-checking testbench (all 12 runs pass under `signoff run --only
-design,bench`), coverage and mutants at their bars, constraints for FULL, LOW and SHIFT, and the flow
-through synthesis, floorplan, scan, placement, clock trees, hold repair and global routing, where both
-functional modes meet setup and the clock targets hold at both corners. The own checks pass on
+size with all 21 macros, the self-checking testbench (all 12 runs pass), coverage and mutants at their
+bars, constraints for FULL, LOW and SHIFT, and the flow from synthesis to the GDS. On r3's final
+layout 23 checks of the command passed on their own items, among them setup at every corner, the
+gate-level runs, equivalence, crossings, routing, power, macros, DRC and LVS. The own checks pass on
 r3's database after global routing: the clock report in FULL at SS and FF, the scan shift through all
-13 chains, the four-state reset check on the RTL and on the netlist (no control output unknown, the
-`scan_out` gates included), and the floorplan check (57.3 %, SLVT 0.1 %).
+13 chains, the four-state reset check on the RTL and on the netlist, and the floorplan check.
 
-On the netlist of r3 after global routing, which detailed routing and fill leave unchanged in logic,
-`signoff run --only gatesim,size,equiv,structure,crossings` passed (24 gate-level runs, equivalence with
-the synthesized netlist, 11 crossing items). These are not sign-off figures, because the final database
-did not exist yet. The same probe's `rtl` check failed: 1,182 of 10,471 registers were unmatched or
-differed from the RTL, all in the arbiter's unpacked arrays (`pending_bit_q`, `flags_q` and others),
-which synthesis flattened under other flip-flop names. The gate-level runs and the netlist equivalence
-pass on that netlist, so the miss is one of register naming until shown otherwise; synthesis must keep
-the RTL's register names for the check to judge it.
+Open, and listed in `signoff/pending` with their figures:
 
-Open, and listed in `signoff/pending`:
-
-- **Not signed off.** Run r3 (`make signoff` from a clean checkout) routed with no router violation
-  and wrote the final database and the GDS; its `signoff run` in three modes was still running at the
-  time of writing. So far lock, size, design, antenna, placement, structure, grid, equiv, crossings and LVS passed on the
-  final layout (each also failed one item only because the clone's pending list still named it; those
-  rows are gone). The timing group, gatesim, rtl, routing, power, IR drop and DRC, the
-  own checks on the final database and the hand-off views were not seen.
+- **IR drop**: VDD 5.83 % and VSS 4.74 % on r3, against 3 %. Probes with the command's IR script on
+  r3's database show the cause: the corridor across the middle of the core had no M6 straps, so its
+  rails were fed through the 0.12 um M5 stripes from the macro fields. Kept M6 there (trimmed away
+  from the fabric pins) gives 3.75 %, and M5 at twice the density, with wider M5 over the macros,
+  3.19 %; the hot spot is then the arbiter's four 1 mW flag macros. That grid is in
+  `flow/floorplan.tcl` at the head of the repository but has not been through a whole run: r3 and r4
+  have the old one.
+- **Clocks** (sign-off's own bars): clk_fab port registers up to 51.0 ps from their mean at SS (bar
+  50 ps, specification 30 ps), and 73.2 ps of clock-pin slew at TT (bar 60 ps) on one leaf net that
+  spans 61 x 30 um. `flow/clock_report.tcl` had measured 24.7 ps for clk_fab's port registers before
+  extraction, on a narrower set of registers, so it did not see this miss.
+- **Hold and slew** (on r3, not listed for r4, whose ECO stage was to mend them): see the table. The ECO
+  stage (`flow/eco.tcl`, `make signoff ECO=1`) finds and repairs these misses in trials on r3's routed
+  database, but its detailed route has not yet run through, so `make` builds the final views from the
+  routed database by default.
+- **record**: `runs/signoff.csv` needs a whole run with `--record`, which has not been run.
 - The cell count is 40 % over the plan. The arbiter keeps 16 working flag rows, 16 search units and
-  four update queues, which cost about 30,000 cells; `SLOTS` was set to its lowest accepted value, 32.
+  four update queues, which cost about 29,000 cells; `SLOTS` was set to its lowest accepted value, 32.
+- The rtl check passes on r4's scan netlist only with the queue banks' constant index bits, and the
+  registers that differ through them, under `[[retimed]]`: 1,690 of 34,719 compare points rest on
+  20,000 random cycles rather than proof, and 231 registers behind the list never changed in them.
 - The single-entry run in one class measures 2.02 cycles an entry, against 2.67 before the flag rows
   were kept per bank; the locked goal is on the sustained workload, which measures 2.00.
 - The arbiter's eight-entry update queue for flag rows that are not loaded has no room signal back to
@@ -85,6 +95,7 @@ Open, and listed in `signoff/pending`:
 - `make` rebuilds stages by file dates, not content.
 - CI takes about 45 minutes, over its 20-minute aim: timing- and routability-driven global placement
   takes about 20 minutes and `signoff --early` about 14.
+- The hand-off views (`make handoff`) have not been made from a final database yet.
 
 ## Using the repository
 
@@ -98,8 +109,8 @@ in `$FLOW_HOME`, Verilator, Icarus Verilog 13, KLayout, and the sign-off command
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages, each from the database of the one before, in `build/flow/`. |
 | `make timing` | Placed timing in FULL and LOW at the slow corner. |
 | `make model` | The two Murphi models (not in CI). |
-| `make cts`, `make route`, `make final` | Clock trees with hold repair, global and detailed routing, fill, the final netlist and the GDS (`build/flow/results/final.*`). |
-| `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/sqf.toml` and the own checks with their bad cases (summary in `build/checks/summary.txt`). It takes about three hours. |
+| `make cts`, `make route`, `make eco`, `make final` | Clock trees with hold repair, global and detailed routing, the ECO on the routed database, fill, the final netlist and the GDS (`build/flow/results/final.*`). The final views come from the ECO's database only with `ECO=1`. |
+| `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/sqf.toml` (six jobs) beside the own checks with their bad cases (summary in `build/checks/summary.txt`). It takes four to five hours; detailed routing alone takes about two and needs up to 28 GB. |
 | `make clock-report`, `make scan-shift`, `make reset-check`, `make check-final` | The own checks one at a time, on `CLOCK_DB` or `DB` (default: the final database). |
 | `make handoff` | The hand-off views in `build/handoff/`: netlist, LEF abstract, SPEF, the SDC of each mode and a Liberty model for each mode and corner. |
 
