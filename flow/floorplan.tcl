@@ -193,7 +193,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 at 2.7 um, twice r3's density: on r3's database, with the corridor's M6 kept, the worst static
+# drop fell from 3.75 % to 3.19 % with this pitch and the macro grid's wider M5 below (IR probes).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
@@ -208,17 +210,23 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid
-# The macros' supply pins are M4 rows, so M5 straps at twice the core density reach them from above.
+# The macros' supply pins are M4 rows, so wider M5 straps at twice the core density reach them from
+# above; the four 1 mW flag macros of the arbiter are the grid's hot spot.
 define_pdn_grid -name macros -macro -cells $macro_masters -halo {1.08 1.08 1.08 1.08} -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# Remove the M6 straps and their vias in the corridor, so that no strap crosses the fabric pin zones.
-# The corridor's rails are fed through M5 from the fields on either side.
-set removed 0
+# Keep the M6 straps in the corridor, but end them 6 um short of the west and east edges, so that no
+# strap crosses the fabric pin zones there. Run r3 had no M6 in the corridor at all: its rails were fed
+# through the M5 stripes from the macro fields, and sign-off read 5.83 % of static drop on VDD along the
+# corridor. The same grid with the corridor's M6 kept and trimmed so read 3.75 % (probe on r3's database).
+set trim 6.0
+set left [expr {$margin + $trim}]
+set right [expr {$margin + $core_width - $trim}]
+set trimmed 0
 foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
@@ -229,16 +237,26 @@ foreach net {VDD VSS} {
         set layers [list [[$box getTechLayer] getName]]
       }
       if {"M6" ni $layers} continue
-      set low [um [$box yMin]]
-      set high [um [$box yMax]]
-      if {$high > $corridor_low && $low < $corridor_high} {
+      if {[um [$box yMax]] <= $corridor_low || [um [$box yMin]] >= $corridor_high} continue
+      if {[um [$box xMin]] >= $left && [um [$box xMax]] <= $right} continue
+      if {[$box isVia]} {
+        # a via beyond the trimmed end loses its strap
+        if {[um [$box xMax]] > $left && [um [$box xMin]] < $right} continue
         odb::dbSBox_destroy $box
-        incr removed
+      } else {
+        set layer [$box getTechLayer]
+        set x_low [expr {max([$box xMin], [dbu $left])}]
+        set x_high [expr {min([$box xMax], [dbu $right])}]
+        set y_low [$box yMin]
+        set y_high [$box yMax]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $wire $layer $x_low $y_low $x_high $y_high STRIPE
       }
+      incr trimmed
     }
   }
 }
-puts "Removed $removed M6 strap and via shapes from the corridor"
+puts "Trimmed $trimmed M6 strap and via shapes at the corridor's west and east ends"
 
 # pins
 
