@@ -3,8 +3,8 @@ Runs
 
 Every run that decided something has a record here. :doc:`placement-bringup` covers the flow's
 bring-up runs and :doc:`repair-time` the change that took design repair from 503 s to 35 s. :doc:`r2`
-is the trial of the clock tree and routing stages and :doc:`r3` the first ``make signoff`` from a
-clean checkout. Figures are at the slow corner (SS, 0.63 V,
+is the trial of the clock tree and routing stages, :doc:`r3` the first ``make signoff`` from a
+clean checkout, :doc:`r4` the second, and :doc:`eco-trials` the trials of the ECO stage. Figures are at the slow corner (SS, 0.63 V,
 100 C) with placement parasitics estimated by OpenROAD, 5 % OCV derates, 10 % on the typical-only
 macros and the specification's uncertainty. The macros have only a typical view, so every figure that
 involves them is an estimate. Hold is not judged before the clock tree is built.
@@ -58,3 +58,12 @@ involves them is an estimate. Hold is not judged before the clock tree is built.
      - 0
      - router: 0 after five passes (34,324 after the first); signoff drc and lvs passed
      - 17,532 um², 57 %
+   * - :doc:`r4`
+     - 33965fd, clean checkout, later stage scripts pulled
+     - detailed route (rerouting after two stops by the kernel for memory); not signed off
+     - met at global routing after repair (-13 before)
+     - 0
+     - FF +12.5 after 4,714 buffers (placement parasitics)
+     - 0
+     - router: 0 after five passes (second make)
+     - 17,568 um², 57 %

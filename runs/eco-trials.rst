@@ -1,0 +1,36 @@
+ECO trials on r3's routed database
+==================================
+
+``flow/eco.tcl`` was tried on r3's ``5_2_route.odb`` in a scratch folder, with the script of each
+commit copied aside so that later edits could not reach a running session. These are trials, not
+sign-off.
+
+Setup session (SS, FULL)
+------------------------
+
+* First form (three steps, one mode and corner each, every step routing its own change): FULL setup
+  +5.9 ps at SS, LOW +88.7 ps, nothing changed. The SHIFT hold step at FF found 34 endpoints short
+  (worst -21.7 ps, the scan inputs into each chain's first flip-flop) and inserted 42 buffers with a
+  5 ps margin; at a 15 ps margin, 459 endpoints and 209 buffers. Its detailed route was stopped twice
+  before the end, the second time at 19:34 with the log cut mid-line, most likely by the kernel for
+  want of memory.
+* Two-session form (commit 0cf5cb9): the setup session counted 9 slew misses at SS, the same pins as
+  sign-off's electrical check, repaired them (repair_design) and left 36 nets with guides but no wires.
+
+Hold session (FF, FULL then SHIFT)
+----------------------------------
+
+* With routing skipped (``ECO_SKIP_ROUTE=1``): FULL -10.1 ps (54 endpoints, 69 buffers, 5 ps margin),
+  then SHIFT read over FULL with FULL's cut of the scan inputs removed by ``unset_path_exceptions``:
+  -24.0 ps (460 endpoints under the 15 ps margin, 500 buffers); 1,077 nets lost their wires. The first
+  try used ``reset_path``, which OpenROAD does not have, and stopped there.
+* With routing: the detailed route worked over the whole design, not only the 1,077 nets. Between the
+  end of the repairs (about 21:38) and 22:14 it finished pin access and 20 % of its first pass, with no
+  violation so far, at four threads beside other runs; it then held 33.6 GB. It was stopped at 22:14,
+  because r4's detailed route beside it had been stopped by the kernel for want of memory.
+
+What follows
+------------
+
+An ECO costs about as much memory and time as the first detailed route here, so it must run alone on
+this machine, and ``ECO=0`` stays the default until one has run through and sign-off has judged it.

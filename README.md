@@ -48,7 +48,14 @@ macro rests on its typical-only model, so all of them are estimates.
 
 **Not signed off.** The figures above come from run r3's whole `signoff run` on its final layout
 (commit e3cb36f's configuration; layout of dd0062a) and from run r4 (`make signoff` from a clean
-checkout of 33965fd, later stage scripts pulled), as `runs/r3.rst` and `runs/r4.rst` record. R4_STATE
+checkout of 33965fd, later stage scripts pulled), as `runs/r3.rst` and `runs/r4.rst` record. R4 has
+not reached sign-off: its detailed route was stopped twice by the kernel for want of memory, while
+other runs shared the machine, and once by a restart script of this project, and it was routing again
+when this was written (`runs/r4.rst`). So the only whole sign-off run on a routed layout is r3's. Its
+verdict is SIGNOFF FAIL: 23 checks passed on their own items, ten of them failing only because the
+pending list still named them (those rows are gone); rtl, slack (hold), electrical (slew), clocks, ir
+and record missed and were listed as open (`runs/excerpts/r3_signoff.txt`). The synthesis, grid and ECO changes made since r3 have
+not been through a whole run.
 
 The RTL is frozen as it stands since commit 5b8455d, and the outline with it (see the specification,
 Floorplan). Closed: the specification and interface, two Murphi models (`make model`), the RTL at full
@@ -72,11 +79,13 @@ Open, and listed in `signoff/pending` with their figures:
   50 ps, specification 30 ps), and 73.2 ps of clock-pin slew at TT (bar 60 ps) on one leaf net that
   spans 61 x 30 um. `flow/clock_report.tcl` had measured 24.7 ps for clk_fab's port registers before
   extraction, on a narrower set of registers, so it did not see this miss.
-- **Hold and slew** (on r3, not listed for r4, whose ECO stage was to mend them): see the table. The ECO
-  stage (`flow/eco.tcl`, `make signoff ECO=1`) finds and repairs these misses in trials on r3's routed
-  database, but its detailed route has not yet run through, so `make` builds the final views from the
-  routed database by default.
+- **Hold and slew** (r3): see the table. The ECO stage (`flow/eco.tcl`, `make signoff ECO=1`) finds and
+  repairs these misses in trials on r3's routed database (`runs/eco-trials.rst`), but its detailed
+  route reroutes the whole design (33.6 GB when stopped) and has not yet run through, so `make` builds
+  the final views from the routed database by default.
 - **record**: `runs/signoff.csv` needs a whole run with `--record`, which has not been run.
+- **rtl** (r3): 1,182 of 10,471 registers misnamed by synthesis. Fixed in synthesis
+  (`flow/synth_names.tcl`) and judged so far only by a probe on r4's scan netlist (below).
 - The cell count is 40 % over the plan. The arbiter keeps 16 working flag rows, 16 search units and
   four update queues, which cost about 29,000 cells; `SLOTS` was set to its lowest accepted value, 32.
 - The rtl check passes on r4's scan netlist only with the queue banks' constant index bits, and the
