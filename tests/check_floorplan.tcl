@@ -162,13 +162,25 @@ if {[llength $unruled]} {
   fail "ports with no side rule: [lrange $unruled 0 5]"
 }
 
-# No M6 strap crosses the fabric pin zones.
+# No M6 strap or via reaches the fabric pin zones: within the corridor, M6 power stays 6 um clear of
+# the core's west and east edges, where the fabric pins stand on M4 and M6 (the grid trims its straps
+# there, flow/floorplan.tcl).
+set pin_zone 6.0
+set west_zone [expr {[um [$core xMin]] + $pin_zone - 0.001}]
+set east_zone [expr {[um [$core xMax]] - $pin_zone + 0.001}]
 foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
-      if {[um [$box yMax]] > $corridor_low && [um [$box yMin]] < $corridor_high} {
-        fail [format "an M6 %s strap at y %.2f um crosses the corridor" $net [um [$box yMin]]]
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {"M6" ni [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} continue
+      } elseif {[[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      if {[um [$box yMax]] <= $corridor_low || [um [$box yMin]] >= $corridor_high} continue
+      if {[um [$box xMin]] < $west_zone || [um [$box xMax]] > $east_zone} {
+        fail [format "an M6 %s shape at x %.2f to %.2f, y %.2f um reaches a fabric pin zone" \
+                $net [um [$box xMin]] [um [$box xMax]] [um [$box yMin]]]
         break
       }
     }

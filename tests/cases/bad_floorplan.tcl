@@ -20,3 +20,11 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# run an M6 VDD strap into the west fabric pin zone, across the corridor's centre
+set core [$block getCoreArea]
+set centre [expr {([$core yMin] + [$core yMax]) / 2}]
+set wire [lindex [[$block findNet VDD] getSWires] 0]
+set units [$block getDefUnits]
+odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M6] [$core xMin] $centre \
+  [expr {[$core xMin] + round(10.0 * $units)}] [expr {$centre + round(0.288 * $units)}] STRIPE
