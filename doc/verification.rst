@@ -94,9 +94,9 @@ after it. Each one fails on a deliberate bad case in ``tests/cases``, which ``ma
    * - Target
      - Check
      - Bad case
-   * - outline, utilization, SLVT share, pins, keep-outs, chains
+   * - outline, utilization, SLVT share, pins, keep-outs, chains, M6 clear of the fabric pins
      - ``tests/check_floorplan.tcl`` (also in CI on the placed design)
-     - ``bad_floorplan.tcl``: a turned macro, a moved pin and a cut chain
+     - ``bad_floorplan.tcl``: a turned macro, a moved pin, a cut chain and an M6 strap in a fabric pin zone
    * - skew, insertion, forwarded clocks, port registers
      - ``flow/clock_report.tcl`` in FULL and LOW at SS and FF, one corner a session
      - ``bad_clock_tree.tcl``: a register moved to the mux output
