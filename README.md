@@ -4,7 +4,7 @@ Wuppertal-SQF is the NVMe submission-queue doorbell coalescer and entry fetcher 
 controller. It takes tail doorbells from the PCIe controller, reads the new 64-byte submission entries
 from host memory, and hands them to the command processor in queue order. It is one flat block in
 ASAP7 at 900 MHz (450 MHz in its low-power mode) with 21 SRAM macros, built from SystemVerilog RTL to a
-placed design with OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
+routed layout and GDS with OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
 ![Routed layout of run r3](runs/figures/r3_final.png)
 
