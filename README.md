@@ -102,6 +102,10 @@ Open, and listed in `signoff/pending` with their figures:
 - `ent_ready` drives the enable of the dispatcher's clock gate, whose clock pin is about 120 ps ahead
   of the register mean, so that port does not meet a register first.
 - `make` rebuilds stages by file dates, not content.
+- After the grid change, `make ci-flow ci-check-bad-case` passed on a clean clone of 54d0133 (two
+  threads; early sign-off: lock, placement, exceptions, constrained and sdc passed); the bench,
+  coverage and mutant part of `make ci` was not run again after this session's changes, which touch
+  none of its inputs.
 - CI takes about 45 minutes, over its 20-minute aim: timing- and routability-driven global placement
   takes about 20 minutes and `signoff --early` about 14.
 - The hand-off views (`make handoff`) have not been made from a final database yet.
