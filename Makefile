@@ -186,7 +186,7 @@ own-checks: $(RESULTS)/final.odb
 
 # floorplan, utilization, threshold voltage and scan targets on the final database
 check-final: $(RESULTS)/final.odb
-	STAGE_DB=$< $(OPENROAD) tests/check_floorplan.tcl
+	ROUTED=1 STAGE_DB=$< $(OPENROAD) tests/check_floorplan.tcl
 
 include model/model.mk
 include flow/clocks.mk

@@ -28,9 +28,14 @@ if {abs($aspect - 1.6) > 0.016} {
 
 # The floorplan starts at 52 % from the synthesized area; scan, port buffers, taps and repair add to
 # it, and past 70 % detailed routing of the bus corridor is at risk.
+# On a routed database (ROUTED=1, make check-final) the fillers and the decaps placed as fill are
+# left out, since they only fill the rows.
+set routed_db [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {$routed_db && [string match {FILLER*} [$master getName]]} continue
+  if {$routed_db && [string match {DECAP*} [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
@@ -206,7 +211,9 @@ foreach term [$block getBTerms] {
     }
   }
 }
+# Before routing no signal net has wires; a routed database (ROUTED=1) is exempt.
 foreach net [$block getNets] {
+  if {$routed_db} break
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
@@ -357,6 +364,8 @@ set registers_off 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt] || [string match TAPCELL* $master]} continue
+  # fill on a routed database is not counted (see utilization above)
+  if {$routed_db && [regexp {^(FILLER|DECAP)} $master]} continue
   dict incr counts $vt
   if {[regexp {^(SDF|DFF|ICG)} $master] && $vt ne "R"} {
     incr registers_off
