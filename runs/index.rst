@@ -60,10 +60,10 @@ involves them is an estimate. Hold is not judged before the clock tree is built.
      - 17,532 um², 57 %
    * - :doc:`r4`
      - 33965fd, clean checkout, later stage scripts pulled
-     - detailed route (rerouting after two stops by the kernel for memory); not signed off
+     - final database and GDS; ``signoff run`` partial when the session ended (see the record)
      - met at global routing after repair (-13 before)
      - 0
      - FF +12.5 after 4,714 buffers (placement parasitics)
      - 0
-     - router: 0 after five passes (second make)
+     - router: 0 after five passes; signoff lvs passed, drc not reached
      - 17,568 um², 57 %

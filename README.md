@@ -6,9 +6,9 @@ from host memory, and hands them to the command processor in queue order. It is 
 ASAP7 at 900 MHz (450 MHz in its low-power mode) with 21 SRAM macros, built from SystemVerilog RTL to a
 routed layout and GDS with OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
-![Routed layout of run r3](runs/figures/r3_final.png)
+![Routed layout of run r4](runs/figures/r4_final.png)
 
-The picture shows run r3 after detailed routing and fill: the queue-state and arbiter macros along the
+The picture shows run r4 after detailed routing and fill: the queue-state and arbiter macros along the
 north edge, the register files along the south edge, and the fabric corridor across the middle.
 
 ## Targets and results
@@ -21,20 +21,20 @@ macro rests on its typical-only model, so all of them are estimates.
 |---|---|---|---|
 | Setup at SS in FULL, 1.111 ns | +5.9 ps, extracted, all corners met | r3 sign-off | met |
 | Setup in LOW, 2.222 ns | met at every corner | r3 sign-off | met |
-| Hold at every corner | FULL and LOW at FF -9.5 ps (14 scan inputs of flip-flops); SHIFT -36.3 ps at SS (scan_in ports into each chain's first flip-flop) | r3 sign-off | missed; the ECO stage repairs both in trials (not yet routed through) |
-| Slew 320 ps | 9 pins up to 370 ps at SS, inputs of output port buffers | r3 sign-off | missed; the ECO's setup session finds and rewires them in a trial |
-| Skew 80 ps on clk_core, FULL and LOW | 56.7 ps at SS, 44.3 ps at FF (global-routing parasitics) | r3, `flow/clock_report.tcl` | met before extraction |
-| clk_core insertion 350 ps from the mux | 274.7 ps at SS, 182.4 ps at FF | r3, `flow/clock_report.tcl` | met before extraction |
-| Skew 80 ps on clk_fab | 46.1 ps at SS | r3, `flow/clock_report.tcl` | met before extraction |
+| Hold at every corner | r3: FULL and LOW at FF -9.5 ps (14 scan inputs of flip-flops), SHIFT -36.3 ps at SS (scan_in ports into each chain's first flip-flop); r4: -6.6 ps and -78.5 ps | r3 sign-off, r4 partial | missed; the ECO stage repairs both in trials (not yet routed through) |
+| Slew 320 ps | r3: 9 pins up to 370 ps at SS, inputs of output port buffers; r4: 4 pins, 334 ps | r3 sign-off, r4 partial | missed; the ECO's setup session finds and rewires them in a trial |
+| Skew 80 ps on clk_core, FULL and LOW | r4 final, extracted: 46.5 ps at SS, 25.4 ps at FF (FULL; LOW not run) | r4, `flow/clock_report.tcl` | met in FULL |
+| clk_core insertion 350 ps from the mux | r4 final, extracted: 184.7 ps at SS, 108.3 ps at FF | r4, `flow/clock_report.tcl` | met in FULL |
+| Skew 80 ps on clk_fab | r4 final, extracted: 18.6 ps at SS | r4, `flow/clock_report.tcl` | met |
 | Port registers within 30 ps of the mean | sign-off: clk_fab up to 51.0 ps at SS on 20 of 1,104 registers (its bar is 50 ps); own script 24.7 ps on fewer registers, before extraction | r3 sign-off | missed |
 | Clock-pin slew 60 ps at TT (the command's ASAP7 bar) | 73.2 ps on 10 pins of one leaf net | r3 sign-off | missed |
 | Forwarded clocks matched | north and south 1.2 ps apart, 119 ps ahead of the register mean | r3, `flow/clock_report.tcl` | met |
-| Static IR drop 3 % per rail | VDD 5.83 %, VSS 4.74 % | r3 sign-off | missed; probes put a denser grid at 3.19 % (see runs/r3.rst) |
+| Static IR drop 3 % per rail | r3: VDD 5.83 %, VSS 4.74 %; r4: 5.51 %, 4.50 % (same grid) | r3 sign-off, r4 partial | missed; probes put a denser grid at 3.19 % (see runs/r3.rst) |
 | Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload` (sign-off bench on r3) | met |
 | Doorbell to first read, at most 12 cycles | 12 | bench `latency` (sign-off bench on r3) | met |
 | Shortest clk_core phase, at least 555 ps | 555 ps | bench on RTL; gatesim 24 runs on r3's final netlist | met |
 | About 50,000 cells | 70,644 after synthesis | r4 | missed: the arbiter takes 29,386 |
-| SLVT at most 25 % of cells | 0.1 % (40 cells) | r3 after global routing, floorplan check | met |
+| SLVT at most 25 % of cells | 30 cells (0.04 %) on r4's final database | r4, floorplan check with ROUTED=1 (782a080, by hand) | met |
 | Rectangle 1.6:1 at 52 % starting utilization | core 221.184 x 138.24 um, die 222.264 x 139.32 um, 52.1 % at the floorplan, 57 % after hold repair | r3, r4 | met, frozen |
 | Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r3 after global routing | met |
 | No control output unknown after reset (Icarus) | none on the RTL or the netlist | r3 after global routing | met |
@@ -48,10 +48,12 @@ macro rests on its typical-only model, so all of them are estimates.
 
 **Not signed off.** The figures above come from run r3's whole `signoff run` on its final layout
 (commit e3cb36f's configuration; layout of dd0062a) and from run r4 (`make signoff` from a clean
-checkout of 33965fd, later stage scripts pulled), as `runs/r3.rst` and `runs/r4.rst` record. R4 has
-not reached sign-off: its detailed route was stopped twice by the kernel for want of memory, while
-other runs shared the machine, and once by a restart script of this project, and it was routing again
-when this was written (`runs/r4.rst`). So the only whole sign-off run on a routed layout is r3's. Its
+checkout of 33965fd, later stage scripts pulled), as `runs/r3.rst` and `runs/r4.rst` record. R4's
+detailed route was stopped twice by the kernel for want of memory, while other runs shared the machine,
+and once by a restart script of this project; the fourth make routed it with no violation and wrote
+the GDS, and its `signoff run` had reported 14 passed checks and three open ones (hold, slew, IR drop)
+when the session ended (`runs/r4.rst`, `runs/excerpts/r4_signoff_partial.txt`). So the only whole
+sign-off run on a routed layout is r3's. Its
 verdict is SIGNOFF FAIL: 23 checks passed on their own items, ten of them failing only because the
 pending list still named them (those rows are gone); rtl, slack (hold), electrical (slew), clocks, ir
 and record missed and were listed as open (`runs/excerpts/r3_signoff.txt`). The synthesis, grid and ECO changes made since r3 have
