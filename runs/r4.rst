@@ -62,11 +62,12 @@ Stages
 Sign-off
 --------
 
-The command was still running when this record was written, at 00:47 on 2026-12-21, and the session
+The command was still running when this record was written, at 01:11 on 2026-12-21, and the session
 ends before it can finish. Reported so far (``runs/excerpts/r4_signoff_partial.txt``):
 
 * Passed: lock, placement, size, structure, grid, design, crossings, lvs, equiv, bench (18 runs),
-  parasitics, corners, power and coverage.
+  parasitics, corners, power, coverage, gatesim (24 runs), macros, routing, drc, mutants, and rtl,
+  with the register names kept and the constant qid bits under ``[[retimed]]``.
 * electrical: 4 pins over the 320 ps slew limit at SS, up to 334 ps (``output1076/A``; r3: 9 pins,
   370 ps).
 * slack: hold in FULL and LOW at FF -6.6 ps (35 endpoints, scan inputs such as
@@ -74,8 +75,7 @@ ends before it can finish. Reported so far (``runs/excerpts/r4_signoff_partial.t
   -58.9 at FF (``scan_in[8]`` into the first flip-flop of clk_fab's reset synchronizer; r3: -36.3 at
   SS). Setup passed at every corner.
 * ir: VDD 5.51 % and VSS 4.50 % against 3 % (r3: 5.83 and 4.74), with r3's grid.
-* Not yet reported: gatesim, rtl, routing, macros, drc, mutants, clocks, sdc, constrained,
-  exceptions, goals and record.
+* Not yet reported: clocks, sdc, constrained, exceptions, goals and record.
 
 Own checks (``runs/excerpts/r4_own_checks.txt``): the clock report in FULL at SS and FF passes with
 extracted parasitics (clk_core skew 46.5 and 25.4 ps, insertion from the mux 184.7 and 108.3 ps,
