@@ -150,34 +150,14 @@ foreach inst [$block getInsts] {
 
 # fabric stages
 
-# Stage A registers take the fabric inputs and stage B registers drive the outputs. Each stage is
-# fenced at its own end of the corridor, so that the hop from A to B crosses the die in one clk_fab
-# cycle and each port meets its register next to the pin.
-# The registers join a group on the region: the placers read fences from groups, and r5's placer
-# left 500 of the 552 stage A registers at the east end, whose region alone only tagged them.
-proc fence {name registers x_low x_high} {
-  set region [odb::dbRegion_create $::block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [dbu $x_low] [dbu $::corridor_low] [dbu $x_high] [dbu $::corridor_high]
-  set group [odb::dbGroup_create $region $name]
-  foreach cell $registers {
-    $group addInst [sta::sta_to_db_inst $cell]
-  }
-  puts [format "Fence %s: %d registers in %.1f to %.1f um" $name [llength $registers] $x_low $x_high]
-}
-
-# find each stage from its ports
-set stage_a [get_fanout -from [get_ports {fab_in_data[*] fab_in_ctl[*]}] -endpoints_only -only_cells]
-set stage_b [get_fanin -to [get_ports {fab_out_data[*] fab_out_ctl[*]}] -startpoints_only -only_cells]
-set stage_a [lmap cell $stage_a { expr {[string match DFF* [get_property $cell ref_name]] ? $cell : [continue]} }]
-set stage_b [lmap cell $stage_b { expr {[string match DFF* [get_property $cell ref_name]] ? $cell : [continue]} }]
-
-# Size each fence for its scan registers (0.36 um2 each) at 20 % of the corridor's area. The fence
-# also takes the input buffers, clock leaves and hold buffers beside its registers: at 40 %, r7's
-# stage A fence was 58 % full after hold repair, and global routing's overflow gathered at both fences.
-set fence_width [expr {0.3645 * max([llength $stage_a], [llength $stage_b]) / (0.2 * $corridor)}]
-fence fabric_stage_a $stage_a $margin [expr {$margin + $fence_width}]
-fence fabric_stage_b $stage_b [expr {$margin + $core_width - $fence_width}] [expr {$margin + $core_width}]
+# The fabric's stage A and stage B registers are not fenced. Exclusive fences at the corridor's two
+# ends (r6 to r9) drew global routing's overflow to the fence edges that face the die: in r7's route
+# (fences 10.5 um wide) all 45 of the overflow left after 50 extra iterations stood in one gcell
+# column at stage A's east edge and its south and north ends, and in r8b's (20.9 um) 124 of 167 stood
+# at stage B's west edge, where each stage's 552 nets to the other stage and its port nets, whose
+# buffers stood outside, all crossed. r5, whose fences held no cells, routed without overflow. Without
+# a fence the placer sets stage A beside stage B (r5), so each fab_in net crosses the die and is
+# buffered by the design repairs; the ECO repairs its slew on extracted parasitics.
 
 # power grid and taps
 

@@ -23,10 +23,12 @@ estimate_parasitics -placement
 report_worst_slack -min
 report_tns -min
 
-# The margin leaves room for the routed parasitics and for global routing's setup repair: with 15 ps,
-# r4's routed layout missed hold in FULL by 6.6 ps at FF on 35 functional endpoints. The SRAM inputs
-# need most of the buffers, for their 50 ps hold.
-repair_timing -hold -hold_margin 30 -max_utilization 72 -max_buffer_percent 30
+# The margin covers the error of the clock arrival estimate, 9.2 ps rms against r5's extraction with
+# the clock wires on M2 (runs/r6.rst); what the routed parasitics leave is repaired by the ECO on
+# extracted parasitics. The margin sets the buffer count: on r7's tree database, 564 endpoints were
+# below 0 ps at FF, 1,279 below 10, 2,618 below 20 and 7,745 below 30, and with 30 ps the stage
+# inserted 12,104 buffers (r7) and 12,845 (r9), 5.1 % and 5.4 % of the design's area. The platform's clock wire estimate gave the same counts within 1 %.
+repair_timing -hold -hold_margin 10 -max_utilization 72 -max_buffer_percent 30
 
 # SHIFT over FULL in the same session. FULL cuts the scan_in ports (set_false_path -from scan_in), so
 # their paths into each chain's first flip-flop were repaired by no stage, and r4's routed layout

@@ -134,6 +134,10 @@ proc join_fence_groups {{candidates {}}} {
     }
     dict set room [$group getName] [expr {0.8 * $area}]
   }
+  if {[dict size $room] == 0} {
+    puts "Fences: none in the design"
+    return
+  }
   set joined 0
   set changed 1
   while {$changed} {

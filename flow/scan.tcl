@@ -206,11 +206,15 @@ proc split_chains {groups count} {
 set chains [split_chains [serpentine [dict get $domains clk_core]] 8]
 
 # clk_fab: stage B in its own chain, stage A and the reset synchronizer in the other
+# Stage B's registers are those that drive the fab_out ports.
+set stage_b {}
+foreach cell [get_fanin -to [get_ports {fab_out_data[*] fab_out_ctl[*]}] -startpoints_only -only_cells] {
+  dict set stage_b [get_full_name $cell] 1
+}
 set west {}
 set east {}
 foreach name [dict get $domains clk_fab] {
-  set group [[$block findInst $name] getGroup]
-  if {$group ne "NULL" && [$group getName] eq "fabric_stage_b"} { lappend east $name } else { lappend west $name }
+  if {[dict exists $stage_b $name]} { lappend east $name } else { lappend west $name }
 }
 lappend chains [concat {*}[serpentine $west]] [concat {*}[serpentine $east]]
 
