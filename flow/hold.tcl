@@ -28,6 +28,15 @@ report_tns -min
 # extracted parasitics. The margin sets the buffer count: on r7's tree database, 564 endpoints were
 # below 0 ps at FF, 1,279 below 10, 2,618 below 20 and 7,745 below 30, and with 30 ps the stage
 # inserted 12,104 buffers (r7) and 12,845 (r9), 5.1 % and 5.4 % of the design's area. The platform's clock wire estimate gave the same counts within 1 %.
+#
+# The clk_core ports keep 30 ps. The ECO cannot repair their hold, because its session loads both
+# corners (flow/eco.tcl), so their paths are given 20 ps more here: the minimum input and output
+# delays, 0 in constraints/full.sdc, are set to -20 ps for this repair.
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -min -20 \
+  [get_ports {db_valid db_qid[*] db_tail[*] rd_ready cpl_valid cpl_tag[*] cpl_beat[*] cpl_data[*] ent_ready}]
+set_output_delay {*}$core_outside -min -20 \
+  [get_ports {db_ready rd_valid rd_addr[*] rd_len[*] rd_tag[*] rd_func[*] ent_valid ent_data[*] ent_qid[*] hd_valid hd_qid[*] hd_head[*]}]
 repair_timing -hold -hold_margin 10 -max_utilization 72 -max_buffer_percent 30
 
 # SHIFT over FULL in the same session. FULL cuts the scan_in ports (set_false_path -from scan_in), so
