@@ -209,7 +209,7 @@ set chains [split_chains [serpentine [dict get $domains clk_core]] 8]
 # Stage B's registers are those that drive the fab_out ports.
 set stage_b {}
 foreach cell [get_fanin -to [get_ports {fab_out_data[*] fab_out_ctl[*]}] -startpoints_only -only_cells] {
-  dict set stage_b [get_full_name $cell] 1
+  dict set stage_b [[sta::sta_to_db_inst $cell] getName] 1
 }
 set west {}
 set east {}
