@@ -108,12 +108,46 @@ puts "ECO: $added cells added; $changed nets lose their wires"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 global_connect
 
-# route the changed nets
-detailed_route \
-  -output_drc $reports/5_3_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -droute_end_iter 64 \
-  -verbose 1
+# Route the changed nets. The router can stop on a pin of a net that the ECO did not touch, with
+# DRT-1231 (no access point; signoff's notes on ECOs met it on a routed block). That net then loses
+# its wires too and the route runs again, at most five times; any other error stops the stage. A
+# caught error gives only the message's number, so the router's output goes to a file of its own,
+# where the pin is read.
+set route_log $reports/5_3_eco_route.txt
+file delete $route_log
+set attempt 0
+while 1 {
+  sta::redirect_file_append_begin $route_log
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/5_3_eco_drc.rpt \
+      -drc_report_iter_step 5 \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  sta::redirect_file_end
+  if {!$failed} break
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$message ne "DRT-1231" || [llength $pins] == 0 || [incr attempt] > 5} {
+    error "ECO detailed route stopped with $message (attempt $attempt, see $route_log)"
+  }
+  set pin_name [lindex $pins end]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO detailed route: no net found for pin $pin_name of DRT-1231"
+  }
+  set net [$iterm getNet]
+  puts "ECO: DRT-1231 at $pin_name on [$net getName]; its wires are removed and the route runs again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: detailed route done after $attempt restarts (router output in $route_log)"
 check_antennas -report_file $reports/5_3_eco_antennas.rpt
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
