@@ -53,7 +53,19 @@ estimate_parasitics -placement
 puts "Hold: SHIFT at FF before repair"
 report_worst_slack -min
 report_tns -min
-repair_timing -hold -hold_margin 30 -max_utilization 72 -max_buffer_percent 5
+# The scan inputs keep 30 ps, by minimum input delays of -20 ps against each chain's clock, in the
+# order of constraints/shift.sdc; the other shift paths take the FULL pass's 10 ps. With 30 ps on every
+# path, the pass found 6,039 endpoints on r7's tree database, nearly all QN to SI hops that the FULL
+# pass had left between 10 and 30 ps, and stopped at its buffer limit (RSZ-0060).
+set chain 0
+foreach clock {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_fab clk_fab pclk clk_a clk_b} {
+  set_input_delay {*}[at_mean_arrival $clock] -min -20 [get_ports scan_in\[$chain\]]
+  incr chain
+}
+if {[llength [get_ports {scan_in[*]}]] != $chain} {
+  error "the hold stage names $chain scan chains, the design has [llength [get_ports {scan_in[*]}]]"
+}
+repair_timing -hold -hold_margin 10 -max_utilization 72 -max_buffer_percent 5
 
 # legalize and report
 join_fence_groups
