@@ -388,6 +388,22 @@ dict for {clock row} $port_table {
 }
 lappend lines "info clk_a, clk_b and pclk skew and clock gates with a port enable are reported without a limit"
 
+# Clock-pin slew, the worst rising slew at each clock's register and macro clock pins, reported
+# without a limit: the command holds it to 60 ps at TT.
+set worst_slew {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {![string is double -strict $slew] || $slew > 1e6} continue
+  foreach clock [clock_names $pin] {
+    if {![dict exists $worst_slew $clock] || $slew > [lindex [dict get $worst_slew $clock] 0]} {
+      dict set worst_slew $clock [list $slew [get_full_name $pin]]
+    }
+  }
+}
+dict for {clock entry} $worst_slew {
+  lappend lines [format "info %-8s worst clock-pin slew %6.1f ps at %s" $clock {*}$entry]
+}
+
 foreach message $failures {
   lappend lines "FAIL $message"
 }
