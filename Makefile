@@ -235,6 +235,14 @@ image: $(RESULTS)/4_place.odb
 image-final: $(RESULTS)/final.odb
 	STAGE_DB=$< IMAGE=$(REPORTS)/final.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/image.tcl
 
+# a map of the units on a database, the placed one unless UNIT_DB names another
+UNIT_DB ?= $(RESULTS)/4_place.odb
+.PHONY: unit-map
+unit-map: $(UNIT_DB) flow/unit_map.tcl flow/unit_map.py
+	STAGE_DB=$(UNIT_DB) OUTLINES=$(REPORTS)/unit_outlines.txt openroad -no_init -exit flow/unit_map.tcl
+	python3 flow/unit_map.py $(REPORTS)/unit_outlines.txt $(REPORTS)/units.svg \
+	  "$(notdir $(UNIT_DB)): 1.08 um bins in the colour of the unit with the most cell area"
+
 # ---------------------------------------------------------------------------------------------
 # sign-off: the command on the final layout, then the project's own checks and their bad cases
 
