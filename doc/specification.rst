@@ -487,10 +487,16 @@ the outline with it: 8,881 um² of cells and 7,063 um² of macros at 52 % give a
 221.184 x 138.24 um (1.6:1) and, with a 0.54 um margin for the pins, a die of 222.264 x 139.32 um
 (30,966 um²). The floorplan stage stops if a netlist fills this core outside 50 to 54 %. After freeze an
 RTL change needs a reason from a report, a review or a failing test, given in its commit. Each field keeps its 42 um macros and a 3 um
-halo, so the corridor grows to about 48 um, and the fabric registers are fenced at the corridor's two
-ends, stage A at the west and stage B at the east. Each fence is 20.9 um wide, so that its 552 scan
-registers fill 20 % of it and leave room for the input or output port buffers, the clock leaves and
-the hold buffers of its stage.
+halo, so the corridor grows to about 48 um. The plan puts stage A next to the west pins and stage B
+next to the east pins. Since commit d07b5d0 the fabric registers are not fenced, and the placer sets
+stage A's 512 data registers beside stage B at the east end (run r12), so that each ``fab_in`` data
+net crosses the corridor inside its 500 ps input budget, buffered by the design repairs, and the hop
+from stage A to stage B is short. Exclusive fences at the two ends (runs r6 to r11) drew global
+routing's overflow to their edges while the hold stage spent about 12,000 buffers at a 30 ps margin;
+with the 10 ps margin of run r12, r7's fenced placement also routed globally without overflow (trial
+r12b), after 42 extra iterations against 6 and with 17 % more wire. Which placement the block keeps
+is open until a routed run with the fences is judged; the plan's placement of stage A is not met by
+r12.
 
 The plan's 50,000 cells was an estimate made before the RTL. At ``SLOTS`` = 32, the lowest accepted
 value, synthesis gave 70,644 cells in run r5 and gives 70,812 since the queue banks take their index
