@@ -66,14 +66,14 @@ Stages up to global routing
      - 42 buffers
    * - area after hold repair
      - 17,573 um², 57 %
-     - not read
+     - not read (17,146 um² at placement in r7)
    * - global route
      - overflow 0 after 6 extra iterations, 2 min 53 s; 890,542 um; 34.2 % of the resources used
      - overflow 0 after 42 extra iterations, 33 min 52 s; 1,040,487 um; 40.2 %
    * - repair at global routing (SS)
      - WNS -24.8 ps before (``u_arbiter/mask_qid_q[1][6]``), 0 after one Vt swap and two buffers;
-       27 slew misses, repaired with 49 buffers
-     - not read
+       27 slew misses, repaired with 49 buffers; 17,580 um², 57 %
+     - WNS -77.1 ps before on 9 endpoints and 354 slew misses, 0 after; 17,656 um², 58 %
 
 r5 to r9 spent 12,104 to 13,502 buffers on hold, and r12 4,138. The hold margin alone cleared the
 overflow of r7's fenced placement (r12b), but its route needed 42 extra iterations and 17 % more
