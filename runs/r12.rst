@@ -129,3 +129,121 @@ comes from the report of commit 5444533, run on the same database at TT:
      - not run
      - 29.7
      - not run
+
+Detailed routing
+----------------
+
+The route stage started at 17:57 with twelve threads. The router ended with no violation after 1 h
+56 min (38,468 after its first pass, 7,825, 6,712, 267, 13, 2, 1, 1, then 0), with 752,853 um of
+wire and 986,916 vias, at a peak of 30.5 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 752853 um.
+   Total wire length on LAYER M2 = 145528 um.
+   Total wire length on LAYER M3 = 192162 um.
+   Total wire length on LAYER M4 = 192079 um.
+   Total wire length on LAYER M5 = 67195 um.
+   Total wire length on LAYER M6 = 141585 um.
+   Total wire length on LAYER M7 = 14302 um.
+   Total number of vias = 986916.
+   [INFO DRT-0267] cpu time = 21:09:22, elapsed time = 01:56:53, memory = 24673.67 (MB), peak = 30492.58 (MB)
+
+It is the first routed layout since r5, and the first with the clock tree of commit e59db3d.
+
+The ECO, in the same session
+----------------------------
+
+``flow/eco.tcl`` extracted the routed wires and read them for SS and FF:
+
+.. code-block:: text
+
+   ECO before repair: worst setup slack -2.1 ps, worst hold slack -100.3 ps, 0 slew and 0 capacitance misses
+
+Setup missed by up to 2.1 ps on five of the arbiter's mask registers (``u_arbiter/mask_qid_q[2][4]``),
+the loop of :doc:`arbiter-setup`; global routing's repair had met it. Hold missed by up to 100.3 ps at
+FF on the fabric inputs, which the hold stage leaves to the ECO (``fab_in_data[509]`` to
+``u_fabric/stage_a_data[509]``, -85.4 ps in a session with FF alone), and by up to 26.2 ps on scan
+hops into the dispatcher's entry registers (``u_dispatcher/ent_data[366]`` SI). The repairs inserted 6
+buffers for slew and capacitance, swapped 44 cells to SLVT and one pin pair for setup (+11.5 ps after),
+and inserted 806 hold buffers on 301 endpoints (+5.0 ps at FF after, with the margin of 5 ps):
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 301 endpoints with hold violations.
+       final |       0 |     806 |            0 |    +0.3% |   5.021 |   0.000 | u_dispatcher/ent_head[5]$_DFF_P_/D
+   ECO: 812 cells added; 1328 nets lose their wires
+
+The router then routed the 1,328 nets that lost their wires, in the same session; its first pass
+over the die took about 20 minutes and left 2,989 violations.
+
+Clock tree: estimate against route
+----------------------------------
+
+The same clock report, on the detailed route's database (``5_2_route.odb``, before the ECO) with the
+route stage's extraction read back from its SPEF, set against the hold stage's database with
+placement parasitics (above). One corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (FULL), placement estimate → extracted route
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - clk_core skew (ps)
+     - 37.8 → 84.4
+     - 27.8 → 78.4
+     - 22.6 → 75.8
+     - 80
+   * - clk_fab skew (ps)
+     - 16.2 → 88.4
+     - 12.6 → 83.3
+     - 10.9 → 80.6
+     - 80
+   * - clk_core insertion from the mux (ps)
+     - 177.5 → 278.4
+     - 130.8 → 223.6
+     - 104.8 → 193.7
+     - 350
+   * - clk_core port registers from their mean (ps)
+     - 8.1 → 62.7
+     - 5.8 → 60.7
+     - 4.6 → 59.9
+     - 30
+   * - clk_fab port registers from their mean (ps)
+     - 11.8 → 66.3
+     - 9.5 → 60.9
+     - 8.3 → 57.3
+     - 30
+   * - clk_core clock-pin slew, worst (ps)
+     - not run → 84.0
+     - 29.7 → 79.2
+     - not run → 78.5
+     - 60 at TT (the command's bar)
+
+The estimate does not hold: the routed tree is 100 ps later at SS and three to seven times as skewed.
+The latest clk_core sinks are the dispatcher's entry registers behind ``u_dispatcher/u_entry_gate``
+(``ent_data[374]``, ``ent_data[402]``), as in r5. Two paths show where the time goes (FF, extracted,
+``report_checks -format full_clock_expanded``):
+
+.. code-block:: text
+
+   clk_fab capture of stage_a_data[509]:
+    12   89.0   15.6   24.2   96.7 ^ clkbuf_2_1__f_clk_fab/Y (BUFx16f_ASAP7_75t_L)
+    24   15.8   18.8  127.5  224.2 ^ clkbuf_leaf_0_clk_fab/Y (BUFx12f_ASAP7_75t_L)
+   clk_core capture of u_dispatcher/ent_data[402]:
+     2   27.0    7.3   13.8  280.3 ^ clkbuf_0_u_dispatcher/entry_clk/Y (BUFx16f_ASAP7_75t_L)
+    10   60.0   19.4   50.4  330.7 ^ clkbuf_1_1__f_u_dispatcher/entry_clk/Y (BUFx16f_ASAP7_75t_L)
+    24   29.9   13.3   30.1  360.8 ^ clkbuf_leaf_6_u_dispatcher/entry_clk/Y (BUFx12f_ASAP7_75t_L)
+                78.5   25.8  386.6 ^ u_dispatcher/ent_data[402]$_DFF_P_/CLK
+
+The 127.5 ps of the first leaf buffer is mostly the wire of the trunk net before it: in the SPEF,
+``clknet_2_1__leaf_clk_fab`` has 56.5 fF of wire and 5.9 kOhm over its 71 resistors, for twelve leaf
+buffers spread between the corridor's two ends. The trunk nets of the tree carry about 100 ps of RC
+that the tree stage's balance did not see, and the leaf nets of the entry gate lose slew along their
+wire (13.3 ps at the buffer, 78.5 ps at the register). The next tree therefore needs its trunk nets
+with wider wires (a non-default rule of double width, which signoff's notes on clock trees report as
+routing clean on ASAP7), and its balance checked on an extracted global route before detailed routing.
