@@ -6,10 +6,12 @@ from host memory, and hands them to the command processor in queue order. It is 
 ASAP7 at 900 MHz (450 MHz in its low-power mode) with 21 SRAM macros, built from SystemVerilog RTL to a
 routed layout and GDS with OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
-![Routed layout of run r5](runs/figures/r5_final.png)
+![Units of run r12 after placement](runs/figures/r12_placed_units.svg)
 
-The picture shows run r5 after detailed routing and fill: the queue-state and arbiter macros along the
-north edge, the register files along the south edge, and the fabric corridor across the middle.
+The picture shows run r12's placed database by unit (`make unit-map`, 1.08 um bins in the colour of
+the unit with the most cell area): the queue-state macros and the arbiter's four flag macros along the
+north edge, the completion buffer's register files and the release records along the south edge, and
+between them the corridor, where the fabric's registers stand at the east end.
 
 ## Targets and results
 
@@ -47,18 +49,23 @@ has judged the commits after d64a8b2 yet.
 
 ## What is closed and what is open
 
-**Not signed off.** Run r5 is the first `make signoff` from a clean checkout whose sign-off run went
-through every check on one routed layout in all three modes. Its verdict is SIGNOFF FAIL
-(`runs/excerpts/r5_signoff.txt`). 24 checks passed, among them DRC, LVS, equivalence, the rtl check, the
-bench, gate-level runs, mutants, coverage and crossings, and IR drop met its 3 %. ir and record failed
-only on stale rows of the pending list, since removed. Slack, clocks and electrical are open, and
-`signoff/pending` lists them with r5's figures. No run since r5 has reached detailed routing. r6
-stopped in global routing when the machine stopped (`runs/r6.rst`). r7 ended global routing with an
-overflow of 81 after its 50 extra iterations, most of it gathered in the fabric fences and at pins
-over macros (`runs/r7.rst`). r8, r8b and r9 tried fixes at global routing and ended with overflows of 169
-and 350 or were stopped, and r10 and r11, which moved the pin groups that stand over macros, did not
-get through global placement (`runs/r8.rst`). Global routing's overflow, on the horizontal layers at
-the fabric fences and at the pin groups over macros, is the first open item.
+**Not signed off.** Run r12 (files of commit 21c95b3, `runs/r12.rst`) is the first routed layout since
+r5. Without the fabric fences and with the hold stage's margin cut from 30 to 10 ps (4,138 hold
+buffers instead of about 12,900), global routing ended without overflow after 6 extra iterations, and
+detailed routing ended without a violation after 1 h 57 min. The ECO then repaired setup (44 Vt
+swaps), slew and hold (806 buffers) on the extracted wires in the same session. The routed clock tree
+misses its targets: extracted, clk_core skew is 84.4 ps at SS and the port registers stand up to 62.7
+ps from their clock's mean (limits 80 and 30), where the placement estimate gave 37.8 and 8.1 ps. The
+trunk nets carry about 100 ps of RC that the tree stage did not see. The sign-off run of r12 had not
+ended when this was written; the figures in the table below are still r5's, the last layout that a
+sign-off run judged (SIGNOFF FAIL, `runs/excerpts/r5_signoff.txt`), and `signoff/pending` lists slack,
+clocks and electrical.
+
+Runs r6 to r11 stopped in or before global routing (`runs/r6.rst`, `runs/r7.rst`, `runs/r8.rst`).
+Their overflow stood at the edges of the fabric fences, while the hold stage spent about 12,000
+buffers at its 30 ps margin. With the new hold stage alone, r7's fenced placement also routed globally
+without overflow (trial r12b in `runs/r12.rst`), so the plan's placement of stage A at the west pins,
+which r12 does not keep, can come back once a routed run judges it.
 
 The RTL is frozen since commit 5b8455d, and the outline with it (see the specification, Floorplan).
 Closed: the specification and interface, two Murphi models (`make model`), the RTL at full size with
@@ -96,29 +103,27 @@ views. Since r5 these have landed:
   the count by unit (run r7). The first estimate of 50,000 was made before the RTL, and the arbiter takes 29,386
   cells for its sixteen loaded flag rows, sixteen search units and four update queues.
 
-Open, with r5's figures in `signoff/pending`:
+Open (`signoff/pending` still gives r5's figures):
 
-- **Hold, setup and slew.** r5's pre-route hold repair kept a 30 ps margin on placement parasitics,
-  and the routed clock tree moved by more than that (`runs/r5.rst`). The ECO now runs in the detailed
-  route's session (commit a3a764b, `ECO=1` by default), so that the router routes only the nets that
-  the repairs changed, where a session of its own had routed the whole design again. It repairs slew,
+- **Hold, setup and slew.** The ECO runs in the detailed route's session (commit a3a764b, `ECO=1` by
+  default), so that the router routes only the nets that the repairs changed. It repairs slew,
   capacitance and setup at SS and hold at FF on the extracted wires, on every path but those of the
-  clk_core ports. Its repairs closed setup, slew and hold on r5's routed database in a trial without
-  the detailed route (`runs/eco-trials.rst`). No sign-off run has judged the ECO yet.
-- **Clocks.** The own clock report had timed routed layouts without wire parasitics, because OpenSTA
-  sees the values of `extract_parasitics` only once they are read back from SPEF. Since commit a3ddadf
-  `flow/extract.tcl` reads them back, and on r5's final database the report then agrees with the
-  command (83.6 against 83.7 ps on the worst port register) and fails r5 too. The clock-tree stage
-  now balances each clock gate's registers against the register tree, clocks each SRAM through a tap
-  chosen by its arrival and builds leaf clusters of at most 24 sinks (`runs/cts-trials.rst`). The tree,
-  hold and global-route stages estimate clock wires on M2, where most of r5's routed clock wire lies
-  (`runs/r6.rst`). No routed layout has these yet.
-- **Fences and global routing.** The fabric's stage A and stage B registers are fenced as groups at
-  the corridor's ends. Before each legalization, a buffer or inverter within 15 um of a fence that
-  drives only its cells joins it, and so does each output port buffer with the inverter after its
-  register's QN (commits 36775f4, 350534d, a5936d6). The fences are twice as wide as in r7, the hold
-  stage leaves the fabric inputs to the ECO, whose hold repair covers the fabric and APB ports (commits
-  64e9f36, 3756f02). What global routing made of each step is in `runs/r7.rst` and `runs/r8.rst`.
+  clk_core ports, which keep 30 ps from the hold stage. In r12 it found setup 2.1 ps short on five
+  arbiter mask registers and hold 100.3 ps short on the fabric inputs, and inserted 806 hold buffers
+  and 44 Vt swaps; if its route stops on a pin without access (DRT-1231), that net loses its wires and
+  the route runs again (commit 5972f8b). A sign-off run has not yet judged its result.
+- **Clocks.** In r12 the routed tree missed what its placement estimate had met (table in
+  `runs/r12.rst`): clk_core skew 84.4 ps and clk_fab 88.4 ps at SS against 80, port registers up to 62.7
+  ps from their mean against 30, and clock-pin slew 79.2 ps at TT against the command's 60, on the
+  dispatcher's entry registers. The trunk nets carry about 100 ps of RC, for example 127.5 ps at FF
+  from a clk_fab trunk buffer to a leaf buffer, over 56.5 fF and 5.9 kOhm of wire. The tree stage
+  balances each clock gate's registers against the register tree, taps each SRAM by arrival and
+  builds leaf clusters of 24 (`runs/cts-trials.rst`), on an estimate that this does not show. The own
+  clock report reads back the extracted parasitics since commit a3ddadf and agreed with the command on
+  r5 (83.6 against 83.7 ps).
+- **Fabric placement.** The fabric's registers are not fenced since commit d07b5d0, and r12 places
+  stage A beside stage B at the east end, where the plan puts it at the west pins. r12b shows the
+  fenced placement routing globally too, with the new hold stage.
 - **Setup.** On r7's placed database the arbiter's grant loop has 17 levels and 282 ps of wire, and
   its cells are spread over 213 um of hops between registers 79 um apart (`runs/arbiter-setup.rst`).
   A fence for the loop gained 130 ps on that path at placement but, in r8, tripled the overflow at the
@@ -156,6 +161,7 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 | `make bank-stress` | The arbiter bank's update queue at the event rate bound for 1.2 million cycles. |
 | `make switch-test` | Ten switches FULL to LOW and back under traffic, on the RTL or on `NETLIST=`. |
 | `make handoff` | The hand-off views of `HANDOFF_DB` (by default the final database) in `build/handoff/`. |
+| `make unit-map` | A picture of the units on `UNIT_DB` (by default the placed database), `build/flow/reports/units.svg`. |
 
 `build/` may be a link to a folder elsewhere. Every result is rebuilt from the committed files.
 
