@@ -7,7 +7,8 @@ tree and routing stages, :doc:`r3` the first ``make signoff`` from a clean check
 second, and :doc:`r5` the third and the first whose sign-off run went through. :doc:`r6` is the first
 pass with the clock tree balanced below its gates and macros. It stopped in global routing, and its
 hold stage led to the fence change of commit 36775f4. :doc:`r7` stopped on global routing's
-overflow, and :doc:`r8` judges its fixes (r8, r8b, r9, r10 and r11) at global routing.
+overflow, and :doc:`r8` judges its fixes (r8, r8b, r9, r10 and r11) at global routing. :doc:`r12`,
+without the fabric fences and with a 10 ps hold margin, is the first routed layout since r5.
 :doc:`arbiter-setup` traces the arbiter's setup path to its placement.
 
 :doc:`repair-time` covers the change that took design repair from 503 s to 35 s, :doc:`eco-trials`
@@ -143,3 +144,21 @@ before the clock tree is built.
      - not run
      - not run
      - not reached
+   * - r12b (:doc:`r12`)
+     - ff0afd2; r7's tree database with the hold stage of 21c95b3
+     - global routing: overflow 0 after 42 extra iterations
+     - 0 after repair at global routing (-77.1 before)
+     - 0 after repair
+     - FF +10.0 after 2,953 buffers (placement parasitics)
+     - 0
+     - not run
+     - 17,656 um², 58 %
+   * - :doc:`r12`
+     - ff0afd2, clone of d07b5d0 with the stage files of 21c95b3 (synthesis adopted from r9)
+     - detailed routing clean and the ECO in the same session; sign-off: see the record
+     - -2.1 on 5 arbiter endpoints after routing, extracted; +11.5 after the ECO
+     - -2.2 after routing, extracted
+     - FF -100.3 after routing on the fabric inputs, extracted, after 4,138 buffers; +5.0 after 806 ECO buffers
+     - 0 after 6 extra iterations
+     - router: 0 after ten passes
+     - 17,580 um², 57 % at global routing
