@@ -160,5 +160,5 @@ before the clock tree is built.
      - -2.2 after routing, extracted
      - FF -100.3 after routing on the fabric inputs, extracted, after 4,138 buffers; +5.0 after 806 ECO buffers
      - 0 after 6 extra iterations
-     - router: 0 after ten passes
+     - router: 0 after nine passes
      - 17,580 um², 57 % at global routing
