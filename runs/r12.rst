@@ -247,3 +247,21 @@ that the tree stage's balance did not see, and the leaf nets of the entry gate l
 wire (13.3 ps at the buffer, 78.5 ps at the register). The next tree therefore needs its trunk nets
 with wider wires (a non-default rule of double width, which signoff's notes on clock trees report as
 routing clean on ASAP7), and its balance checked on an extracted global route before detailed routing.
+
+The ECO's route and the final stage
+-----------------------------------
+
+The ECO's route ended without a violation after five passes (2,989, 198, 115, 1, 0) in 42 min 41 s, at
+a peak of 35.9 GB, with no DRT-1231 restart. The extraction after it reads setup worse than before
+the repair:
+
+.. code-block:: text
+
+   ECO: detailed route done after 0 restarts (router output in build/flow/reports/5_3_eco_route.txt)
+   ECO after repair: worst setup slack -8.3 ps, worst hold slack 3.9 ps, 0 slew and 0 capacitance misses
+
+The final stage placed 107,719 filler cells (17,640 um² of cells, 58 %), and the sign-off run started
+at 21:14. ``runs/figures/r12_final.png`` is ``make image-final`` on the final database, scaled to
+800 pixels.
+
+.. image:: figures/r12_final.png
