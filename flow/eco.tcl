@@ -15,10 +15,23 @@ set ::clock_tree_built 1
 read_sdc constraints/full.sdc
 set_propagated_clock [all_clocks]
 
-# extract the routed wires, the same parasitics for both corners
+# Extract the routed wires, the same parasitics for both corners. extract_parasitics drops the
+# router's patches from the database that it reads, and in r12 the ECO's database kept none, which
+# broke the kit's minimum area, corner spacing and via enclosure rules in its GDS by the thousand. The
+# detailed route's database, written before this file is sourced, is therefore extracted in a session
+# of its own (flow/spef.tcl), and this session reads the SPEF.
 source flow/extract.tcl
 set spef $results/5_2_route.spef
-extract_routed $spef $corners
+file delete $spef
+set ::env(STAGE_DB) $results/5_2_route.odb
+set ::env(SPEF) $spef
+exec openroad -no_init -threads 4 -exit flow/spef.tcl >@ stdout 2>@ stderr
+if {![file exists $spef]} {
+  error "the extraction of 5_2_route.odb wrote no $spef"
+}
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
 
 proc eco_report {label} {
   puts "ECO $label: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
@@ -153,8 +166,8 @@ if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
 }
 
-# the result, with the new wires
-extract_routed $spef $corners
-eco_report "after repair"
+# Write the result before extracting it, so that the database keeps the router's patches.
 report_design_area
 write_db $results/5_3_eco.odb
+extract_routed $results/5_3_eco.spef $corners
+eco_report "after repair"
