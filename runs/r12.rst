@@ -265,3 +265,33 @@ at 21:14. ``runs/figures/r12_final.png`` is ``make image-final`` on the final da
 800 pixels.
 
 .. image:: figures/r12_final.png
+
+Sign-off
+--------
+
+``make signoff RECORD=1`` ran the command (ten jobs) beside the own checks from 21:14. Its lines, as
+far as they bear on closure (the whole list is in ``runs/excerpts/r12_signoff.txt``):
+
+* **electrical** passed but for its stale pending row: no slew, capacitance or fanout miss remains
+  (r5: one pin at 337.8 ps). The row is taken off the pending list.
+* **slack**: 53 of 54 items passed. Hold meets in FULL, LOW and SHIFT at every corner (r5: -41.6 ps
+  at FF on 224 endpoints). Setup misses in FULL at SS by 8.3 ps on one endpoint, the arbiter's grant
+  loop (``u_arbiter/mask_qid_q[0][2]`` to ``mask_qid_q[1][6]``), whose launch clock arrives 75 ps
+  after its capture clock (550.7 against 476.2 ps).
+* **rtl** passed with the ``[[retimed]]`` entry removed (issue item 7): 20 of 34,876 compare points
+  rest on random cycles, all in ``u_apb_registers.u_receiver.answer_result``, none on a constant
+  register.
+* **mutants**, **coverage**, **bench**, **gatesim**, **equiv**, **crossings**, **ir**, **power**,
+  **macros** and the own checks but the clock report passed.
+* **routing**, **drc** and **lvs** failed on the ECO's database, which held no router patch:
+  ``flow/eco.tcl`` extracted the session's database (``extract_parasitics`` drops the patches) before
+  it routed and wrote it. The routing check says so (``note: no wire has a patch: extract_parasitics
+  drops them, so write the database and the DEF before it``); minimum area failed 20,055 times on
+  M2, and the GDS broke V1 enclosure 18,168 times on 65 of 322 windows. The same layout before the
+  ECO, whose database was written before any extraction, was taken through the final stage and the
+  GDS merge in a copy of the build folder, and ``signoff run --only drc,lvs`` passed lvs on it (7 of
+  7 items). KLayout joined 198 paths with short end segments when it read the ECO's DEF, and none in
+  that one. Commit a2648fb extracts the route in a session of its own and writes the ECO's database
+  before its extraction.
+* **clocks** and the own clock report failed: see the table above, which the report on the final
+  database repeats within 0.5 ps.
