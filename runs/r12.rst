@@ -293,5 +293,36 @@ far as they bear on closure (the whole list is in ``runs/excerpts/r12_signoff.tx
   7 items). KLayout joined 198 paths with short end segments when it read the ECO's DEF, and none in
   that one. Commit a2648fb extracts the route in a session of its own and writes the ECO's database
   before its extraction.
-* **clocks** and the own clock report failed: see the table above, which the report on the final
-  database repeats within 0.5 ps.
+* **clocks** (27 of 39 items) and the own clock report failed. The command puts clk_core's port
+  registers up to 62.6 ps from their mean at SS (``u_dispatcher/ent_data[374]``, 97 of 913 over its
+  55.6 ps bar) and clk_fab's up to 65.6 ps (``u_fabric/stage_a_data[497]``, 56 of 1,104 over 50),
+  and clock-pin slew at 79.5 ps at TT on 20 of 10,550 pins; r5 had 83.7 ps on 293 port registers and
+  111.7 ps on 53 pins. The own report on the final database repeats the table above within 0.5 ps.
+
+The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sqf (not signed off): 21 passed; failed: routing, drc, lvs, electrical; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The same layout before the ECO, through the final stage and the GDS merge in a copy of the build
+folder, passed both decks in ``signoff run --only drc,lvs`` (drc 3 of 3 items, lvs 7 of 7), so the
+layout itself is clean and the ECO's dropped patches are the whole cause of the three failures.
+
+Figures of the run (``runs/signoff.csv``, with ``--record``): setup slack -8.3 ps (FULL SS; LOW SS
++85.1, SHIFT SS +4,542), hold slack +3.9 ps (FF, every mode), 754,234 um of wire and 992,137 vias,
+10,423 um² of cells (57.7 %), 124.2 mW at the sustained workload, static drop 2.26 %, mutants 100 %
+and 100 % in control (item 8: mutant 102 killed), coverage 98.9 % of lines and 98.4 % of branches.
+
+What the run decides
+--------------------
+
+* Global routing's overflow is closed by the hold margin; the fences cost 6 points of routing
+  resources and 36 extra iterations (r12b) but did not stop it.
+* Slew, hold and setup close on the routed layout but for one arbiter endpoint at -8.3 ps, which a
+  second ECO round (Vt swaps on that path) can take; the loop's cause, cells spread over the die,
+  stays as :doc:`arbiter-setup` records it.
+* The ECO must keep the router's patches (commit a2648fb); the next run judges it.
+* The clock tree is the one class with a real miss: the routed trunks need lower resistance (a
+  non-default rule of double width on the nets between buffers) and the tree's balance needs a
+  check on extracted wires before the route.
