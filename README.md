@@ -15,51 +15,56 @@ between them the corridor, where the fabric's registers stand at the east end.
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/index.rst`). The figures of r5 come from
-`make signoff RECORD=1` on a clean clone, run from the files of commit d64a8b2 (`runs/r5.rst`), and
-its sign-off run wrote its figures to `runs/signoff.csv`. Sign-off figures are extracted, and every
-figure that involves a macro rests on its typical-only model, so those are estimates. No sign-off run
-has judged the commits after d64a8b2 yet.
+Each figure names the run that made it (`runs/index.rst`). The figures of r12 come from
+`make signoff RECORD=1` in a clean clone of commit d07b5d0 with the stage files of commit 21c95b3 and
+synthesis adopted from r9's identical inputs (`runs/r12.rst`); its sign-off run wrote its figures to
+`runs/signoff.csv` (excerpt in `runs/excerpts/r12_signoff.txt`). Rows that r12 did not measure keep
+r5's figures (files of d64a8b2, `runs/r5.rst`). Sign-off figures are extracted, and every figure that
+involves a macro rests on its typical-only model, so those are estimates. No sign-off run has judged
+the commits after 21c95b3 (the ECO's extraction of a2648fb among them).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Setup at SS in FULL, 1.111 ns | -23.2 ps on 13 of 23,007 endpoints in the arbiter's mask logic, TT and FF met | r5 sign-off | missed |
-| Setup in LOW, 2.222 ns | +67.9 ps at SS, met at every corner | r5 sign-off | met |
-| Hold at every corner | -41.6 ps at FF on 224 endpoints and -17.7 ps at TT on 53, alike in FULL, LOW and SHIFT, SS met | r5 sign-off | missed |
-| Slew 320 ps | 1 pin at 337.8 ps at SS | r5 sign-off | missed |
-| Skew 80 ps on clk_core, FULL and LOW | 127.4 ps | r5, `flow/clock_report.tcl` with wire parasitics | missed |
-| clk_core insertion 350 ps from the mux, skew 80 ps on clk_fab | not recorded with wire parasitics | r5 | open |
-| Port registers within 30 ps of their clock's mean | clk_core up to 83.7 ps at SS, 293 of 913 over the command's 55.6 ps bar; the own report gives 83.6 ps, and 31.1 ps on clk_fab | r5 sign-off, `flow/clock_report.tcl` | missed |
-| Clock-pin slew 60 ps at TT (the command's ASAP7 bar) | 111.7 ps on 53 of 10,550 pins | r5 sign-off | missed |
-| Forwarded clocks matched | `clk_core_north` 432.2 ps and `clk_core_south` 438.4 ps from clk_a at SS | r5, `make handoff-ports` | met |
-| Static IR drop 3 % per rail | VDD 2.27 %, VSS 2.20 % | r5 sign-off | met |
-| Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload` (r5 sign-off) | met |
-| Doorbell to first read, at most 12 cycles | 12 | bench `latency` (r5 sign-off) | met |
+| Setup at SS in FULL, 1.111 ns | -8.3 ps on 1 of 23,007 endpoints in the arbiter's grant loop; TT +191.8, FF +245.8 | r12 sign-off | missed |
+| Setup in LOW, 2.222 ns | +85.1 ps at SS, met at every corner | r12 sign-off | met |
+| Hold at every corner | +3.9 ps at FF, +14.8 at TT, +25.7 at SS, alike in FULL, LOW and SHIFT | r12 sign-off | met |
+| Slew 320 ps | no pin over | r12 sign-off (electrical) | met |
+| Skew 80 ps on clk_core, FULL and LOW | 84.3 ps at SS, 75.7 at FF | r12, `flow/clock_report.tcl` on the final database | missed |
+| clk_core insertion 350 ps from the mux, skew 80 ps on clk_fab | insertion 278.3 ps at SS; clk_fab skew 87.9 ps at SS | r12, `flow/clock_report.tcl` | insertion met, clk_fab skew missed |
+| Port registers within 30 ps of their clock's mean | clk_core up to 62.6 ps at SS, 97 of 913 over the command's 55.6 ps bar; clk_fab up to 65.6 ps, 56 of 1,104 over its 50 ps bar | r12 sign-off, `flow/clock_report.tcl` | missed |
+| Clock-pin slew 60 ps at TT (the command's ASAP7 bar) | 79.5 ps on 20 of 10,550 pins | r12 sign-off | missed |
+| Forwarded clocks matched | north and south 12.9 ps apart at SS, within the own report's 30 ps | r12, `flow/clock_report.tcl` | met |
+| Static IR drop 3 % per rail | 2.26 % worst | r12 sign-off | met |
+| Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload` (r12 sign-off) | met |
+| Doorbell to first read, at most 12 cycles | 12 | bench `latency` (r12 sign-off) | met |
 | Ten switches FULL to LOW and back under traffic, no entry lost or repeated, no clk_core phase under 555 ps | every entry delivered and checked, shortest phase 555 ps | `make switch-test` on the RTL and r5's netlist; gatesim (24 runs) on r5's final netlist | met |
 | Cells: 70,812 planned (first estimate about 50,000) | 70,644 after synthesis in r5, 70,812 since the wired bank index of commit ff0afd2 | r5, r7 | under the locked 100,000 |
-| SLVT at most 25 % of cells | 54 cells (0.1 %) | r5, `check-final` | met |
+| SLVT at most 25 % of cells | 88 cells (0.1 %) | r12, `check-final` | met |
 | Rectangle 1.6:1 at 52 % starting utilization | core 221.184 x 138.24 um, die 222.264 x 139.32 um, 52.1 % from the synthesized cells and macros | r5 | met, frozen |
-| Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r5, `scan-shift` | met |
-| No control output unknown after reset (Icarus) | none on the RTL or the final netlist | r5, `reset-check` | met |
-| Signals on M1 to M7 | routed on M2 to M7, no router violation | r5 sign-off | met |
-| DRC and LVS | both passed (LVS traces metal to cell pins, SRAMs as LEF black boxes) | r5 sign-off | met |
-| RTL matches the netlist (rtl check) | passed with the constant qid bits under `[[retimed]]`, an entry since removed | r5 sign-off | met in r5 |
-| Mutants: 85 % of 30, 70 % of 20 in control | passed, with two survivors | r5 sign-off | met |
-| Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | signoff coverage, d03e7c8; passed again in r5's run | met, in CI |
+| Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r12, `scan-shift` | met |
+| No control output unknown after reset (Icarus) | none on the RTL or the final netlist | r12, `reset-check` | met |
+| Signals on M1 to M7 | routed on M2 to M7; the ECO's database lost the router's patches (routing check failed) | r12 sign-off | open |
+| DRC and LVS | failed on the ECO's GDS (dropped patches); the same layout before the ECO passed both | r12 sign-off, `signoff run --only drc,lvs` | open |
+| RTL matches the netlist (rtl check) | passed without `[[retimed]]`; 20 of 34,876 compare points on random cycles | r12 sign-off | met |
+| Mutants: 85 % of 30, 70 % of 20 in control | 100 % and 100 % in control | r12 sign-off | met |
+| Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | signoff coverage, d03e7c8; passed again in r12's run | met, in CI |
 
 ## What is closed and what is open
 
 **Not signed off.** Run r12 (files of commit 21c95b3, `runs/r12.rst`) is the first routed layout since
-r5. Without the fabric fences and with the hold stage's margin cut from 30 to 10 ps (4,138 hold
-buffers instead of about 12,900), global routing ended without overflow after 6 extra iterations, and
+r5, and its sign-off run ends SIGNOFF FAIL: 21 checks passed; slack and clocks are open; routing, drc
+and lvs failed on the ECO's database; electrical failed only on its pending row, which is removed.
+Without the fabric fences and with the hold stage's margin cut from 30 to 10 ps (4,138 hold buffers
+instead of about 12,900), global routing ended without overflow after 6 extra iterations, and
 detailed routing ended without a violation after 1 h 57 min. The ECO then repaired setup (44 Vt
-swaps), slew and hold (806 buffers) on the extracted wires in the same session. The routed clock tree
-misses its targets: extracted, clk_core skew is 84.4 ps at SS and the port registers stand up to 62.7
-ps from their clock's mean (limits 80 and 30), where the placement estimate gave 37.8 and 8.1 ps. The
-trunk nets carry about 100 ps of RC that the tree stage did not see. The sign-off run of r12 had not
-ended when this was written; the figures in the table below are still r5's, the last layout that a
-sign-off run judged (SIGNOFF FAIL, `runs/excerpts/r5_signoff.txt`), and `signoff/pending` lists slack,
-clocks and electrical.
+swaps), slew and hold (806 buffers) on the extracted wires in the same session. Hold now meets at
+every corner in every mode, no slew or capacitance limit is broken, and setup misses by 8.3 ps on one
+arbiter endpoint. The ECO extracted its session's database, which drops the router's patches, before
+it wrote it: routing, drc and lvs failed on that, and the same layout before the ECO passed drc and
+lvs; commit a2648fb extracts in a session of its own. The routed clock tree misses its targets
+(port registers up to 62.6 ps from their mean against 30, clock-pin slew 79.5 ps against 60), where
+the placement estimate gave 8.1 and 29.7 ps: its trunk nets carry about 100 ps of RC that the tree
+stage did not see. `signoff/pending` lists slack, clocks, drc, lvs and routing with r12's figures.
 
 Runs r6 to r11 stopped in or before global routing (`runs/r6.rst`, `runs/r7.rst`, `runs/r8.rst`).
 Their overflow stood at the edges of the fabric fences, while the hold stage spent about 12,000
@@ -92,6 +97,8 @@ views. Since r5 these have landed:
   `make bank-stress` drives one bank for 1.2 million cycles and takes at most six of the eight
   entries. With the queue cut to two entries in a copy, both trip the assertion. No tool has proved
   the argument.
+- The rtl check of r12's sign-off run passed without the `[[retimed]]` entry: 20 of 34,876 compare
+  points rest on random cycles, all in the APB command receiver's answer register.
 - The single-entry run reads 2.02 cycles an entry in steady state because the 64 tags run out while the
   host model interleaves the beats of up to 64 reads. With each read's beats returned together it
   reads 2.00 (`doc/verification.rst`). The locked goal is on the sustained workload, which measures
@@ -111,7 +118,8 @@ Open (`signoff/pending` still gives r5's figures):
   clk_core ports, which keep 30 ps from the hold stage. In r12 it found setup 2.1 ps short on five
   arbiter mask registers and hold 100.3 ps short on the fabric inputs, and inserted 806 hold buffers
   and 44 Vt swaps; if its route stops on a pin without access (DRT-1231), that net loses its wires and
-  the route runs again (commit 5972f8b). A sign-off run has not yet judged its result.
+  the route runs again (commit 5972f8b). In r12 it ran through; its result failed sign-off on the
+  router patches that its extraction dropped (fixed in commit a2648fb, not yet judged).
 - **Clocks.** In r12 the routed tree missed what its placement estimate had met (table in
   `runs/r12.rst`): clk_core skew 84.4 ps and clk_fab 88.4 ps at SS against 80, port registers up to 62.7
   ps from their mean against 30, and clock-pin slew 79.2 ps at TT against the command's 60, on the
@@ -128,14 +136,10 @@ Open (`signoff/pending` still gives r5's figures):
   its cells are spread over 213 um of hops between registers 79 um apart (`runs/arbiter-setup.rst`).
   A fence for the loop gained 130 ps on that path at placement but, in r8, tripled the overflow at the
   core centre, so it is not in the flow.
-- **rtl check.** No sign-off run has yet compared the RTL of commit ff0afd2 with its netlist without
-  the `[[retimed]]` entry.
 - **Mutants.** r5's draw left two survivors, 100 (the command receiver's answer capture) and 102
-  (`pending_first` stuck at 1 in bank 2). On commit 477f3a0 the mutant check proved 100 equivalent and
-  caught 102 with `flag_flood`, which compares a flood into bank 2 with the same flood into bank 0, and
-  left no survivor, where two earlier runs on a busier machine had left 100 undecided. `flag_flood` is
-  an `[[extra_bench]]` run, which does not count at a release, so 102 survives there and the control
-  draw stands at 95 % against its 70 % bar (`doc/verification.rst`).
+  (`pending_first` stuck at 1 in bank 2). r12's sign-off run reads 100 % of the draw and 100 % in
+  control. `flag_flood`, which compares a flood into bank 2 with the same flood into bank 0 and
+  catches 102, is an `[[extra_bench]]` run, which does not count at a release (`doc/verification.rst`).
 - **CI time.** `make ci` runs its signoff and flow parts side by side and passed on a clean clone of
   commit cce2c69 with an empty HOME in 45 minutes, against the 20-minute aim. Global placement (21.6
   minutes at eleven threads) and the early run (12.7) are the chain (`runs/ci-time.rst`).
