@@ -155,10 +155,10 @@ before the clock tree is built.
      - 17,656 um², 58 %
    * - :doc:`r12`
      - ff0afd2, clone of d07b5d0 with the stage files of 21c95b3 (synthesis adopted from r9)
-     - detailed routing clean and the ECO in the same session; sign-off: see the record
-     - -2.1 on 5 arbiter endpoints after routing, extracted; +11.5 after the ECO
-     - -2.2 after routing, extracted
-     - FF -100.3 after routing on the fabric inputs, extracted, after 4,138 buffers; +5.0 after 806 ECO buffers
+     - final database and GDS; whole ``signoff run --record``: FAIL (21 passed; slack and clocks open; routing, drc and lvs failed on the ECO's dropped patches; electrical only on its stale row)
+     - FULL SS -8.3 (1 arbiter endpoint), extracted
+     - -8.3, extracted
+     - FF +3.9, extracted, after 4,138 buffers and 806 in the ECO (-100.3 on the fabric inputs before it)
      - 0 after 6 extra iterations
-     - router: 0 after nine passes
-     - 17,580 um², 57 % at global routing
+     - router: 0 after nine passes; signoff drc and lvs failed on the ECO's GDS and passed on the route's
+     - 17,640 um², 58 %
