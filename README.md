@@ -110,7 +110,7 @@ views. Since r5 these have landed:
   the count by unit (run r7). The first estimate of 50,000 was made before the RTL, and the arbiter takes 29,386
   cells for its sixteen loaded flag rows, sixteen search units and four update queues.
 
-Open (`signoff/pending` still gives r5's figures):
+Open (`signoff/pending` gives r12's figures):
 
 - **Hold, setup and slew.** The ECO runs in the detailed route's session (commit a3a764b, `ECO=1` by
   default), so that the router routes only the nets that the repairs changed. It repairs slew,
