@@ -326,3 +326,21 @@ What the run decides
 * The clock tree is the one class with a real miss: the routed trunks need lower resistance (a
   non-default rule of double width on the nets between buffers) and the tree's balance needs a
   check on extracted wires before the route.
+
+Where the closure items stand after r12
+---------------------------------------
+
+* Tree (item 1): the estimate-against-route table above is the correlation that the item asks for;
+  it shows the estimate off by 100 ps of insertion and 40 to 55 ps of port-register offset. Hold
+  buffers: 12,845 (r9, 30 ps) before, 4,138 (r12, 10 ps) after, and 806 more in the ECO.
+* Port registers (item 2): the command and the own report agree within 0.1 ps on r12 (62.6 ps); the
+  balance itself is open with the tree.
+* Hold (item 3): met at every corner in every mode.
+* Setup (item 4): -8.3 ps on one endpoint of the grant loop, after the ECO's Vt swaps.
+* Slew (item 5): met; stage A's data registers stand beside stage B and the ``fab_in`` nets are
+  buffered across the corridor.
+* ECO (item 6): runs through in the route's session and routes only the changed nets (43 min); its
+  extraction dropped the router's patches, fixed in commit a2648fb, not yet judged.
+* rtl check (item 7) and mutants (item 8): passed in this run.
+* Not run here: a ``make signoff`` from a clean checkout without adopted synthesis, the hand-off views
+  and the switch test on r12's netlist.
