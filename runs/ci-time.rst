@@ -311,3 +311,10 @@ The whole run took 45 minutes, against the estimate of 37 from the step times ab
 measurement, so more threads do not shorten it. Both parts passed. lock was N/A in both, as in the earlier run, because
 a clone in another folder has no locked file beside it to compare with. The early
 run ended SIGNOFF PARTIAL with placement, exceptions, constrained and sdc passed.
+
+Commit 8e21859
+--------------
+
+A whole ``.ci/run`` on a clean clone of commit 8e21859 (fabric without fences), run as
+``env -i HOME=$(mktemp -d) PATH=$PATH FLOW_HOME=/opt/orfs/flow bash .ci/run`` from 22:12 on
+2026-12-21 with nothing else running, passed in 2,443 s (``ci: make ci took 40 min``, ``ci: passed``).

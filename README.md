@@ -140,9 +140,9 @@ Open (`signoff/pending` gives r12's figures):
   (`pending_first` stuck at 1 in bank 2). r12's sign-off run reads 100 % of the draw and 100 % in
   control. `flag_flood`, which compares a flood into bank 2 with the same flood into bank 0 and
   catches 102, is an `[[extra_bench]]` run, which does not count at a release (`doc/verification.rst`).
-- **CI time.** `make ci` runs its signoff and flow parts side by side and passed on a clean clone of
-  commit cce2c69 with an empty HOME in 45 minutes, against the 20-minute aim. Global placement (21.6
-  minutes at eleven threads) and the early run (12.7) are the chain (`runs/ci-time.rst`).
+- **CI time.** `make ci` runs its signoff and flow parts side by side. A whole `.ci/run` on a clean
+  clone of commit 8e21859 with an empty HOME passed in 40.7 minutes (2,443 s; cce2c69 took 45),
+  against the 20-minute aim; global placement and the early run are the chain (`runs/ci-time.rst`).
 - The hand-off views and the switch test have not been made from a signed-off layout, since none exists.
 
 ## Using the repository
