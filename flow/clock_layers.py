@@ -32,7 +32,9 @@ def main():
                 continue
             if "+ USE CLOCK" in statement:
                 nets += 1
-                leaf = "leaf" in statement.split()[1] or "clknet_macro_" in statement.split()[1]
+                # a leaf net clocks a register or a macro: some pin of it is neither A nor Y
+                pins = re.findall(r"\(\s*\S+\s+(\S+)\s*\)", statement.split("+")[0])
+                leaf = any(pin not in ("A", "Y") for pin in pins)
                 add_wires(statement, lengths, leaf_lengths if leaf else None)
             statement = ""
     if units is None or not in_nets:
@@ -48,17 +50,25 @@ def main():
 
 
 def add_wires(statement, lengths, leaf_lengths):
-    # each routed segment: LAYER ( x y ) ( x y ) ..., with * for a repeated coordinate
+    # each routed segment: LAYER ( x y ) ( x y ) VIAab ( x y ) ..., with * for a repeated coordinate;
+    # a via moves the wire that follows it to the via's other layer
     for segment in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
-        tokens = segment.split()
+        tokens = re.findall(r"\(\s*\S+\s+\S+(?:\s+\S+)?\s*\)|\S+", segment)
         if not tokens:
             continue
         layer = tokens[0]
-        points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment)
         previous = None
-        for x_text, y_text in points:
-            x = previous[0] if x_text == "*" else int(x_text)
-            y = previous[1] if y_text == "*" else int(y_text)
+        for token in tokens[1:]:
+            via = re.fullmatch(r"VIA(\d)(\d)", token)
+            if via:
+                lower, upper = f"M{via.group(1)}", f"M{via.group(2)}"
+                layer = upper if layer == lower else lower
+                continue
+            point = re.fullmatch(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", token)
+            if not point:
+                continue
+            x = previous[0] if point.group(1) == "*" else int(point.group(1))
+            y = previous[1] if point.group(2) == "*" else int(point.group(2))
             if previous is not None:
                 length = abs(x - previous[0]) + abs(y - previous[1])
                 lengths[layer] += length

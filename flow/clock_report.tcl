@@ -59,6 +59,17 @@ foreach net [$block getNets] {
     break
   }
 }
+# A global-route database holds no routes: read its guides back when they are named.
+if {[info exists ::env(GUIDES)]} {
+  if {![file exists $::env(GUIDES)]} {
+    puts "Clocks: FAIL no guides file $::env(GUIDES)"
+    exit 1
+  }
+  read_guides $::env(GUIDES)
+}
+# Propagate the clocks before the parasitics are estimated: the estimate leaves out the nets of an
+# ideal clock, and the tree's arrivals then come out with no wire.
+set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   if {![file exists $::env(SPEF)]} {
     puts "Clocks: FAIL no parasitics file $::env(SPEF)"
@@ -77,7 +88,6 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-set_propagated_clock [all_clocks]
 puts "Clocks: mode $mode, [file tail $stage_input], corner $corner, parasitics $parasitics"
 
 # Take a pin's arrival as the midpoint of its early and late rise, so that OCV derates cancel.

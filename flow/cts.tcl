@@ -67,17 +67,23 @@ foreach {side port} {north clk_core_north south clk_core_south} {
 # build the trees
 # Large LVT buffers keep the insertion of 9,000 sinks near 200 ps at the slow corner. Leaf clusters
 # of at most 24 sinks: left to itself the builder chose 30, and r4's extracted layout then had 17 clock
-# pins over the 60 ps slew bar at TT (70.9 ps) and a clk_fab port register 51.0 ps from its mean. On
-# r4's placed database, 24 gave the lowest worst clock-pin slew of 16, 20, 24 and 30 with placement
-# parasitics (33.6 ps against 49.4) and lower skew and insertion (runs/cts-trials.rst).
+# pins over the 60 ps slew bar at TT (70.9 ps) and a clk_fab port register 51.0 ps from its mean
+# (runs/cts-trials.rst). The cluster diameter is 20 um, not 30: in r12's route the entry gate's leaf
+# nets spanned up to 28 um on M2 and M3 with 4.4 kOhm of wire, and their far registers saw 78.5 ps of
+# slew against 13.3 ps at the leaf buffer.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_max_diameter 20 \
   -sink_clustering_size 24 \
   -balance_levels \
   -repair_clock_nets
+
+# Buffer clock wires over 60 um. The builder's own repair left r12's clk_fab trunk net from x = 152 um
+# to leaf buffers at both ends of the die, 143 um to the farthest, whose 56.5 fF and 5.9 kOhm put
+# that leaf buffer 127.5 ps behind its input at FF after routing.
+repair_clock_nets -max_wire_length 60
 
 # the leaf nets below a tree's root net: nets that clock flip-flops, through buffers only
 proc leaf_nets {root} {
@@ -239,9 +245,11 @@ foreach side {north south} {
 # legalize the tree buffers and moved cells
 join_fence_groups
 detailed_placement
-estimate_parasitics -placement
 
+# Propagate the clocks before the estimate: the estimate leaves out the nets of an ideal clock, and
+# the arrivals below would then have no clock wire.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # slow-corner clk_core arrival in ps at the clock pins on a macro's clock net
 proc macro_arrival {net_name} {

@@ -11,10 +11,6 @@
 # but those of the clk_core ports, which keep the margin of the hold stage (flow/hold.tcl), run at FF
 # alone. The fabric and APB ports are timed against primary clocks and are repaired here.
 
-set ::clock_tree_built 1
-read_sdc constraints/full.sdc
-set_propagated_clock [all_clocks]
-
 # Extract the routed wires, the same parasitics for both corners. extract_parasitics drops the
 # router's patches from the database that it reads, and in r12 the ECO's database kept none, which
 # broke the kit's minimum area, corner spacing and via enclosure rules in its GDS by the thousand. The
@@ -32,6 +28,12 @@ if {![file exists $spef]} {
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
+
+# Read the tree's constraints over the extracted wires, so that each clock's reference register is
+# the one nearest its mean arrival on them.
+set ::clock_tree_built 1
+read_sdc constraints/full.sdc
+set_propagated_clock [all_clocks]
 
 proc eco_report {label} {
   puts "ECO $label: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
@@ -73,7 +75,9 @@ foreach inst [$block getInsts] {
 # repair slew, capacitance and setup at SS
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 72
+# The margin is 15 ps: in r12 the ECO's route took the worst setup slack from the repair's 5 ps
+# margin to -8.3 ps on the arbiter's grant loop.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 72
 
 # Repair hold at FF. The clk_core ports are cut for hold while the repair runs and restored after it.
 set core_ports [get_ports {db_* rd_* cpl_* ent_* hd_*}]

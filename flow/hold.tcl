@@ -4,13 +4,17 @@ set stage_input $::env(FLOW_DIR)/results/5_1_cts.odb
 set corners {FF}
 source flow/load.tcl
 
+# Estimate the clock wires, as in the tree stage, before the constraints pick each clock's reference
+# register nearest its mean arrival: read over ideal clocks with no parasitics, they picked it from
+# arrivals without any clock wire.
+set_wire_rc -clock -layer M2
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 unset_case_analysis [get_ports scan_en]
 set ::clock_tree_built 1
 read_sdc constraints/full.sdc
 unset_case_analysis [get_ports scan_en]
-
-# clock wires as in the tree stage
-set_wire_rc -clock -layer M2
 
 # Leave the fabric inputs to the ECO. Their hold rests on stage A's clock arrival against the
 # reference register, and this stage estimates every clock wire on M2, which suits the leaf nets but
