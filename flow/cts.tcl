@@ -68,22 +68,15 @@ foreach {side port} {north clk_core_north south clk_core_south} {
 # Large LVT buffers keep the insertion of 9,000 sinks near 200 ps at the slow corner. Leaf clusters
 # of at most 24 sinks: left to itself the builder chose 30, and r4's extracted layout then had 17 clock
 # pins over the 60 ps slew bar at TT (70.9 ps) and a clk_fab port register 51.0 ps from its mean
-# (runs/cts-trials.rst). The cluster diameter is 20 um, not 30: in r12's route the entry gate's leaf
-# nets spanned up to 28 um on M2 and M3 with 4.4 kOhm of wire, and their far registers saw 78.5 ps of
-# slew against 13.3 ps at the leaf buffer.
+# (runs/cts-trials.rst).
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_max_diameter 20 \
+  -sink_clustering_max_diameter 30 \
   -sink_clustering_size 24 \
   -balance_levels \
   -repair_clock_nets
-
-# Buffer clock wires over 60 um. The builder's own repair left r12's clk_fab trunk net from x = 152 um
-# to leaf buffers at both ends of the die, 143 um to the farthest, whose 56.5 fF and 5.9 kOhm put
-# that leaf buffer 127.5 ps behind its input at FF after routing.
-repair_clock_nets -max_wire_length 60
 
 # the leaf nets below a tree's root net: nets that clock flip-flops, through buffers only
 proc leaf_nets {root} {
@@ -265,13 +258,20 @@ proc macro_arrival {net_name} {
 }
 
 # slow-corner clk_core arrivals in ps, as means of each register group ("tree" or its clock gate)
+# Routed arrivals against this stage's estimate, by clock gate. In r12, whose tree this stage built
+# from the same placement, the entry gate's 539 registers came out 27.8 ps later after routing than
+# the estimate put them, against the mean of all clk_core registers (sd 7.5 ps; the register tree's
+# own registers -1.5 ps, sd 5.5). The balance below aims the gate's registers that much early.
+set ::route_offsets {u_dispatcher/u_entry_gate/u_icg 27.8}
+
 proc arrivals {groups} {
   set sums {}
   set counts {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    set arrival [expr {1e12 * [lindex [dict values $corners] 0]}]
     set group [expr {[dict exists $groups [$inst getName]] ? [dict get $groups [$inst getName]] : "tree"}]
+    set offset [expr {[dict exists $::route_offsets $group] ? [dict get $::route_offsets $group] : 0.0}]
+    set arrival [expr {1e12 * [lindex [dict values $corners] 0] + $offset}]
     dict incr counts $group
     dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) + $arrival}]
   }
@@ -307,6 +307,59 @@ foreach inst [$block getInsts] {
       dict set groups [[$iterm getInst] getName] [$inst getName]
     }
   }
+}
+
+# Split the entry gate's leaf nets in two. Its registers stand in a row along the ent_ port pins, so
+# its leaf clusters are long and thin: in r12's route a 28 um leaf on M2 and M3 gave 78.5 ps of slew
+# at its far register, the worst of the 20 clock pins over 60 ps at TT. The half of the registers on
+# the far side of the median, along the cluster's longer side, gets a leaf buffer of its own.
+set entry_gate [$block findInst u_dispatcher/u_entry_gate/u_icg]
+if {$entry_gate eq "NULL"} {
+  error "no entry clock gate u_dispatcher/u_entry_gate/u_icg"
+}
+set split 0
+foreach leaf [leaf_nets [[$entry_gate findITerm GCLK] getNet]] {
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+  }
+  if {[llength $sinks] <= 12} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set driver_position [lindex [[$driver getInst] getLocation] [expr {$axis - 1}]]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set far [expr {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position) ? $low : $high}]
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_entry_split_$split"]
+  set net [odb::dbNet_create $block "clknet_entry_split_$split"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  set x_sum 0
+  set y_sum 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  incr split
+}
+puts "CTS: $split entry gate leaf nets split"
+if {$split} {
+  join_fence_groups
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # Re-tap each SRAM by arrival: one level further up when it is clocked over 20 ps after the mean of
@@ -380,6 +433,78 @@ dict for {inst_name tap_entry} $macro_taps {
   puts [format "CTS: %s clocked %.1f ps from the register mean after balancing" $inst_name \
           [expr {[macro_arrival [lindex $tap_entry 4]] - $tree_mean}]]
 }
+
+# Balance the leaves of clk_core and clk_fab. The builder balances its levels by count, and the leaf
+# buffers' arrivals spread with the trunk wires: on r12's tree database the clock report read 57.2 ps
+# of clk_core skew and 71.7 of clk_fab with the clock wires estimated, and its route read 84.4 and
+# 88.4. Arrivals count with the route offsets above. A leaf buffer whose registers' mean arrival is over 6 ps before the clock's target gets one
+# more buffer ahead of it per pass, for at most six passes. The target is the 90th percentile of the
+# leaf means before the first pass, so that early leaves come up to the late ones rather than to a
+# mean that the gated trees hold up; taken afresh each pass, it crept up by 8 ps a pass.
+proc leaf_means {clock_name groups} {
+  set sums {}
+  set counts {}
+  set found [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $found $clock_name]} {
+    error "no register clocked by $clock_name"
+  }
+  dict for {pin corners} [dict get $found $clock_name] {
+    set net [$pin net]
+    if {$net eq "NULL"} continue
+    set name [[sta::sta_to_db_net $net] getName]
+    set inst_name [[sta::sta_to_db_inst [$pin instance]] getName]
+    set offset 0.0
+    if {[dict exists $groups $inst_name] && [dict exists $::route_offsets [dict get $groups $inst_name]]} {
+      set offset [dict get $::route_offsets [dict get $groups $inst_name]]
+    }
+    dict incr counts $name
+    dict set sums $name [expr {([dict exists $sums $name] ? [dict get $sums $name] : 0.0)
+                               + 1e12 * [lindex [dict values $corners] 0] + $offset}]
+  }
+  set means {}
+  dict for {name count} $counts {
+    dict set means $name [expr {[dict get $sums $name] / $count}]
+  }
+  return $means
+}
+set leaf_buffers 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set added 0
+  foreach clock_name {clk_core clk_fab} {
+    set means [leaf_means $clock_name $groups]
+    set sorted [lsort -real [dict values $means]]
+    if {$pass == 0} {
+      set target($clock_name) [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+    }
+    set target_ps $target($clock_name)
+    dict for {name mean} $means {
+      if {$target_ps - $mean <= 6.0} continue
+      set driver [[$block findNet $name] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      insert_delay [$inst findITerm A] "clkbuf_leaf_delay_${pass}_$leaf_buffers" [$inst getLocation]
+      incr leaf_buffers
+      incr added
+    }
+    puts [format "CTS: %s leaf balance pass %d, target %.1f ps, %d leaves from %.1f to %.1f ps" \
+            $clock_name $pass $target_ps [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
+  }
+  # The leaves' delays move the register mean, and the SRAMs follow it: a macro clocked over 8 ps
+  # before the register tree's mean gets one more buffer ahead of its own.
+  set tree_mean [dict get [arrivals $groups] tree]
+  dict for {inst_name tap_entry} $macro_taps {
+    set net_name [lindex $tap_entry 4]
+    if {$tree_mean - [macro_arrival $net_name] <= 8.0} continue
+    set buffer [[[$block findNet $net_name] getFirstOutput] getInst]
+    insert_delay [$buffer findITerm A] "clkbuf_macro_delay_${pass}_$leaf_buffers" [$buffer getLocation]
+    incr leaf_buffers
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+puts "CTS: $leaf_buffers leaf delay buffers"
 
 # Legalize the delay buffers. Port budgets now count from the built tree, so the constraints are read
 # again.
