@@ -224,6 +224,16 @@ placement parasitics (above). One corner a session.
      - not run → 78.5
      - 60 at TT (the command's bar)
 
+.. note::
+
+   The placement figures of this table, and of the table before it, were measured without the clock
+   wires. ``flow/clock_report.tcl`` estimated the parasitics while the clocks were still ideal and
+   propagated them afterwards, and the estimate leaves out the nets of an ideal clock: on r12's
+   ``5_cts.odb``, ``report_net clknet_2_1__leaf_clk_fab`` read 0.000 fF of wire. With the clocks
+   propagated first (commit 449e332), the same database reads clk_core skew 56.8 ps, clk_fab skew
+   73.0 ps, insertion 261.6 ps, and port registers 35.1 and 40.3 ps from their means at SS
+   (:doc:`r13`). The sentence below holds for the figures as they were measured.
+
 The estimate does not hold: the routed tree is 100 ps later at SS and three to seven times as skewed.
 The latest clk_core sinks are the dispatcher's entry registers behind ``u_dispatcher/u_entry_gate``
 (``ent_data[374]``, ``ent_data[402]``), as in r5. Two paths show where the time goes (FF, extracted,
