@@ -105,7 +105,8 @@ timing: $(RESULTS)/4_place.odb flow/timing.tcl
 	MODE=full STAGE_DB=$(RESULTS)/4_place.odb $(OPENROAD) -log $(LOGS)/timing_full.log flow/timing.tcl
 	MODE=low STAGE_DB=$(RESULTS)/4_place.odb $(OPENROAD) -log $(LOGS)/timing_low.log flow/timing.tcl
 
-# The final views come from the ECO's database, or from the routed one with ECO=0.
+# The final views come from the ECO's database after the port hold stage, or from the routed one
+# with ECO=0.
 ECO ?= 1
 
 # clock trees, routing and the final views
@@ -140,7 +141,16 @@ $(ROUTE_OUTPUTS) &: $(call stage,5_2_route,$(ROUTE_OUTPUTS),flow/droute.tcl flow
 	ECO=$(ECO) $(ROUTER) -log $(LOGS)/5_2_route.log flow/droute.tcl
 	$(call stage_done,5_2_route)
 
-FINAL_INPUT := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
+# The hold of the ports at FF alone, by threshold voltage swaps that leave the routed wires as they
+# are, then setup at SS alone (flow/port_hold.tcl). The ECO's extraction comes with its database.
+$(RESULTS)/5_3_eco.spef: $(RESULTS)/5_3_eco.odb ;
+$(RESULTS)/5_4_hold.odb: $(call stage,5_4_hold,$(RESULTS)/5_4_hold.odb,flow/port_hold.tcl $(LOAD) $(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef)
+	$(call stage_begin,5_4_hold)
+	$(OPENROAD) -log $(LOGS)/5_4_hold.log flow/port_hold.tcl
+	CHECK=setup $(OPENROAD) -log $(LOGS)/5_4_hold_setup.log flow/port_hold.tcl
+	$(call stage_done,5_4_hold)
+
+FINAL_INPUT := $(if $(filter 1,$(ECO)),5_4_hold,5_2_route)
 FINAL_OUTPUTS := $(addprefix $(RESULTS)/,final.odb 6_final.def final.v final_power.v)
 $(FINAL_OUTPUTS) &: $(call stage,final,$(FINAL_OUTPUTS),flow/final.tcl $(LOAD) $(RESULTS)/$(FINAL_INPUT).odb,$(FINAL_INPUT))
 	$(call stage_begin,final)

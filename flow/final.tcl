@@ -1,6 +1,7 @@
 # Fill and final views
 
-# the routed database (FINAL_INPUT=5_2_route) or the ECO's (5_3_eco), as the Makefile chooses
+# the routed database (FINAL_INPUT=5_2_route) or the ECO's after the port hold stage (5_4_hold), as
+# the Makefile chooses
 set stage_input $::env(FLOW_DIR)/results/$::env(FINAL_INPUT).odb
 source flow/load.tcl
 
