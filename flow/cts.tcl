@@ -317,16 +317,34 @@ set entry_gate [$block findInst u_dispatcher/u_entry_gate/u_icg]
 if {$entry_gate eq "NULL"} {
   error "no entry clock gate u_dispatcher/u_entry_gate/u_icg"
 }
-set split 0
-foreach leaf [leaf_nets [[$entry_gate findITerm GCLK] getNet]] {
+# the register sinks of a leaf net with their locations, or none when a buffer does not drive it
+proc leaf_sinks {leaf} {
   set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
   set sinks {}
   foreach iterm [$leaf getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
   }
-  if {[llength $sinks] <= 12} continue
+  return $sinks
+}
+
+# half the perimeter of the sinks' bounding box, in um
+proc sinks_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
+                / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# The half of a leaf's registers on the far side of the median, along the longer side of their box,
+# gets a leaf buffer of its own.
+proc split_leaf {leaf sinks name} {
+  set block [ord::get_db_block]
+  set driver [$leaf getFirstOutput]
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -337,8 +355,8 @@ foreach leaf [leaf_nets [[$entry_gate findITerm GCLK] getNet]] {
   set low [lrange $sorted 0 [expr {$half - 1}]]
   set high [lrange $sorted $half end]
   set far [expr {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position) ? $low : $high}]
-  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_entry_split_$split"]
-  set net [odb::dbNet_create $block "clknet_entry_split_$split"]
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_$name"]
+  set net [odb::dbNet_create $block "clknet_$name"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
   [$buffer findITerm Y] connect $net
@@ -353,9 +371,38 @@ foreach leaf [leaf_nets [[$entry_gate findITerm GCLK] getNet]] {
   }
   $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
   $buffer setPlacementStatus PLACED
+}
+
+set split 0
+foreach leaf [leaf_nets [[$entry_gate findITerm GCLK] getNet]] {
+  set sinks [leaf_sinks $leaf]
+  if {[llength $sinks] <= 12} continue
+  split_leaf $leaf $sinks "entry_split_$split"
   incr split
 }
 puts "CTS: $split entry gate leaf nets split"
+
+# Split every other leaf net whose registers span over 45 um. In r13's route the completion data
+# gate's leaf nets of 72.7 and 84.0 um (bounding box half-perimeter) were the two longest, and the
+# first gave 8 clock pins of 66.8 to 74.0 ps of slew at TT against 60, while its BUFx12f driver's own
+# slew was 24.9 ps: the wire sets it. The next longest leaves spanned 46.7 and 41.5 um, and most
+# leaves of 24 registers span 30 to 35 um.
+set long_split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match clknet_entry_split_* [$net getName]]} continue
+  set sinks [leaf_sinks $net]
+  set registers [lmap sink $sinks {
+    set master [[[lindex $sink 0] getInst] getMaster]
+    expr {[string match SDF* [$master getName]] || [string match DFF* [$master getName]] ? $sink : [continue]}
+  }]
+  if {[llength $registers] < 4 || [llength $registers] != [llength $sinks]} continue
+  if {[sinks_span $registers] <= 45.0} continue
+  puts [format "CTS: %s spans %.1f um over %d registers, split" [$net getName] [sinks_span $registers] [llength $registers]]
+  split_leaf $net $registers "long_split_$long_split"
+  incr long_split
+}
+puts "CTS: $long_split long leaf nets split"
+incr split $long_split
 if {$split} {
   join_fence_groups
   detailed_placement
