@@ -1,10 +1,11 @@
 r13: the clock tree balanced on an estimate that has its clock wires
 ====================================================================
 
-Files of commit 9adf9d6, built by ``make signoff RECORD=1`` in a copy of r12's build folder. The stamps
-by content kept r12's synthesis, floorplan, scan and placement; the tree stage's database is that of
-the trial ``ctsleaf4`` below, made by the same ``flow/cts.tcl`` from the same ``4_place.odb`` at the
-same four threads, and stamped with ``make adopt-results``. Every stage after it ran in the run.
+Files of commit 11fe311, whose flow files are those of 9adf9d6, built by ``make signoff RECORD=1``
+in a clean clone with an empty build folder, at the pinned thread counts (four, twelve for the
+detailed route and its ECO). A first attempt in a copy of r12's build folder was cut off in detailed
+routing when its machine restarted; nothing of it is used here. Every stage ran in this run, from
+synthesis on.
 
 Why the estimate missed
 -----------------------
@@ -185,4 +186,69 @@ leaf nets up to 28 um long on M2 and M3, and the estimate cannot see that slew (
 How it ran
 ----------
 
-(to be completed from the run)
+The run started at 06:06. Synthesis, floorplan and scan took five minutes, and placement ended at
+06:25. The tree stage ended at 06:30; its database gives the same clock report as the trial
+``ctsleaf4`` above (SS, FULL: clk_core skew 52.5 ps, clk_fab 47.3, insertion 286.7, port
+registers 31.1 and 25.0 ps from their means, clock-pin slew 51.1 ps at ``u_completion/
+buffer_write_row[2]``), as its files and thread count are the same.
+
+The hold stage, on the estimate with clock wires, started FULL at FF from -60.9 ps on 1,945
+endpoints and inserted 4,202 hold buffers (r12: 4,138); SHIFT started from -39.0 ps on 8 endpoints
+and took 49 more, for 17,690 um² of cells, 58 % of the core. Global routing ended at 06:38 without
+overflow, with 897,404 um of wire and 34.4 % of the resources used; its repair found 45 slew misses
+(79 buffers) and setup at -67.4 ps on 5 endpoints, and ended at 0.
+
+Detailed routing started at 06:40 with twelve threads and ended without a violation at 07:46 (39,455
+after its first pass, 8,173, 6,787, 298, 15, 6, 2, 2, then 0). On its database, extracted in a
+session of its own, ``flow/clock_report.tcl`` read (FULL; SS, then FF):
+
+.. code-block:: text
+
+   PASS clk_core skew (full SS)                          41.7       80
+   PASS clk_fab skew (full SS)                           43.3       80
+   PASS clk_core insertion from the mux (full SS)       276.4      350
+   PASS clk_core port registers from their mean          20.2       30
+   PASS clk_fab port registers from their mean           25.9       30
+   PASS clk_core skew (full FF)                          29.9       80
+   PASS clk_core port registers from their mean          13.1       30
+   PASS clk_fab port registers from their mean           12.2       30
+
+Against the tree stage's estimate (52.5, 47.3, 286.7, 31.1 and 25.0 ps at SS) the route now agrees
+within 11 ps, where r12's route came out 17 to 28 ps worse than its estimate: the entry gate's
+27.8 ps offset and the leaf balance held. The ECO then read setup -8.5 ps and hold -32.4 ps (r12:
+-2.1 and -99.3), inserted 9 slew buffers, 32 Vt swaps and 431 hold buffers, and routed the 928
+changed nets without a violation in 22 minutes: setup +19.7 ps, hold -4.2 ps with both corners
+loaded.
+
+Sign-off of r13 (files of 11fe311): ``SIGNOFF FAIL``, 22 passed. routing, drc and lvs failed only
+because their pending rows had nothing left to fail (the patches kept by commit a2648fb); slack was
+open on one hold miss, ``cpl_data[206]`` into ``u_completion/port_data[206]`` at -4.0 ps at FF in
+FULL and LOW, a clk_core port path that the ECO leaves to the hold stage; clocks were open on
+clock-pin slew only, 74.0 ps at TT on 8 of 10,550 pins, all on the completion data gate's leaf
+``clknet_leaf_1_u_completion/data_clk`` (24 registers over a 72.7 um box, driver slew 24.9 ps).
+Setup met at +19.7 ps at SS.
+
+r13b: the port hold stage on the same layout
+--------------------------------------------
+
+Commit 7d7eb10 adds ``flow/port_hold.tcl`` between the ECO and the final views: it times the ECO's
+database at FF alone over its extraction, as sign-off does (-4.0 ps against sign-off's -4.019), and
+slows the data cells of the 9 paths under 2 ps by threshold voltage, which keeps footprints and
+wires. ``make signoff RECORD=1`` in the same clone reran only that stage and those after it:
+
+.. code-block:: text
+
+   Port hold: input170 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, u_completion/port_data[206]$_DFF_P_/D at 0.8 ps
+   Port hold: 4 swaps; FF alone after, worst hold slack 0.6 ps
+   Port hold: setup at SS alone after the swaps, worst slack 19.7 ps
+   SIGNOFF OPEN sqf (not signed off): 26 passed; open: clocks
+
+Slack, routing, drc, lvs, electrical and the rest pass; hold is +0.6 ps at FF, setup +19.7 ps at SS
+(``runs/signoff.csv``). The one open class is the clock-pin slew of the completion data leaf above.
+Commit d6ad23e splits every leaf net whose registers span over 45 um (on this placement, the two
+completion data leaves of 72.7 and 84.0 um); run r14 judges it from the tree stage on.
+
+A trial on r13's routed database also showed that ``insert_buffer`` ahead of a leaf buffer on an
+extracted trunk net made that leaf 13.1 ps earlier, not later: the edit drops the trunk net's
+extracted parasitics. A clock change after routing must therefore be judged after a new extraction,
+and none is in the flow.

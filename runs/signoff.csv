@@ -8,7 +8,7 @@ sqf,core_area_um2,30576.5
 sqf,die_area_um2,30965.8
 sqf,excepted_endpoints,3400
 sqf,exceptions,28
-sqf,hold_slack_ns,-0.004019
+sqf,hold_slack_ns,0.00062
 sqf,max_delays_ns,14.333
 sqf,period_ns,1.111
 sqf,power_mw,126.657
