@@ -15,24 +15,24 @@ between them the corridor, where the fabric's registers stand at the east end.
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/index.rst`). The figures of r12 come from
-`make signoff RECORD=1` in a clean clone of commit d07b5d0 with the stage files of commit 21c95b3 and
-synthesis adopted from r9's identical inputs (`runs/r12.rst`); its sign-off run wrote its figures to
-`runs/signoff.csv` (excerpt in `runs/excerpts/r12_signoff.txt`). Rows that r12 did not measure keep
-r5's figures (files of d64a8b2, `runs/r5.rst`). Sign-off figures are extracted, and every figure that
-involves a macro rests on its typical-only model, so those are estimates. No sign-off run has judged
-the commits after 21c95b3 (the ECO's extraction of a2648fb among them).
+Each figure names the run that made it (`runs/index.rst`). The figures of r13b come from
+`make signoff RECORD=1` in a clean clone: r13 built every stage from synthesis with the files of
+commit 11fe311, and r13b reran the new port hold stage (commit 7d7eb10) and the stages after it on
+the same routed layout (`runs/r13.rst`); its sign-off run wrote `runs/signoff.csv`. Rows that r13
+did not measure keep the figures of the run they name. Sign-off figures are extracted, and every
+figure that involves a macro rests on its typical-only model, so those are estimates. Commit d6ad23e
+(long leaf nets split) is judged by run r14, which had not ended when this was written.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Setup at SS in FULL, 1.111 ns | -8.3 ps on 1 of 23,007 endpoints in the arbiter's grant loop; TT +191.8, FF +245.8 | r12 sign-off | missed |
+| Setup at SS in FULL, 1.111 ns | +19.7 ps | r13b sign-off | met |
 | Setup in LOW, 2.222 ns | +85.1 ps at SS, met at every corner | r12 sign-off | met |
-| Hold at every corner | +3.9 ps at FF, +14.8 at TT, +25.7 at SS, alike in FULL, LOW and SHIFT | r12 sign-off | met |
+| Hold at every corner | +0.6 ps at FF after the port hold stage (r13 without it: -4.0 ps on one clk_core port path) | r13b sign-off | met |
 | Slew 320 ps | no pin over | r12 sign-off (electrical) | met |
-| Skew 80 ps on clk_core, FULL and LOW | 84.3 ps at SS, 75.7 at FF | r12, `flow/clock_report.tcl` on the final database | missed |
-| clk_core insertion 350 ps from the mux, skew 80 ps on clk_fab | insertion 278.3 ps at SS; clk_fab skew 87.9 ps at SS | r12, `flow/clock_report.tcl` | insertion met, clk_fab skew missed |
-| Port registers within 30 ps of their clock's mean | clk_core up to 62.6 ps at SS, 97 of 913 over the command's 55.6 ps bar; clk_fab up to 65.6 ps, 56 of 1,104 over its 50 ps bar | r12 sign-off, `flow/clock_report.tcl` | missed |
-| Clock-pin slew 60 ps at TT (the command's ASAP7 bar) | 79.5 ps on 20 of 10,550 pins | r12 sign-off | missed |
+| Skew 80 ps on clk_core, FULL and LOW | 41.7 ps at SS, 29.9 at FF | r13, `flow/clock_report.tcl` on the routed database | met |
+| clk_core insertion 350 ps from the mux, skew 80 ps on clk_fab | insertion 276.4 ps at SS; clk_fab skew 43.3 ps at SS | r13, `flow/clock_report.tcl` | met |
+| Port registers within 30 ps of their clock's mean | clk_core 20.2 ps, clk_fab 25.9 ps at SS | r13, `flow/clock_report.tcl`; r13b sign-off passes port skew | met |
+| Clock-pin slew 60 ps at TT (the command's ASAP7 bar) | 74.0 ps on 8 of 10,550 pins, one leaf of the completion data gate | r13b sign-off | missed |
 | Forwarded clocks matched | north and south 12.9 ps apart at SS, within the own report's 30 ps | r12, `flow/clock_report.tcl` | met |
 | Static IR drop 3 % per rail | 2.26 % worst | r12 sign-off | met |
 | Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload` (r12 sign-off) | met |
@@ -43,28 +43,21 @@ the commits after 21c95b3 (the ECO's extraction of a2648fb among them).
 | Rectangle 1.6:1 at 52 % starting utilization | core 221.184 x 138.24 um, die 222.264 x 139.32 um, 52.1 % from the synthesized cells and macros | r5 | met, frozen |
 | Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r12, `scan-shift` | met |
 | No control output unknown after reset (Icarus) | none on the RTL or the final netlist | r12, `reset-check` | met |
-| Signals on M1 to M7 | routed on M2 to M7; the ECO's database lost the router's patches (routing check failed) | r12 sign-off | open |
-| DRC and LVS | failed on the ECO's GDS (dropped patches); the same layout before the ECO passed both | r12 sign-off, `signoff run --only drc,lvs` | open |
+| Signals on M1 to M7 | routed on M2 to M7, routing check passed | r13b sign-off | met |
+| DRC and LVS | both passed | r13b sign-off | met |
 | RTL matches the netlist (rtl check) | passed without `[[retimed]]`; 20 of 34,876 compare points on random cycles | r12 sign-off | met |
 | Mutants: 85 % of 30, 70 % of 20 in control | 100 % and 100 % in control | r12 sign-off | met |
 | Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | signoff coverage, d03e7c8; passed again in r12's run | met, in CI |
 
 ## What is closed and what is open
 
-**Not signed off.** Run r12 (files of commit 21c95b3, `runs/r12.rst`) is the first routed layout since
-r5, and its sign-off run ends SIGNOFF FAIL: 21 checks passed; slack and clocks are open; routing, drc
-and lvs failed on the ECO's database; electrical failed only on its pending row, which is removed.
-Without the fabric fences and with the hold stage's margin cut from 30 to 10 ps (4,138 hold buffers
-instead of about 12,900), global routing ended without overflow after 6 extra iterations, and
-detailed routing ended without a violation after 1 h 57 min. The ECO then repaired setup (44 Vt
-swaps), slew and hold (806 buffers) on the extracted wires in the same session. Hold now meets at
-every corner in every mode, no slew or capacitance limit is broken, and setup misses by 8.3 ps on one
-arbiter endpoint. The ECO extracted its session's database, which drops the router's patches, before
-it wrote it: routing, drc and lvs failed on that, and the same layout before the ECO passed drc and
-lvs; commit a2648fb extracts in a session of its own. The routed clock tree misses its targets
-(port registers up to 62.6 ps from their mean against 30, clock-pin slew 79.5 ps against 60), where
-the placement estimate gave 8.1 and 29.7 ps: its trunk nets carry about 100 ps of RC that the tree
-stage did not see. `signoff/pending` lists slack, clocks, drc, lvs and routing with r12's figures.
+**Not signed off.** Run r13b (files of commit 7d7eb10 on r13's layout, `runs/r13.rst`) ends
+SIGNOFF OPEN: 26 checks passed, and only clocks is open, on clock-pin slew (74.0 ps at TT against 60
+on 8 registers of one completion data leaf net that spans 72.7 um). Setup (+19.7 ps at SS), hold
+(+0.6 ps at FF), slew, routing, DRC, LVS, IR drop and the function checks pass, and the routed tree
+meets skew, insertion and the port registers' 30 ps. The tree stage now splits leaf nets over 45 um
+(commit d6ad23e); run r14 judges that change and had not ended when this was written.
+`signoff/pending` lists clocks with r13b's figures.
 
 Runs r6 to r11 stopped in or before global routing (`runs/r6.rst`, `runs/r7.rst`, `runs/r8.rst`).
 Their overflow stood at the edges of the fabric fences, while the hold stage spent about 12,000
