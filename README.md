@@ -103,25 +103,19 @@ views. Since r5 these have landed:
   the count by unit (run r7). The first estimate of 50,000 was made before the RTL, and the arbiter takes 29,386
   cells for its sixteen loaded flag rows, sixteen search units and four update queues.
 
-Open (`signoff/pending` gives r12's figures):
+Open (`signoff/pending` gives r13b's figures):
 
-- **Hold, setup and slew.** The ECO runs in the detailed route's session (commit a3a764b, `ECO=1` by
-  default), so that the router routes only the nets that the repairs changed. It repairs slew,
-  capacitance and setup at SS and hold at FF on the extracted wires, on every path but those of the
-  clk_core ports, which keep 30 ps from the hold stage. In r12 it found setup 2.1 ps short on five
-  arbiter mask registers and hold 100.3 ps short on the fabric inputs, and inserted 806 hold buffers
-  and 44 Vt swaps; if its route stops on a pin without access (DRT-1231), that net loses its wires and
-  the route runs again (commit 5972f8b). In r12 it ran through; its result failed sign-off on the
-  router patches that its extraction dropped (fixed in commit a2648fb, not yet judged).
-- **Clocks.** In r12 the routed tree missed what its placement estimate had met (table in
-  `runs/r12.rst`): clk_core skew 84.4 ps and clk_fab 88.4 ps at SS against 80, port registers up to 62.7
-  ps from their mean against 30, and clock-pin slew 79.2 ps at TT against the command's 60, on the
-  dispatcher's entry registers. The trunk nets carry about 100 ps of RC, for example 127.5 ps at FF
-  from a clk_fab trunk buffer to a leaf buffer, over 56.5 fF and 5.9 kOhm of wire. The tree stage
-  balances each clock gate's registers against the register tree, taps each SRAM by arrival and
-  builds leaf clusters of 24 (`runs/cts-trials.rst`), on an estimate that this does not show. The own
-  clock report reads back the extracted parasitics since commit a3ddadf and agreed with the command on
-  r5 (83.6 against 83.7 ps).
+- **Clock-pin slew.** In r13b, 8 registers of the completion data gate's leaf net
+  `clknet_leaf_1_u_completion/data_clk`, which spans 72.7 um, see 66.8 to 74.0 ps of slew at TT
+  against the command's 60 ps; its BUFx12f driver's own slew is 24.9 ps, so the wire sets it. Commit
+  d6ad23e splits every leaf net over 45 um in the tree stage; run r14 judges it.
+- **Hold, setup and slew** are met in r13b. The ECO repairs slew, setup at SS and hold at FF on the
+  extracted wires in the detailed route's session and routes only the changed nets (22 minutes in
+  r13); the port hold stage then repairs the clk_core port paths at FF alone by threshold voltage
+  swaps, which the ECO cannot do with both corners loaded (`runs/r13.rst`).
+- **Clock tree** skew, insertion and port registers are met after routing in r13 (table in
+  `runs/r13.rst`). A clock change after routing is not in the flow: `insert_buffer` on an extracted
+  trunk net dropped its parasitics in a trial, so such a change needs a new extraction to be judged.
 - **Fabric placement.** The fabric's registers are not fenced since commit d07b5d0, and r12 places
   stage A beside stage B at the east end, where the plan puts it at the west pins. r12b shows the
   fenced placement routing globally too, with the new hold stage.
