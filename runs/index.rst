@@ -9,6 +9,9 @@ pass with the clock tree balanced below its gates and macros. It stopped in glob
 hold stage led to the fence change of commit 36775f4. :doc:`r7` stopped on global routing's
 overflow, and :doc:`r8` judges its fixes (r8, r8b, r9, r10 and r11) at global routing. :doc:`r12`,
 without the fabric fences and with a 10 ps hold margin, is the first routed layout since r5.
+:doc:`r13`, built from synthesis on a clean clone, is the first whose routed tree meets
+skew and port registers; with the port hold stage (r13b, same layout) its sign-off run ends SIGNOFF
+OPEN with only clock-pin slew open.
 :doc:`arbiter-setup` traces the arbiter's setup path to its placement.
 
 :doc:`repair-time` covers the change that took design repair from 503 s to 35 s, :doc:`eco-trials`
