@@ -248,6 +248,11 @@ Slack, routing, drc, lvs, electrical and the rest pass; hold is +0.6 ps at FF, s
 Commit d6ad23e splits every leaf net whose registers span over 45 um (on this placement, the two
 completion data leaves of 72.7 and 84.0 um); run r14 judges it from the tree stage on.
 
+.. image:: figures/r13b_final.png
+   :alt: r13b's final layout
+
+The picture is r13b's ``final.odb`` drawn by ``flow/image.tcl`` (the recipe of ``make image-final``).
+
 A trial on r13's routed database also showed that ``insert_buffer`` ahead of a leaf buffer on an
 extracted trunk net made that leaf 13.1 ps earlier, not later: the edit drops the trunk net's
 extracted parasitics. A clock change after routing must therefore be judged after a new extraction,
