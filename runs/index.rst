@@ -11,7 +11,8 @@ overflow, and :doc:`r8` judges its fixes (r8, r8b, r9, r10 and r11) at global ro
 without the fabric fences and with a 10 ps hold margin, is the first routed layout since r5.
 :doc:`r13`, built from synthesis on a clean clone, is the first whose routed tree meets
 skew and port registers; with the port hold stage (r13b, same layout) its sign-off run ends SIGNOFF
-OPEN with only clock-pin slew open.
+OPEN with only clock-pin slew open. :doc:`r14` splits the long leaf nets: slew improves to 5 pins
+at 67.8 ps, but the entry registers move 44.1 ps from the clk_core mean.
 :doc:`arbiter-setup` traces the arbiter's setup path to its placement.
 
 :doc:`repair-time` covers the change that took design repair from 503 s to 35 s, :doc:`eco-trials`
