@@ -20,8 +20,10 @@ Each figure names the run that made it (`runs/index.rst`). The figures of r13b c
 commit 11fe311, and r13b reran the new port hold stage (commit 7d7eb10) and the stages after it on
 the same routed layout (`runs/r13.rst`); its sign-off run wrote `runs/signoff.csv`. Rows that r13
 did not measure keep the figures of the run they name. Sign-off figures are extracted, and every
-figure that involves a macro rests on its typical-only model, so those are estimates. Commit d6ad23e
-(long leaf nets split) is judged by run r14, which had not ended when this was written.
+figure that involves a macro rests on its typical-only model, so those are estimates. `make` at
+commits from d6ad23e on builds run r14's layout instead (long leaf nets split, `runs/r14.rst`): also
+SIGNOFF OPEN with only clocks open (clock-pin slew 67.8 ps on 5 pins, setup +5.0 ps, hold +3.3 ps),
+but its own clock report puts the entry registers 44.1 ps from the clk_core mean against 30.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -56,7 +58,8 @@ SIGNOFF OPEN: 26 checks passed, and only clocks is open, on clock-pin slew (74.0
 on 8 registers of one completion data leaf net that spans 72.7 um). Setup (+19.7 ps at SS), hold
 (+0.6 ps at FF), slew, routing, DRC, LVS, IR drop and the function checks pass, and the routed tree
 meets skew, insertion and the port registers' 30 ps. The tree stage now splits leaf nets over 45 um
-(commit d6ad23e); run r14 judges that change and had not ended when this was written.
+(commit d6ad23e); in run r14 that cut the slew misses to 5 pins at 67.8 ps, but moved the entry
+registers 44.1 ps from the clk_core mean, so the clocks row stays open either way.
 `signoff/pending` lists clocks with r13b's figures.
 
 Runs r6 to r11 stopped in or before global routing (`runs/r6.rst`, `runs/r7.rst`, `runs/r8.rst`).
@@ -108,7 +111,8 @@ Open (`signoff/pending` gives r13b's figures):
 - **Clock-pin slew.** In r13b, 8 registers of the completion data gate's leaf net
   `clknet_leaf_1_u_completion/data_clk`, which spans 72.7 um, see 66.8 to 74.0 ps of slew at TT
   against the command's 60 ps; its BUFx12f driver's own slew is 24.9 ps, so the wire sets it. Commit
-  d6ad23e splits every leaf net over 45 um in the tree stage; run r14 judges it.
+  d6ad23e splits every leaf net over 45 um in the tree stage; in r14 the completion leaf left the
+  list, 5 entry registers stayed at up to 67.8 ps, and the entry registers came out 44.1 ps early.
 - **Hold, setup and slew** are met in r13b. The ECO repairs slew, setup at SS and hold at FF on the
   extracted wires in the detailed route's session and routes only the changed nets (22 minutes in
   r13); the port hold stage then repairs the clk_core port paths at FF alone by threshold voltage
