@@ -317,62 +317,11 @@ set entry_gate [$block findInst u_dispatcher/u_entry_gate/u_icg]
 if {$entry_gate eq "NULL"} {
   error "no entry clock gate u_dispatcher/u_entry_gate/u_icg"
 }
-# the register sinks of a leaf net with their locations, or none when a buffer does not drive it
-proc leaf_sinks {leaf} {
-  set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    return {}
-  }
-  set sinks {}
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
-  }
-  return $sinks
-}
+source flow/clock_split.tcl
 
-# half the perimeter of the sinks' bounding box, in um
-proc sinks_span {sinks} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
-                / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-# The half of a leaf's registers on the far side of the median, along the longer side of their box,
-# gets a leaf buffer of its own.
-proc split_leaf {leaf sinks name} {
-  set block [ord::get_db_block]
-  set driver [$leaf getFirstOutput]
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set driver_position [lindex [[$driver getInst] getLocation] [expr {$axis - 1}]]
-  set low [lrange $sorted 0 [expr {$half - 1}]]
-  set high [lrange $sorted $half end]
-  set far [expr {abs([lindex $low 0 $axis] - $driver_position) > abs([lindex $high end $axis] - $driver_position) ? $low : $high}]
-  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_$name"]
-  set net [odb::dbNet_create $block "clknet_$name"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  set x_sum 0
-  set y_sum 0
-  foreach sink $far {
-    lassign $sink iterm x y
-    $iterm disconnect
-    $iterm connect $net
-    incr x_sum $x
-    incr y_sum $y
-  }
-  $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
-  $buffer setPlacementStatus PLACED
-}
-
+# Other long leaf nets are split after routing, where their slew can be read (flow/eco.tcl): split
+# here, ahead of the balance below, the completion data gate's two longest leaves moved the entry
+# registers 44.1 ps from the clk_core port mean in run r14 (runs/r14.rst).
 set split 0
 foreach leaf [leaf_nets [[$entry_gate findITerm GCLK] getNet]] {
   set sinks [leaf_sinks $leaf]
@@ -382,27 +331,6 @@ foreach leaf [leaf_nets [[$entry_gate findITerm GCLK] getNet]] {
 }
 puts "CTS: $split entry gate leaf nets split"
 
-# Split every other leaf net whose registers span over 45 um. In r13's route the completion data
-# gate's leaf nets of 72.7 and 84.0 um (bounding box half-perimeter) were the two longest, and the
-# first gave 8 clock pins of 66.8 to 74.0 ps of slew at TT against 60, while its BUFx12f driver's own
-# slew was 24.9 ps: the wire sets it. The next longest leaves spanned 46.7 and 41.5 um, and most
-# leaves of 24 registers span 30 to 35 um.
-set long_split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match clknet_entry_split_* [$net getName]]} continue
-  set sinks [leaf_sinks $net]
-  set registers [lmap sink $sinks {
-    set master [[[lindex $sink 0] getInst] getMaster]
-    expr {[string match SDF* [$master getName]] || [string match DFF* [$master getName]] ? $sink : [continue]}
-  }]
-  if {[llength $registers] < 4 || [llength $registers] != [llength $sinks]} continue
-  if {[sinks_span $registers] <= 45.0} continue
-  puts [format "CTS: %s spans %.1f um over %d registers, split" [$net getName] [sinks_span $registers] [llength $registers]]
-  split_leaf $net $registers "long_split_$long_split"
-  incr long_split
-}
-puts "CTS: $long_split long leaf nets split"
-incr split $long_split
 if {$split} {
   join_fence_groups
   detailed_placement

@@ -61,6 +61,151 @@ proc signatures {} {
   return $result
 }
 
+# Route the nets that lost their wires. The router can stop on a pin of a net that the ECO did not
+# touch, with DRT-1231 (no access point; signoff's notes on ECOs met it on a routed block). That net
+# then loses its wires too and the route runs again, at most five times; any other error stops the
+# stage. A caught error gives only the message's number, so the router's output goes to a file of its
+# own, where the pin is read.
+proc route_changed {label route_log drc_report} {
+  set block [ord::get_db_block]
+  file delete $route_log
+  set attempt 0
+  while 1 {
+    sta::redirect_file_append_begin $route_log
+    set failed [catch {
+      detailed_route \
+        -output_drc $drc_report \
+        -drc_report_iter_step 5 \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    sta::redirect_file_end
+    if {!$failed} break
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || [incr attempt] > 5} {
+      error "$label detailed route stopped with $message (attempt $attempt, see $route_log)"
+    }
+    set pin_name [lindex $pins end]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$label detailed route: no net found for pin $pin_name of DRT-1231"
+    }
+    set net [$iterm getNet]
+    puts "$label: DRT-1231 at $pin_name on [$net getName]; its wires are removed and the route runs again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$label: detailed route done after $attempt restarts (router output in $route_log)"
+}
+
+# Clock-pin slew. Sign-off holds every clock pin to 60 ps at TT, and the estimate before routing
+# cannot see it: in r13 the tree stage's estimate read at most 51.1 ps, and the route gave 8 pins of
+# one completion data leaf net 74.0 ps. Split before routing, in the tree stage, the same leaves
+# cleared, but the tree's balance then moved the entry registers 44.1 ps from the port mean (r14).
+# Here the routed wires are read at TT in a session of its own (flow/clock_slew.tcl), and each leaf
+# net with a clock pin over 55 ps is split as the tree stage splits the entry gate's leaves: the half
+# of its registers on the far side of the median gets a buffer of its own, fed from the same net as
+# the leaf's driver. The changed clock nets are routed and extracted again before any repair, so
+# that the repairs below time the new arrivals over their wires.
+source flow/clock_split.tcl
+proc clock_slew_list {stage_db spef list} {
+  global reports
+  file delete $list
+  set ::env(STAGE_DB) $stage_db
+  set ::env(SPEF) $spef
+  set ::env(OUT) $list
+  exec openroad -no_init -threads 4 -exit flow/clock_slew.tcl >@ stdout 2>@ stderr
+  if {![file exists $list]} {
+    error "the clock slew session wrote no $list"
+  }
+  set nets {}
+  set channel [open $list]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 3} {
+      error "unreadable line in $list: $line"
+    }
+    lappend nets $line
+  }
+  close $channel
+  return $nets
+}
+set slew_nets [clock_slew_list $results/5_2_route.odb $spef $reports/5_3_clock_slew.txt]
+if {[llength $slew_nets]} {
+  global_route -start_incremental
+  set split_nets {}
+  set slew_split 0
+  foreach entry $slew_nets {
+    lassign $entry name slew count
+    set net [$block findNet $name]
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks] < 4} {
+      puts "ECO: $name ([format %.1f $slew] ps at TT) has [llength $sinks] sinks and is not split"
+      continue
+    }
+    set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    split_leaf $net $sinks "slew_split_$slew_split"
+    set new_net [$block findNet "clknet_slew_split_$slew_split"]
+    lappend split_nets $net $parent $new_net
+    puts [format "ECO: %s, %d pins up to %.1f ps at TT, %d registers over %.1f um, split" \
+            $name $count $slew [llength $sinks] [sinks_span $sinks]]
+    incr slew_split
+  }
+  if {$slew_split} {
+    # Place the split buffers with every other cell locked.
+    set new_insts {}
+    for {set index 0} {$index < $slew_split} {incr index} {
+      lappend new_insts [$block findInst "clkbuf_slew_split_$index"]
+    }
+    join_fence_groups $new_insts
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach net $split_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/5_3_clock_congestion.rpt
+  if {$slew_split} {
+    global_connect
+    route_changed "ECO clock" $reports/5_3_clock_route.txt $reports/5_3_clock_drc.rpt
+    if {![design_is_routed]} {
+      error "the design has unrouted nets after the clock split"
+    }
+    # Extract the split layout in a session of its own, as above, and time it over those wires.
+    set spef $results/5_3_clock.spef
+    file delete $spef
+    write_db $results/5_3_clock.odb
+    set ::env(STAGE_DB) $results/5_3_clock.odb
+    set ::env(SPEF) $spef
+    exec openroad -no_init -threads 4 -exit flow/spef.tcl >@ stdout 2>@ stderr
+    if {![file exists $spef]} {
+      error "the extraction of 5_3_clock.odb wrote no $spef"
+    }
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+    set after [clock_slew_list $results/5_3_clock.odb $spef $reports/5_3_clock_slew_after.txt]
+    puts "ECO: $slew_split leaf nets split for clock-pin slew; [llength $after] leaf nets over 55 ps at TT after"
+  }
+}
+
 eco_report "before repair"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
@@ -125,46 +270,7 @@ puts "ECO: $added cells added; $changed nets lose their wires"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 global_connect
 
-# Route the changed nets. The router can stop on a pin of a net that the ECO did not touch, with
-# DRT-1231 (no access point; signoff's notes on ECOs met it on a routed block). That net then loses
-# its wires too and the route runs again, at most five times; any other error stops the stage. A
-# caught error gives only the message's number, so the router's output goes to a file of its own,
-# where the pin is read.
-set route_log $reports/5_3_eco_route.txt
-file delete $route_log
-set attempt 0
-while 1 {
-  sta::redirect_file_append_begin $route_log
-  set failed [catch {
-    detailed_route \
-      -output_drc $reports/5_3_eco_drc.rpt \
-      -drc_report_iter_step 5 \
-      -droute_end_iter 64 \
-      -verbose 1
-  } message]
-  sta::redirect_file_end
-  if {!$failed} break
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$message ne "DRT-1231" || [llength $pins] == 0 || [incr attempt] > 5} {
-    error "ECO detailed route stopped with $message (attempt $attempt, see $route_log)"
-  }
-  set pin_name [lindex $pins end]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO detailed route: no net found for pin $pin_name of DRT-1231"
-  }
-  set net [$iterm getNet]
-  puts "ECO: DRT-1231 at $pin_name on [$net getName]; its wires are removed and the route runs again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: detailed route done after $attempt restarts (router output in $route_log)"
+route_changed ECO $reports/5_3_eco_route.txt $reports/5_3_eco_drc.rpt
 check_antennas -report_file $reports/5_3_eco_antennas.rpt
 if {![design_is_routed]} {
   error "the design has unrouted nets after the ECO"
