@@ -84,7 +84,8 @@ if {$unread} {
 }
 set channel [open $::env(OUT) w]
 dict for {name entry} $over {
-  puts $channel [format "%s %.1f %d" $name {*}$entry]
+  # a Tcl list, so that the backslashes of escaped names survive the ECO's reading
+  puts $channel [list $name [format %.1f [lindex $entry 0]] [lindex $entry 1]]
 }
 close $channel
 puts [format "Clock slew: %d clock pins at TT, worst %.1f ps at %s; %d leaf nets over %.1f ps" \

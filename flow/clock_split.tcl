@@ -56,3 +56,48 @@ proc split_leaf {leaf sinks name} {
   $buffer setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
   $buffer setPlacementStatus PLACED
 }
+
+# Split each listed leaf net ({name slew pins} entries from flow/clock_slew.tcl) as split_leaf does,
+# naming the new buffers clkbuf_PREFIX_N, and place the new buffers with every other cell locked.
+# Returns the nets whose wires no longer fit: each split leaf, its parent and the new leaf.
+proc split_listed_leaves {entries prefix} {
+  set block [ord::get_db_block]
+  set split_nets {}
+  set new_insts {}
+  foreach entry $entries {
+    lassign $entry name slew count
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name from the clock slew list"
+    }
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks] < 4} {
+      puts "ECO: $name ([format %.1f $slew] ps at TT) has [llength $sinks] sinks and is not split"
+      continue
+    }
+    set index [llength $new_insts]
+    set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    split_leaf $net $sinks "${prefix}_$index"
+    lappend split_nets $net $parent [$block findNet "clknet_${prefix}_$index"]
+    lappend new_insts [$block findInst "clkbuf_${prefix}_$index"]
+    puts [format "ECO: %s, %d pins up to %.1f ps at TT, %d registers over %.1f um, split" \
+            $name $count $slew [llength $sinks] [sinks_span $sinks]]
+  }
+  if {[llength $new_insts] == 0} {
+    return {}
+  }
+  join_fence_groups $new_insts
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return $split_nets
+}

@@ -138,43 +138,9 @@ proc clock_slew_list {stage_db spef list} {
 set slew_nets [clock_slew_list $results/5_2_route.odb $spef $reports/5_3_clock_slew.txt]
 if {[llength $slew_nets]} {
   global_route -start_incremental
-  set split_nets {}
-  set slew_split 0
-  foreach entry $slew_nets {
-    lassign $entry name slew count
-    set net [$block findNet $name]
-    set sinks [leaf_sinks $net]
-    if {[llength $sinks] < 4} {
-      puts "ECO: $name ([format %.1f $slew] ps at TT) has [llength $sinks] sinks and is not split"
-      continue
-    }
-    set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-    split_leaf $net $sinks "slew_split_$slew_split"
-    set new_net [$block findNet "clknet_slew_split_$slew_split"]
-    lappend split_nets $net $parent $new_net
-    puts [format "ECO: %s, %d pins up to %.1f ps at TT, %d registers over %.1f um, split" \
-            $name $count $slew [llength $sinks] [sinks_span $sinks]]
-    incr slew_split
-  }
+  set split_nets [split_listed_leaves $slew_nets slew_split]
+  set slew_split [expr {[llength $split_nets] / 3}]
   if {$slew_split} {
-    # Place the split buffers with every other cell locked.
-    set new_insts {}
-    for {set index 0} {$index < $slew_split} {incr index} {
-      lappend new_insts [$block findInst "clkbuf_slew_split_$index"]
-    }
-    join_fence_groups $new_insts
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
     foreach net $split_nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
