@@ -136,7 +136,7 @@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.guide &: $(call stage,5_1_grt,$(RESULT
 
 # Detailed routing and, with ECO=1, the ECO on the routed wires in the same session (flow/eco.tcl).
 ROUTE_OUTPUTS := $(RESULTS)/5_2_route.odb $(if $(filter 1,$(ECO)),$(RESULTS)/5_3_eco.odb)
-$(ROUTE_OUTPUTS) &: $(call stage,5_2_route,$(ROUTE_OUTPUTS),flow/droute.tcl flow/eco.tcl flow/clock_split.tcl flow/clock_slew.tcl flow/extract.tcl flow/spef.tcl $(LOAD) $(RESULTS)/5_1_grt.odb,$(ROUTER) ECO=$(ECO))
+$(ROUTE_OUTPUTS) &: $(call stage,5_2_route,$(ROUTE_OUTPUTS),flow/droute.tcl flow/eco.tcl flow/clock_split.tcl flow/clock_slew.tcl flow/hold_list.tcl flow/extract.tcl flow/spef.tcl $(LOAD) $(RESULTS)/5_1_grt.odb,$(ROUTER) ECO=$(ECO))
 	$(call stage_begin,5_2_route)
 	ECO=$(ECO) $(ROUTER) -log $(LOGS)/5_2_route.log flow/droute.tcl
 	$(call stage_done,5_2_route)

@@ -247,3 +247,103 @@ report_design_area
 write_db $results/5_3_eco.odb
 extract_routed $results/5_3_eco.spef $corners
 eco_report "after repair"
+
+# Hold at FF alone. With SS and FF loaded together, this session's hold figures between clk_core
+# registers are not those of FF alone: in r15 it read +5.1 ps after its hold repair, and sign-off
+# then read -3.2 ps on the scan path from u_completion/buffer_write_data[185] into
+# u_tags/first_row[367] in FULL, LOW and SHIFT, and -0.1 ps on the clk_core port path into
+# u_completion/port_data[206]. The extracted ECO is therefore timed at FF alone in a session of its
+# own for each mode (flow/hold_list.tcl), and each endpoint under 2 ps gets a BUFx2 of RVT ahead of
+# it (one for every 10 ps short, about a BUFx2's delay at FF), placed with every other cell locked and
+# routed as above. The port hold stage after this one then times the result at FF alone again.
+proc hold_list {stage_db spef mode list} {
+  file delete $list
+  set ::env(STAGE_DB) $stage_db
+  set ::env(SPEF) $spef
+  set ::env(OUT) $list
+  set ::env(MODE) $mode
+  exec openroad -no_init -threads 4 -exit flow/hold_list.tcl >@ stdout 2>@ stderr
+  if {![file exists $list]} {
+    error "the hold session of $mode wrote no $list"
+  }
+  set entries {}
+  set channel [open $list]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 3} {
+      error "unreadable line in $list: $line"
+    }
+    lappend entries $line
+  }
+  close $channel
+  return $entries
+}
+
+set hold_margin 2.0
+set hold_misses [dict create]
+foreach mode {full low shift} {
+  foreach entry [hold_list $results/5_3_eco.odb $results/5_3_eco.spef $mode $reports/5_3_hold_ff_$mode.txt] {
+    lassign $entry pin slack is_port
+    if {$is_port} {
+      puts "ECO: hold at the output port $pin, $slack ps at FF in $mode, is left to the port hold stage"
+      continue
+    }
+    if {![dict exists $hold_misses $pin] || $slack < [dict get $hold_misses $pin]} {
+      dict set hold_misses $pin $slack
+    }
+  }
+}
+puts "ECO: [dict size $hold_misses] endpoints under $hold_margin ps of hold at FF alone"
+if {[dict size $hold_misses]} {
+  set old [signatures]
+  set hold_insts {}
+  global_route -start_incremental
+  dict for {pin_name slack} $hold_misses {
+    set pins [get_pins -quiet $pin_name]
+    if {[llength $pins] != 1} {
+      error "hold endpoint $pin_name matches [llength $pins] pins"
+    }
+    set count [expr {1 + int(($hold_margin - $slack) / 10.0)}]
+    for {set k 0} {$k < $count} {incr k} {
+      set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins \
+                  -buffer_name hold_ff_[llength $hold_insts] -net_name hold_ff_net_[llength $hold_insts]]
+      lappend hold_insts [sta::sta_to_db_inst $inst]
+    }
+    puts [format "ECO: %s at %.2f ps at FF alone gets %d hold buffer(s)" $pin_name $slack $count]
+  }
+  join_fence_groups $hold_insts
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $hold_insts $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set changed 0
+  set new [signatures]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $old $name] || [dict get $old $name] ne [dict get $new $name]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "ECO: [llength $hold_insts] FF hold buffers added; $changed nets lose their wires"
+  global_route -end_incremental -congestion_report_file $reports/5_3_hold_congestion.rpt
+  global_connect
+  route_changed "ECO hold" $reports/5_3_hold_route.txt $reports/5_3_hold_drc.rpt
+  check_antennas -report_file $reports/5_3_hold_antennas.rpt
+  if {![design_is_routed]} {
+    error "the design has unrouted nets after the FF hold buffers"
+  }
+  write_db $results/5_3_eco.odb
+  extract_routed $results/5_3_eco.spef $corners
+  eco_report "after the FF hold buffers"
+}
