@@ -161,6 +161,19 @@ The RTL builds in about 2 minutes and runs in 2 seconds. A netlist builds in 24 
 and the C++ compile in 48 groups at -O1 the rest) and runs in about 10 minutes (17 us simulated). A
 first build with two groups at -Os was stopped after 40 minutes in one compile of 6 GB.
 
+RTL at commit ef5d9ab
+---------------------
+
+``make switch-test`` on the RTL and bench of commit ef5d9ab (RTL unchanged since ff0afd2, bench since 68692d2), seed 1,
+gave the same figures as the RTL runs above (``build/switch/rtl/switch.log``)::
+
+    SWITCH: switches FULL to LOW 10, LOW to FULL 10, clk_core source changes 20
+    SWITCH: pm_low_req to pm_low_ack at most 11.1 ns rising, 5.6 ns falling, longest clk_core cycle 8.9 ns
+    SWITCH: doorbells 2672, entries rung 3238, read 3238, returned 3238 (6476 beats), delivered 3238
+    SWITCH: entries checked against the reference model 3238, bench errors 0
+    SWITCH: shortest phase clk_core 555 ps, clk_core_north 555 ps, clk_core_south 555 ps
+    SWITCH TEST PASS
+
 What is open
 ------------
 
