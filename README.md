@@ -15,28 +15,26 @@ between them the corridor, where the fabric's registers stand at the east end.
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/index.rst`). The figures of r13b come from
-`make signoff RECORD=1` in a clean clone: r13 built every stage from synthesis with the files of
-commit 11fe311, and r13b reran the new port hold stage (commit 7d7eb10) and the stages after it on
-the same routed layout (`runs/r13.rst`); its sign-off run wrote `runs/signoff.csv`. Rows that r13
-did not measure keep the figures of the run they name. Sign-off figures are extracted, and every
-figure that involves a macro rests on its typical-only model, so those are estimates. `make` at
-commits from d6ad23e on builds run r14's layout instead (long leaf nets split, `runs/r14.rst`): also
-SIGNOFF OPEN with only clocks open (clock-pin slew 67.8 ps on 5 pins, setup +5.0 ps, hold +3.3 ps),
-but its own clock report puts the entry registers 44.1 ps from the clk_core mean against 30.
+Each figure names the run that made it (`runs/index.rst`). The figures of r16 come from
+`make signoff RECORD=1`: r15 built every stage from synthesis in a new checkout with an empty build
+folder (files of commits ef5d9ab and de32b1d, `runs/r15.rst`), and r16 reran the detailed route with
+its ECO, and every stage after it, on r15's global route with the files of commit 962ee09
+(`runs/r16.rst`); its sign-off run wrote `runs/signoff.csv`. `make` at HEAD builds r16's layout.
+Rows that r16 did not measure keep the figures of the run they name. Sign-off figures are extracted,
+and every figure that involves a macro rests on its typical-only model, so those are estimates.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Setup at SS in FULL, 1.111 ns | +19.7 ps | r13b sign-off | met |
+| Setup at SS in FULL, 1.111 ns | +17.2 ps | r16 sign-off | met |
 | Setup in LOW, 2.222 ns | +85.1 ps at SS, met at every corner | r12 sign-off | met |
-| Hold at every corner | +0.6 ps at FF after the port hold stage (r13 without it: -4.0 ps on one clk_core port path) | r13b sign-off | met |
-| Slew 320 ps | no pin over | r12 sign-off (electrical) | met |
-| Skew 80 ps on clk_core, FULL and LOW | 41.7 ps at SS, 29.9 at FF | r13, `flow/clock_report.tcl` on the routed database | met |
-| clk_core insertion 350 ps from the mux, skew 80 ps on clk_fab | insertion 276.4 ps at SS; clk_fab skew 43.3 ps at SS | r13, `flow/clock_report.tcl` | met |
-| Port registers within 30 ps of their clock's mean | clk_core 20.2 ps, clk_fab 25.9 ps at SS | r13, `flow/clock_report.tcl`; r13b sign-off passes port skew | met |
-| Clock-pin slew 60 ps at TT (the command's ASAP7 bar) | 74.0 ps on 8 of 10,550 pins, one leaf of the completion data gate | r13b sign-off | missed |
+| Hold at every corner | +2.3 ps at FF, after the ECO's round at FF alone (r15 without it: -3.2 ps on one scan path) | r16 sign-off | met |
+| Slew 320 ps | no pin over | r16 sign-off (electrical) | met |
+| Skew 80 ps on clk_core, FULL and LOW | 41.7 ps at SS, 29.9 at FF | r16, `flow/clock_report.tcl` on the final database | met |
+| clk_core insertion 350 ps from the mux, skew 80 ps on clk_fab | insertion 276.3 ps at SS; clk_fab skew 44.8 ps at SS | r16, `flow/clock_report.tcl` | met |
+| Port registers within 30 ps of their clock's mean | clk_core 20.3 ps, clk_fab 28.4 ps, pclk 6.7 ps at SS | r16, `flow/clock_report.tcl`; r16 sign-off passes port skew | met |
+| Clock-pin slew 60 ps at TT (the command's ASAP7 bar) | 45.7 ps worst; the ECO split the one leaf net with pins over 55 ps (74.0 ps before) | r16 sign-off | met |
 | Forwarded clocks matched | north and south 12.9 ps apart at SS, within the own report's 30 ps | r12, `flow/clock_report.tcl` | met |
-| Static IR drop 3 % per rail | 2.26 % worst | r12 sign-off | met |
+| Static IR drop 3 % per rail | 2.27 % on VDD, 2.21 % on VSS | r16 sign-off | met |
 | Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload` (r12 sign-off) | met |
 | Doorbell to first read, at most 12 cycles | 12 | bench `latency` (r12 sign-off) | met |
 | Ten switches FULL to LOW and back under traffic, no entry lost or repeated, no clk_core phase under 555 ps | every entry delivered and checked, shortest phase 555 ps | `make switch-test` on the RTL and r5's netlist; gatesim (24 runs) on r5's final netlist | met |
@@ -45,22 +43,23 @@ but its own clock report puts the entry registers 44.1 ps from the clk_core mean
 | Rectangle 1.6:1 at 52 % starting utilization | core 221.184 x 138.24 um, die 222.264 x 139.32 um, 52.1 % from the synthesized cells and macros | r5 | met, frozen |
 | Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r12, `scan-shift` | met |
 | No control output unknown after reset (Icarus) | none on the RTL or the final netlist | r12, `reset-check` | met |
-| Signals on M1 to M7 | routed on M2 to M7, routing check passed | r13b sign-off | met |
-| DRC and LVS | both passed | r13b sign-off | met |
+| Signals on M1 to M7 | routed on M2 to M7, routing check passed | r16 sign-off | met |
+| DRC and LVS | both passed | r16 sign-off | met |
 | RTL matches the netlist (rtl check) | passed without `[[retimed]]`; 20 of 34,876 compare points on random cycles | r12 sign-off | met |
 | Mutants: 85 % of 30, 70 % of 20 in control | 100 % and 100 % in control | r12 sign-off | met |
 | Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | signoff coverage, d03e7c8; passed again in r12's run | met, in CI |
 
 ## What is closed and what is open
 
-**Not signed off.** Run r13b (files of commit 7d7eb10 on r13's layout, `runs/r13.rst`) ends
-SIGNOFF OPEN: 26 checks passed, and only clocks is open, on clock-pin slew (74.0 ps at TT against 60
-on 8 registers of one completion data leaf net that spans 72.7 um). Setup (+19.7 ps at SS), hold
-(+0.6 ps at FF), slew, routing, DRC, LVS, IR drop and the function checks pass, and the routed tree
-meets skew, insertion and the port registers' 30 ps. The tree stage now splits leaf nets over 45 um
-(commit d6ad23e); in run r14 that cut the slew misses to 5 pins at 67.8 ps, but moved the entry
-registers 44.1 ps from the clk_core mean, so the clocks row stays open either way.
-`signoff/pending` lists clocks with r13b's figures.
+**Signed off.** Run r16 (files of commit 962ee09 on r15's global route,
+`runs/r16.rst`) ends `SIGNOFF PASS sqf: 28 passed` in FULL, LOW and SHIFT on one layout, and every own
+check passes: setup +17.2 ps at SS, hold +2.3 ps at FF, no clock pin over 60 ps at
+TT, and the routed tree meets skew, insertion and the port registers' 30 ps. `signoff/pending` is
+empty. Two changes since r13b closed the last misses: the ECO splits each leaf net whose routed clock
+pins exceed 55 ps at TT, read in a TT session of its own, and routes and extracts the split before
+its repairs (r15); and after its route it times the result at FF alone in each mode and buffers each
+endpoint under 2 ps (r16). r16 was not a run from a clean checkout: release 1.0, the hand-off views
+of this layout and the switch test on its netlist are still to be made (issue 11).
 
 Runs r6 to r11 stopped in or before global routing (`runs/r6.rst`, `runs/r7.rst`, `runs/r8.rst`).
 Their overflow stood at the edges of the fabric fences, while the hold stage spent about 12,000
@@ -106,20 +105,17 @@ views. Since r5 these have landed:
   the count by unit (run r7). The first estimate of 50,000 was made before the RTL, and the arbiter takes 29,386
   cells for its sixteen loaded flag rows, sixteen search units and four update queues.
 
-Open (`signoff/pending` gives r13b's figures):
+Open:
 
-- **Clock-pin slew.** In r13b, 8 registers of the completion data gate's leaf net
-  `clknet_leaf_1_u_completion/data_clk`, which spans 72.7 um, see 66.8 to 74.0 ps of slew at TT
-  against the command's 60 ps; its BUFx12f driver's own slew is 24.9 ps, so the wire sets it. Commit
-  d6ad23e splits every leaf net over 45 um in the tree stage; in r14 the completion leaf left the
-  list, 5 entry registers stayed at up to 67.8 ps, and the entry registers came out 44.1 ps early.
-- **Hold, setup and slew** are met in r13b. The ECO repairs slew, setup at SS and hold at FF on the
-  extracted wires in the detailed route's session and routes only the changed nets (22 minutes in
-  r13); the port hold stage then repairs the clk_core port paths at FF alone by threshold voltage
-  swaps, which the ECO cannot do with both corners loaded (`runs/r13.rst`).
-- **Clock tree** skew, insertion and port registers are met after routing in r13 (table in
-  `runs/r13.rst`). A clock change after routing is not in the flow: `insert_buffer` on an extracted
-  trunk net dropped its parasitics in a trial, so such a change needs a new extraction to be judged.
+- **Release 1.0** needs `make signoff` from a clean checkout with SIGNOFF PASS, then
+  `signoff run signoff/sqf.toml --release`, the hand-off views of that layout (`make handoff`), and
+  the switch test on its netlist. None of these has run on r16's layout; `doc/integration.rst`
+  still gives r5's figures.
+- **Hold and the two-corner ECO session.** With SS and FF loaded together, the ECO read +5.1 ps of
+  hold where FF alone read -3.2 ps (r15); the ECO's last round at FF alone now catches that, but why
+  the two sessions differ by 8 ps on a path between two clk_core registers was not traced.
+- **Clock tree** skew, insertion and port registers are met after routing (r16's clock report). The
+  one clock change after routing, the ECO's leaf split, is judged on a new extraction.
 - **Fabric placement.** The fabric's registers are not fenced since commit d07b5d0, and r12 places
   stage A beside stage B at the east end, where the plan puts it at the west pins. r12b shows the
   fenced placement routing globally too, with the new hold stage.
@@ -134,7 +130,6 @@ Open (`signoff/pending` gives r13b's figures):
 - **CI time.** `make ci` runs its signoff and flow parts side by side. A whole `.ci/run` on a clean
   clone of commit 8e21859 with an empty HOME passed in 40.7 minutes (2,443 s; cce2c69 took 45),
   against the 20-minute aim; global placement and the early run are the chain (`runs/ci-time.rst`).
-- The hand-off views and the switch test have not been made from a signed-off layout, since none exists.
 
 ## Using the repository
 
@@ -151,7 +146,7 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 | `make timing` | Placed timing in FULL and LOW at the slow corner. |
 | `make model` | The two Murphi models (not in CI). |
 | `make cts`, `make route`, `make final` | Clock trees with hold repair, global and detailed routing with the ECO in the same session (`make eco` names its database), fill, the final netlist and the GDS (`build/flow/results/final.*`). With `ECO=0` the final views come from the detailed route. |
-| `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/sqf.toml` (ten jobs) beside the own checks with their bad cases (summary in `build/checks/summary.txt`). `RECORD=1` adds `--record`, which rewrites `runs/signoff.csv`. r5 took 3 h 51 min from the floorplan on, its detailed route about two hours and up to 30 GB, so nothing else may run beside it. |
+| `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/sqf.toml` (ten jobs) beside the own checks with their bad cases (summary in `build/checks/summary.txt`). `RECORD=1` adds `--record`, which rewrites `runs/signoff.csv`. r15 took 2 h 13 min from synthesis to the GDS and its sign-off about 25 minutes; its detailed route took 46 minutes and the route's session up to 38 GB, so nothing else may run beside it. A stage's inputs must not change while it runs (`runs/r15.rst`). |
 | `make clock-report`, `make scan-shift`, `make reset-check`, `make check-final` | The own checks one at a time, on `CLOCK_DB` (by default the clock-tree database) or `DB` (by default the final database). `make signoff` runs them on the final database. |
 | `make bank-stress` | The arbiter bank's update queue at the event rate bound for 1.2 million cycles. |
 | `make switch-test` | Ten switches FULL to LOW and back under traffic, on the RTL or on `NETLIST=`. |
