@@ -15,6 +15,7 @@ OPEN with only clock-pin slew open. :doc:`r14` splits the long leaf nets: slew i
 at 67.8 ps, but the entry registers move 44.1 ps from the clk_core mean.
 :doc:`r15` builds r13's tree again and mends the clock-pin slew in the ECO, after routing; hold then
 misses by 3.2 ps at FF. :doc:`r16` adds an ECO round at FF alone and ends SIGNOFF PASS.
+:doc:`handoff-r16` records the hand-off views of r16.
 :doc:`arbiter-setup` traces the arbiter's setup path to its placement.
 
 :doc:`repair-time` covers the change that took design repair from 503 s to 35 s, :doc:`eco-trials`

@@ -108,9 +108,10 @@ views. Since r5 these have landed:
 Open:
 
 - **Release 1.0** needs `make signoff` from a clean checkout with SIGNOFF PASS, then
-  `signoff run signoff/sqf.toml --release`, the hand-off views of that layout (`make handoff`), and
-  the switch test on its netlist. None of these has run on r16's layout; `doc/integration.rst`
-  still gives r5's figures.
+  `signoff run signoff/sqf.toml --release` and the switch test on the released netlist. `make
+  handoff` has run on r16's layout, and its abstract reads back and routes in the test floorplan
+  (`runs/handoff-r16.rst`); the switch test has not run on r16's netlist, and
+  `doc/integration.rst` still gives r5's figures.
 - **Hold and the two-corner ECO session.** With SS and FF loaded together, the ECO read +5.1 ps of
   hold where FF alone read -3.2 ps (r15); the ECO's last round at FF alone now catches that, but why
   the two sessions differ by 8 ps on a path between two clk_core registers was not traced.
