@@ -214,7 +214,7 @@ ci:
 	@echo "ci: signoff part in build/ci-signoff.log, flow part below"
 	@status=0; \
 	$(MAKE) --no-print-directory ci-signoff NUM_CORES=$(CI_SIGNOFF_JOBS) > build/ci-signoff.log 2>&1 & signoff=$$!; \
-	if $(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) --output-sync=target ci-flow ci-check-bad-case \
+	if $(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) --output-sync=target ci-flow ci-check-bad-case doc-figures-bad-case \
 	    NUM_CORES=$(CI_FLOW_THREADS) EARLY_JOBS=$(CI_EARLY_JOBS); then \
 	  echo "ci: flow part passed"; \
 	else \
@@ -302,3 +302,4 @@ include flow/clocks.mk
 include flow/handoff.mk
 include tests/sims.mk
 include tests/switch.mk
+include doc/figures.mk
