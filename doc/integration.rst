@@ -7,8 +7,9 @@ north edge, the command processor, the completion engine, APB and test on the so
 buffer fabric's bus from west to east through the corridor. These notes tell you what the chip around
 it must provide and what you get from ``make handoff``. The ports themselves are in :doc:`interface`.
 
-Figures below come from run r5 (routed and extracted, without the ECO), unless a line names another
-run.
+The tables under ``.. include::`` are written by ``doc/figures.py`` (``make doc-figures``) from the
+hand-off views and the sign-off report of the release run, r17, and each names its run and commit in
+its first line. Figures in the text name the run that made them.
 
 Hand-off views
 --------------
@@ -75,233 +76,13 @@ edges and 5 fF on every output (``make handoff-ports``, which writes ``ports_ful
 hold are slacks in ps against the port's clock with no outside delay, and the output column is the
 latest arrival at the pin, clock latency included.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 10 6 11 11 11 11 10 10
+.. include:: generated/ports_full.rst
 
-   * - Port
-     - Clock
-     - Dir
-     - Setup, block
-     - Setup, model
-     - Hold, block
-     - Hold, model
-     - Output, block
-     - Output, model
-   * - ``db_valid``
-     - clk_a
-     - in
-     - 1365.5
-     - 1398.7
-     - -430.2
-     - -395.9
-     -
-     -
-   * - ``db_qid[0]``
-     - clk_a
-     - in
-     - 1383.9
-     - 1416.3
-     - -433.8
-     - -400.4
-     -
-     -
-   * - ``db_ready``
-     - clk_a
-     - out
-     - 337.3
-     - 359.4
-     - 624.2
-     - 698.4
-     - 740.7
-     - 718.6
-   * - ``rd_ready``
-     - clk_a
-     - in
-     - 1138.6
-     - 1183.4
-     - -444.0
-     - -410.4
-     -
-     -
-   * - ``rd_valid``
-     - clk_a
-     - out
-     - 305.5
-     - 328.3
-     - 662.4
-     - 738.8
-     - 772.5
-     - 749.7
-   * - ``rd_addr[20]``
-     - clk_a
-     - out
-     - 365.3
-     - 385.3
-     - 601.3
-     - 676.9
-     - 712.7
-     - 692.7
-   * - ``cpl_valid``
-     - clk_a
-     - in
-     - 1392.1
-     - 1423.4
-     - -449.3
-     - -417.0
-     -
-     -
-   * - ``cpl_data[100]``
-     - clk_a
-     - in
-     - 1361.8
-     - 1404.3
-     - -439.0
-     - -395.3
-     -
-     -
-   * - ``ent_ready``
-     - clk_a
-     - in
-     - 1106.0
-     - 1136.4
-     - -475.6
-     - -443.9
-     -
-     -
-   * - ``ent_valid``
-     - clk_a
-     - out
-     - 258.0
-     - 284.3
-     - 684.5
-     - 764.8
-     - 820.0
-     - 793.7
-   * - ``ent_data[310]``
-     - clk_a
-     - out
-     - 253.7
-     - 279.4
-     - 697.1
-     - 782.2
-     - 824.3
-     - 798.6
-   * - ``hd_valid``
-     - clk_a
-     - out
-     - 363.7
-     - 384.6
-     - 602.9
-     - 675.9
-     - 714.3
-     - 693.4
-   * - ``hd_head[3]``
-     - clk_a
-     - out
-     - 352.7
-     - 374.3
-     - 610.3
-     - 684.1
-     - 725.3
-     - 703.7
-   * - ``apb_psel``
-     - pclk
-     - in
-     - 9678.0
-     - 9699.1
-     - -48.6
-     - -40.3
-     -
-     -
-   * - ``apb_pwdata[5]``
-     - pclk
-     - in
-     - 9891.4
-     - 9902.0
-     - -16.1
-     - -5.6
-     -
-     -
-   * - ``apb_prdata[5]``
-     - pclk
-     - out
-     - 9620.2
-     - 9622.1
-     - 283.0
-     - 326.4
-     - 346.8
-     - 344.9
-   * - ``apb_pready``
-     - pclk
-     - out
-     - 9629.0
-     - 9632.3
-     - 270.2
-     - 316.4
-     - 338.0
-     - 334.7
-   * - ``fab_in_data[0]``
-     - clk_fab
-     - in
-     - 871.1
-     - 889.0
-     - -39.3
-     - -21.8
-     -
-     -
-   * - ``fab_in_ctl[39]``
-     - clk_fab
-     - in
-     - 951.5
-     - 970.7
-     - -70.4
-     - -51.0
-     -
-     -
-   * - ``fab_out_data[0]``
-     - clk_fab
-     - out
-     - 625.5
-     - 628.3
-     - 277.9
-     - 326.0
-     - 344.5
-     - 341.7
-   * - ``fab_out_ctl[39]``
-     - clk_fab
-     - out
-     - 635.7
-     - 638.0
-     - 270.1
-     - 316.3
-     - 334.3
-     - 332.0
-   * - ``clk_core_north``
-     - clk_a
-     - out
-     - 69.5
-     - 79.0
-     - 372.0
-     - 6.0
-     - 1008.5
-     - 999.0
-   * - ``clk_core_south``
-     - clk_a
-     - out
-     - 63.1
-     - 73.0
-     - 377.6
-     - 6.0
-     - 1014.9
-     - 1005.0
-
-The model is optimistic against the block, by at most 45 ps for setup and 26 ps for the
-clock-to-output. Its hold figures are further off: by 8 to 44 ps at the inputs and 43 to 85 ps at the
-outputs at SS, and by 5 to 27 ps and 23 to 49 ps at FF (``ports_full_ff.txt``, made the same way). The
-model has a single delay for each arc, which is most likely why: it cannot carry both the early and
-the late 5 % derate of the constraints. Time hold at the chip level with the FF model and keep that
-margin. The forwarded clocks' hold figures in the model come from falling-edge arcs of clk_a and are
+The sentence under the table gives how far the model is from the block, at SS and, from
+``ports_full_ff.txt`` made the same way, at FF. The model is optimistic throughout, for hold the most.
+It has a single delay for each arc, which is the likely reason, not a traced one: it cannot carry both
+the early and the late 5 % derate of the constraints. Time hold at the chip level with the FF model
+and keep the FF margin that the sentence gives. The forwarded clocks' hold figures in the model come from falling-edge arcs of clk_a and are
 not usable. Time the neighbours against generated clocks, as above.
 
 Pin map
@@ -310,115 +91,7 @@ Pin map
 Positions are measured along the edge from the block's south-west corner. Pins stand two tracks apart
 and are 0.2 um deep.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 26 10 16 36
-
-   * - Edge
-     - Ports
-     - Pins
-     - Layers
-     - Position (um)
-   * - north
-     - ``db_*``
-     - 28
-     - M5 and M7
-     - 43.45 to 45.20
-   * - north
-     - ``rd_*``
-     - 65
-     - M5 and M7
-     - 97.40 to 101.15
-   * - north
-     - ``clk_a``
-     - 1
-     - M5
-     - 110.94
-   * - north
-     - ``clk_b``
-     - 1
-     - M5
-     - 111.04
-   * - north
-     - ``clk_fab``
-     - 1
-     - M5
-     - 111.13
-   * - north
-     - ``clk_core_north``
-     - 1
-     - M5
-     - 111.23
-   * - north
-     - ``cpl_*``
-     - 267
-     - M5 and M7
-     - 156.54 to 175.93
-   * - south
-     - ``rst_*``
-     - 3
-     - M5 and M7
-     - 16.66 to 16.76
-   * - south
-     - ``pm_*``
-     - 2
-     - M5 and M7
-     - 16.78 to 16.86
-   * - south
-     - ``test_mode``
-     - 1
-     - M7
-     - 16.91
-   * - south
-     - ``scan_en``
-     - 1
-     - M7
-     - 17.04
-   * - south
-     - ``scan_in[12:0]``
-     - 13
-     - M5 and M7
-     - 17.17 to 17.94
-   * - south
-     - ``scan_out[12:0]``
-     - 13
-     - M5 and M7
-     - 18.01 to 18.68
-   * - south
-     - ``apb_*``
-     - 81
-     - M5 and M7
-     - 42.01 to 47.68
-   * - south
-     - ``hd_*``
-     - 27
-     - M5 and M7
-     - 105.23 to 107.15
-   * - south
-     - ``pclk``
-     - 1
-     - M5
-     - 111.04
-   * - south
-     - ``clk_core_south``
-     - 1
-     - M5
-     - 111.13
-   * - south
-     - ``ent_*``
-     - 524
-     - M5 and M7
-     - 110.94 to 147.13
-   * - west
-     - ``fab_in_*``
-     - 552
-     - M4 and M6
-     - 54.54 to 84.75
-   * - east
-     - ``fab_out_*``
-     - 552
-     - M4 and M6
-     - 54.54 to 84.75
+.. include:: generated/pins.rst
 
 Clocks
 ------
@@ -467,41 +140,17 @@ The table gives both terms for FULL, from the same sessions as the port table. T
 is that of the clk_core register nearest the mean arrival of all clk_core registers, which the
 constraints take as the reference for the port budgets. Arrivals are the late ones, from the clk_a pin.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Arrival from clk_a (ps)
-     - SS
-     - FF
-     - Source
-   * - clk_core register mean
-     - 564.0
-     - 342.9
-     - ``ports_full_*.txt``
-   * - ``clk_core_north``
-     - 432.2
-     - 257.2
-     - ``ports_full_*.txt``
-   * - ``clk_core_south``
-     - 438.4
-     - 262.9
-     - ``ports_full_*.txt``
-   * - insertion the north neighbour adds
-     - 131.8
-     - 85.7
-     -
-   * - insertion the south neighbour adds
-     - 125.6
-     - 80.0
-     -
+.. include:: generated/forwarded.rst
 
 In LOW the same tree carries clk_b, so the insertion is the same. The project's own clock report
-(``make clock-report``), which takes the midpoint of early and late arrival and the mean over all
-clk_core registers, puts the forwarded clocks 85.2 ps ahead of the registers at SS and 56.0 ps at FF
-on the same layout. The midpoints account for about 6 ps of the difference from the table, and the
-rest is not explained yet. Until it is, plan the neighbours' insertion on the table above, which is
-what the port budgets of the hand-off SDC are measured against.
+(``make clock-report`` on r17's final database, ``runs/excerpts/r17_clock_report.txt``), which takes
+the midpoint of early and late arrival and the mean over all clk_core registers, puts
+``clk_core_north`` 140.8 ps and ``clk_core_south`` 125.9 ps ahead of the registers at SS, and 94.1 and
+84.3 ps at FF. That is 12.6 and 11.9 ps less than the table at SS and 5.0 and 4.6 ps less at FF. The
+two differ in the arrival that they take (midpoint against late) and in the reference (the mean
+against the register nearest it); which of the two makes the difference was not traced. Plan the
+neighbours' insertion on the table above, which is what the port budgets of the hand-off SDC are
+measured against.
 
 Port budgets
 ------------
@@ -591,10 +240,11 @@ Both legs stay low together for at least three periods of the new source, so no 
 shorter than 555 ps, and the neighbours on the forwarded clocks only pause. Traffic needs no drain
 before a switch. ``pm_low_ack`` is low at every other time, including while ``test_mode`` is high.
 
-In the switch test on the RTL and on r5's netlist (``make switch-test``, see runs/switch-test.rst),
-``pm_low_ack`` rose at most 11.1 ns after ``pm_low_req`` rose and fell at most 6.7 ns after it fell,
-and the longest clk_core cycle, which holds the pause of a switch, was 8.9 ns. The shortest phase of
-clk_core and of both forwarded clocks was 555 ps. These times depend on where the request falls against
+In the switch test on the released netlist (run r17, ``make switch-test``, see
+runs/switch-test.rst), ``pm_low_ack`` rose at most 12.2 ns after ``pm_low_req`` rose and fell at most
+5.6 ns after it fell, and the longest clk_core cycle, which holds the pause of a switch, was 8.9 ns
+(on the RTL of ef5d9ab: 11.1, 5.6 and 8.9 ns). The shortest phase of clk_core and of both forwarded
+clocks was 555 ps. These times depend on where the request falls against
 the two clocks, so the power manager must wait for the acknowledge rather than for a fixed time.
 
 Power-up and reset
@@ -627,17 +277,19 @@ south edges. The block's grid runs from M1 and M2 followpins through M5, M6 and 
 M9 mesh. The chip's grid must connect to the M9 pins. M9 is free between them.
 
 The static drop limit is 3 % of the supply on each rail, shared between the block and the chip,
-because the two drops add. The block's own grid, from its M9 pins down to the cells, drops 2.27 % on
-VDD and 2.20 % on VSS in r5's sign-off run (0.70 V at TT, ideal supplies at the pins, 1.5 mW in each
-256-word macro and 1.0 mW in each smaller one). The block therefore takes 2.3 % of the limit, and
-the chip's grid must deliver VDD and VSS to the block's M9 pins within 0.7 % (4.9 mV).
+because the two drops add. The table gives the block's own drop, from its M9 pins down to the cells,
+in the release run's sign-off (0.70 V at TT, ideal supplies at the pins, 1.5 mW in each 256-word
+macro and 1.0 mW in each smaller one), and what is left to the chip's grid between its bumps and the
+block's M9 pins.
+
+.. include:: generated/signoff.rst
 
 Power
 -----
 
 At the sustained workload (one entry every two cycles at a 120-cycle read latency, 48 queues, FULL)
-the block draws 124.1 mW at TT in r5's sign-off run, from the activity of that bench run and the
-routed layout's extracted parasitics. The figure is an estimate: the activity comes from a run
+the block draws the power in the second table above at TT, in the release run's sign-off, from the
+activity of that bench run and the routed layout's extracted parasitics. The figure is an estimate: the activity comes from a run
 without cell delays, so glitch power is left out, and the SRAM macros' power is only what their
 Liberty and the stated macro power give.
 
@@ -648,38 +300,7 @@ Every flip-flop is a scan flip-flop, on one of 13 chains, each within one clock 
 ``scan_in`` and ``scan_out`` pins are on the south edge, and each ``scan_out`` is the last flip-flop's
 output ANDed with ``scan_en``, so it is low in functional mode. ``sqf_scan.def`` gives the order.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 18 18 50
-
-   * - Chains
-     - Flip-flops
-     - Clock
-     - scan_out against scan_in
-   * - 0 to 6
-     - 1,151 each
-     - clk_core
-     - inverted
-   * - 7
-     - 1,152
-     - clk_core
-     - same polarity
-   * - 8, 9
-     - 554, 552
-     - clk_fab
-     - same polarity
-   * - 10
-     - 209
-     - pclk
-     - inverted
-   * - 11
-     - 12
-     - clk_a (leg A of the mux)
-     - same polarity
-   * - 12
-     - 14
-     - clk_b (leg B of the mux)
-     - same polarity
+.. include:: generated/chains.rst
 
 To shift, the tester:
 
