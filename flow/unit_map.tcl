@@ -1,8 +1,8 @@
 # Cell and macro outlines of a database by unit, for flow/unit_map.py
 #
-# Writes the die box, then one line for each instance but taps: the first level of its name ("other"
-# for cells at the top level, which are clock tree, port, hold and repair buffers), whether it is a
-# macro, and its box in um.
+# Writes the die box, then one line for each instance but taps, fillers and decaps: the first level
+# of its name ("other" for cells at the top level, which are clock tree, port, hold and repair
+# buffers), whether it is a macro, and its box in um.
 
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
@@ -13,9 +13,12 @@ puts $out "die [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
-  set slash [string first / $name]
-  set unit [expr {$slash > 0 ? [string range $name 0 [expr {$slash - 1}]] : "other"}]
-  if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} continue
+  # The unit is the name up to its first hierarchy divider; a divider escaped as "\/" belongs to a
+  # top-level name, as in the clock tree's buffers of a routed database.
+  if {![regexp {^((?:[^/\\]|\\.)+)/} $name -> unit]} {
+    set unit other
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   set box [$inst getBBox]
   puts $out [format "%s %d %.3f %.3f %.3f %.3f" $unit [$master isBlock] \
     [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
