@@ -1,5 +1,5 @@
-Switch test on the RTL and on r5's netlists
-===========================================
+Switch test on the RTL, r5's netlists and the released netlist
+==============================================================
 
 The acceptance test switches clk_core from FULL to LOW and back ten times under sustained traffic. It
 must lose or repeat no entry, and no phase of clk_core may be shorter than 555 ps. ``make switch-test``
@@ -174,14 +174,39 @@ gave the same figures as the RTL runs above (``build/switch/rtl/switch.log``)::
     SWITCH: shortest phase clk_core 555 ps, clk_core_north 555 ps, clk_core_south 555 ps
     SWITCH TEST PASS
 
+Released netlist, r17
+---------------------
+
+``make switch-test NETLIST=build/handoff/sqf.v SWITCH_NAME=release`` on the netlist that ``make
+handoff`` wrote from r17's final database (the released layout, runs/r17.rst), seed 1, with
+``test_mode`` and ``scan_en`` low. The netlist carries the ECO's changes: the split clock leaf
+(``split_*``) and the twelve hold buffers of its round at FF alone (``hold_ff_*``) are in it. It was
+built from the RTL of ef5d9ab and run with the bench of d6a9c59 (``build/switch/release/switch.log``)::
+
+    clock source changes 20, shortest gap 8177 ps
+    entries 3313, reads 2430, head reports 2430, doorbells 2707, beats 6626, tags in flight at most 54
+    BENCH PASS
+    SWITCH: test switch, netlist yes
+    SWITCH: switches FULL to LOW 10, LOW to FULL 10, clk_core source changes 20
+    SWITCH: pm_low_req to pm_low_ack at most 12.2 ns rising, 5.6 ns falling, longest clk_core cycle 8.9 ns
+    SWITCH: doorbells 2707, entries rung 3313, read 3313, returned 3313 (6626 beats), delivered 3313
+    SWITCH: entries checked against the reference model 3313, bench errors 0
+    SWITCH: shortest phase clk_core 555 ps, clk_core_north 555 ps, clk_core_south 555 ps
+    SWITCH TEST PASS
+
+Ten switches each way, 3,313 entries rung, read, returned and delivered, all 3,313 checked by the
+reference model with no error, and no phase of clk_core or of the forwarded clocks under 555 ps. The
+build took 360 s in Verilator (6.55 GB, of which its conversion took 110 s) and the run about two
+minutes. This build was much faster than the 24 to 30 minutes that the section above gives for r5's
+netlists, with the same Verilator command; why was not looked into.
+
 What is open
 ------------
 
 * The ECO run's acknowledge delay and longest cycle were not measured: its wrapper waited on
   ``pm_low_req`` through a hierarchical reference, which Verilator did not wake at the request's
-  changes, so it printed times counted from the start of the run. The wrapper now waits on a wire, as in the other runs. The pass criteria do not use them.
+  changes, so it printed times counted from the start of the run. The wrapper now waits on a wire,
+  as in the other runs. The pass criteria do not use them.
 * The netlists simulate without delays, so the phase figures check the mux's sequencing, not pulse
   widths on silicon. Pulse widths and the clock paths are timed by sign-off.
 * One seed per run.
-* The release run's netlist, from the RTL of 477f3a0 or later, has not been run. After ``make handoff``
-  on its database, run ``make switch-test NETLIST=build/handoff/sqf.v SWITCH_NAME=release``.
