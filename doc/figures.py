@@ -114,7 +114,8 @@ def write_ports(args, out):
             raise FigureError("no rows for a spread")
         return min(values), max(values)
 
-    lines = [header(args.run, args.commit, ["ports_full_ss.txt", "ports_full_ff.txt"])]
+    sources = [os.path.join(args.handoff, f"ports_full_{corner}.txt") for corner in ("ss", "ff")]
+    lines = [header(args.run, args.commit, sources)]
     lines.append(list_table([20, 10, 6, 11, 11, 11, 11, 10, 10], head, table))
     figures = {
         "setup_ss": spread(ss_rows, 0, 1, ("in", "out"), 1),
@@ -145,7 +146,7 @@ def write_ports(args, out):
             ["insertion the south neighbour adds", f"{ss_mean - ss_forward[1]:.1f}",
              f"{ff_mean - ff_forward[1]:.1f}"]]
     with open(os.path.join(out, "forwarded.rst"), "w") as handle:
-        handle.write(header(args.run, args.commit, ["ports_full_ss.txt", "ports_full_ff.txt"]))
+        handle.write(header(args.run, args.commit, sources))
         handle.write(list_table([40, 30, 30], ["Arrival from clk_a (ps)", "SS", "FF"], rows))
 
 
@@ -218,7 +219,7 @@ def write_pins(args, out):
         rows.append([edge, group, entry["count"], " and ".join(layers), span])
     total = sum(entry["count"] for entry in groups.values())
     with open(os.path.join(out, "pins.rst"), "w") as handle:
-        handle.write(header(args.run, args.commit, ["sqf.lef"]))
+        handle.write(header(args.run, args.commit, [os.path.join(args.handoff, "sqf.lef")]))
         handle.write(list_table([12, 26, 10, 16, 36],
                                 ["Edge", "Ports", "Pins", "Layers", "Position (um)"], rows))
         supply_text = "; ".join(f"{name}: {count} shapes on {', '.join(sorted(layers))}"
@@ -249,7 +250,7 @@ def write_chains(args, out):
         raise FigureError(f"sqf_scan.def declares {declared[1]} chains and describes {len(chains)}")
     flops = sum(int(row[1].replace(",", "")) for row in chains)
     with open(os.path.join(out, "chains.rst"), "w") as handle:
-        handle.write(header(args.run, args.commit, ["sqf_scan.def"]))
+        handle.write(header(args.run, args.commit, [os.path.join(args.handoff, "sqf_scan.def")]))
         handle.write(list_table([14, 18, 18, 50],
                                 ["Chain", "Flip-flops", "Clock", "scan_out against scan_in"], chains))
         handle.write(f"\n{flops:,} flip-flops on {len(chains)} chains.\n")
@@ -288,7 +289,7 @@ def write_signoff(args, out):
         ("Flip-flops", "sequential_power_mw"), ("Logic", "combinational_power_mw"),
         ("Leakage (included above)", "leakage_power_mw"))]
     with open(os.path.join(out, "signoff.rst"), "w") as handle:
-        handle.write(header(args.run, args.commit, [os.path.basename(args.report)]))
+        handle.write(header(args.run, args.commit, [args.report]))
         handle.write(f"Verdict of the run: {report['verdict']}"
                      f"{' (release bars)' if report.get('release') else ''}.\n\n")
         handle.write(list_table([20, 25, 25, 30], ["Rail", "Static drop", "At 0.7 V", "Limit"], rows))

@@ -15,7 +15,9 @@ OPEN with only clock-pin slew open. :doc:`r14` splits the long leaf nets: slew i
 at 67.8 ps, but the entry registers move 44.1 ps from the clk_core mean.
 :doc:`r15` builds r13's tree again and mends the clock-pin slew in the ECO, after routing; hold then
 misses by 3.2 ps at FF. :doc:`r16` adds an ECO round at FF alone and ends SIGNOFF PASS.
-:doc:`handoff-r16` records the hand-off views of r16.
+:doc:`handoff-r16` records the hand-off views of r16. :doc:`r17` is release 1.0: ``make signoff``
+from a clean checkout, every stage from synthesis, SIGNOFF PASS with r16's figures, and the release
+run, the hand-off views and the switch test on its netlist.
 :doc:`arbiter-setup` traces the arbiter's setup path to its placement.
 
 :doc:`repair-time` covers the change that took design repair from 503 s to 35 s, :doc:`eco-trials`
@@ -23,7 +25,8 @@ the trials of the ECO stage, and :doc:`cts-trials` those of the leaf cluster siz
 :doc:`builds-by-content` shows that a new clone beside a kept build folder reruns no stage, that a
 changed script reruns its stage and those after it, and that a killed stage leaves no stamp.
 :doc:`ci-time` times ``make ci`` with its signoff and flow parts side by side on a clean clone.
-:doc:`switch-test` records ``make switch-test`` on the RTL and on r5's netlists, and its bad case.
+:doc:`switch-test` records ``make switch-test`` on the RTL, on r5's netlists and on r17's released
+netlist, and its bad case.
 
 Figures are at the slow corner (SS, 0.63 V, 100 C) with placement parasitics estimated by OpenROAD,
 5 % OCV derates, 10 % on the typical-only macros and the specification's uncertainty. The macros

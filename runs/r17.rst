@@ -88,8 +88,20 @@ on VDD and 2.21 % on VSS, power 126.7 mW at TT, 757,120 um of wire, 10,515 um² 
 Release
 -------
 
-``signoff run signoff/sqf.toml --release`` on the same build folder, with its own ``--out``, is
-recorded in the section below once it has run.
+``signoff run signoff/sqf.toml -j 10 --release --out build/signoff-release`` on the same build folder
+ran from 03:05 to 03:33 (``runs/excerpts/r17_release.txt``)::
+
+   PASS  mutants      2 of 2 items passed
+           note: survivor 103 (control): rtl/sqf_arbiter_bank.sv:320: u_arbiter.g_bank[2].u_bank.pending_first stuck at 1
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS sqf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals that of the run before, but one: at the release bars only the design's own bench
+counts, so the mutants in control read 95 % (19 of 20, bar 70 %) instead of 100 %. The survivor is
+mutant 103 (102 before commit ff0afd2), ``pending_first`` of bank 2 stuck at 1, which the
+``flag_flood`` run catches; that run is an ``[[extra_bench]]`` because design.json holds the twelve runs that the command allows, so
+it does not count at a release (``doc/verification.rst``). The record check compared the run with
+``runs/signoff.csv`` and passed.
 
 Hand-off
 --------
