@@ -318,3 +318,15 @@ Commit 8e21859
 A whole ``.ci/run`` on a clean clone of commit 8e21859 (fabric without fences), run as
 ``env -i HOME=$(mktemp -d) PATH=$PATH FLOW_HOME=/opt/orfs/flow bash .ci/run`` from 22:12 on
 2026-12-21 with nothing else running, passed in 2,443 s (``ci: make ci took 40 min``, ``ci: passed``).
+
+Commit f434b4a (release 1.0)
+----------------------------
+
+A whole ``.ci/run`` on a clean clone of commit f434b4a, run as ``env -i PATH=$PATH
+HOME=/var/cache/ci-home-empty FLOW_HOME=$FLOW_HOME PDK_ROOT=$PDK_ROOT PYTHON_EXE=$PYTHON_EXE bash
+.ci/run`` with an empty HOME from 03:43 on 2026-12-23, with nothing else running, passed in 1,397 s
+(``ci: make ci took 23 min``, ``ci: flow part passed``, ``ci: signoff part passed``, ``ci:
+passed``). Both early and signoff parts ended SIGNOFF PARTIAL, as they must with ``--only`` and
+``--early``; lock was N/A, since a clone in another folder has no locked file beside it. The
+floorplan check's bad case printed its seven FAIL lines and the run passed it; ``doc/figures.py``
+stopped on its bad case. The aim of 20 minutes is missed by about 3 minutes.

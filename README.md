@@ -80,7 +80,8 @@ Open at the release, none of them a sign-off failure:
 - SRAM timing is typical only, so every figure that rests on a macro is an estimate, and the switch
   test and gate simulations run without delays.
 - The rtl check leaves 20 of 34,876 compare points on random cycles.
-- CI takes longer than its 20-minute aim (below).
+- CI takes 23.3 minutes on a clean clone of f434b4a with an empty HOME (1,397 s, `runs/ci-time.rst`),
+  against its 20-minute aim. This commit differs from f434b4a only in the README and that record.
 
 ## What is closed and what is open
 
@@ -162,7 +163,7 @@ Open:
   and catches 102, is an `[[extra_bench]]` run, which does not count at a release
   (`doc/verification.rst`).
 - **CI time.** `make ci` runs its signoff and flow parts side by side. A whole `.ci/run` on a clean
-  clone of commit 8e21859 with an empty HOME passed in 40.7 minutes (2,443 s; cce2c69 took 45),
+  clone of commit f434b4a (the release record) with an empty HOME passed in 23.3 minutes (1,397 s),
   against the 20-minute aim; global placement and the early run are the chain (`runs/ci-time.rst`).
 
 ## Using the repository
