@@ -78,7 +78,7 @@ place: $(RESULTS)/4_place.odb
 # Every stage reads flow/load.tcl and the FULL constraints.
 LOAD := flow/load.tcl constraints/full.sdc
 
-$(RESULTS)/2_floorplan.odb: $(call stage,2_floorplan,$(RESULTS)/2_floorplan.odb,flow/floorplan.tcl $(LOAD) $(RESULTS)/1_synth.v)
+$(RESULTS)/2_floorplan.odb: $(call stage,2_floorplan,$(RESULTS)/2_floorplan.odb,flow/floorplan.tcl flow/spares.tcl $(LOAD) $(RESULTS)/1_synth.v)
 	$(call stage_begin,2_floorplan)
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl

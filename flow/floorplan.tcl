@@ -366,6 +366,9 @@ if {[llength $unplaced]} {
   error "ports without a pin: $unplaced"
 }
 
+# spare cells
+source flow/spares.tcl
+
 # check the grid and save
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

@@ -21,6 +21,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set region [$inst getRegion]
   set group [$inst getGroup]
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -33,6 +36,13 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_enable
+
+  # Keep a placed flip-flop where it stands, since the rough placement below would move it.
+  if {$status ni {NONE UNPLACED}} {
+    $scan_inst setOrient $orient
+    $scan_inst setLocation {*}$location
+    $scan_inst setPlacementStatus $status
+  }
   if {$region ne "NULL"} {
     $region addInst $scan_inst
   }
