@@ -36,13 +36,6 @@ model = ["model/macros/fakeregfile_64x64.v"]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
 
-# bench runs beyond the twelve of design.json
-[[extra_bench]]
-top = "sqf_tb"
-files = ["tb/sqf_reference.sv", "tb/sqf_host.sv", "tb/sqf_command_processor.sv", "tb/sqf_apb_master.sv", "tb/sqf_fabric_monitor.sv", "tb/sqf_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=flag_flood"]
-
 # scan ports in SHIFT: half of the 10 ns shift cycle outside the block
 [[timing.port]]
 name = "scan_*"

@@ -1348,9 +1348,9 @@ module sqf_tb;
     note($sformatf("flood into bank %0d over: %0d reads", bank, read_cycles.size()));
   endtask
 
-  // test: a flood of flag sets into the unloaded high-class rows of one bank while the class swaps its
-  // row after every grant, first in bank 0 and then in bank 2, which must read the same
-  task automatic test_flag_flood();
+  // a flood of flag sets into the unloaded high-class rows of one bank while the class swaps its row
+  // after every grant, first in bank 0 and then in bank 2, which must read the same
+  task automatic flag_flood();
     int     service [$];
     int     flood [$];
     longint cycles_first [$];
@@ -1364,7 +1364,6 @@ module sqf_tb;
     longint flood_end;
     longint service_reads;
     bit     serviced [QUEUES];
-    power_on(0);
     u_host.interleave = 1;
     u_host.beats_in_order = 1;
 
@@ -1653,7 +1652,7 @@ module sqf_tb;
     status_expect();
   endtask
 
-  // test: the fabric's two-cycle pass-through and its reset
+  // test: the fabric's two-cycle pass-through and its reset, then the flag flood
   task automatic test_fabric();
     power_on(0);
     u_fabric.all_words = 1;
@@ -1683,6 +1682,9 @@ module sqf_tb;
     repeat (50) @(posedge clk_a);
     test_mode = 0;
     wait_core(50);
+
+    // compare a flag flood into bank 2 with the same flood into bank 0
+    flag_flood();
   endtask
 
   // test: delete and re-create a queue with reads in flight and a doorbell in a slot
@@ -1848,7 +1850,7 @@ module sqf_tb;
     wait (test_start);
     case (test_name)
       "workload", "latency", "switch", "reset_core", "reset_fab", "reset_apb",
-      "single_entry", "bad_doorbell", "apb", "fabric", "delete", "powerup", "flag_flood": ;
+      "single_entry", "bad_doorbell", "apb", "fabric", "delete", "powerup": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_test();
@@ -1948,14 +1950,6 @@ module sqf_tb;
     wait (test_start);
     if (test_name == "powerup") begin
       test_powerup();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "flag_flood") begin
-      test_flag_flood();
       finish_test();
     end
   end
