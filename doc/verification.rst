@@ -64,23 +64,21 @@ delays, so clk_a is driven with phases of 556 and 555 ps.
      - Configuration, weights, read-back and command errors. Weighted shares, and round-robin order
        within one bank's flag row and across rows.
    * - ``fabric``
-     - The exact two-cycle delay and the fabric reset.
+     - The exact two-cycle delay and the fabric reset, then ``test_mode`` holding clk_core on clk_a.
+       The run ends with a flag flood: doorbells into the six unloaded high-class rows of one bank at
+       a bank's event rate limit for 1,500 cycles, while two deep queues in rows 1 and 5 make the
+       class swap its row after every grant. The flood runs in bank 0, then after a core reset in
+       bank 2, with the completions returned in order, and the two must give the same reads at the
+       same cycles. Then bank 2 is flooded with the reads held, and they are released in mid-flood,
+       so that the class needs a row load while every macro cycle could serve a queued update. The
+       update queue's overflow assertion is on throughout. The run fails on
+       ``tests/cases/arbiter_bank2_updates_first.patch`` (mutant 103, the reads of bank 2 differ from
+       read 52 on) and on ``tests/cases/arbiter_queue_two_entries.patch`` (the overflow assertion
+       fires in bank 0 during its flood).
    * - ``delete``
      - Delete and re-create a queue with reads in flight and a doorbell waiting in a slot.
    * - ``powerup``
      - Power-up with clk_a stopped and ``pm_low_req`` high, reset released before clk_a starts.
-   * - ``flag_flood``
-     - Doorbells into the six unloaded high-class rows of one bank at a bank's event rate limit for
-       1,500 cycles, while two deep queues in rows 1 and 5 make the class swap its row after every
-       grant. The flood runs in bank 0, then after a core reset in bank 2, with the completions
-       returned in order, and the two must give the same reads at the same cycles. Then bank 2 is
-       flooded with the reads held, and they are released in mid-flood, so that the class needs a row
-       load while every macro cycle could serve a queued update. The update queue's overflow assertion
-       is on throughout. This run is listed under ``[[extra_bench]]`` in the sign-off configuration,
-       because design.json holds twelve runs. It fails on
-       ``tests/cases/arbiter_bank2_updates_first.patch`` (mutant 102, the reads of bank 2 differ from
-       read 52 on) and on ``tests/cases/arbiter_queue_two_entries.patch`` (the overflow assertion
-       fires in bank 0).
 
 The single-entry figure is a steady-state one. The rate is fitted over 2,500 entries that start after
 the first 500 and end before the traffic stops, so neither the start nor the drain is in it. It reads
@@ -145,9 +143,9 @@ swaps and masks are random and not tied to grants, so it asks for more write-bac
 Mutants
 -------
 
-Before ``flag_flood`` the mutant check's draw left two survivors while the check passed its bars,
-numbered 100 and 102 before the queue banks took their index from wiring (commit ff0afd2) and 101
-and 103 after it.
+Before the flag flood was written, the mutant check's draw left two survivors while the check
+passed its bars, numbered 100 and 102 before the queue banks took their index from wiring (commit
+ff0afd2) and 101 and 103 after it.
 
 Mutant 100 holds the synchronized request high in the condition that captures ``answer_error`` when a
 command completes (``rtl/sqf_command_receiver.sv``, line 92). It differs from the RTL only when a
@@ -159,14 +157,47 @@ it: in ``signoff run signoff/sqf.toml --only design,bench,mutants`` on commit 47
 mutant equivalent and replaced it, while two earlier runs in this session, on the same RTL of that
 module and with the machine busier, left it undecided and counted it a survivor.
 
-Mutant 102 puts queued updates ahead of write-backs and row loads in bank 2 at every queue length
-(``rtl/sqf_arbiter_bank.sv``, line 320). It changes only which cycle a row swap takes and, at times,
-which row a load takes, and the RTL varies both with timing as well, so no rule about one bank's reads
-alone can tell the two apart. ``flag_flood`` catches it by comparing bank 2 with bank 0 under the same
-flood, which the specification requires to give the same reads. In the 12 runs of design.json the
-mutant gives the same reads at the same cycles as the RTL (copies of the bench with the mutant applied
-and the reads listed, not committed). ``[[extra_bench]]`` runs do not count at a release, where this
-mutant survives again; the control draw then stands at 95 % against its 70 % bar.
+Mutant 103 (102 before ff0afd2) puts queued updates ahead of write-backs and row loads in bank 2 at
+every queue length (``rtl/sqf_arbiter_bank.sv``, line 320). It changes only which cycle a row swap
+takes and, at times, which row a load takes, and the RTL varies both with timing as well, so no rule
+about one bank's reads alone can tell the two apart. The flag flood at the end of the ``fabric`` run
+catches it by comparing bank 2 with bank 0 under the same flood, which the specification requires to
+give the same reads. Without the flood, the runs of design.json give the same reads at the same cycles
+as the RTL (copies of the bench with the mutant applied and the reads listed, not committed). The
+flood first stood in a run of its own under ``[[extra_bench]]``, which does not count at a release, so
+r17's release run left this mutant as the one survivor in control (95 % against the 70 % bar). It is
+now part of the ``fabric`` run, and the configuration has no extra bench.
 
-In that run on commit 477f3a0 the check caught 50 mutants, replaced 2 as equivalent and left no
-survivor.
+``signoff run signoff/sqf.toml --only bench,coverage,mutants -j 4`` gave the results below, before
+on commit 6c2c455 with the extra bench taken out of a copy of the configuration, and after on commit
+7051e89. Both draws hold the same 52 mutants as r17's release run. With no extra bench, these runs are
+the ones that count at a release. ``--release`` itself was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Mutants over all modules
+     - 30 of 30
+     - 30 of 30
+   * - Mutants in control
+     - 19 of 20, 103 survives
+     - 20 of 20, 103 caught by ``test=fabric``
+   * - Replaced as equivalent
+     - 2
+     - 2
+   * - ``fabric`` run
+     - 2 us simulated, 0.07 s
+     - 18 us simulated, 0.65 s
+   * - Twelve runs together (``rtl_simulation_s``)
+     - 8.1 s
+     - 8.0 s
+   * - Lines and branches covered
+     - 98.9 % and 98.4 %
+     - 98.9 % and 98.4 %
+
+The command's limit for all runs together is 40 s. The times are wall-clock on a machine shared with
+a place-and-route run, and the runs that did not change differed by up to 0.44 s between the two.
