@@ -214,7 +214,7 @@ ci:
 	@echo "ci: signoff part in build/ci-signoff.log, flow part below"
 	@status=0; \
 	$(MAKE) --no-print-directory ci-signoff NUM_CORES=$(CI_SIGNOFF_JOBS) > build/ci-signoff.log 2>&1 & signoff=$$!; \
-	if $(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) --output-sync=target ci-flow ci-check-bad-case doc-figures-bad-case \
+	if $(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) --output-sync=target ci-flow ci-check-bad-case doc-figures-bad-case ci-spares \
 	    NUM_CORES=$(CI_FLOW_THREADS) EARLY_JOBS=$(CI_EARLY_JOBS); then \
 	  echo "ci: flow part passed"; \
 	else \
@@ -277,7 +277,8 @@ signoff-command: $(RESULTS)/final.gds
 	signoff run signoff/sqf.toml -j $(SIGNOFF_JOBS) --out build/signoff $(if $(filter 1,$(RECORD)),--record)
 
 # Each own check runs even when one before it failed, and the summary lists them all.
-OWN_CHECKS := check-final clock-report scan-shift reset-check ci-check-bad-case clock-report-bad-case sims-bad-cases
+OWN_CHECKS := check-final clock-report scan-shift reset-check spare-report ci-check-bad-case clock-report-bad-case \
+  sims-bad-cases spare-report-bad-case
 own-checks: $(RESULTS)/final.odb
 	@mkdir -p build/checks
 	@rm -f build/checks/summary.txt
@@ -303,3 +304,4 @@ include flow/handoff.mk
 include tests/sims.mk
 include tests/switch.mk
 include doc/figures.mk
+include flow/spares.mk

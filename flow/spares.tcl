@@ -114,6 +114,7 @@ if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
   error "spares: no clk_core or scan_en net"
 }
 set clusters 0
+set untouched {}
 for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x0 [expr {$margin + $column * $tile_width}]
@@ -168,7 +169,7 @@ for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
         switch -glob $kind {
           TIELO* {
             [$inst findITerm L] connect $tie_net
-            $inst setDoNotTouch 1
+            lappend untouched $inst
           }
           SDFH* {
             [$inst findITerm D] connect $tie_net
@@ -182,15 +183,19 @@ for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
                 $iterm connect $tie_net
               }
             }
-            $inst setDoNotTouch 1
+            lappend untouched $inst
           }
         }
       }
       incr row_y $row_height
     }
-    $tie_net setDoNotTouch 1
+    lappend untouched $tie_net
     incr clusters
   }
 }
+# Connect the supplies before dont_touch is set, since global_connect skips dont_touch cells.
 global_connect
-puts "Spares: $clusters clusters of 15 cells on $tile_rows x $columns tiles of [format %.2f $tile_width] x [format %.2f $tile_height] um"
+foreach object $untouched {
+  $object setDoNotTouch 1
+}
+puts "Spares: $clusters clusters of [expr {[llength [concat {*}$spare_rows]]}] cells on $tile_rows x $columns tiles of [format %.2f $tile_width] x [format %.2f $tile_height] um"
