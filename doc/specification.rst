@@ -89,7 +89,7 @@ Units
      - Register file and the request and acknowledge handshake into clk_core.
    * - Fabric (``sqf_fabric``)
      - clk_fab
-     - Two register stages, stage A at the west edge and stage B at the east edge.
+     - Two register stages, A after the west pins and B ahead of the east pins.
 
 Memories
 --------
@@ -455,9 +455,9 @@ of about 25,300 um², about 201 x 126 um at 1.6:1. The synthesized area fixes th
 A horizontal corridor about 36 um tall crosses the middle of the die, which leaves two fields of about
 45 um for the 42 um macros and their halos. The fabric pins sit on the corridor's west and east edges on
 M4 and M6, two tracks apart: 375 places on M4 (48 nm pitch) and 281 on M6 (64 nm pitch), 656 in all for
-the 552 pins of each side, and no M6 strap crosses the pin zones. Stage A stands next to the west pins
-and stage B next to the east pins. The bus runs on M4 and M6 and takes no more than half of their
-tracks. Core cells may be placed in the corridor.
+the 552 pins of each side, and no M6 strap crosses the pin zones. Both fabric stages stand at the
+east end of the corridor (see Fabric placement below), so the bus crosses the die from the west pins
+on M4 and M6 and takes no more than half of their tracks. Core cells may be placed in the corridor.
 
 .. list-table::
    :header-rows: 1
@@ -486,17 +486,8 @@ The synthesized cells came out at about 8,900 um², 45 % above the estimate. The
 the outline with it: 8,881 um² of cells and 7,063 um² of macros at 52 % give a core of
 221.184 x 138.24 um (1.6:1) and, with a 0.54 um margin for the pins, a die of 222.264 x 139.32 um
 (30,966 um²). The floorplan stage stops if a netlist fills this core outside 50 to 54 %. After freeze an
-RTL change needs a reason from a report, a review or a failing test, given in its commit. Each field keeps its 42 um macros and a 3 um
-halo, so the corridor grows to about 48 um. The plan puts stage A next to the west pins and stage B
-next to the east pins. Since commit d07b5d0 the fabric registers are not fenced, and the placer sets
-stage A's 512 data registers beside stage B at the east end (run r12), so that each ``fab_in`` data
-net crosses the corridor inside its 500 ps input budget, buffered by the design repairs, and the hop
-from stage A to stage B is short. Exclusive fences at the two ends (runs r6 to r11) drew global
-routing's overflow to their edges while the hold stage spent about 12,000 buffers at a 30 ps margin;
-with the 10 ps margin of run r12, r7's fenced placement also routed globally without overflow (trial
-r12b), after 42 extra iterations against 6 and with 17 % more wire. Which placement the block keeps
-is open until a routed run with the fences is judged; the plan's placement of stage A is not met by
-r12.
+RTL change needs a reason from a report, a review or a failing test, given in its commit. Each field
+keeps its 42 um macros and a 3 um halo, so the corridor grows to about 48 um.
 
 The plan's 50,000 cells was an estimate made before the RTL. At ``SLOTS`` = 32, the lowest accepted
 value, synthesis gave 70,644 cells in run r5 and gives 70,812 since the queue banks take their index
@@ -576,6 +567,118 @@ on M1 to M7. The static drop limit is 3 % of the supply on each rail, with 1.5 m
 and 1.0 mW in each smaller one, 25 mW of macro power in all. The chip's grid above the block gets its
 own share of the drop, because the two add.
 
+Fabric placement
+~~~~~~~~~~~~~~~~
+
+The fabric's registers are not fenced (since commit d07b5d0), and the placer puts both stages at the
+east end of the corridor, stage A beside stage B. Each ``fab_in`` net therefore crosses the die from
+the west pins to stage A, buffered by the design repairs, and the hop from stage A to stage B is
+short. In release 1.0's final database (run r17), 486 of stage A's 512 data registers stand at x 187
+to 211 um and 551 of stage B's 552 registers at x 194 to 219 um. Stage A's 40 control registers and
+26 of its data registers stand at the west pins (x 1 to 22 um), and one register of stage B at x 42 um.
+Release 1.1 keeps this placement. The plan first put stage A beside the west pins, which is not
+done, for three reasons.
+
+* All of clk_fab's 1,104 registers are port registers, so every one of them must be clocked within
+  30 ps of their mean. Placed as above, they sit within 28.4 ps at SS (r17). Split between the two
+  ends, about 175 um apart, the two stages would hang on separate trunks, balanced on the tree
+  stage's wire estimate. On clk_fab that estimate was off the route by -18.9 to +25.7 ps, with a
+  standard deviation of 16.3 ps (r13, on r12's route), so the means of the two groups could fall
+  about 44 ps apart, 22 ps on each side of the overall mean before any spread within a group.
+* A fenced column at the pins overflows in global routing at its inner edge, because the port
+  buffers, the hold buffers and the output net of every register in it cross that edge. r7 (fences
+  10.5 um wide) left an overflow of 81, and all 45 that its congestion report lists lay at stage A's
+  inner edge and at the ends of its fence. r8b (fences 20.9 um wide) left 169, and 124 of the 167 in
+  its report lay at stage B's inner edge (runs/r7.rst, runs/r8.rst, runs/r12.rst). With the 10 ps
+  hold margin of r12, r7's fenced placement did route globally without overflow (trial r12b), but
+  after 42 extra iterations against 6 and with 17 % more wire.
+* The input paths do not need stage A at the pins. In r17's port table for FULL at SS
+  (``ports_full_ss.txt`` of ``make handoff``, zero port delays), ``fab_in_data[0]``, whose stage A
+  register stands at x 202 um, has 852.3 ps of setup slack, which leaves 352 ps after its 500 ps
+  budget. The table probes that one data bit, and r17's sign-off times every fabric input against its
+  budget and passes.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 adds spare cells to the base layers, so that a later change to the clk_core logic, planned
+at about 50 gates and 4 registers inside one unit, can be made in the metal layers alone. The spares
+stand in clusters of 14 cells in two rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Row
+     - Cells
+     - Threshold voltage
+   * - lower
+     - SDFHx1, TIELOx1, 2 x INVx1, 2 x NAND2xp5
+     - RVT register, LVT others
+   * - upper
+     - 2 x NOR2xp33, AND2x2, OR2x2, AOI22xp5, OAI22xp5, XOR2xp5, BUFx2
+     - LVT
+
+A cluster is 2.48 um wide and two rows tall, with 1.28 um² of cells. Note that the plan called a
+cluster 15 cells while its list names only these 14, and the clusters hold the 14.
+
+The core is cut into 22 columns and 7 rows of tiles, each 10.05 x 19.75 um. A tile gets one cluster
+when at least half of it lies outside the macros and their 1.08 um keep-out, counted on a 10 x 10 grid
+of points. The cluster stands at the legal two-row slot nearest the centre of the tile's free part,
+clear of taps and end caps. Two areas get no cluster, because no clk_core change reaches them:
+
+* the tiles among the fabric's registers, whose free part has its centre inside the corridor and
+  within 40 um of the core's east edge,
+* the tiles at the APB, reset and test pins, whose free part has its centre within 40 um of the
+  core's south-west corner in both x and y.
+
+The floorplan holds 93 clusters, 1,302 cells (run r18). Their 119 um² of cells add 0.4 % of the core
+to the starting utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Name
+     - Object
+   * - ``spare_<row>_<column>_<cell>_<n>``
+     - a spare cell, with ``<n>`` counting each kind from 0 (``spare_3_12_NAND2xp5_1``)
+   * - ``spare_<row>_<column>_tie``
+     - the output net of the cluster's TIELOx1
+   * - ``spare_<row>_<column>_q``
+     - the QN net of the cluster's register
+
+Tile rows count from the south and columns from the west, both from 0, so that a change script can
+find the nearest spare of a kind by its name and place.
+
+The TIELOx1 drives every input of the logic spares and the register's D. The logic spares' outputs
+are open. The spare register is clocked and scanned like any other: its CLK is a leaf of the clk_core
+tree and counts in skew, SE is on ``scan_en``, and SI and QN are in a clk_core chain (see Scan and clock
+gating). A change that uses the register therefore finds the next flip-flop's SI already on its QN
+net.
+
+Spares are placed FIRM in the floorplan stage, before global placement, and no later stage moves,
+resizes, removes or re-creates them. The logic spares, the tie cells and the tie nets are dont_touch,
+so that the repairs leave them alone. The spare register is not dont_touch, because the clock tree
+builder stops on a dont_touch flip-flop, and its FIRM status alone keeps it in place.
+
+Every clk_core unit (``u_arbiter``, ``u_queue_state``, ``u_planner``, ``u_tags``, ``u_coalescer``,
+``u_dispatcher``, ``u_completion`` and ``u_command``) must have at least five clusters whose centre
+lies inside the unit's placed area or within 10 um of it. Five clusters hold five registers and 60
+logic gates, which covers the planned change. A unit's placed area is made of the 1.08 um bins in which
+the unit has the most cell area and fills at least a quarter of the bin. The completion buffer's
+wrappers count with ``u_completion``.
+
+Only clk_core has spare registers. clk_fab and pclk get no spares at all, neither registers nor
+clusters among their registers, so a change in either domain needs a base-layer change.
+
+``make spare-report SPARE_DB=<database>`` reads the spares of a database against those of the
+floorplan: kinds, names, ties, open outputs, supplies, status and place, each spare register's clock,
+scan enable and chain, and the clusters within reach of each unit. It fails on a spare that is
+missing, moved, resized or wrongly connected, and on a unit under five clusters. It runs on the final
+database in ``make signoff``'s own checks, and in CI on the globally placed database, where three bad
+cases must fail it.
+
 Timing
 ------
 
@@ -644,10 +747,14 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is scanned, with chains inside one clock domain: eight balanced clk_core chains, two
-clk_fab chains (one per stage column), one pclk chain and one chain for each clock-mux leg. The
-``scan_in`` and ``scan_out`` pins are on the south edge. Each ``scan_out`` is the last flip-flop's
-output ANDed with ``scan_en``, so it is low in functional mode. Clock gates use the kit's ICG cell with
-``scan_en`` on its test enable.
+clk_fab chains (one per stage), one pclk chain and one chain for each clock-mux leg. The scan stage
+rebuilds each flip-flop as its scan twin under the same name, and keeps the location, orientation and
+placement status of one that is already placed. The spare registers are SDFHx1 from the floorplan
+stage, so the scan stage does not rebuild them. It orders them into the clk_core chains by location
+like every other flip-flop, and with them the eight chains hold 1,162 or 1,163 flip-flops each (run
+r18). The ``scan_in`` and ``scan_out`` pins are on the south edge. Each ``scan_out`` is the last
+flip-flop's output ANDed with ``scan_en``, so it is low in functional mode. Clock gates use the kit's
+ICG cell with ``scan_en`` on its test enable.
 
 Clock trees
 -----------
