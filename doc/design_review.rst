@@ -95,3 +95,71 @@ what was done, and the test or run that covers it. Bench runs are named by their
        The specification states that the merged good tail is lost and a merged-over bad tail goes
        uncounted.
      - ``bad_doorbell``
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1, which adds spare cells to the base layers, was reviewed in the same way by a
+reviewer given the requirements, the plan with its release 1.1 section and the records of release 1.0.
+The covering run of every finding is r18, a run of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Stage A's 552 registers in 7 um columns beside the west pins (112 rows of five 1.35 um scan
+       flip-flops) leave no site free. About 1,656 nets (port buffers, hold buffers and every
+       register's output) then cross the column's inner edge within the corridor's 30 um of pins,
+       129 % of the tracks left there. r7 (45 of 81 overflow) and r8b (124 of 167) overflowed at the
+       same inner edges.
+     - high
+     - Both fabric stages stay at the east end, as in release 1.0. The specification's Floorplan
+       section says where they stand and why.
+     - run r18's global route without overflow; the specification's Floorplan section
+   * - V2
+     - The scan stage rebuilds each flip-flop as its scan twin, copying connections, region and group
+       but not location or placement status. A spare fixed in the floorplan stage would come out
+       unplaced and be moved by the stage's rough placement, with no check failing.
+     - high
+     - No stage moves, resizes, removes or re-creates a spare. The scan stage keeps a placed
+       flip-flop's location, orientation and status, and the spare registers, already SDFHx1, are not
+       rebuilt. The spare report compares every spare's master, orientation and place with the
+       floorplan's.
+     - spare report on run r18's placed, tree, routed and final databases; bad case ``spare_moved``
+   * - V3
+     - All 1,104 of clk_fab's registers are port registers. With stage A at the west and stage B at
+       the east, 175 um apart on separate trunks balanced on an estimate whose routed error had a
+       16.3 ps standard deviation (r13, -18.9 to +25.7 ps), the two groups' means can fall 44 ps apart
+       against 30 ps (release 1.0: 28.4 ps with the stages together).
+     - high
+     - As V1, the stages stay together at the east end.
+     - run r18's clock report (clk_fab port registers within 30 ps)
+   * - V4
+     - At one cluster per 20 x 20 um, six of the eight clk_core units had fewer than the five
+       clusters that 4 registers and about 50 gates need (``u_command`` about 0.6, ``u_coalescer``
+       about 3.2, ``u_planner`` about 3.9 on r17's unit map). The rest lay 20 to 60 um away, where
+       an xp gate at SS needs 92 to 175 ps to drive the wire. Tiles among the fabric's registers and
+       in the APB corner held clk_core spares that no clk_core change reaches.
+     - high
+     - One cluster per 10 x 20 um tile over the clk_core fields only, none at the fabric's east end or
+       in the APB corner (93 clusters in r18's floorplan). The spare report fails when a clk_core unit
+       has fewer than five clusters inside its placed area or within 10 um of it. The plan's cluster
+       of "15 cells" lists 14, and the clusters hold those 14.
+     - spare report on run r18's final database (reach); bad case ``spare_reach``
+   * - V5
+     - The plan tied every cluster input to its tie cell and left every output open, but also put the
+       spare register on the clk_core tree and in a chain. Built by the first rule, the spare registers
+       are on no chain and the floorplan check, which wants every scan flip-flop on a chain, fails.
+       A register with a tied clock also cannot be used without a change to the clock tree.
+     - medium
+     - The tie cell drives the logic spares' inputs and the register's D only. The register's CLK is
+       on the clk_core tree, SE on ``scan_en``, and SI and QN are in a clk_core chain. Only the logic
+       spares' outputs are open.
+     - floorplan check (``tests/check_floorplan.tcl``, every scan flip-flop on a chain) and spare
+       report on run r18's final database
