@@ -136,21 +136,40 @@ interface registers are clocked at the block's mean register arrival:
 
     neighbour insertion = register arrival - forwarded clock arrival
 
-The table gives both terms for FULL, from the same sessions as the port table. The register arrival
-is that of the clk_core register nearest the mean arrival of all clk_core registers, which the
-constraints take as the reference for the port budgets. Arrivals are the late ones, from the clk_a pin.
+Plan the neighbours' trees on these figures (run r17, ``make forwarded-clock`` on the final
+database, runs/forwarded-clock.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - Port
+     - Insertion the neighbour adds
+   * - ``clk_core_north``
+     - 140.8 ps
+   * - ``clk_core_south``
+     - 125.9 ps
+
+Each figure is taken in FULL at SS and counts to the mean arrival of all 9,230 clk_core registers.
+Each arrival is the midpoint of the early and the late arrival under the constraints' derates (0.95
+early, 1.05 late, on cells and nets), which is how the mean that the port budgets count from is
+taken. The register that the hand-off SDC names as the reference pin of the clk_core ports
+(``u_arbiter/g_bank[1].u_bank/summary_q[7]``) is clocked 0.01 ps from that mean at SS, so the
+budgets and these figures count from the same point. Take the neighbour's own insertion the same
+way, as the midpoint of its early and late delay at SS. The project's clock report
+(``make clock-report``) reads the same two figures. In LOW the same tree carries clk_b, so the
+insertion is the same.
+
+The table below, written from the hand-off's port tables, gives late arrivals against the reference
+register instead. Its insertion rows at SS are 12.6 and 11.9 ps above the figures to plan on,
+because a late arrival carries the 1.05 derate (7.3 and 6.6 ps) and takes the upper end of each
+pin's capacitance range in the kit's Liberty (5.3 ps). At FF the difference is 5.0 and 4.5 ps
+before rounding: the late arrival adds 7.4 and 6.9 ps there, and the reference register, chosen at
+SS, is clocked 2.4 ps ahead of the FF mean. The table's arrivals leave out the outside
+driving cell on ``clk_a``, so they are 21.7 ps earlier at SS than the block's constraints give; the
+insertion rows are not affected.
 
 .. include:: generated/forwarded.rst
-
-In LOW the same tree carries clk_b, so the insertion is the same. The project's own clock report
-(``make clock-report`` on r17's final database, ``runs/excerpts/r17_clock_report.txt``), which takes
-the midpoint of early and late arrival and the mean over all clk_core registers, puts
-``clk_core_north`` 140.8 ps and ``clk_core_south`` 125.9 ps ahead of the registers at SS, and 94.1 and
-84.3 ps at FF. That is 12.6 and 11.9 ps less than the table at SS and 5.0 and 4.6 ps less at FF. The
-two differ in the arrival that they take (midpoint against late) and in the reference (the mean
-against the register nearest it); which of the two makes the difference was not traced. Plan the
-neighbours' insertion on the table above, which is what the port budgets of the hand-off SDC are
-measured against.
 
 Port budgets
 ------------
