@@ -332,6 +332,28 @@ To shift, the tester:
 
 Capture with ``scan_en`` low and ``test_mode`` high is not constrained by the SHIFT mode's SDC.
 
+Spare cells
+-----------
+
+From release 1.1 the block carries spare cells in its base layers, so that a later change to the
+clk_core logic can be made in the metal layers alone. The change release is planned to keep the
+outline, the pins and every base layer, so the LEF abstract and the pin map stay as they are, while
+the netlist, the SPEF, the GDS and the timing models are written again. The floorplan of run r18 holds
+93 clusters of 14 cells over the clk_core logic fields, each with a scan flip-flop on clk_core, a tie
+cell and twelve logic gates. The specification's Floorplan section gives their contents, places and
+names (``spare_*``).
+
+* The spares are ordinary cells in every view. The logic spares' inputs are tied low and their
+  outputs are open. Keep them at the chip level: a tool that removes unloaded cells must leave every
+  ``spare_*`` instance alone.
+* Each spare register is a member of a clk_core chain and shifts like any other flip-flop. In capture
+  it loads its tied-low D. With the spares, the clk_core chains hold 1,162 or 1,163 flip-flops in
+  run r18's scan stage, against 1,151 or 1,152 in release 1.0. Since every flip-flop's QN inverts,
+  chains 0, 4 and 7 change polarity. Take the order and polarity from the chain table and
+  ``sqf_scan.def`` of the release that you integrate.
+* Only clk_core has spares. clk_fab and pclk have none, so a change in the fabric pass-through or
+  in the APB registers needs a base-layer change, with a new placement and a full hand-off.
+
 What the neighbours must do
 ---------------------------
 
