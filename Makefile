@@ -305,3 +305,4 @@ include tests/sims.mk
 include tests/switch.mk
 include doc/figures.mk
 include flow/spares.mk
+include flow/traces.mk
