@@ -409,6 +409,52 @@ dict for {inst_name tap_entry} $macro_taps {
           [expr {[macro_arrival [lindex $tap_entry 4]] - $tree_mean}]]
 }
 
+# Move each register that the builder hung on a net above the leaves to the nearest leaf below that
+# net. Such a net counts as a leaf in the balance below, and the delay that its few registers ask for
+# then holds up every leaf beneath it: on r18's first tree one port register on
+# clknet_5_17__leaf_clk_core_regs drew three delay buffers ahead of twelve leaves, which came out
+# 50 ps after the others.
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set lifted 0
+foreach net [$block getNets] {
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]} {
+      lappend registers $iterm
+    } elseif {[regexp {^BUF} $master] && [[$iterm getMTerm] getName] eq "A"} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [clocks_registers $output]} {
+        lappend leaves [list $output {*}[$inst getLocation]]
+      }
+    }
+  }
+  if {![llength $registers] || ![llength $leaves]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest [lindex [lsort -real -index 0 [lmap leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y
+      list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf_net
+    }]] 0 1]
+    $iterm disconnect
+    $iterm connect $nearest
+    puts "CTS: [[$iterm getInst] getName] moved from [$net getName] to the leaf [$nearest getName]"
+    incr lifted
+  }
+}
+puts "CTS: $lifted registers moved from inner tree nets to leaves"
+
 # Balance the leaves of clk_core and clk_fab. The builder balances its levels by count, and the leaf
 # buffers' arrivals spread with the trunk wires: on r12's tree database the clock report read 57.2 ps
 # of clk_core skew and 71.7 of clk_fab with the clock wires estimated, and its route read 84.4 and
