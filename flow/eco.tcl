@@ -248,12 +248,13 @@ write_db $results/5_3_eco.odb
 extract_routed $results/5_3_eco.spef $corners
 eco_report "after repair"
 
-# Hold at FF alone. With SS and FF loaded together, this session's hold figures between clk_core
-# registers are not those of FF alone: in r15 it read +5.1 ps after its hold repair, and sign-off
+# Hold at FF alone. The repair above times each net that it edits on the net's old extracted wire,
+# since the estimate leaves edited nets out (EST-0027), so a hold buffer's load shows only after the
+# route and a new extraction: in r15 this session read +5.1 ps after its hold repair, and sign-off
 # then read -3.2 ps on the scan path from u_completion/buffer_write_data[185] into
-# u_tags/first_row[367] in FULL, LOW and SHIFT, and -0.1 ps on the clk_core port path into
-# u_completion/port_data[206]. The extracted ECO is therefore timed at FF alone in a session of its
-# own for each mode (flow/hold_list.tcl), and each endpoint under 2 ps gets a BUFx2 of RVT ahead of
+# u_tags/first_row[367], whose QN net kept 3.42 fF of old wire (runs/two-corner-hold.rst; the two
+# corners loaded together were not the cause). The extracted ECO is therefore timed at FF alone in a
+# session of its own for each mode (flow/hold_list.tcl), and each endpoint under 2 ps gets a BUFx2 of RVT ahead of
 # it (one for every 10 ps short, about a BUFx2's delay at FF), placed with every other cell locked and
 # routed as above. The port hold stage after this one then times the result at FF alone again.
 proc hold_list {stage_db spef mode list} {

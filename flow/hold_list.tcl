@@ -1,11 +1,10 @@
 # Hold endpoints at FF alone on a routed database
 #
-# The ECO's session loads SS and FF together, and there the generated clk_core takes the slow
-# corner's latency up to the mux at FF too, which also inflates the pessimism removal between two
-# clk_core registers: in run r15 the ECO repaired hold to +5.1 ps in that session, and sign-off, one
-# corner at a time, then read -3.2 ps on a scan path between the completion data gate's registers
-# and the tag table's (runs/r15.rst). This session loads FF alone, reads the database's extracted
-# wires, and lists every endpoint whose hold slack is under the margin, for the ECO to repair.
+# The ECO's repair times the nets that it edits on their old extracted wire: in run r15 it repaired
+# hold to +5.1 ps, and sign-off then read -3.2 ps on a scan path between the completion data gate's
+# registers and the tag table's (runs/two-corner-hold.rst). This session loads FF alone, reads the
+# database's new extraction, and lists every endpoint whose hold slack is under the margin, for the
+# ECO to repair.
 #
 # Environment: STAGE_DB, SPEF, OUT (the list to write: one Tcl list {pin slack_ps is_port} a line),
 # MODE (full, low or shift), MARGIN (ps, default 2).
