@@ -1,0 +1,119 @@
+include = "signoff/sqf.limits.toml"
+design = "design.json"
+patience = 4
+
+# A metal-only change, judged against the database that it started from. The views are the change
+# stage's (make metal-change), and synth is the frozen design's netlist until a change alters the
+# function, when it is the netlist synthesized from the patched copy of the RTL.
+[vars]
+change = "build/change"
+start = "build/flow/results/final.odb"
+synth = "build/flow/results/1_synth.v"
+
+[files]
+synth = "$synth"
+odb = "$change/results/final.odb"
+gds = "$change/results/final.gds"
+
+# The base layers, the pins and the outline stay as the start database has them.
+[frozen]
+start = "$start"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only change: spares are connected and nets cut and joined on the wiring layers only"
+
+# no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# modes, macros, benches, scan and crossings as in signoff/sqf.toml, to be kept in step with it
+[[mode]]
+name = "full"
+sdc = ["constraints/full.sdc"]
+
+[[mode]]
+name = "low"
+sdc = ["constraints/low.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram_32x46"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]
+
+# scan ports in SHIFT: half of the 10 ns shift cycle outside the block
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# scan stitching after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin and stitches the chains after synthesis; functional mode holds scan_en and test_mode low"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n", "rst_apb_n"]
+reason = "each reset port is asynchronous and enters only the two-flop synchronizers of the domains it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_low_req"]
+reason = "the power manager's low-power request is asynchronous and enters a two-flop synchronizer in each clock leg and in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.leg_a_hold", "u_clock_reset.leg_b_hold", "u_clock_reset.leg_b_selected"]
+reason = "the leg hold counts and leg B's selection are levels that enter two-flop synchronizers of clk_core and of the other leg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.request", "u_apb_registers.u_receiver.acknowledge"]
+reason = "the command request and its acknowledge are toggles of a four-phase handshake between pclk and clk_core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.base_high", "u_apb_registers.base_low", "u_apb_registers.queue_class", "u_apb_registers.queue_func", "u_apb_registers.queue_qid", "u_apb_registers.queue_size", "u_apb_registers.request_op", "u_apb_registers.weights"]
+reason = "command fields stay unchanged in pclk from the request until the acknowledge returns, and clk_core captures them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.u_receiver.answer_result", "u_apb_registers.u_receiver.answer_error"]
+reason = "the command result stays unchanged in clk_core until the next request, and pclk reads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.leg_a_enable", "u_clock_reset.leg_b_enable"]
+reason = "power-up guard of the glitch-free mux: each leg's enable blocks the other leg's enable directly as well as through a synchronizer, so a leg whose clock starts late never finds both legs enabled; in normal switching the direct term is already low two edges before the synchronized one lets the enable rise, and a metastable sample of it only delays that rise by one cycle"
