@@ -170,8 +170,10 @@ $(RESULTS)/final.gds: $(call stage,final_gds,$(RESULTS)/final.gds,flow/config.mk
 # checks
 
 # CI: the flow through global placement, its own checks, the floorplan check and signoff's early run.
-# The checks are independent, so that make -j can run them side by side; each takes one thread. The
-# early run comes first, so that it starts as soon as global placement ends.
+# The checks are independent, so that make -j can run them side by side; each takes one thread.
+# The early run reads the scan stage's placed database, so that it runs beside global placement. That
+# stage only adds, removes and resizes buffers and gates, and the early run's audits come out the same
+# on both databases. The mode checks catch a constraint whose object the repair removed.
 CHECK_OPENROAD := openroad -no_init -threads 1 -exit
 EARLY_JOBS ?= $(NUM_CORES)
 CI_MODE_CHECKS := ci-checks-full ci-checks-low ci-checks-shift
@@ -185,7 +187,7 @@ $(CI_MODE_CHECKS): ci-checks-%: $(RESULTS)/4_1_global.odb
 ci-floorplan: $(RESULTS)/4_1_global.odb
 	STAGE_DB=$< $(CHECK_OPENROAD) tests/check_floorplan.tcl
 
-ci-early: $(RESULTS)/4_1_global.odb
+ci-early: $(RESULTS)/3_scan.odb
 	signoff run signoff/sqf.toml -j $(EARLY_JOBS) --early $< --out build/signoff-early
 
 check-floorplan: $(RESULTS)/4_place.odb
@@ -199,16 +201,16 @@ clean-flow:
 
 .PHONY: ci ci-signoff ci-check-bad-case image
 
-# The test command runs its two parts side by side on the machine's 15 cores: signoff's checks of the
-# RTL and bench with four jobs, and the flow with eleven threads. After global placement the early run
-# takes seven jobs and at most four of the flow's five checks run beside it, one thread each. The flow
-# part takes the longer.
-# Seven is the smallest job count at which the early run starts its FULL, LOW and SHIFT audits
-# together. With six, the SHIFT audit, its longest step, waited for the other two.
+# The test command runs its two parts side by side: signoff's checks of the RTL and bench with four
+# jobs, and the flow with two threads. The early run takes nine jobs beside global placement, and after
+# it the flow's six checks run side by side, one thread each. The flow part takes the longer.
+# The flow's stages write the same databases at one, two, four and eleven threads, and they spend most
+# of their time on one thread, so more threads only load the machine.
+# Nine jobs start all nine timing sessions of the early run at once. Its audits wait for the last.
 CI_SIGNOFF_JOBS := 4
-CI_FLOW_THREADS := 11
-CI_FLOW_JOBS := 5
-CI_EARLY_JOBS := 7
+CI_FLOW_THREADS := 2
+CI_FLOW_JOBS := 7
+CI_EARLY_JOBS := 9
 ci:
 	@mkdir -p build
 	@echo "ci: signoff part in build/ci-signoff.log, flow part below"
