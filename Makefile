@@ -308,3 +308,4 @@ include tests/switch.mk
 include doc/figures.mk
 include flow/spares.mk
 include flow/traces.mk
+include flow/change.mk
