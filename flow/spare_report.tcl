@@ -73,10 +73,11 @@ foreach inst [$block getInsts] {
 puts "Spare report: $spares spare cells in [$block getName]"
 
 # The SI pin or scan output gate that a chain net reaches through buffers, searched breadth first
-# because a flip-flop's QN also feeds its logic and the repair buffers there.
+# to 64 levels, because hold repair strings up to a few dozen buffers on a scan input,
+# and a flip-flop's QN also feeds its logic and the repair buffers there.
 proc chain_next {net} {
   set pending [list $net]
-  for {set level 0} {$level < 8 && [llength $pending]} {incr level} {
+  for {set level 0} {$level < 64 && [llength $pending]} {incr level} {
     set buffered {}
     foreach net $pending {
       foreach iterm [$net getITerms] {
