@@ -44,12 +44,17 @@ def main():
     colour = {label: c for _, label, c in UNITS}
     area = defaultdict(lambda: defaultdict(float))
     macros = []
+    spares = []
     die = None
     with open(outlines) as source:
         for line in source:
             words = line.split()
             if words[0] == "die":
                 die = [float(w) for w in words[1:]]
+                continue
+            if words[0] == "spare":
+                key = None
+                spares.append(tuple(float(w) for w in words[2:6]))
                 continue
             label = unit_of(words[0])
             is_macro = words[1] == "1"
@@ -100,6 +105,18 @@ def main():
         parts.append(f'<rect x="{x0 * scale:.1f}" y="{flip(y1):.1f}" width="{(x1 - x0) * scale:.1f}" '
                      f'height="{(y1 - y0) * scale:.1f}" fill="{colour[label]}" fill-opacity="0.8" '
                      f'stroke="#000000" stroke-width="2"/>')
+    # spare clusters, as white boxes around their cells
+    clusters = []
+    for x0, y0, x1, y1 in sorted(spares):
+        for cluster in clusters:
+            if x0 <= cluster[2] + 1.0 and x1 >= cluster[0] - 1.0 and y0 <= cluster[3] + 1.0 and y1 >= cluster[1] - 1.0:
+                cluster[:] = [min(cluster[0], x0), min(cluster[1], y0), max(cluster[2], x1), max(cluster[3], y1)]
+                break
+        else:
+            clusters.append([x0, y0, x1, y1])
+    for x0, y0, x1, y1 in clusters:
+        parts.append(f'<rect x="{(x0 - 0.5) * scale:.1f}" y="{flip(y1 + 0.5):.1f}" width="{(x1 - x0 + 1.0) * scale:.1f}" '
+                     f'height="{(y1 - y0 + 1.0) * scale:.1f}" fill="#ffffff" stroke="#000000" stroke-width="1.5"/>')
     # legend
     x = width * scale + 12
     y = 18
@@ -114,6 +131,10 @@ def main():
     parts.append(f'<rect x="{x:.0f}" y="{y - 10}" width="12" height="12" fill="#bbbbbb" fill-opacity="0.8" '
                  f'stroke="#000000" stroke-width="2"/>')
     parts.append(f'<text x="{x + 18:.0f}" y="{y}">SRAM macro, its unit\'s colour</text>')
+    if clusters:
+        y += 18
+        parts.append(f'<rect x="{x:.0f}" y="{y - 10}" width="12" height="12" fill="#ffffff" stroke="#000000"/>')
+        parts.append(f'<text x="{x + 18:.0f}" y="{y}">spare cluster ({len(clusters)})</text>')
     parts.append(f'<text x="4" y="{height * scale + 20:.0f}">{title}</text>')
     parts.append("</svg>")
     with open(svg_path, "w") as target:

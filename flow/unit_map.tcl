@@ -2,7 +2,7 @@
 #
 # Writes the die box, then one line for each instance but taps, fillers and decaps: the first level
 # of its name ("other" for cells at the top level, which are clock tree, port, hold and repair
-# buffers), whether it is a macro, and its box in um.
+# buffers, "spare" for spare cells), whether it is a macro, and its box in um.
 
 read_db $::env(STAGE_DB)
 set block [ord::get_db_block]
@@ -17,6 +17,9 @@ foreach inst [$block getInsts] {
   # top-level name, as in the clock tree's buffers of a routed database.
   if {![regexp {^((?:[^/\\]|\\.)+)/} $name -> unit]} {
     set unit other
+  }
+  if {[string match spare_* $name]} {
+    set unit spare
   }
   if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   set box [$inst getBBox]
