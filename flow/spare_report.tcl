@@ -77,6 +77,7 @@ puts "Spare report: $spares spare cells in [$block getName]"
 # and a flip-flop's QN also feeds its logic and the repair buffers there.
 proc chain_next {net} {
   set pending [list $net]
+  set seen [dict create [$net getName] 1]
   for {set level 0} {$level < 64 && [llength $pending]} {incr level} {
     set buffered {}
     foreach net $pending {
@@ -87,7 +88,9 @@ proc chain_next {net} {
           return $inst
         }
         set output [$inst findITerm Y]
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+            && ![dict exists $seen [[$output getNet] getName]]} {
+          dict set seen [[$output getNet] getName] 1
           lappend buffered [$output getNet]
         }
       }
@@ -97,8 +100,9 @@ proc chain_next {net} {
   return "NULL"
 }
 
-# Walk each scan chain from its input port to its output gate.
-set chain 0
+# Walk each scan chain from its input port to its output gate. The start database needs only its
+# spares, and before scan its chain walk is slow.
+set chain [expr {[info exists ::env(SPARES_ONLY)] ? 1000 : 0}]
 while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set net [$scan_in getNet]
   set length 0

@@ -12,7 +12,7 @@ SPARE_CASES := tests/cases/spare_moved.tcl tests/cases/spare_removed.tcl tests/c
 spare-report: SHELL := /bin/bash
 spare-report: flow/spare_report.tcl flow/spare_report.py
 	@mkdir -p $(SPARE_REPORTS)
-	STAGE_DB=$(SPARE_START) SPARE_DUMP=$(SPARE_REPORTS)/start.txt $(CHECK_OPENROAD) flow/spare_report.tcl
+	SPARES_ONLY=1 STAGE_DB=$(SPARE_START) SPARE_DUMP=$(SPARE_REPORTS)/start.txt $(CHECK_OPENROAD) flow/spare_report.tcl
 	STAGE_DB=$(SPARE_DB) SPARE_DUMP=$(SPARE_REPORTS)/$(notdir $(basename $(SPARE_DB))).txt $(CHECK_OPENROAD) flow/spare_report.tcl
 	python3 flow/spare_report.py $(SPARE_REPORTS)/$(notdir $(basename $(SPARE_DB))).txt $(SPARE_REPORTS)/start.txt \
 	  | tee $(SPARE_REPORTS)/$(notdir $(basename $(SPARE_DB)))_report.txt; exit $${PIPESTATUS[0]}
@@ -21,7 +21,7 @@ spare-report: flow/spare_report.tcl flow/spare_report.py
 spare-report-bad-case: SHELL := /bin/bash
 spare-report-bad-case: $(SPARE_CASES)
 	@mkdir -p $(SPARE_REPORTS)
-	@STAGE_DB=$(SPARE_START) SPARE_DUMP=$(SPARE_REPORTS)/start.txt $(CHECK_OPENROAD) flow/spare_report.tcl > /dev/null
+	@SPARES_ONLY=1 STAGE_DB=$(SPARE_START) SPARE_DUMP=$(SPARE_REPORTS)/start.txt $(CHECK_OPENROAD) flow/spare_report.tcl > /dev/null
 	@for case in $(SPARE_CASES); do \
 	  name=$$(basename $$case .tcl); \
 	  expect=$$(sed -n '1s/^# expect: //p' $$case); \
