@@ -101,7 +101,7 @@ Release 1.1 plan
 
 The plan for release 1.1, which adds spare cells to the base layers, was reviewed in the same way by a
 reviewer given the requirements, the plan with its release 1.1 section and the records of release 1.0.
-The covering run of every finding is r18, a run of release 1.1.
+The covering run of every finding is r18, a run of release 1.1 (runs/r18.rst). In r18 the global route had no overflow (V1), the spare report found no spare moved on the scan, placed, tree and global-route databases and its bad cases fail (V2, V4), clk_fab port registers stood within 25.3 ps of their mean (V3), and the floorplan check passed (V5). The report on the routed and final databases was not finished when this table was last written.
 
 .. list-table::
    :header-rows: 1

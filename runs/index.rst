@@ -172,3 +172,7 @@ before the clock tree is built.
      - 0 after 6 extra iterations
      - router: 0 after nine passes; signoff drc and lvs failed on the ECO's GDS and passed on the route's
      - 17,640 um², 58 %
+
+:doc:`r18` is the release 1.1 candidate with spare cells: ``SIGNOFF FAIL`` with equiv (spare
+registers, a ``tool:`` row) and one slew pin open. :doc:`forwarded-clock`, :doc:`two-corner-hold`,
+:doc:`tree-offset` and :doc:`metal-change-trial` record the traces and the metal-only change trial.

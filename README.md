@@ -16,13 +16,12 @@ between them the corridor, where the fabric's registers stand at the east end.
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/index.rst`). The figures of r17 come from
-`make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an empty build folder, every stage
-from synthesis to the GDS and sign-off (`runs/r17.rst`); its sign-off run wrote `runs/signoff.csv`.
-Every figure of r17's sign-off report equals r16's, so rows that name r16 hold for r17 too. `make`
-at HEAD builds r17's layout: no commit since d6a9c59 changes a stage's input. Rows that r17 did not
-measure keep the figures of the run they name. Sign-off figures are extracted,
-and every figure that involves a macro rests on its typical-only model, so those are estimates.
+Each figure names the run that made it (`runs/index.rst`). The table gives release 1.0's figures,
+run r17: `make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an empty build folder,
+every stage from synthesis to the GDS and sign-off (`runs/r17.rst`). `make` at HEAD no longer builds
+r17's layout: since commit 03a6940 the floorplan places spare cells, and HEAD builds run r18's layout,
+which is not signed off (see Release 1.1 below). Sign-off figures are extracted, and every figure that
+involves a macro rests on its typical-only model, so those are estimates.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -52,12 +51,12 @@ and every figure that involves a macro rests on its typical-only model, so those
 
 ## Release 1.0
 
-Tag `v1.0`. The released layout is run r17's (`runs/r17.rst`): `make signoff RECORD=1` in a clean
-checkout of commit d6a9c59 with an empty build folder built every stage from synthesis to the GDS,
-ECO included, in 2 h 34 min, and sign-off ran on it in 27 minutes. The commits after d6a9c59 change
-documents, the unit map, the documents' table generator and CI, and no stage's input, so `make` at
-the tag builds the same layout (`make -n build/flow/results/final.gds` on r17's build folder finds
-it up to date).
+Release 1.0 is commit 6c2c455. Its layout is run r17's (`runs/r17.rst`): `make signoff RECORD=1` in a
+clean checkout of commit d6a9c59 with an empty build folder built every stage from synthesis to the
+GDS, ECO included, in 2 h 34 min, and sign-off ran on it in 27 minutes. The commits from d6a9c59 to
+6c2c455 change documents, the unit map, the documents' table generator and CI, and no stage's input.
+To rebuild release 1.0, check out commit 6c2c455 and run `make signoff`. A tag `v1.0` was named here
+earlier, but no tag is part of the landed repository, so the commit is the record.
 
 | Verdict | Run | Result |
 |---|---|---|
@@ -83,6 +82,28 @@ Open at the release, none of them a sign-off failure:
 - CI takes 23.3 minutes on a clean clone of f434b4a with an empty HOME (1,397 s, `runs/ci-time.rst`),
   against its 20-minute aim. This commit differs from f434b4a only in the README and that record.
 
+## Release 1.1 (not signed off)
+
+Release 1.1 adds 93 spare clusters of 14 cells to the base layers (specification, Floorplan and
+Scan), keeps the RTL, outline, macros, pins, constraints and locked limits of 1.0, and adds the
+metal-only change stage for the next change (`doc/metal-change.rst`). Its layout is run r18's
+(`runs/r18.rst`, files of commit 49ab562; HEAD differs from it in reports, documents and checks, and
+in no stage's input). It is not signed off:
+
+| Verdict | Run | Result |
+|---|---|---|
+| `make signoff RECORD=1` | r18 | `SIGNOFF FAIL sqf (not signed off): 26 passed; failed: equiv, electrical` |
+| equiv | r18 | 87 spare registers' next states undecided; `tool:` row in `signoff/pending`, the spare report stands in |
+| electrical | r18 | one pin, `u_fabric/_2333_/B`, at 335.4 ps of slew at SS against 320 ps, on a 106 um net; no ECO for it yet |
+| setup, hold | r18 | +18.1 ps at SS, +2.1 ps at FF (r17: +17.2, +2.3) |
+| own clock report, routed | r18 | passes: clk_core skew 67.8 ps and insertion 330.4 ps at SS, port registers 28.1, 25.3 and 6.4 ps |
+| `make spare-report` | r18's scan, placed, tree and global-route databases | 1,302 spares FIRM, none moved; every clk_core unit has 8 or more clusters within reach |
+| `make handoff` | r18's final database | every view written, `LEF READBACK PASS`, its bad case fails |
+| `signoff run --release`, switch test on r18's netlist | | not run |
+
+The metal-only change stage was tried on a copy of r17's database with two spares added
+(`runs/metal-change-trial.rst`): `--only frozen` passes, and fails on its moved-cell bad case.
+
 ## What is closed and what is open
 
 **Signed off.** Run r17 (`make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an
@@ -99,7 +120,8 @@ Runs r6 to r11 stopped in or before global routing (`runs/r6.rst`, `runs/r7.rst`
 Their overflow stood at the edges of the fabric fences, while the hold stage spent about 12,000
 buffers at its 30 ps margin. With the new hold stage alone, r7's fenced placement also routed globally
 without overflow (trial r12b in `runs/r12.rst`), so the plan's placement of stage A at the west pins,
-which r12 does not keep, can come back once a routed run judges it.
+which r12 does not keep, is not taken up: release 1.1 keeps both stages at the east end (see the
+specification, Floorplan).
 
 The RTL is frozen since commit 5b8455d, and the outline with it (see the specification, Floorplan).
 Closed: the specification and interface, two Murphi models (`make model`), the RTL at full size with
@@ -123,7 +145,7 @@ views. Since r5 these have landed:
   rtl check needed for them is removed from `signoff/sqf.toml`.
 - The specification states the order in which each arbiter bank's flag macro port serves its requests
   and argues by hand that the eight-entry update queue cannot overflow at the event rate bound. The
-  bench run `flag_flood` floods one bank at that rate with the overflow assertion on, and
+  `fabric` bench run ends with a flood of one bank at that rate with the overflow assertion on, and
   `make bank-stress` drives one bank for 1.2 million cycles and takes at most six of the eight
   entries. With the queue cut to two entries in a copy, both trip the assertion. No tool has proved
   the argument.
@@ -140,31 +162,39 @@ views. Since r5 these have landed:
   the count by unit (run r7). The first estimate of 50,000 was made before the RTL, and the arbiter takes 29,386
   cells for its sixteen loaded flag rows, sixteen search units and four update queues.
 
+Closed for release 1.1 (issue items 6 to 11):
+
+- **Mutants.** The flag flood now ends the `fabric` run, one of design.json's twelve, and the
+  `[[extra_bench]]` is removed (commit 7051e89): `--only bench,coverage,mutants` reads 20 of 20 in
+  control with mutant 103 caught by `test=fabric`, and r18's sign-off passes mutants. `--release` was
+  not run on 1.1.
+- **Two-corner hold.** The 8 ps was traced: the repair times the nets that it edits on their old
+  extracted wire, not the two corners loaded together (`runs/two-corner-hold.rst`); the FF-alone round
+  stays.
+- **Forwarded clocks.** The 12.6 and 11.9 ps are the late arrival against the midpoint of early and
+  late (`runs/forwarded-clock.rst`); `doc/integration.rst` gives one figure a clock with its reference,
+  corner and derate.
+- **Fabric placement.** Both stages stay at the east end, as in 1.0, because clk_fab's port registers
+  must stay within 30 ps of their mean, fenced columns at the pins overflowed (r7, r8b), and the inputs
+  cross the die within their budget (specification, Floorplan).
+
 Open:
 
-- **Hold and the two-corner ECO session.** With SS and FF loaded together, the ECO read +5.1 ps of
-  hold where FF alone read -3.2 ps (r15); the ECO's last round at FF alone now catches that, but why
-  the two sessions differ by 8 ps on a path between two clk_core registers was not traced.
-- **Forwarded clocks.** The neighbours' insertion in `doc/integration.rst` comes from the hand-off's
-  port tables; the own clock report puts the forwarded clocks 12.6 and 11.9 ps closer to the
-  register mean at SS (r17). The two take different arrivals and references; which makes the
-  difference was not traced.
-- **Fabric placement.** The fabric's registers are not fenced since commit d07b5d0, and r12 places
-  stage A beside stage B at the east end, where the plan puts it at the west pins. r12b shows the
-  fenced placement routing globally too, with the new hold stage.
+- **Release 1.1's two misses.** equiv (spare registers undecided, a `tool:` row) and one slew pin in
+  r18 (`runs/r18.rst`, `signoff/pending`).
+- **Tree offset.** The tree stage aims the entry gate's registers 27.8 ps early (from r12). The route
+  moved them +8.2 ps in r17 and +14.5 ps in r18 against the mean of all clk_core registers
+  (`runs/tree-offset.rst`, `runs/r18.rst`), so the offset does not hold and is still in the flow.
+- **Routed clk_core skew** grew from 41.7 ps (r17) to 67.8 ps (r18) at SS, inside the 80 ps limit;
+  the cause was not traced.
 - **Setup.** On r7's placed database the arbiter's grant loop has 17 levels and 282 ps of wire, and
   its cells are spread over 213 um of hops between registers 79 um apart (`runs/arbiter-setup.rst`).
   A fence for the loop gained 130 ps on that path at placement but, in r8, tripled the overflow at the
   core centre, so it is not in the flow.
-- **Mutants.** r5's draw left two survivors, 100 (the command receiver's answer capture) and 102
-  (`pending_first` stuck at 1 in bank 2). r17's sign-off run reads 100 % of the draw and 100 % in
-  control; by the design's own bench alone, which is what binds at a release, 100 % and 95 % (bars
-  85 % and 70 %). `flag_flood`, which compares a flood into bank 2 with the same flood into bank 0
-  and catches 102, is an `[[extra_bench]]` run, which does not count at a release
-  (`doc/verification.rst`).
-- **CI time.** `make ci` runs its signoff and flow parts side by side. A whole `.ci/run` on a clean
-  clone of commit f434b4a (the release record) with an empty HOME passed in 23.3 minutes (1,397 s),
-  against the 20-minute aim; global placement and the early run are the chain (`runs/ci-time.rst`).
+- **CI time.** A whole `.ci/run` on a clean clone of commit f434b4a with an empty HOME passed in
+  23.3 minutes (1,397 s), against the 20-minute aim (`runs/ci-time.rst`). Commit d1a8a85 starts the
+  early run from the scan stage's database beside global placement; a whole run of the landing commit
+  with an empty HOME has not been timed, so the aim stays open.
 
 ## Using the repository
 
