@@ -3,11 +3,12 @@ CI time
 
 CI runs the README's test command, ``make ci``, which starts its two parts side by side. The signoff
 part (``make ci-signoff``: lock, design, bench, coverage and mutants) has four jobs. The flow part
-(``make ci-flow ci-check-bad-case``) has eleven threads for the stages through global placement, which
-is the flow's own timing- and routability-driven placement. After that, ``signoff run --early`` starts
-with seven jobs, and the three modes of ``flow/ci_checks.tcl``, the floorplan check and its bad case
-run beside it on one thread each, at most four at a time. The two parts together use at most 15
-threads.
+(``make ci-flow`` with the bad cases and the spare report) runs the stages through global placement,
+which is the flow's own timing- and routability-driven placement, at two threads. As soon as the scan
+stage has written its database, ``signoff run --early`` starts on it with nine jobs and runs beside
+global placement. After global placement the three modes of ``flow/ci_checks.tcl``, the floorplan
+check and its bad case, and the spare report with its bad cases run side by side on one thread each.
+The two parts together use at most 15 threads. The section on commit d1a8a85 below gives the reasons.
 
 The first whole run took 65 minutes, against the 20-minute aim. The chain is the flow part's
 synthesis, floorplan, scan, global placement and early run, and the early run and global placement
@@ -330,3 +331,232 @@ passed``). Both early and signoff parts ended SIGNOFF PARTIAL, as they must with
 ``--early``; lock was N/A, since a clone in another folder has no locked file beside it. The
 floorplan check's bad case printed its seven FAIL lines and the run passed it; ``doc/figures.py``
 stopped on its bad case. The aim of 20 minutes is missed by about 3 minutes.
+
+Commit d1a8a85
+--------------
+
+A whole ``.ci/run`` on a clean clone of 6c2c455, whose CI is that of f434b4a, passed in 1,445 s from
+08:01 UTC on 2026-12-23. Other runs shared the machine, with a load average of 0.8 at the start and 5
+to 24 during the run. Its logs put most of the chain after the scan stage: global placement took 15.4
+minutes at eleven threads, and the early run 4.7 minutes after it. Synthesis took 2.5 minutes, 94 s of
+them in Yosys's one ABC run, and floorplan and scan 1.5 minutes together. The signoff part had ended
+after 3.5 minutes.
+
+Global placement
+~~~~~~~~~~~~~~~~
+
+``flow/global.tcl`` was run again on the same scan database, with each line of its output timed. At
+four threads, beside the whole run, it took 13.4 minutes, and 8.5 of them went to the rebuffering of
+its first timing-driven iteration, which works on one thread:
+
+.. code-block:: text
+
+   08:09:13.251    Iter   |    Area   | Removed | Inserted |   Pins
+   08:09:13.261         0 |     +0.0% |       0 |        0 |     69852
+   08:13:20.266     34500 |     -0.8% |    2310 |      585 |     35352
+   08:17:44.216     final |     -3.0% |    6697 |     3796 |         0
+
+The routability iterations took 2.5 minutes and the rest of the script 2.4. Every run in the table
+wrote a ``4_1_global.odb`` byte-identical to r17's (four threads) and to the whole run's (eleven
+threads). Floorplan and scan also wrote byte-identical databases at one and two threads, in 47 s and
+32 to 35 s, against 54 s and 36 s at eleven in the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threads
+     - Started (UTC)
+     - Load average
+     - Rebuffering (min)
+     - Whole stage (min)
+   * - 11, in the whole run
+     - 08:05
+     - 5 to 24
+     - not timed
+     - 15.4
+   * - 4, beside the whole run
+     - 08:08
+     - 6 to 24
+     - 8.5
+     - 13.4
+   * - 1 and 2, side by side
+     - 08:34
+     - 5 to 10
+     - 5.3 and 5.8
+     - 10.2 and 10.0
+   * - 1 and 3, side by side
+     - 08:49
+     - 4 to 10
+     - 5.0 and 5.4
+     - 9.9 and 9.6
+
+The figures mix the thread count with the load, but more threads gave no gain in any of them. CI now
+runs the flow's stages at two threads, which leaves the cores to the early run and to other work.
+
+Early run beside global placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The early run spends nearly all its time in the SHIFT audit on one thread (5.7 of 6.3 minutes at
+f434b4a), and it could only start when global placement had ended. Global placement changes the
+netlist only by port buffers, by the buffers that its repair inserts and removes, and by resized
+gates. Registers, clock gates, ports and clocks stay as the scan stage left them. The early run judges the constraints against that netlist
+with ideal clocks and no parasitics, and it accepts a database from the floorplan on. On the scan
+stage's database, whose cells the scan stage places to order the chains, it gave the same status and
+text on all 63 items and the same figures as on the globally placed database, at 6c2c455 and again at
+43040b9 with the spare cells:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 7 s
+           note: only taps were judged, by the rows and by the 71625 of 72128 cells that lie on one
+   PASS  exceptions   3 of 3 items passed, 372 s
+   PASS  constrained  26 of 26 items passed, 372 s
+   PASS  sdc          32 of 32 items passed, 374 s
+   figures: timed_endpoints=70923 exceptions=28 excepted_endpoints=3400 max_delays_ns=14.333
+
+The early run therefore reads ``3_scan.odb`` and starts when the scan stage ends, beside global
+placement. Its nine jobs start its nine timing sessions at once, since its audits wait for the last
+session, which with seven jobs started 14 s after the others. The globally placed database is still
+held to the three modes of ``flow/ci_checks.tcl`` (every constraint matches an object in every mode,
+no unconstrained endpoint in FULL and LOW, macros and supplies), to the floorplan and scan check with
+its bad case, and to the spare report with its bad cases. Two things are now judged on the scan
+database alone:
+
+* The tap rule is judged on the scan stage's placement, where 503 of the 72,128 cells lie off a row,
+  rather than on the legalized placement.
+* The audits read the netlist before global placement's buffers and resizing. A constraint on an
+  object that the repair removes still fails the mode checks, but a change to global placement that
+  altered the timing graph in another way would show only in ``make signoff``.
+
+Spare report
+~~~~~~~~~~~~
+
+At 43040b9 the spare report joined CI. ``ci-spares`` runs ``flow/spare_report.tcl`` six times, one
+after another: on the floorplan and the globally placed databases for the report, then on the
+floorplan database again and on the three bad cases. A whole ``.ci/run`` on a clean clone of 43040b9
+with the thread and job counts above, but with the early run still after global placement, ran from
+08:59 to 10:00 UTC with a load average of 2 to 19:
+
+.. code-block:: text
+
+   spare report fails on spare_reach: FAIL: u_queue_state: 2 clusters within reach, under 5
+   ci: flow part passed
+   ci: signoff part passed
+   ci: make ci took 60 min
+   ci: passed
+
+The flow part had passed its early run after 20.0 minutes. Four of the report's sessions then took
+10.7 to 11.7 minutes each, and the two bad cases that remove spares took 2 and 42 s. The script walks
+the net of every pin of the 1,302 spares twice, for the sink count and for the driver, and the VDD and
+VSS nets reach 77,453 pins on the floorplan database. One such walk took 0.15 s in a session of its
+own (74 ms to fetch the pins, 78 ms to test them), and 1,302 spares with two supply pins and two walks
+each come to about 13 minutes. Commit b6cdedb skips the chain walk on the floorplan database, but that dump
+still took 643 s at f62509f's script. Counting each net's inputs and finding its driver once per net
+wrote the same dumps byte for byte, of both databases and of the three bad cases, and the same report
+and bad-case findings, in 2 s for the floorplan database and 3 s for the globally placed one. That
+change is to ``flow/spare_report.tcl``, which ``make signoff`` runs too, and no commit up to f62509f
+contains it.
+
+Whole runs
+~~~~~~~~~~
+
+Every run below is ``env -i PATH=$PATH HOME=$(mktemp -d) FLOW_HOME=$FLOW_HOME PDK_ROOT=$PDK_ROOT
+PYTHON_EXE=$PYTHON_EXE bash .ci/run`` on a clean clone. The first had the change to the spare report
+applied to d1a8a85 and ran from 09:33 to 09:50 UTC, while a detailed route of another run held twelve
+threads, with a load average of 12.4 at the start, 16.8 at the end and 12 to 19 between:
+
+.. code-block:: text
+
+   spare report fails on spare_reach: FAIL: u_queue_state: 2 clusters within reach, under 5
+   ci: flow part passed
+   ci: signoff part passed
+   ci: make ci took 16 min
+   ci: passed
+
+It took 1,013 s. The newest commits, with the spare report as committed, ran later: d1a8a85 from 09:52
+to 10:54 (3,765 s, load 3 to 19) and f5d3aa1 from 12:38 to 13:36 (3,486 s, load 1 to 7). The last
+run, on f62509f, the newest commit, went from 14:52:04 to 16:01:24 UTC with a load average of 1.1 at
+the start, 1.0 at the end and 1.0 to 5.8 between, and passed in 4,160 s:
+
+.. code-block:: text
+
+   spare report fails on spare_moved: FAIL: spare_0_10_NAND2xp5_0: NAND2xp5_ASAP7_75t_L MX at (106.542, 9.45), was NAND2xp5_ASAP7_75t_L MX at (106.434, 9.45)
+   spare report fails on spare_removed: FAIL: the database has no spare cells
+   spare report fails on spare_reach: FAIL: u_queue_state: 2 clusters within reach, under 5
+   ci: flow part passed
+   ci: signoff part passed
+   ci: make ci took 69 min
+   ci: passed
+
+Its flow part had passed everything but the spare report after 15.5 minutes. The change to the spare
+report, applied to f62509f's script, wrote the same dumps as this run's on all five databases.
+
+In every run the early run ended SIGNOFF PARTIAL with placement, constrained, exceptions and sdc
+passed, the signoff part with design, bench, coverage and mutants passed, and lock was N/A in both, as
+in every clone. The mode checks passed, the floorplan check failed its bad case with seven FAIL lines,
+the spare report failed each of its three bad cases with the finding that the case names, and
+``doc/figures.py`` stopped on its bad case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (minutes)
+     - 6c2c455, CI of f434b4a
+     - 43040b9, two threads, nine jobs
+     - d1a8a85, spare report changed
+     - f62509f
+   * - synthesis
+     - 2.5
+     - 2.3
+     - 2.5
+     - 2.3
+   * - floorplan and scan
+     - 1.5
+     - 1.4
+     - 1.5
+     - 1.5
+   * - global placement
+     - 15.4
+     - 11.1
+     - 12.4
+     - 11.2
+   * - ``signoff run --early``
+     - 4.7, after global placement
+     - 5.1, after global placement
+     - 5.2, beside global placement
+     - 4.8, beside global placement
+   * - mode checks, floorplan check, bad case
+     - 0.6
+     - 0.4
+     - 0.4
+     - 0.5
+   * - spare report and its bad cases
+     - none
+     - 45.8
+     - 0.3
+     - 54.0
+   * - signoff part, beside the flow
+     - 3.5
+     - 2.7
+     - 2.9
+     - 2.9
+   * - whole
+     - 24.1
+     - 60.7
+     - 16.9
+     - 69.3
+   * - load average
+     - 1 to 24
+     - 2 to 19
+     - 12 to 19
+     - 1 to 6
+
+Still open
+~~~~~~~~~~
+
+* Up to f62509f CI misses its aim by the spare report alone, which took 54 minutes in the last run.
+  Without it the flow part ended after 15.5 minutes, and with the change above the whole run took
+  16.9 minutes under a heavier load.
+* Global placement is the chain, 10.5 to 12.4 minutes at two threads depending on the load, and its
+  first rebuffering takes 5 to 8.5 of them on one thread, in the flow as in CI.
+* The early run's tap rule and audits are judged on the scan stage's database, as listed above.
