@@ -191,10 +191,10 @@ Open:
   its cells are spread over 213 um of hops between registers 79 um apart (`runs/arbiter-setup.rst`).
   A fence for the loop gained 130 ps on that path at placement but, in r8, tripled the overflow at the
   core centre, so it is not in the flow.
-- **CI time.** A whole `.ci/run` on a clean clone of commit f434b4a with an empty HOME passed in
-  23.3 minutes (1,397 s), against the 20-minute aim (`runs/ci-time.rst`). Commit d1a8a85 starts the
-  early run from the scan stage's database beside global placement; a whole run of the landing commit
-  with an empty HOME has not been timed, so the aim stays open.
+- **CI time.** A whole `.ci/run` on a clean clone of commit f62509f with an empty HOME passed in
+  69.3 minutes, 54 of them in the spare report's six sessions, which walk the supply nets for every
+  spare pin (`runs/ci-time.rst`). With that walk done once per net, a trial run took 16.9 minutes; the
+  change is not yet in `flow/spare_report.tcl`, so the 20-minute aim is missed.
 
 ## Using the repository
 
