@@ -98,9 +98,8 @@ Sign-off
 equivalence, clock-domain crossings, timing in every mode and corner, the layout and the DRC and LVS
 decks. Its configuration is ``signoff/sqf.toml``. Open items stand in ``signoff/pending``.
 
-The clock-domain crossings are listed under ``[[crossing]]`` in the configuration. The power-up guard
-between the two leg enables is listed as ``other`` with its reason, so the command prints it as not
-verified; the ``powerup`` and ``switch`` runs exercise it.
+The clock-domain crossings are listed under ``[[crossing]]`` in the configuration, each with its
+reason. The clock mux's ownership handshake is exercised by the ``switch`` run.
 
 Own checks
 ----------

@@ -95,8 +95,8 @@ reason = "the power manager's low-power request is asynchronous and enters a two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.leg_a_hold", "u_clock_reset.leg_b_hold", "u_clock_reset.leg_b_selected"]
-reason = "the leg hold counts and leg B's selection are levels that enter two-flop synchronizers of clk_core and of the other leg"
+from = ["u_clock_reset.leg_a_hold", "u_clock_reset.leg_b_hold", "u_clock_reset.leg_a_released", "u_clock_reset.leg_b_returned"]
+reason = "the leg hold counts and the two sides of the clock mux's ownership handshake are levels that enter two-flop synchronizers of clk_core and of the other leg; each leg turns on only after it sees the other side's level, and the bench's switch run withdraws requests before their acknowledge under free-running clocks to exercise it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -112,8 +112,3 @@ reason = "command fields stay unchanged in pclk from the request until the ackno
 scheme = "qualified"
 from = ["u_apb_registers.u_receiver.answer_result", "u_apb_registers.u_receiver.answer_error"]
 reason = "the command result stays unchanged in clk_core until the next request, and pclk reads it only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_clock_reset.leg_a_enable", "u_clock_reset.leg_b_enable"]
-reason = "power-up guard of the glitch-free mux: each leg's enable blocks the other leg's enable directly as well as through a synchronizer, so a leg whose clock starts late never finds both legs enabled; in normal switching the direct term is already low two edges before the synchronized one lets the enable rise, and a metastable sample of it only delays that rise by one cycle"

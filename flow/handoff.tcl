@@ -230,7 +230,7 @@ if {$view eq "sdc"} {
     {^set_false_path -from .*scan_in}
     "With scan_en low no register takes its scan input, so the scan inputs have no functional path. The scan outputs are gated by scan_en and stay low."
     {^set_max_delay -ignore_clock_latency -from \[get_clocks}
-    "Clock domain crossing. Each enters a two-flop synchronizer, a register qualified by one, or a clock-mux leg enable whose direct term from the other leg only guards power-up. Its wire delay is bounded to one period of the faster clock, clock latency aside."
+    "Clock domain crossing. Each enters a two-flop synchronizer or a register qualified by one. Its wire delay is bounded to one period of the faster clock, clock latency aside."
     {^set_false_path -hold -from \[get_clocks}
     "Clock domain crossing, as above. The clocks are asynchronous, so no hold check applies."
     {^set_max_delay -ignore_clock_latency -from .*pm_low_req}

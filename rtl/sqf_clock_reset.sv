@@ -27,14 +27,15 @@ module sqf_clock_reset (
 
   logic leg_a_enable;
   logic leg_b_enable;
-  logic leg_b_selected;
+  logic leg_a_released;
+  logic leg_b_returned;
   logic leg_a_hold;
   logic leg_b_hold;
 
   // leg A synchronizers
   logic leg_a_reset_n;
   logic leg_a_low_request;
-  logic leg_a_sees_b;
+  logic leg_a_sees_return;
 
   sqf_synchronizer u_leg_a_reset_sync (
     .clk      (clk_a),
@@ -53,14 +54,14 @@ module sqf_clock_reset (
   sqf_synchronizer u_leg_a_other_sync (
     .clk      (clk_a),
     .reset    (1'b0),
-    .data_in  (leg_b_selected),
-    .data_out (leg_a_sees_b)
+    .data_in  (leg_b_returned),
+    .data_out (leg_a_sees_return)
   );
 
   // leg B synchronizers
   logic leg_b_reset_n;
   logic leg_b_low_request;
-  logic leg_b_sees_a;
+  logic leg_b_sees_release;
 
   sqf_synchronizer u_leg_b_reset_sync (
     .clk      (clk_b),
@@ -79,24 +80,37 @@ module sqf_clock_reset (
   sqf_synchronizer u_leg_b_other_sync (
     .clk      (clk_b),
     .reset    (1'b0),
-    .data_in  (leg_a_enable),
-    .data_out (leg_b_sees_a)
+    .data_in  (leg_a_released),
+    .data_out (leg_b_sees_release)
   );
 
-  // A leg's enable falls at a rising edge, and its gate latch, transparent only while the clock is
-  // low, still passes the high phase that follows, so the last pulse is never cut short. The other
-  // leg sees the fall through two flops, then needs one edge for its enable and one for its gate,
-  // so its first pulse comes at least three of its own periods later, more than 2 ns here.
-  //
-  // The unsynchronized term on the other leg's enable guards power-up: a late-starting clk_a may
-  // find a stale 1 in its synchronizers while leg B runs. In normal switching that term is already
-  // low for two edges when the synchronized one lets the enable rise.
+  // Ownership of clk_core passes between the legs by a four-phase handshake, so the two legs never
+  // decide on their own views of pm_low_req at the same time. Leg A releases clk_core one edge after
+  // its enable has fallen, and leg B may turn on only while it sees the release and has not returned
+  // clk_core. Leg B returns it one edge after its own enable has fallen, and leg A takes it back
+  // only then. Each handover thus waits for the other leg's last pulse to end, and a request that
+  // is withdrawn early still completes the handover to leg B and back, with no pulse from clk_b.
   always_ff @(posedge clk_a) begin
-    leg_a_enable <= leg_a_reset_n & ~leg_a_low_request & ~leg_a_sees_b & ~leg_b_enable;
+    leg_a_enable <= ~leg_a_released & ~leg_a_low_request;
+  end
+
+  always_ff @(posedge clk_a) begin
+    leg_a_released <= ~leg_a_sees_return & (leg_a_released | (leg_a_low_request & ~leg_a_enable));
   end
 
   always_ff @(posedge clk_b) begin
-    leg_b_enable <= leg_b_reset_n & leg_b_low_request & ~leg_b_sees_a & ~leg_a_enable;
+    leg_b_enable <= leg_b_sees_release & ~leg_b_returned & leg_b_low_request;
+  end
+
+  // A core reset with FULL requested also returns clk_core, so that every handshake register has a
+  // known value after the reset in a four-state simulation. Leg A then owns clk_core.
+  logic leg_b_can_return;
+
+  assign leg_b_can_return = ~leg_b_low_request & ~leg_b_enable;
+
+  always_ff @(posedge clk_b) begin
+    leg_b_returned <= (leg_b_sees_release & (leg_b_returned | leg_b_can_return))
+                    | (~leg_b_reset_n & leg_b_can_return);
   end
 
   // hold counts, running while the leg drives clk_core or is not the requested one
@@ -127,15 +141,11 @@ module sqf_clock_reset (
     leg_b_hold <= ~leg_b_reset_n | (leg_b_count != '0);
   end
 
-  // Raise the acknowledge once leg B drives clk_core and keep it through a core reset pause, so it
-  // changes only in answer to pm_low_req. Leg A waits for both the enable and the acknowledge to
-  // fall, so the acknowledge is never high while clk_a drives clk_core.
+  // Raise the acknowledge once leg B drives clk_core and keep it until leg B sees the request fall.
+  // Leg B returns clk_core no earlier than that edge, so the acknowledge is never high while clk_a
+  // drives clk_core.
   always_ff @(posedge clk_b) begin
-    pm_low_ack <= leg_b_low_request & ~test_mode & (leg_b_enable | (pm_low_ack & ~leg_b_sees_a));
-  end
-
-  always_ff @(posedge clk_b) begin
-    leg_b_selected <= leg_b_enable | pm_low_ack;
+    pm_low_ack <= leg_b_low_request & ~test_mode & (leg_b_enable | pm_low_ack);
   end
 
   // leg gates, test mode runs leg A alone
