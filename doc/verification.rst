@@ -49,7 +49,9 @@ delays, so clk_a is driven with phases of 556 and 555 ps.
        entry lost or repeated, no clk_core phase under 555 ps, and after each change of source no
        rising edge of clk_core for three periods of the new clock.
    * - ``reset_core``, ``reset_fab``, ``reset_apb``
-     - Each reset alone in mid-traffic, with an access in the first cycle after it ends.
+     - Each reset alone in mid-traffic, with an access in the first cycle after it ends. ``reset_apb``
+       then resets the APB side while a delete waits for its entries, and ``COMMAND`` must read busy
+       until the delete completes (``command_busy`` runs this part alone).
    * - ``single_entry``
      - Single-entry doorbells in one class with completions out of order, tags reused at once and
        all 64 tags in flight. Prints ``FIGURE single_entry_cycles_per_entry``, measured in steady
@@ -76,7 +78,11 @@ delays, so clk_a is driven with phases of 556 and 555 ps.
        read 52 on) and on ``tests/cases/arbiter_queue_two_entries.patch`` (the overflow assertion
        fires in bank 0 during its flood).
    * - ``delete``
-     - Delete and re-create a queue with reads in flight and a doorbell waiting in a slot.
+     - Delete and re-create a queue with reads in flight and a doorbell waiting in a slot. Then four
+       deletes with the last entry of a read held at the port for 300 to 2,000 cycles
+       (``delete_fence`` alone), and four queues stopped by a tail beyond the ring with reads or
+       entries held, then created again (``create_stopped`` alone). No entry or head report of the
+       old queue may follow the command's completion.
    * - ``powerup``
      - Power-up with clk_a stopped and ``pm_low_req`` high, reset released before clk_a starts.
 

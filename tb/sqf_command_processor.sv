@@ -19,6 +19,10 @@ module sqf_command_processor
   bit measure = 0;
   bit hold_check = 1;
 
+  // entries taken so far, and a count at which ent_ready stays low (-1 for none)
+  longint taken = 0;
+  longint take_limit = -1;
+
   // steady-state rate: least-squares slope of delivery cycle over entry number
   longint measured = 0;
   longint measure_start = 0;
@@ -86,8 +90,12 @@ module sqf_command_processor
       ent_ready = 0;
       stall = $urandom_range(stall_max);
     end
+    if (take_limit >= 0 && taken >= take_limit) begin
+      ent_ready = 0;
+    end
     if (ent_valid && ent_ready) begin
       entry_delivered(int'(ent_qid), ent_data);
+      taken++;
       if (measure) begin
         x = real'(measured);
         y = real'(cycle - measure_start);

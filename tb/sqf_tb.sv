@@ -979,6 +979,7 @@ module sqf_tb;
     logic [31:0] result0;
     logic [31:0] result1;
     power_on(0);
+    reserved[6] = 1;
     pick_queues(17, -1, qids);
     pending_qid = qids.pop_back();
     traffic_queues(qids, 8);
@@ -1061,6 +1062,10 @@ module sqf_tb;
     wait_core(1000);
     drain(20000);
     queue_expect(pending_qid);
+    status_expect();
+
+    // third reset, while a DELETE waits for its entries
+    command_busy_check(6);
     status_expect();
   endtask
 
@@ -1773,6 +1778,188 @@ module sqf_tb;
     drain(20000);
     queue_expect(target);
     status_expect();
+
+    // entries held at the port, then stopped queues created again
+    delete_fence_rounds(5, 4);
+    create_stopped_rounds(7, 4);
+  endtask
+
+  // the last entry of a k-entry read held at the port while firmware deletes its queue
+  task automatic delete_fence_rounds(int qid, int rounds);
+    int     count;
+    int     hold;
+    bit     error;
+    longint release_cycle;
+    longint done_cycle;
+    reserved[qid] = 1;
+    u_host.read_ready_percent = 100;
+    u_processor.ready_percent = 100;
+    for (int round = 0; round < rounds; round++) begin
+      count = 1 + $urandom_range(7);
+      hold = 300 + $urandom_range(1700);
+      queue_create(qid, 64, 8'h31, CLASS_HIGH);
+
+      // take count - 1 entries and hold ent_ready low at the last
+      u_processor.take_limit = u_processor.taken + count - 1;
+      u_host.ring(qid, count);
+      for (int wait_cycles = 0; !(ent_valid && u_processor.taken == u_processor.take_limit); wait_cycles++) begin
+        if (wait_cycles > 2000) begin
+          fail($sformatf("delete fence round %0d: the last of %0d entries never reached the port", round, count));
+          finish_test();
+        end
+        wait_core(1);
+      end
+      note($sformatf("DELETE of queue %0d with the last of %0d entries held at the port for %0d cycles", qid, count, hold));
+
+      // delete while the entry waits, then let it go
+      release_cycle = -1;
+      fork
+        begin
+          register_write(REG_QID, qid);
+          command(COMMAND_DELETE, error);
+          done_cycle = cycle;
+          if (error) begin
+            fail($sformatf("delete fence round %0d: DELETE answered with an error", round));
+          end
+          if (expected[qid].size() != 0 || head_order[qid].size() != 0) begin
+            fail($sformatf("delete fence round %0d: DELETE completed with %0d entries and %0d head reports of queue %0d still owed",
+                           round, expected[qid].size(), head_order[qid].size(), qid));
+          end
+          ring_delete(qid);
+        end
+        begin
+          wait_core(hold);
+          release_cycle = cycle;
+          u_processor.take_limit = -1;
+        end
+      join
+      if (done_cycle < release_cycle) begin
+        fail($sformatf("delete fence round %0d: DELETE completed %0d cycles before ent_ready rose",
+                       round, release_cycle - done_cycle));
+      end
+      drain(5000);
+      queue_expect(qid);
+    end
+    status_expect();
+  endtask
+
+  // a queue stopped by a tail beyond its ring with reads held, then created again
+  task automatic create_stopped_rounds(int qid, int rounds);
+    int     size;
+    int     old_ring;
+    int     hold;
+    longint release_cycle;
+    reserved[qid] = 1;
+    u_host.latency = 120;
+    for (int round = 0; round < rounds; round++) begin
+      u_host.read_ready_percent = 100;
+      u_processor.ready_percent = 100;
+      size = 21 + $urandom_range(280);
+      queue_create(qid, size, 8'h5A, CLASS_LOW);
+      old_ring = queue_ring[qid];
+
+      // hold the read port in even rounds and the entry port in odd ones
+      if (round % 2 == 0) begin
+        u_host.read_ready_percent = 0;
+      end else begin
+        u_processor.ready_percent = 0;
+      end
+      u_host.ring(qid, 9 + $urandom_range(7));
+      wait_core(80);
+      u_host.ring_tail(qid, size + $urandom_range(200));
+      wait_core(40);
+      note($sformatf("queue %0d of %0d entries stopped with its %s held", qid, size, (round % 2 == 0) ? "reads" : "entries"));
+      status_expect();
+
+      // create again, ring the new ring, and let the held port go
+      hold = 200 + $urandom_range(300);
+      release_cycle = -1;
+      fork
+        begin
+          queue_create(qid, 8 + $urandom_range(56), 8'h5B, CLASS_LOW);
+          rings[old_ring].closed = 1;
+          if (expected[qid].size() != 0 || head_order[qid].size() != 0) begin
+            fail($sformatf("create stopped round %0d: CREATE completed with %0d entries and %0d head reports of the old ring still owed",
+                           round, expected[qid].size(), head_order[qid].size()));
+          end
+          u_host.ring(qid, 3);
+        end
+        begin
+          wait_core(hold);
+          release_cycle = cycle;
+          u_host.read_ready_percent = 100;
+          u_processor.ready_percent = 100;
+        end
+      join
+      drain(5000);
+      queue_expect(qid);
+      queue_delete(qid);
+    end
+    status_expect();
+  endtask
+
+  // COMMAND reads busy while a DELETE taken before an APB reset still waits in its fence
+  task automatic command_busy_check(int qid);
+    bit          error;
+    logic [31:0] data;
+    int          polls;
+    reserved[qid] = 1;
+    queue_create(qid, 64, 8'h3C, CLASS_URGENT);
+    u_processor.ready_percent = 0;
+    u_host.ring(qid, 8);
+    for (int wait_cycles = 0; !ent_valid; wait_cycles++) begin
+      if (wait_cycles > 2000) begin
+        fail("no entry reached the port before the DELETE");
+        finish_test();
+      end
+      wait_core(1);
+    end
+    register_set(REG_QID, qid);
+    fork
+      begin
+        command(COMMAND_DELETE, error);
+      end
+      begin
+        wait (apb_penable && apb_paddr == REG_COMMAND);
+        repeat (8) @(posedge pclk);
+        #50ps;
+        note("rst_apb_n asserted while a DELETE waits for its entries");
+        u_apb.abort = 1;
+        rst_apb_n = 0;
+      end
+    join
+    repeat (4) @(posedge pclk);
+    #50ps;
+    u_apb.abort = 0;
+    rst_apb_n = 1;
+    u_apb.mark_aligned();
+    forget_shadow();
+
+    // busy until the entries are taken and the DELETE completes in clk_core
+    register_read(REG_COMMAND, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("COMMAND reads %h after the APB reset while the DELETE still waits", data));
+    end
+    wait_core(200);
+    register_read(REG_COMMAND, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("COMMAND reads %h 200 cycles after the APB reset, with the DELETE still waiting", data));
+    end
+    u_processor.ready_percent = 100;
+    polls = 0;
+    do begin
+      register_read(REG_COMMAND, data);
+      polls++;
+      if (data[0] === 1'b0 && (expected[qid].size() != 0 || head_order[qid].size() != 0)) begin
+        fail($sformatf("COMMAND not busy with %0d entries of the deleted queue still owed", expected[qid].size()));
+      end
+    end while (data[0] === 1'b1 && polls < 300);
+    if (data[0] !== 1'b0) begin
+      fail("COMMAND still busy 300 reads after the entries were let go");
+    end
+    note($sformatf("COMMAND busy for %0d reads after ent_ready rose", polls - 1));
+    ring_delete(qid);
+    queue_expect(qid);
   endtask
 
   // test: power-up in LOW with clk_a stopped, then clk_a starts
@@ -1850,7 +2037,8 @@ module sqf_tb;
     wait (test_start);
     case (test_name)
       "workload", "latency", "switch", "reset_core", "reset_fab", "reset_apb",
-      "single_entry", "bad_doorbell", "apb", "fabric", "delete", "powerup": ;
+      "single_entry", "bad_doorbell", "apb", "fabric", "delete", "powerup",
+      "delete_fence", "create_stopped", "command_busy": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_test();
@@ -1950,6 +2138,35 @@ module sqf_tb;
     wait (test_start);
     if (test_name == "powerup") begin
       test_powerup();
+      finish_test();
+    end
+  end
+
+  // parts of the delete and reset_apb runs, alone
+
+  initial begin
+    wait (test_start);
+    if (test_name == "delete_fence") begin
+      power_on(0);
+      delete_fence_rounds(5, 4);
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "create_stopped") begin
+      power_on(0);
+      create_stopped_rounds(7, 4);
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "command_busy") begin
+      power_on(0);
+      command_busy_check(6);
       finish_test();
     end
   end
