@@ -285,6 +285,7 @@ module sqf
   logic [TAIL_WIDTH-1:0]       record_head;
   logic [LEN_WIDTH-1:0]        record_len;
   logic                        row_release;
+  logic                        entry_taken;
   logic [7:0]                  rows_outstanding;
   logic [3:0]                  planner_count;
   logic                        planner_issue;
@@ -314,6 +315,7 @@ module sqf
     .record_head      (record_head),
     .record_len       (record_len),
     .row_release      (row_release),
+    .entry_taken      (entry_taken),
     .rows_outstanding (rows_outstanding),
     .planner_count    (planner_count),
     .planner_issue    (planner_issue),
@@ -423,6 +425,7 @@ module sqf
     .row_complete     (row_complete),
     .release_row      (release_row),
     .row_release      (row_release),
+    .entry_taken      (entry_taken),
     .allocate_valid   (record_write),
     .allocate_len     (record_len),
     .record_read      (record_read),
@@ -477,7 +480,7 @@ module sqf
     .planner_count     (planner_count),
     .planner_issue     (planner_issue),
     .rows_outstanding  (rows_outstanding),
-    .row_release       (row_release)
+    .entry_taken       (entry_taken)
   );
 
 endmodule

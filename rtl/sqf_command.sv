@@ -49,7 +49,7 @@ module sqf_command
   input  logic [3:0]                        planner_count,
   input  logic                              planner_issue,
   input  logic [7:0]                        rows_outstanding,
-  input  logic                              row_release
+  input  logic                              entry_taken
 );
 
   typedef enum logic [2:0] {
@@ -161,7 +161,9 @@ module sqf_command
   // count the fence down
   // Each phase loads its count in the cycle it starts, less a decrement seen
   // in that cycle. The row count is taken after the last awaited plan has
-  // issued, so it covers the rows of that read.
+  // issued, so it covers the rows of that read. A row counts until its entry
+  // is taken at the port, and entry_taken rises together with the head report
+  // of a read's last row.
   logic [7:0] remaining;
   logic       remaining_zero;
   logic       fence_step;
@@ -175,7 +177,7 @@ module sqf_command
     case (state)
       STATE_FENCE_SLOTS: fence_step = drain_accept;
       STATE_FENCE_PLANS: fence_step = planner_issue;
-      default: fence_step = row_release;
+      default: fence_step = entry_taken;
     endcase
   end
 
@@ -191,7 +193,7 @@ module sqf_command
       end
       default: begin
         fence_load = rows_outstanding;
-        fence_load_step = row_release;
+        fence_load_step = entry_taken;
       end
     endcase
   end

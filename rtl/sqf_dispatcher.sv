@@ -12,6 +12,7 @@ module sqf_dispatcher
   input  logic [BUFFER_ROWS-1:0]      row_complete,
   output logic [BUFFER_ROW_WIDTH-1:0] release_row,
   output logic                        row_release,
+  output logic                        entry_taken,
 
   // rows allocated by the planner
   input  logic                        allocate_valid,
@@ -312,11 +313,13 @@ module sqf_dispatcher
       ent_valid <= 1'b0;
       row_release <= 1'b0;
       missed <= 1'b0;
+      entry_taken <= 1'b0;
       hd_valid <= 1'b0;
     end else begin
       ent_valid <= capture || (ent_valid && !ent_ready);
       row_release <= capture;
       missed <= miss;
+      entry_taken <= ent_valid && ent_ready;
       hd_valid <= ent_valid && ent_ready && ent_last;
     end
   end

@@ -37,6 +37,7 @@ module sqf_planner
 
   // buffer rows and fence counts
   input  logic                             row_release,
+  input  logic                             entry_taken,
   output logic [7:0]                       rows_outstanding,
   output logic [3:0]                       planner_count,
   output logic                             planner_issue,
@@ -255,10 +256,12 @@ module sqf_planner
   assign tag_take_len = candidate.len;
 
   // count rows with and without this cycle's read, then let issue pick
+  // A row returns to the free count when its entry enters the port register, but stays outstanding
+  // for the delete fence until the entry is taken at the port.
   logic [7:0] rows_released;
   logic [7:0] rows_returned;
 
-  assign rows_released = rows_outstanding - 8'(row_release);
+  assign rows_released = rows_outstanding - 8'(entry_taken);
   assign rows_returned = rows_free + 8'(row_release);
 
   always_ff @(posedge clk) begin
