@@ -386,4 +386,5 @@ Firmware
 * After every core reset, every queue is deleted. Wait until ``COMMAND`` completes without error (a
   queue command during the 256-cycle sweep answers with an error), then create the queues again.
 * A doorbell with a tail beyond its ring stops the queue. Read the status with the read-status command,
-  then delete nothing: create the queue again.
+  then delete nothing: create the queue again. The create completes once the stopped ring's reads have
+  delivered their entries and head reports.

@@ -337,8 +337,9 @@ Commands
      - Effect
      - Error when
    * - create
-     - Writes the ring word from ``BASE_*``, ``SIZE`` and ``FUNC_CLASS`` and the state word with head
-       and tail zero. Clears the stopped status if it names this queue.
+     - Waits for the fence of the specification, then writes the ring word from ``BASE_*``, ``SIZE``
+       and ``FUNC_CLASS`` and the state word with head and tail zero. Clears the stopped status if it
+       names this queue.
      - the queue is enabled, ``SIZE`` is zero, or the core is in reset or sweep
    * - delete
      - Writes ring size zero and clears the flag, then completes after the fence of the specification.

@@ -267,6 +267,13 @@ and the last row of a read only once its head report has been sent. A grant that
 delete needs no wait, because its plan finds the queue disabled and issues nothing. The host must not
 ring a deleted queue before its create has completed, which PCIe's ordering of posted writes gives.
 
+A create runs the same three steps after its check and before it writes the queue. A queue stopped by a
+tail beyond its ring has no fence of its own, so its doorbells, plans and reads may still be on their
+way when firmware creates it again. During the create's fence its doorbells in slots are dropped,
+because the queue is still disabled, and its reads deliver their entries and head reports, so nothing
+of the old ring follows the create. A core reset needs no fence, because it clears every slot, plan and
+buffer row. Note that a create waits for every read in flight at the time, as a delete does.
+
 Rates and latency
 -----------------
 

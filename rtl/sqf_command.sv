@@ -183,7 +183,7 @@ module sqf_command
 
   always_comb begin
     case (state)
-      STATE_WRITE: begin
+      STATE_CHECK, STATE_WRITE: begin
         fence_load = coalescer_count;
         fence_load_step = drain_accept;
       end
@@ -201,6 +201,8 @@ module sqf_command
   assign fence_start = (fence_load_step & (fence_load != '0)) ? fence_load - 8'd1 : fence_load;
 
   // sequence the command
+  // A create runs the fence after its check and before its write, while the queue is still disabled,
+  // so the doorbells and reads of a ring that a tail beyond it stopped are over before the new ring.
   logic        start;
   logic        refuse;
   logic        needs_read;
@@ -233,9 +235,8 @@ module sqf_command
         STATE_CHECK: begin
           if (config_done) begin
             if (command_op == COMMAND_CREATE & ~queue_enabled) begin
-              state <= STATE_WRITE;
-              config_valid <= 1'b1;
-              config_op <= CONFIG_CREATE;
+              state <= STATE_FENCE_SLOTS;
+              remaining <= fence_start;
             end else if (command_op == COMMAND_DELETE & queue_enabled) begin
               state <= STATE_WRITE;
               config_valid <= 1'b1;
@@ -272,7 +273,11 @@ module sqf_command
           end
         end
         STATE_FENCE_ROWS: begin
-          if (remaining_zero) begin
+          if (remaining_zero & (command_op == COMMAND_CREATE)) begin
+            state <= STATE_WRITE;
+            config_valid <= 1'b1;
+            config_op <= CONFIG_CREATE;
+          end else if (remaining_zero) begin
             state <= STATE_IDLE;
           end else begin
             remaining <= remaining - 8'(fence_step);
@@ -344,7 +349,7 @@ module sqf_command
         finish = config_done & (command_op == COMMAND_CREATE);
       end
       STATE_FENCE_ROWS: begin
-        finish = remaining_zero;
+        finish = remaining_zero & (command_op == COMMAND_DELETE);
       end
       default: begin
         finish = 1'b0;

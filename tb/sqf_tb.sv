@@ -1849,6 +1849,7 @@ module sqf_tb;
     int     old_ring;
     int     hold;
     longint release_cycle;
+    string  held;
     reserved[qid] = 1;
     u_host.latency = 120;
     for (int round = 0; round < rounds; round++) begin
@@ -1861,14 +1862,16 @@ module sqf_tb;
       // hold the read port in even rounds and the entry port in odd ones
       if (round % 2 == 0) begin
         u_host.read_ready_percent = 0;
+        held = "reads";
       end else begin
         u_processor.ready_percent = 0;
+        held = "entries";
       end
       u_host.ring(qid, 9 + $urandom_range(7));
       wait_core(80);
       u_host.ring_tail(qid, size + $urandom_range(200));
       wait_core(40);
-      note($sformatf("queue %0d of %0d entries stopped with its %s held", qid, size, (round % 2 == 0) ? "reads" : "entries"));
+      note($sformatf("queue %0d of %0d entries stopped with its %s held", qid, size, held));
       status_expect();
 
       // create again, ring the new ring, and let the held port go
