@@ -402,7 +402,8 @@ be held for at least four cycles of its clock.
      - ``fab_out_ctl`` low, ``fab_in_*`` ignored
    * - rst_apb_n
      - APB registers and the pclk side of the handshake
-     - ``apb_pready`` low; a command that clk_core had already taken completes there
+     - ``apb_pready`` low; a command that clk_core had already taken completes there, and ``COMMAND``
+       reads busy until it has
 
 The reset reaches the ports through the core reset synchronizer, so ``rd_valid``, ``ent_valid`` and
 ``hd_valid`` may stay high for up to four clk_core edges after rst_core_n falls. ``db_ready`` rises 256

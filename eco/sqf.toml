@@ -104,6 +104,11 @@ from = ["u_apb_registers.request", "u_apb_registers.u_receiver.acknowledge"]
 reason = "the command request and its acknowledge are toggles of a four-phase handshake between pclk and clk_core, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.u_receiver.busy"]
+reason = "the receiver's busy level, high in clk_core from taking a command until it completes, enters a two-flop synchronizer in pclk and is only read back in COMMAND, so that a command taken before an APB reset still reads busy"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers.base_high", "u_apb_registers.base_low", "u_apb_registers.queue_class", "u_apb_registers.queue_func", "u_apb_registers.queue_qid", "u_apb_registers.queue_size", "u_apb_registers.request_op", "u_apb_registers.weights"]
 reason = "command fields stay unchanged in pclk from the request until the acknowledge returns, and clk_core captures them only after the synchronized request"

@@ -109,6 +109,8 @@ module sqf_apb_registers
   logic        command_waiting;
   logic        acknowledge;
   logic        acknowledge_seen;
+  logic        receiver_busy;
+  logic        receiver_busy_seen;
   logic        answer_error;
   logic [63:0] answer_result;
   logic        last_error;
@@ -119,6 +121,16 @@ module sqf_apb_registers
     .reset    (1'b0),
     .data_in  (acknowledge),
     .data_out (acknowledge_seen)
+  );
+
+  // see a command still running in clk_core
+  // apb_reset clears the request, but a command that clk_core had already taken runs on, so COMMAND
+  // reads busy from the receiver's own state as well.
+  sqf_synchronizer u_receiver_busy_sync (
+    .clk      (pclk),
+    .reset    (1'b0),
+    .data_in  (receiver_busy),
+    .data_out (receiver_busy_seen)
   );
 
   // raise the request once the previous acknowledge has fallen
@@ -180,7 +192,7 @@ module sqf_apb_registers
       if (mapped && !apb_pwrite) begin
         case (word)
           WORD_ID:         apb_prdata <= BLOCK_ID;
-          WORD_COMMAND:    apb_prdata <= {30'd0, last_error, request | acknowledge_seen};
+          WORD_COMMAND:    apb_prdata <= {30'd0, last_error, request | acknowledge_seen | receiver_busy_seen};
           WORD_QID:        apb_prdata <= {22'd0, queue_qid};
           WORD_BASE_LOW:   apb_prdata <= base_low;
           WORD_BASE_HIGH:  apb_prdata <= {24'd0, base_high};
@@ -208,6 +220,7 @@ module sqf_apb_registers
     .request_class   (queue_class),
     .request_weights (weights),
     .acknowledge     (acknowledge),
+    .busy            (receiver_busy),
     .answer_error    (answer_error),
     .answer_result   (answer_result),
     .command_valid   (command_valid),

@@ -14,6 +14,7 @@ module sqf_command_receiver
   input  logic [CLASS_WIDTH-1:0] request_class,
   input  logic [23:0]            request_weights,
   output logic                   acknowledge,
+  output logic                   busy,
   output logic                   answer_error,
   output logic [63:0]            answer_result,
   output logic                   command_valid,
@@ -30,7 +31,6 @@ module sqf_command_receiver
 );
 
   logic request_seen;
-  logic busy;
   logic abandoned;
   logic take;
 
