@@ -267,6 +267,13 @@ and the last row of a read only once its head report has been sent. A grant that
 delete needs no wait, because its plan finds the queue disabled and issues nothing. The host must not
 ring a deleted queue before its create has completed, which PCIe's ordering of posted writes gives.
 
+A create runs the same three steps after its check and before it writes the queue. A queue stopped by a
+tail beyond its ring has no fence of its own, so its doorbells, plans and reads may still be on their
+way when firmware creates it again. During the create's fence its doorbells in slots are dropped,
+because the queue is still disabled, and its reads deliver their entries and head reports, so nothing
+of the old ring follows the create. A core reset needs no fence, because it clears every slot, plan and
+buffer row. Note that a create waits for every read in flight at the time, as a delete does.
+
 Rates and latency
 -----------------
 
@@ -395,7 +402,8 @@ be held for at least four cycles of its clock.
      - ``fab_out_ctl`` low, ``fab_in_*`` ignored
    * - rst_apb_n
      - APB registers and the pclk side of the handshake
-     - ``apb_pready`` low; a command that clk_core had already taken completes there
+     - ``apb_pready`` low; a command that clk_core had already taken completes there, and ``COMMAND``
+       reads busy until it has
 
 The reset reaches the ports through the core reset synchronizer, so ``rd_valid``, ``ent_valid`` and
 ``hd_valid`` may stay high for up to four clk_core edges after rst_core_n falls. ``db_ready`` rises 256

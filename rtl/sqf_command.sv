@@ -49,7 +49,7 @@ module sqf_command
   input  logic [3:0]                        planner_count,
   input  logic                              planner_issue,
   input  logic [7:0]                        rows_outstanding,
-  input  logic                              row_release
+  input  logic                              entry_taken
 );
 
   typedef enum logic [2:0] {
@@ -161,7 +161,9 @@ module sqf_command
   // count the fence down
   // Each phase loads its count in the cycle it starts, less a decrement seen
   // in that cycle. The row count is taken after the last awaited plan has
-  // issued, so it covers the rows of that read.
+  // issued, so it covers the rows of that read. A row counts until its entry
+  // is taken at the port, and entry_taken rises together with the head report
+  // of a read's last row.
   logic [7:0] remaining;
   logic       remaining_zero;
   logic       fence_step;
@@ -175,13 +177,13 @@ module sqf_command
     case (state)
       STATE_FENCE_SLOTS: fence_step = drain_accept;
       STATE_FENCE_PLANS: fence_step = planner_issue;
-      default: fence_step = row_release;
+      default: fence_step = entry_taken;
     endcase
   end
 
   always_comb begin
     case (state)
-      STATE_WRITE: begin
+      STATE_CHECK, STATE_WRITE: begin
         fence_load = coalescer_count;
         fence_load_step = drain_accept;
       end
@@ -191,7 +193,7 @@ module sqf_command
       end
       default: begin
         fence_load = rows_outstanding;
-        fence_load_step = row_release;
+        fence_load_step = entry_taken;
       end
     endcase
   end
@@ -199,6 +201,8 @@ module sqf_command
   assign fence_start = (fence_load_step & (fence_load != '0)) ? fence_load - 8'd1 : fence_load;
 
   // sequence the command
+  // A create runs the fence after its check and before its write, while the queue is still disabled,
+  // so the doorbells and reads of a ring that a tail beyond it stopped are over before the new ring.
   logic        start;
   logic        refuse;
   logic        needs_read;
@@ -231,9 +235,8 @@ module sqf_command
         STATE_CHECK: begin
           if (config_done) begin
             if (command_op == COMMAND_CREATE & ~queue_enabled) begin
-              state <= STATE_WRITE;
-              config_valid <= 1'b1;
-              config_op <= CONFIG_CREATE;
+              state <= STATE_FENCE_SLOTS;
+              remaining <= fence_start;
             end else if (command_op == COMMAND_DELETE & queue_enabled) begin
               state <= STATE_WRITE;
               config_valid <= 1'b1;
@@ -270,7 +273,11 @@ module sqf_command
           end
         end
         STATE_FENCE_ROWS: begin
-          if (remaining_zero) begin
+          if (remaining_zero & (command_op == COMMAND_CREATE)) begin
+            state <= STATE_WRITE;
+            config_valid <= 1'b1;
+            config_op <= CONFIG_CREATE;
+          end else if (remaining_zero) begin
             state <= STATE_IDLE;
           end else begin
             remaining <= remaining - 8'(fence_step);
@@ -342,7 +349,7 @@ module sqf_command
         finish = config_done & (command_op == COMMAND_CREATE);
       end
       STATE_FENCE_ROWS: begin
-        finish = remaining_zero;
+        finish = remaining_zero & (command_op == COMMAND_DELETE);
       end
       default: begin
         finish = 1'b0;
