@@ -50,6 +50,13 @@ delays, so clk_a is driven with phases of 556 and 555 ps.
        rising edge of clk_core for three periods of the new clock.
    * - ``reset_core``, ``reset_fab``, ``reset_apb``
      - Each reset alone in mid-traffic, with an access in the first cycle after it ends.
+   * - ``reset_traffic``
+     - Core resets in FULL with traffic flowing and ``rd_ready`` and ``ent_ready`` high, asserted at a
+       random point of a clk_core cycle and held 20 to 600 ns, then resets of 20 to 30 ns in switches,
+       just after ``pm_low_req`` changes and once clk_core has paused. No port transfers anything from
+       the rise of ``rst_core_n`` until ``db_ready`` rises after the sweep, and ``db_ready`` and the
+       three valids are low from the fifth clk_core edge after the fall. New queues carry the traffic
+       after each sweep.
    * - ``single_entry``
      - Single-entry doorbells in one class with completions out of order, tags reused at once and
        all 64 tags in flight. Prints ``FIGURE single_entry_cycles_per_entry``, measured in steady

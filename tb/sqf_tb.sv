@@ -1821,6 +1821,223 @@ module sqf_tb;
     status_expect();
   endtask
 
+  // port transfers around a core reset
+  bit                   port_watch = 0;
+  bit                   port_released = 0;
+  bit                   port_ready_fell = 0;
+  int                   port_edges = 0;
+  int                   port_edges_released = 0;
+  int                   port_early_transfers = 0;
+  int                   port_resets = 0;
+  realtime              port_fall_time = 0.0;
+  realtime              port_rise_time = 0.0;
+  realtime              core_rise_last = -1.0;
+  logic                 port_db_ready = 0;
+  logic                 port_rd_valid = 0;
+  logic                 port_ent_valid = 0;
+  logic                 port_hd_valid = 0;
+  logic [TAG_WIDTH-1:0] port_rd_tag = '0;
+  logic [QID_WIDTH-1:0] port_ent_qid = '0;
+  logic [QID_WIDTH-1:0] port_hd_qid = '0;
+
+  // Judge each edge from the outputs sampled 100 ps after the previous one and the inputs as they
+  // stand. A process woken by clk_core_north may see the registers before or after the edge.
+  always @(posedge clk_core_north) begin
+    if (port_watch) begin
+      port_edge();
+    end
+    core_rise_last = $realtime;
+    #0.1ns;
+    port_db_ready = db_ready;
+    port_rd_valid = rd_valid;
+    port_ent_valid = ent_valid;
+    port_hd_valid = hd_valid;
+    port_rd_tag = rd_tag;
+    port_ent_qid = ent_qid;
+    port_hd_qid = hd_qid;
+  end
+
+  function automatic void port_edge();
+    string taken;
+    port_edges++;
+
+    // name the transfers at this edge
+    taken = "";
+    if (db_valid && port_db_ready) begin
+      taken = {taken, $sformatf(", doorbell of queue %0d", db_qid)};
+    end
+    if (port_rd_valid && rd_ready) begin
+      taken = {taken, $sformatf(", read request tag %0d", port_rd_tag)};
+    end
+    if (port_ent_valid && ent_ready) begin
+      taken = {taken, $sformatf(", entry of queue %0d", port_ent_qid)};
+    end
+    if (port_hd_valid) begin
+      taken = {taken, $sformatf(", head report of queue %0d", port_hd_qid)};
+    end
+
+    // end at the sweep, and allow no transfer after the rise before it
+    if (port_released) begin
+      port_edges_released++;
+      if (port_db_ready && port_ready_fell) begin
+        port_watch = 0;
+        return;
+      end
+      if (!port_db_ready) begin
+        port_ready_fell = 1;
+      end
+      if (taken != "") begin
+        fail($sformatf("transfer at clk_core edge %0d after rst_core_n rose (%.3f ns after the rise, edge %0d after the fall): %s",
+                       port_edges_released, $realtime - port_rise_time, port_edges, taken.substr(2, taken.len() - 1)));
+      end
+    end else if (taken != "") begin
+      port_early_transfers++;
+    end
+
+    // require low outputs from the fifth edge after the fall
+    if (port_edges > 4 && (port_db_ready || port_rd_valid || port_ent_valid || port_hd_valid)) begin
+      fail($sformatf("clk_core edge %0d after rst_core_n fell (%.3f ns, rst_core_n %b): db_ready %b rd_valid %b ent_valid %b hd_valid %b",
+                     port_edges, $realtime - port_fall_time, rst_core_n, port_db_ready, port_rd_valid, port_ent_valid,
+                     port_hd_valid));
+    end
+  endfunction
+
+  // assert rst_core_n for hold_ns, and clear the model once the four edges that may still carry a
+  // transfer have passed, or at the release if clk_core gives fewer
+  task automatic core_reset_pulse(real hold_ns);
+    realtime release_time;
+    u_host.stop_doorbells();
+    u_host.serve = 0;
+    u_host.drop_reads();
+    u_host.hold_check = 0;
+    u_processor.hold_check = 0;
+    quiet_watch = 1;
+    quiet_skip = 4;
+    reset_released = 0;
+    ready_fell = 0;
+    port_edges = 0;
+    port_edges_released = 0;
+    port_released = 0;
+    port_ready_fell = 0;
+    port_fall_time = $realtime;
+    port_resets++;
+    port_watch = 1;
+    rst_core_n = 0;
+    release_time = $realtime + hold_ns;
+    while (port_edges < 4 && $realtime < release_time) begin
+      #0.05ns;
+    end
+    core_reset();
+    u_processor.forget_held();
+    if ($realtime < release_time) begin
+      #(release_time - $realtime);
+    end
+    rst_core_n = 1;
+    port_released = 1;
+    port_rise_time = $realtime;
+    reset_released = 1;
+    release_cycle = cycle;
+    note($sformatf("rst_core_n held %.3f ns, %0d clk_core edges while low", port_rise_time - port_fall_time, port_edges));
+  endtask
+
+  // create new queues and start their traffic
+  task automatic reset_traffic_start(ref int qids [$]);
+    qids.delete();
+    pick_queues(12, -1, qids);
+    u_host.traffic_queues.delete();
+    traffic_queues(qids, 8);
+    u_host.traffic = 1;
+  endtask
+
+  // wait out the sweep, then start again with new queues
+  task automatic reset_traffic_restart(ref int qids [$]);
+    wait_sweep(3000);
+    wait_core(2);
+    if (port_watch) begin
+      fail("the port monitor did not see db_ready rise after the sweep");
+      port_watch = 0;
+    end
+    u_host.serve = 1;
+    u_host.hold_check = 1;
+    u_processor.hold_check = 1;
+    reset_traffic_start(qids);
+  endtask
+
+  // a core reset that falls just after pm_low_req changes, or once clk_core has paused for the switch
+  task automatic reset_in_switch(bit to_low, bit in_pause, ref int qids [$]);
+    realtime changed;
+    realtime pause_gap;
+    fork
+      begin
+        if (to_low) begin
+          go_low();
+        end else begin
+          go_full();
+        end
+      end
+      begin
+        wait (pm_low_req === to_low);
+        changed = $realtime;
+        if (in_pause) begin
+          // Take a gap of 1.25 periods of the old leg as the start of the pause.
+          pause_gap = to_low ? 1.4 : 2.8;
+          while ($realtime - core_rise_last < pause_gap && $realtime - changed < 40.0) begin
+            #0.05ns;
+          end
+          #(real'($urandom_range(1000)) / 1000.0);
+        end else begin
+          #(real'($urandom_range(200, 2000)) / 1000.0);
+        end
+        note($sformatf("rst_core_n asserted %.3f ns after pm_low_req %0s, %.3f ns after the last clk_core edge",
+                       $realtime - changed, to_low ? "rose" : "fell", $realtime - core_rise_last));
+        core_reset_pulse(real'($urandom_range(20000, 30000)) / 1000.0);
+      end
+    join
+    if (to_low) begin
+      note("switch to LOW done");
+    end else begin
+      note("switch to FULL done");
+    end
+    reset_traffic_restart(qids);
+  endtask
+
+  // test: core resets in FULL with traffic and both readies high, then during switches
+  task automatic test_reset_traffic();
+    int  qids [$];
+    real hold_ns;
+    int  period_ps;
+    power_on(0);
+    u_host.read_ready_percent = 100;
+    u_processor.ready_percent = 100;
+    reset_traffic_start(qids);
+
+    // resets at random points of a clk_core cycle
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    for (int round = 1; round <= 6; round++) begin
+      wait_core(300 + $urandom_range(500));
+      @(posedge clk_core_north);
+      #(real'($urandom_range(20, period_ps - 20)) / 1000.0);
+      hold_ns = (round == 1) ? 20.0 : real'($urandom_range(20000, 600000)) / 1000.0;
+      note($sformatf("reset %0d: rst_core_n asserted %.3f ns after a clk_core edge, in mid-traffic",
+                     round, $realtime - core_rise_last));
+      core_reset_pulse(hold_ns);
+      reset_traffic_restart(qids);
+    end
+
+    // resets in switches, three times just after pm_low_req changes and once in the pause
+    for (int round = 0; round < 4; round++) begin
+      wait_core(300 + $urandom_range(300));
+      reset_in_switch(1, round == 3, qids);
+      wait_core(300 + $urandom_range(300));
+      reset_in_switch(0, round == 3, qids);
+    end
+    wait_core(500);
+    drain(20000);
+    status_expect();
+    note($sformatf("%0d core resets, %0d transfers in the first four clk_core edges after a fall",
+                   port_resets, port_early_transfers));
+  endtask
+
   // run settings from the plusargs, then the test
   initial begin
     int low_ps;
@@ -1838,6 +2055,7 @@ module sqf_tb;
       "workload":     watchdog_ns = 80000;
       "single_entry": watchdog_ns = 80000;
       "switch":       watchdog_ns = 80000;
+      "reset_traffic": watchdog_ns = 80000;
       default:        watchdog_ns = 60000;
     endcase
     $display("test %s, seed %0d, clk_a phases %0d and %0d ps", test_name, seed, period_ps - low_ps, low_ps);
@@ -1850,7 +2068,7 @@ module sqf_tb;
     wait (test_start);
     case (test_name)
       "workload", "latency", "switch", "reset_core", "reset_fab", "reset_apb",
-      "single_entry", "bad_doorbell", "apb", "fabric", "delete", "powerup": ;
+      "single_entry", "bad_doorbell", "apb", "fabric", "delete", "powerup", "reset_traffic": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_test();
@@ -1950,6 +2168,14 @@ module sqf_tb;
     wait (test_start);
     if (test_name == "powerup") begin
       test_powerup();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "reset_traffic") begin
+      test_reset_traffic();
       finish_test();
     end
   end
