@@ -95,7 +95,8 @@
       "+test=apb",
       "+test=fabric",
       "+test=delete",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=reset_traffic"
     ]
   },
   "spec": "doc/specification.rst",
