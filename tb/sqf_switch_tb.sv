@@ -26,6 +26,8 @@ module sqf_switch_tb;
   realtime edge_north = -1.0;
   realtime edge_south = -1.0;
 
+  int      short_core = 0;
+
   function automatic void phase_step(ref realtime last, ref int shortest);
     int phase;
     if (bench.phase_watch && last >= 0.0) begin
@@ -37,22 +39,42 @@ module sqf_switch_tb;
     last = $realtime;
   endfunction
 
-  always @(clk_core) phase_step(edge_core, phase_core);
+  // report each short phase at the mux output with its time and the legs
+  always @(clk_core) begin
+    realtime start;
+    int      phase;
+    string   kind;
+    start = edge_core;
+    phase_step(edge_core, phase_core);
+    phase = $rtoi(($realtime - start) * 1000.0 + 0.5);
+    if (bench.phase_watch && start >= 0.0 && phase < PHASE_LIMIT_PS) begin
+      short_core++;
+      if (short_core <= 10) begin
+        kind = clk_core ? "low" : "high";
+        $display("SWITCH: clk_core %s phase of %0d ps from %.3f to %.3f ns, pm_low_req %b, clk_a %b, clk_b %b",
+                 kind, phase, start, $realtime, bench.pm_low_req, bench.clk_a, bench.clk_b);
+      end
+    end
+  end
+
   always @(clk_north) phase_step(edge_north, phase_north);
   always @(clk_south) phase_step(edge_south, phase_south);
 
-  // switches, counted at the acknowledge
+  // full switches, counted at the acknowledge, apart from the withdrawn requests
   int to_low = 0;
   int to_full = 0;
+  int withdraw_acks = 0;
 
   always @(posedge bench.pm_low_ack) begin
-    if (bench.phase_watch) begin
+    if (bench.phase_watch && bench.withdraw_watch) begin
+      withdraw_acks++;
+    end else if (bench.phase_watch) begin
       to_low++;
     end
   end
 
   always @(negedge bench.pm_low_ack) begin
-    if (bench.phase_watch) begin
+    if (bench.phase_watch && !bench.withdraw_watch) begin
       to_full++;
     end
   end
@@ -72,19 +94,19 @@ module sqf_switch_tb;
   end
 
   always @(posedge low_ack) begin
-    if (request_time >= 0.0 && $realtime - request_time > rise_delay_max) begin
+    if (!bench.withdraw_watch && request_time >= 0.0 && $realtime - request_time > rise_delay_max) begin
       rise_delay_max = $realtime - request_time;
     end
   end
 
   always @(negedge low_ack) begin
-    if (request_time >= 0.0 && $realtime - request_time > fall_delay_max) begin
+    if (!bench.withdraw_watch && request_time >= 0.0 && $realtime - request_time > fall_delay_max) begin
       fall_delay_max = $realtime - request_time;
     end
   end
 
   always @(posedge clk_core) begin
-    if (request_time >= 0.0 && core_rise >= 0.0 && $realtime - core_rise > cycle_max) begin
+    if (!bench.withdraw_watch && request_time >= 0.0 && core_rise >= 0.0 && $realtime - core_rise > cycle_max) begin
       cycle_max = $realtime - core_rise;
     end
     core_rise = $realtime;
@@ -152,14 +174,16 @@ module sqf_switch_tb;
              );
     $display("SWITCH: switches FULL to LOW %0d, LOW to FULL %0d, clk_core source changes %0d",
              to_low, to_full, bench.switches_seen);
+    $display("SWITCH: requests withdrawn before the acknowledge %0d, lowered right after it %0d, acknowledges among them %0d",
+             bench.withdrawn_requests, bench.quick_returns, withdraw_acks);
     $display("SWITCH: pm_low_req to pm_low_ack at most %.1f ns rising, %.1f ns falling, longest clk_core cycle %.1f ns",
              rise_delay_max, fall_delay_max, cycle_max);
     $display("SWITCH: doorbells %0d, entries rung %0d, read %0d, returned %0d (%0d beats), delivered %0d",
              doorbells, entries_rung, entries_read, beats_in / 2, beats_in, entries_out);
     $display("SWITCH: entries checked against the reference model %0d, bench errors %0d",
              entries_delivered, errors);
-    $display("SWITCH: shortest phase clk_core %0d ps, clk_core_north %0d ps, clk_core_south %0d ps",
-             phase_core, phase_north, phase_south);
+    $display("SWITCH: shortest phase clk_core %0d ps, clk_core_north %0d ps, clk_core_south %0d ps, clk_core phases under %0d ps %0d",
+             phase_core, phase_north, phase_south, PHASE_LIMIT_PS, short_core);
     if (bench.test_name != "switch") begin
       $display("SWITCH: FAIL, the bench ran test %s, not switch", bench.test_name);
       misses++;
@@ -171,6 +195,10 @@ module sqf_switch_tb;
     if (entries_rung == 0 || entries_read != entries_rung || 2 * entries_rung != beats_in
         || entries_out != entries_rung || entries_delivered != entries_out) begin
       $display("SWITCH: FAIL, entries rung, read, returned, delivered and checked differ");
+      misses++;
+    end
+    if (bench.withdrawn_requests == 0 || bench.quick_returns == 0) begin
+      $display("SWITCH: FAIL, no request withdrawn before its acknowledge, or none lowered right after it");
       misses++;
     end
     if (errors != 0) begin

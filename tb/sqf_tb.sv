@@ -21,7 +21,6 @@ module sqf_tb;
   localparam int SOURCE_ANY = 0;
   localparam int SOURCE_A = 1;
   localparam int SOURCE_B = 2;
-  localparam int CLK_B_PERIOD_PS = 2222;
 
   // clocks
   logic    clk_a = 0;
@@ -33,7 +32,15 @@ module sqf_tb;
   realtime clk_a_high = 0.556;
   realtime clk_a_low = 0.555;
   realtime clk_a_rise_time = -1.0;
+  realtime clk_a_fall_time = -1.0;
+  realtime clk_a_next_toggle = -1.0;
   realtime clk_b_rise_time = -1.0;
+  realtime clk_b_fall_time = -1.0;
+  realtime clk_b_next_toggle = -1.0;
+  real     clk_b_period_ns = 2.222;
+  real     clk_b_start_ns = 0.7;
+  int      clk_b_ppm = 300;
+  bit      clk_b_set = 0;
   longint  clk_a_cycles = 0;
 
   // resets and power management
@@ -192,27 +199,43 @@ module sqf_tb;
     forever begin
       if (!clk_a_run) begin
         clk_a_stopped = 1;
+        clk_a_next_toggle = -1.0;
         wait (clk_a_run);
         clk_a_stopped = 0;
+
+        // restart at a random phase, as a PLL that locks again has no relation to its stop
+        clk_a_next_toggle = $realtime + real'($urandom_range(1, 1111)) / 1000.0;
+        #(clk_a_next_toggle - $realtime);
       end
       clk_a_rise_time = $realtime;
       clk_a = 1;
       clk_a_cycles++;
+      clk_a_next_toggle = $realtime + clk_a_high;
       #(clk_a_high);
+      clk_a_fall_time = $realtime;
       clk_a = 0;
+      clk_a_next_toggle = $realtime + clk_a_low;
       #(clk_a_low);
     end
   end
 
-  // clk_b, the always-on PLL, 0.4 ns away from clk_a's edges
+  // clk_b, the always-on PLL, free-running at a small frequency offset from half of clk_a. Edges are
+  // placed on an ideal grid and rounded to the picosecond, so the offset does not vanish in rounding.
   initial begin
-    #0.7ns;
+    real next_edge;
+    wait (clk_b_set);
+    next_edge = clk_b_start_ns;
     forever begin
+      clk_b_next_toggle = next_edge;
+      #(next_edge - $realtime);
       clk_b_rise_time = $realtime;
       clk_b = 1;
-      #1.111ns;
+      next_edge += clk_b_period_ns / 2.0;
+      clk_b_next_toggle = next_edge;
+      #(next_edge - $realtime);
+      clk_b_fall_time = $realtime;
       clk_b = 0;
-      #1.111ns;
+      next_edge += clk_b_period_ns / 2.0;
     end
   end
 
@@ -236,47 +259,71 @@ module sqf_tb;
     end
   end
 
-  // clk_core_north: phases, source and cycle count
+  // forwarded clocks: phases, source and cycle count
   bit      phase_watch = 0;
   bit      source_watch = 0;
   int      source_rule = SOURCE_A;
   int      core_phase_min = 1000000;
   int      phase_limit = 555;
-  realtime core_edge_time = -1.0;
+  int      short_phases = 0;
+  realtime north_edge_time = -1.0;
+  realtime south_edge_time = -1.0;
   bit      core_from_a = 0;
   bit      core_from_b = 0;
+  int      core_high_source = SOURCE_ANY;
+  realtime core_rise_time = -1.0;
+  int      legs_overlapped = 0;
   bit      ack_at_last_edge = 0;
 
   // source changes: the new leg may start only after the old leg's enable has passed the new
   // leg's two-stage synchronizer, its enable register and its clock gate, so clk_core stays low
   // for at least three periods of the new source
   bit      gap_watch = 0;
+  bit      withdraw_watch = 0;
   int      last_rise_source = SOURCE_ANY;
   realtime last_rise_time = -1.0;
   int      switch_gap_min_ps = 1000000;
   int      switches_seen = 0;
+  int      withdraw_changes = 0;
 
-  always @(clk_core_north) begin
-    realtime now;
-    int      phase;
-    int      source;
-    int      gap;
-    int      gap_limit;
-    now = $realtime;
-    if (phase_watch && core_edge_time >= 0.0) begin
-      phase = $rtoi((now - core_edge_time) * 1000.0 + 0.5);
+  // check every high and low phase of a forwarded clock
+  function automatic void phase_check(string name, logic level, ref realtime last);
+    int    phase;
+    string kind;
+    if (phase_watch && last >= 0.0) begin
+      phase = $rtoi(($realtime - last) * 1000.0 + 0.5);
       if (phase < core_phase_min) begin
         core_phase_min = phase;
       end
       if (phase < phase_limit) begin
-        fail($sformatf("clk_core_north phase of %0d ps, shorter than clk_a's %0d ps", phase, phase_limit));
+        short_phases++;
+        kind = (level === 1'b1) ? "low" : "high";
+        fail($sformatf("%s %s phase of %0d ps from %.3f to %.3f ns, shorter than clk_a's %0d ps", name, kind,
+                       phase, last, $realtime, phase_limit));
       end
     end
-    core_edge_time = now;
+    last = $realtime;
+  endfunction
+
+  always @(clk_core_south) begin
+    phase_check("clk_core_south", clk_core_south, south_edge_time);
+  end
+
+  always @(clk_core_north) begin
+    realtime now;
+    int      source;
+    int      gap;
+    int      gap_limit;
+    bit      fall_a;
+    bit      fall_b;
+    now = $realtime;
+    phase_check("clk_core_north", clk_core_north, north_edge_time);
     if (clk_core_north === 1'b1) begin
       cycle++;
       core_from_a = (now == clk_a_rise_time);
       core_from_b = (now == clk_b_rise_time);
+      core_high_source = (core_from_a == core_from_b) ? SOURCE_ANY : core_from_a ? SOURCE_A : SOURCE_B;
+      core_rise_time = now;
       if (source_watch) begin
         if (!core_from_a && !core_from_b) begin
           fail("clk_core_north rises with neither clk_a nor clk_b");
@@ -293,8 +340,12 @@ module sqf_tb;
         source = core_from_a ? SOURCE_A : SOURCE_B;
         if (gap_watch && last_rise_source != SOURCE_ANY && source != last_rise_source) begin
           gap = $rtoi((now - last_rise_time) * 1000.0 + 0.5);
-          gap_limit = 3 * ((source == SOURCE_A) ? $rtoi((clk_a_high + clk_a_low) * 1000.0 + 0.5) : CLK_B_PERIOD_PS);
-          switches_seen++;
+          gap_limit = $rtoi(3000.0 * ((source == SOURCE_A) ? clk_a_high + clk_a_low : clk_b_period_ns));
+          if (withdraw_watch) begin
+            withdraw_changes++;
+          end else begin
+            switches_seen++;
+          end
           if (gap < switch_gap_min_ps) begin
             switch_gap_min_ps = gap;
           end
@@ -307,6 +358,17 @@ module sqf_tb;
         last_rise_time = now;
       end
       ack_at_last_edge = (pm_low_ack === 1'b1);
+    end else if (source_watch && core_high_source != SOURCE_ANY) begin
+
+      // A high phase that ends on the other clock's edge was held up by the other leg.
+      fall_a = (now == clk_a_fall_time);
+      fall_b = (now == clk_b_fall_time);
+      if ((core_high_source == SOURCE_A && !fall_a) || (core_high_source == SOURCE_B && !fall_b)) begin
+        legs_overlapped++;
+        fail($sformatf("clk_core_north rises with clk_%s at %.3f ns and falls with %s at %.3f ns, both clock legs on",
+                       (core_high_source == SOURCE_A) ? "a" : "b", core_rise_time,
+                       fall_a ? "clk_a" : fall_b ? "clk_b" : "neither clock", now));
+      end
     end
   end
 
@@ -317,6 +379,32 @@ module sqf_tb;
   always @(posedge clk_b) begin
     if (ack_watch && ack_low_rule && pm_low_ack !== 1'b0) begin
       fail("pm_low_ack is high although pm_low_req is low");
+    end
+  end
+
+  // Once risen, pm_low_ack stays high until pm_low_req falls. The block sees the request through a
+  // two-flop synchronizer on clk_b, so a fall of the acknowledge counts as an answer to a fall of the
+  // request up to three clk_b periods earlier. A rise after the request has fallen is counted.
+  realtime request_rise_time = -1.0;
+  realtime ack_rise_time = -1.0;
+  int      acks_after_withdrawal = 0;
+
+  always @(posedge pm_low_req) begin
+    request_rise_time = $realtime;
+  end
+
+  always @(posedge pm_low_ack) begin
+    ack_rise_time = $realtime;
+    if (ack_watch && pm_low_req !== 1'b1) begin
+      acks_after_withdrawal++;
+    end
+  end
+
+  always @(negedge pm_low_ack) begin
+    if (ack_watch && pm_low_req === 1'b1 && request_rise_time < ack_rise_time
+        && $realtime - request_rise_time > 3.0 * clk_b_period_ns) begin
+      fail($sformatf("pm_low_ack rose at %.3f ns and fell at %.3f ns while pm_low_req stayed high from %.3f ns",
+                     ack_rise_time, $realtime, request_rise_time));
     end
   end
 
@@ -759,13 +847,37 @@ module sqf_tb;
     status_expect();
   endtask
 
+  // true in a time step in which clk_a or clk_b has an edge
+  function automatic bit clock_edge_now();
+    longint now_ps;
+    realtime toggles [4];
+    now_ps = longint'($rtoi($realtime * 1000.0 + 0.5));
+    toggles = '{clk_a_rise_time > clk_a_fall_time ? clk_a_rise_time : clk_a_fall_time, clk_a_next_toggle,
+                clk_b_rise_time > clk_b_fall_time ? clk_b_rise_time : clk_b_fall_time, clk_b_next_toggle};
+    foreach (toggles[index]) begin
+      if (toggles[index] >= 0.0 && longint'($rtoi(toggles[index] * 1000.0 + 0.5)) == now_ps) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // change pm_low_req after a delay, moved off any clock edge by a picosecond at a time
+  task automatic request_change(logic value, int delay_ps);
+    #(delay_ps * 1ps);
+    while (clock_edge_now()) begin
+      #1ps;
+    end
+    pm_low_req = value;
+  endtask
+
   // FULL to LOW: ask, wait for the acknowledge, then stop the core PLL
   task automatic go_low();
     realtime limit;
     gap_watch = 1;
     source_rule = SOURCE_ANY;
     ack_low_rule = 0;
-    pm_low_req = 1;
+    request_change(1, $urandom_range(1, 2222));
     limit = $realtime + 2000.0;
     while (pm_low_ack !== 1'b1 && $realtime < limit) begin
       #1ns;
@@ -780,15 +892,10 @@ module sqf_tb;
     wait (clk_a_stopped);
   endtask
 
-  // LOW to FULL: start the core PLL, let it run, then withdraw the request
-  task automatic go_full();
+  // back on clk_a once pm_low_ack has fallen
+  task automatic wait_full();
     realtime limit;
     int      edges;
-    clk_a_run = 1;
-    repeat (16 + $urandom_range(24)) @(posedge clk_a);
-    gap_watch = 1;
-    source_rule = SOURCE_ANY;
-    pm_low_req = 0;
     limit = $realtime + 2000.0;
     while (pm_low_ack !== 1'b0 && $realtime < limit) begin
       #1ns;
@@ -807,6 +914,55 @@ module sqf_tb;
     end
     source_rule = SOURCE_A;
     ack_low_rule = 1;
+  endtask
+
+  // LOW to FULL: start the core PLL, let it run, then withdraw the request
+  task automatic go_full();
+    clk_a_run = 1;
+    repeat (16 + $urandom_range(24)) @(posedge clk_a);
+    gap_watch = 1;
+    source_rule = SOURCE_ANY;
+    request_change(0, $urandom_range(1, 1111));
+    wait_full();
+  endtask
+
+  // Requests for LOW with clk_a running, each lowered 0.5 to 14 ns after it rose, or 0.5 to 5 ns
+  // after its acknowledge. Those lowered before the acknowledge meet leg B at any point of its turn-on.
+  int withdrawn_requests = 0;
+  int quick_returns = 0;
+
+  task automatic withdraw_requests(int count);
+    realtime limit;
+    gap_watch = 1;
+    withdraw_watch = 1;
+    source_rule = SOURCE_ANY;
+    ack_low_rule = 0;
+    for (int index = 1; index <= count; index++) begin
+      request_change(1, $urandom_range(1000, 30000));
+      if ($urandom_range(3) == 0) begin
+        limit = $realtime + 2000.0;
+        while (pm_low_ack !== 1'b1 && $realtime < limit) begin
+          #10ps;
+        end
+        request_change(0, $urandom_range(500, 5000));
+      end else begin
+        request_change(0, $urandom_range(500, 14000));
+      end
+      if (pm_low_ack === 1'b1) begin
+        quick_returns++;
+      end else begin
+        withdrawn_requests++;
+      end
+      if (index % 500 == 0) begin
+        note($sformatf("withdrawn requests %0d, returns after the acknowledge %0d, clock legs overlapped %0d, short phases %0d",
+                       withdrawn_requests, quick_returns, legs_overlapped, short_phases));
+      end
+    end
+
+    // let a handover still under way end before the rules of FULL apply again
+    #100ns;
+    wait_full();
+    withdraw_watch = 0;
   endtask
 
   // test: sustained traffic at 120-cycle read latency
@@ -876,7 +1032,9 @@ module sqf_tb;
     $display("FIGURE doorbell_to_read_cycles %0d", worst);
   endtask
 
-  // test: ten FULL to LOW switches and back under sustained traffic
+  // test: ten FULL to LOW switches and back under sustained traffic, with withdrawn requests in FULL
+  int withdraw_count = 2000;
+
   task automatic test_switch();
     int qids [$];
     power_on(0);
@@ -888,6 +1046,10 @@ module sqf_tb;
     wait_core(1000);
     for (int round = 1; round <= 10; round++) begin
       wait_core(200 + $urandom_range(200));
+      withdraw_requests(withdraw_count / 10);
+      note($sformatf("switch %0d: %0d requests withdrawn, %0d returns right after the acknowledge",
+                     round, withdrawn_requests, quick_returns));
+      wait_core(200 + $urandom_range(200));
       go_low();
       note($sformatf("switch %0d: LOW", round));
       wait_core(200 + $urandom_range(200));
@@ -897,6 +1059,10 @@ module sqf_tb;
     wait_core(300);
     drain(20000);
     status_expect();
+    $display("withdrawn requests %0d, returns right after the acknowledge %0d, acknowledges after the request fell %0d",
+             withdrawn_requests, quick_returns, acks_after_withdrawal);
+    $display("clock source changes during withdrawn requests %0d, clock legs overlapped %0d, short phases %0d",
+             withdraw_changes, legs_overlapped, short_phases);
   endtask
 
   // test: core reset alone, in mid-traffic
@@ -1834,13 +2000,22 @@ module sqf_tb;
     phase_limit = low_ps;
     clk_a_low = real'(low_ps) / 1000.0;
     clk_a_high = real'(period_ps - low_ps) / 1000.0;
+
+    // set clk_b a few hundred ppm away from half of clk_a, either way, and at a random phase
+    clk_b_ppm = $urandom_range(1) ? 300 : -300;
+    void'($value$plusargs("clk_b_ppm=%d", clk_b_ppm));
+    void'($value$plusargs("withdraw=%d", withdraw_count));
+    clk_b_period_ns = 2.0 * real'(period_ps) / 1000.0 * (1.0 + real'(clk_b_ppm) / 1.0e6);
+    clk_b_start_ns = 0.1 + real'($urandom_range(2222)) / 1000.0;
+    clk_b_set = 1;
     case (test_name)
       "workload":     watchdog_ns = 80000;
       "single_entry": watchdog_ns = 80000;
       "switch":       watchdog_ns = 80000;
       default:        watchdog_ns = 60000;
     endcase
-    $display("test %s, seed %0d, clk_a phases %0d and %0d ps", test_name, seed, period_ps - low_ps, low_ps);
+    $display("test %s, seed %0d, clk_a phases %0d and %0d ps, clk_b period %.3f ps (%0d ppm)", test_name, seed,
+             period_ps - low_ps, low_ps, 1000.0 * clk_b_period_ns, clk_b_ppm);
     test_start = 1;
   end
 
