@@ -316,6 +316,7 @@ module sqf_tb;
     int      gap_limit;
     bit      fall_a;
     bit      fall_b;
+    string   fall_source;
     now = $realtime;
     phase_check("clk_core_north", clk_core_north, north_edge_time);
     if (clk_core_north === 1'b1) begin
@@ -365,9 +366,9 @@ module sqf_tb;
       fall_b = (now == clk_b_fall_time);
       if ((core_high_source == SOURCE_A && !fall_a) || (core_high_source == SOURCE_B && !fall_b)) begin
         legs_overlapped++;
+        fall_source = fall_a ? "clk_a" : fall_b ? "clk_b" : "neither clock";
         fail($sformatf("clk_core_north rises with clk_%s at %.3f ns and falls with %s at %.3f ns, both clock legs on",
-                       (core_high_source == SOURCE_A) ? "a" : "b", core_rise_time,
-                       fall_a ? "clk_a" : fall_b ? "clk_b" : "neither clock", now));
+                       (core_high_source == SOURCE_A) ? "a" : "b", core_rise_time, fall_source, now));
       end
     end
   end
@@ -938,7 +939,7 @@ module sqf_tb;
     source_rule = SOURCE_ANY;
     ack_low_rule = 0;
     for (int index = 1; index <= count; index++) begin
-      request_change(1, $urandom_range(1000, 30000));
+      request_change(1, $urandom_range(1000, 20000));
       if ($urandom_range(3) == 0) begin
         limit = $realtime + 2000.0;
         while (pm_low_ack !== 1'b1 && $realtime < limit) begin
@@ -1033,7 +1034,7 @@ module sqf_tb;
   endtask
 
   // test: ten FULL to LOW switches and back under sustained traffic, with withdrawn requests in FULL
-  int withdraw_count = 2000;
+  int withdraw_count = 400;
 
   task automatic test_switch();
     int qids [$];
@@ -2011,7 +2012,7 @@ module sqf_tb;
     case (test_name)
       "workload":     watchdog_ns = 80000;
       "single_entry": watchdog_ns = 80000;
-      "switch":       watchdog_ns = 80000;
+      "switch":       watchdog_ns = 80000 + 60 * withdraw_count;
       default:        watchdog_ns = 60000;
     endcase
     $display("test %s, seed %0d, clk_a phases %0d and %0d ps, clk_b period %.3f ps (%0d ppm)", test_name, seed,

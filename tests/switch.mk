@@ -5,6 +5,9 @@
 NETLIST ?=
 SWITCH_NAME ?= $(if $(NETLIST),netlist,rtl)
 SWITCH_SEED ?= 1
+# Requests for LOW withdrawn in FULL, spread over the ten rounds. The bench's own run has 400; the RTL
+# takes 20,000 in about 40 s, while a netlist runs hundreds of times slower and keeps the bench's count.
+SWITCH_WITHDRAW ?= $(if $(NETLIST),400,20000)
 SWITCH_DIR ?= build/switch
 SWITCH_RUN := $(SWITCH_DIR)/$(SWITCH_NAME)
 SWITCH_BENCH := tb/sqf_reference.sv tb/sqf_host.sv tb/sqf_command_processor.sv tb/sqf_apb_master.sv \
@@ -25,13 +28,14 @@ switch-test: $(SIMS_CELLS) $(SIMS_MACROS)
 	@$(VERILATOR_SWITCH) $(if $(NETLIST),-DSWITCH_NETLIST) --Mdir $(SWITCH_RUN)/obj \
 	  $(SWITCH_BENCH) $(SWITCH_DESIGN) $(SIMS_MACROS) $(SIMS_CELLS) > $(SWITCH_RUN)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(SWITCH_RUN)/build.log; echo "switch-test: FAIL, build"; exit 1; }
-	@echo "switch-test: simulating, seed $(SWITCH_SEED)"
-	@$(SWITCH_RUN)/obj/switch +test=switch +seed=$(SWITCH_SEED) +period_ns=1.111 > $(SWITCH_RUN)/switch.log 2>&1 || true
-	@grep -E '^(SWITCH|BENCH|FIGURE|clock source|entries)' $(SWITCH_RUN)/switch.log
+	@echo "switch-test: simulating, seed $(SWITCH_SEED), $(SWITCH_WITHDRAW) withdrawn requests"
+	@$(SWITCH_RUN)/obj/switch +test=switch +seed=$(SWITCH_SEED) +withdraw=$(SWITCH_WITHDRAW) +period_ns=1.111 \
+	  > $(SWITCH_RUN)/switch.log 2>&1 || true
+	@grep -E '^(SWITCH|BENCH|FIGURE|clock source|entries|withdrawn|test)' $(SWITCH_RUN)/switch.log
 	@grep -q '^SWITCH TEST PASS' $(SWITCH_RUN)/switch.log || { echo "switch-test: FAIL ($(SWITCH_RUN)/switch.log)"; exit 1; }
 
-# The test must fail on RTL whose leg B turns on without waiting for leg A to turn off. The bench's
-# clocks then overlap rather than cut a phase short, so the failure is the gap between the sources.
+# The test must fail on RTL whose leg B turns on without waiting for leg A to turn off. The bench
+# finds leg B's first edge too soon after leg A's last one, and high phases that both legs hold.
 SWITCH_BAD := $(SWITCH_DIR)/bad_case
 switch-test-bad-case: $(SIMS_CELLS) $(SIMS_MACROS)
 	@$(call sims_require_files,$(SWITCH_BENCH) tests/cases/switch_leg_overlap.patch)
