@@ -30,8 +30,10 @@ Testbench
 
 ``tb/sqf_tb.sv`` drives the block at its ports through a host model, a command processor model and an
 APB driver, and checks every entry and head report against ``tb/sqf_reference.sv``. Every run prints
-``FIGURE core_phase_ps``, the shortest phase seen on ``clk_core_north``. The simulator runs without cell
-delays, so clk_a is driven with phases of 556 and 555 ps.
+``FIGURE core_phase_ps``, the shortest phase seen on ``clk_core_north`` and ``clk_core_south``. The
+simulator runs without cell delays, so clk_a is driven with phases of 556 and 555 ps. clk_b runs free,
+300 ppm above or below half of clk_a's frequency as the seed decides (``+clk_b_ppm=`` sets it), so its
+edges slide past those of clk_a in every run, and clk_a starts again at a random phase after a stop.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +47,13 @@ delays, so clk_a is driven with phases of 556 and 555 ps.
    * - ``latency``
      - One doorbell to an idle queue. Prints ``FIGURE doorbell_to_read_cycles`` (at most 12).
    * - ``switch``
-     - Ten switches from FULL to LOW and back under sustained traffic, with clk_a stopped in LOW. No
-       entry lost or repeated, no clk_core phase under 555 ps, and after each change of source no
-       rising edge of clk_core for three periods of the new clock.
+     - Ten switches from FULL to LOW and back under sustained traffic, with clk_a stopped in LOW. In
+       FULL, 400 more requests for LOW (``+withdraw=``), each lowered 0.5 to 14 ns after it rose or
+       0.5 to 5 ns after its acknowledge. ``pm_low_req`` never changes in the time step of a clock
+       edge. No entry lost or repeated, no phase of either forwarded clock under 555 ps, no high phase
+       held by both legs, no fall of ``pm_low_ack`` while the request has stayed high for more than
+       three clk_b periods, and after each change of source no rising edge of clk_core for three
+       periods of the new clock. ``make switch-test`` runs 20,000 such requests on the RTL.
    * - ``reset_core``, ``reset_fab``, ``reset_apb``
      - Each reset alone in mid-traffic, with an access in the first cycle after it ends.
    * - ``single_entry``
