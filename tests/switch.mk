@@ -17,7 +17,7 @@ SWITCH_DESIGN := $(if $(NETLIST),rtl/sqf_pkg.sv $(NETLIST),$(RTL_FILES))
 VERILATOR_SWITCH := verilator --binary --timing -j 3 --output-groups 48 -MAKEFLAGS "OPT_FAST=-O1" \
 	--timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module sqf_switch_tb -o switch
 
-.PHONY: switch-test switch-test-bad-case
+.PHONY: switch-test switch-test-bad-case switch-test-withdrawn-case
 
 # Build with Verilator, as the bench is built for sign-off, then run ten switches at the FULL period.
 switch-test: $(SIMS_CELLS) $(SIMS_MACROS)
@@ -53,3 +53,23 @@ switch-test-bad-case: $(SIMS_CELLS) $(SIMS_MACROS)
 	  && grep -q '^BENCH ERROR .* changes to clk_b only' $(SWITCH_BAD)/switch.log \
 	  || { echo "switch-test-bad-case: FAIL, the test did not find the overlapping legs"; exit 1; }
 	@echo "switch-test-bad-case: the switch test fails on its bad case, as it must"
+
+# The test must also fail on the earlier mux, whose leg A could start less than one clk_a period after
+# leg B's last pulse when a request was lowered before its acknowledge. Its failure is a short phase.
+SWITCH_WITHDRAWN := $(SWITCH_DIR)/withdrawn_case
+switch-test-withdrawn-case: $(SIMS_CELLS) $(SIMS_MACROS)
+	@$(call sims_require_files,$(SWITCH_BENCH) tests/cases/switch_withdrawn_request.patch)
+	@rm -rf $(SWITCH_WITHDRAWN) && mkdir -p $(SWITCH_WITHDRAWN)
+	@cp -r rtl $(SWITCH_WITHDRAWN)/
+	@patch -s -d $(SWITCH_WITHDRAWN) -p1 < tests/cases/switch_withdrawn_request.patch \
+	  || { echo "switch-test-withdrawn-case: FAIL, the patch does not apply"; exit 1; }
+	@echo "switch-test-withdrawn-case: building the RTL with the earlier clock mux"
+	@$(VERILATOR_SWITCH) --Mdir $(SWITCH_WITHDRAWN)/obj $(SWITCH_BENCH) $(addprefix $(SWITCH_WITHDRAWN)/,$(RTL_FILES)) \
+	  $(SIMS_MACROS) $(SIMS_CELLS) > $(SWITCH_WITHDRAWN)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(SWITCH_WITHDRAWN)/build.log; echo "switch-test-withdrawn-case: FAIL, build"; exit 1; }
+	@$(SWITCH_WITHDRAWN)/obj/switch +test=switch +seed=$(SWITCH_SEED) +period_ns=1.111 > $(SWITCH_WITHDRAWN)/switch.log 2>&1 || true
+	@grep -E '^(SWITCH|BENCH ERROR .* phase)' $(SWITCH_WITHDRAWN)/switch.log || true
+	@grep -q '^SWITCH TEST FAIL' $(SWITCH_WITHDRAWN)/switch.log \
+	  && grep -q '^SWITCH: FAIL, a clk_core phase is shorter than 555 ps' $(SWITCH_WITHDRAWN)/switch.log \
+	  || { echo "switch-test-withdrawn-case: FAIL, the test did not find a short clk_core phase"; exit 1; }
+	@echo "switch-test-withdrawn-case: the switch test fails on the earlier mux, as it must"
