@@ -27,8 +27,9 @@ Doorbells (north edge, clk_core)
    * - ``db_ready``
      - out
      - 1
-     - Register output. The block takes the doorbell in this cycle. Low during a core reset and the
-       sweep that follows it, and while fewer than two slots are free.
+     - Register output. The block takes the doorbell in this cycle. May stay high for up to four
+       clk_core edges after ``rst_core_n`` falls, and is then low until the sweep that follows the
+       reset ends. Also low while fewer than two slots are free.
    * - ``db_qid``
      - in
      - 10
@@ -168,8 +169,9 @@ APB (south edge, pclk)
 
 ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
 ``apb_prdata[31:0]``, ``apb_pready`` and ``apb_pslverr`` follow the AMBA APB protocol. Plain register
-accesses complete with no wait state. A write to ``COMMAND`` holds ``apb_pready`` low until the command
-has completed in clk_core.
+accesses complete with no wait state, except that the first access after ``rst_apb_n`` rises may take up
+to three wait states. A write to ``COMMAND`` holds ``apb_pready`` low until the command has completed in
+clk_core.
 
 Buffer fabric (west and east edges, clk_fab)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,9 +199,10 @@ Buffer fabric (west and east edges, clk_fab)
    * - ``fab_out_ctl``
      - out
      - 40
-     - ``fab_in_ctl`` two clk_fab cycles later. Zero from the fourth clk_fab cycle after rst_fab_n
-       falls until the third cycle after it rises, because the reset passes a two-stage
-       synchronizer.
+     - ``fab_in_ctl`` two clk_fab cycles later. The reset passes a two-stage synchronizer, so,
+       counting the first clk_fab edge after each change of ``rst_fab_n`` as the first, this is zero
+       from the third or fourth edge after the fall until the fourth or fifth edge after the rise.
+       From then on it is ``fab_in_ctl`` as taken from the third or fourth edge after the rise.
 
 Clocks, resets, power management and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,8 +268,9 @@ Clocks, resets, power management and test
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Bits not listed read zero and ignore writes. An access to
-an unlisted or unaligned address completes with ``apb_pslverr``. ``QID``, ``BASE_LOW``, ``BASE_HIGH``,
+Registers are 32 bits wide at word addresses. Bits not listed read zero and ignore writes. A write to
+``ID``, ``RESULT0`` or ``RESULT1`` is ignored and completes without ``apb_pslverr``. An access to an
+unlisted or unaligned address completes with ``apb_pslverr``. ``QID``, ``BASE_LOW``, ``BASE_HIGH``,
 ``SIZE``, ``FUNC_CLASS`` and ``WEIGHTS`` have no reset value and keep their contents through
 ``rst_apb_n``, because a command started before the reset may still be taken by clk_core after it.
 Write each of them before you use it.
@@ -328,6 +332,8 @@ Write each of them before you use it.
 
 Commands
 ~~~~~~~~
+
+A command that fails completes with ``apb_pslverr`` and sets ``COMMAND[1]``.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +397,8 @@ Where requests meet
        robin. Within a class, banks take turns, and within a bank's row the search continues after the
        last queue granted.
    * - ``ent_ready`` low
-     - The entry waits. Later reads keep filling the buffer up to 128 rows, then reads stop issuing.
+     - The entry waits. Later reads keep filling the 128 buffer rows, then reads stop issuing. A row is
+       freed when its entry enters the port register, so up to 129 entries can be read and not yet
+       taken.
    * - ``rd_ready`` low
      - The request waits unchanged. Plans wait in the planner, then grants stop.
