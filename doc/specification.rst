@@ -277,7 +277,8 @@ buffer row. Note that a create waits for every read in flight at the time, as a 
 Rates and latency
 -----------------
 
-The sustained rate is one entry every two cycles at a read latency of 120 cycles. That needs about 65
+The sustained rate is one entry every two cycles at a read latency of 120 cycles, counted from the
+clk_core edge that takes a read request to the edge that takes the read's first beat. That needs about 65
 entries in flight (120 cycles of read latency and about ten cycles of the block's own stages, at half an
 entry a cycle). The 128 buffer rows and their 128 release records hold that twice over. When every read
 carries one entry, a read needs its tag for about 126 cycles (issue to last beat), which 64 tags cover at
@@ -290,12 +291,21 @@ path accepts a beat in every cycle and the port sets the rate at saturation.
 Each bank's state macro takes four accesses for an entry that arrives alone (tail read and write, plan
 read and write), and a bank pipeline takes at most one access a cycle. Spread over the four banks, as
 consecutive queue IDs are, that is half an access a cycle per bank at two cycles an entry, out of a
-possible one, so the sustained rate holds. Traffic confined to one bank runs at one entry every five cycles,
-because a bank holds one plan at a time from its grant until its write, and that is the specified rate
-for it. Because the arbiter keeps a loaded row for every bank and class, one
-class of queues spread over the banks also keeps all four pipelines busy.
+possible one, so the sustained rate holds. Because the arbiter keeps a loaded row for every bank and
+class, one class of queues spread over the banks also keeps all four pipelines busy.
 
-The idle-queue latency from an accepted doorbell to ``rd_valid`` is at most 12 cycles. Its stages are:
+Traffic confined to one bank is slower, because a bank holds one plan at a time from its grant until its
+write. A bank also promises a grant slot only when it took no read in the cycle before, because every
+operation writes three cycles after its read. A plan therefore waits one cycle more when its read would
+meet the write of a tail update, which happens to about one plan in four. With single-entry reads one
+bank gives 5.26 to 5.27 cycles an entry while its queues share one flag row of their class, and 5.38 to
+5.42 when they spread over two to eight rows, because the class then also changes its loaded row. These
+figures come from a copy of the ``single_entry`` run with its queues replaced by 31 to 255 two-entry
+queues of one bank and ``ent_ready`` always high, on the RTL of commit 14f13f9 with seeds 1 to 3 (not
+committed).
+
+The idle-queue latency is at most 12 cycles, from the clk_core edge that takes the doorbell to the first
+edge at which ``rd_valid`` is high. Its stages are:
 
 .. list-table::
    :header-rows: 1
