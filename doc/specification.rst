@@ -371,13 +371,33 @@ Clocks and modes
 clk_a, clk_b, clk_fab and pclk are asynchronous to each other. Setup uncertainty is 33 ps in FULL and
 67 ps in LOW and SHIFT, except 30 ps on clk_fab. Hold uncertainty is 8 ps everywhere.
 
-The clock mux gates each leg with the kit's integrated clock gate. Each leg's enable is synchronized to
-that leg's clock, and a leg turns on only after the other leg's enable, synchronized back, shows that it
-is off. Both legs are then low together for at least one phase, so no phase of clk_core is shorter than
-the source's half period, 555 ps. ``pm_low_req`` high asks for clk_b; ``pm_low_ack`` rises once clk_b
-drives clk_core in answer to it, and is low at every other time. clk_a must run before ``pm_low_req``
-falls. The neighbours on the north and south edges run on the forwarded clocks, so a switch pauses them
-with the block and traffic only pauses.
+The clock mux gates each leg with the kit's integrated clock gate and ORs the two gated clocks.
+``pm_low_req`` high asks for clk_b, and each leg takes the request through a synchronizer in its own
+clock. Ownership of clk_core passes between the legs by a four-phase handshake, in which each leg sees
+the other's handshake register through a two-flop synchronizer:
+
+1. Leg A releases clk_core one clk_a edge after its enable falls.
+2. Leg B turns on only while it sees the release and has not returned clk_core.
+3. Leg B returns clk_core one clk_b edge after its enable falls.
+4. Leg A takes clk_core back, clearing its release and then raising its enable, only after it sees the
+   return. Leg B clears the return when it sees the release fall.
+
+A gate takes its enable while its clock is low, so the last pulse of a leg is never cut short. The new
+leg's first pulse follows two synchronizer edges, its enable register, its gate and, for leg A, its
+release register, so clk_core stays low for more than 5.5 ns at every change of source. Counted in
+edges, that is more than half a clk_b period and four clk_a periods when clk_a takes over (5.56 ns), and
+more than half a clk_a period and three clk_b periods when clk_b takes over (7.22 ns). No phase of
+clk_core is therefore shorter than the source's half period, 555 ps. The bench measures the time from
+the last rising edge of one source to the first of the other, for which the bound gives more than
+6.6 ns. On the RTL of commit 14f13f9 it read at least 8,177 ps over 20 changes in the ``switch`` run and
+9,288 ps over 8 in the ``reset_core`` run (seed 1, ``signoff run signoff/sqf.toml --only bench``).
+
+A request withdrawn before leg B turns on completes the handover to leg B and back with no clk_b
+pulse. One withdrawn in the clk_b cycle in which leg B turns on gives a single clk_b pulse and no
+acknowledge. ``pm_low_ack`` rises once leg B drives clk_core and falls when leg B sees the request fall,
+so it is high only while clk_b drives clk_core. clk_a must run before ``pm_low_req`` falls. The
+neighbours on the north and south edges run on the forwarded clocks, so a switch pauses them with the
+block and traffic only pauses.
 
 In SHIFT, ``test_mode`` forces leg A on through its clock gate's test enable and leg B off, so clk_core
 follows clk_a, and every clock port carries the 100 MHz shift clock.
@@ -405,28 +425,33 @@ be held for at least four cycles of its clock.
    * - rst_core_n
      - coalescer, arbiter, tags, buffer flags, planner, dispatcher, command unit; then a 256-cycle
        sweep deletes every queue (ring size zero) and clears every state and flag row
-     - ``db_ready``, ``rd_valid``, ``ent_valid`` and ``hd_valid`` low until the sweep ends;
-       ``cpl_valid`` ignored; APB queue commands answer with ``apb_pslverr``
+     - ``db_ready``, ``rd_valid``, ``ent_valid`` and ``hd_valid`` low until the sweep ends (see
+       below for the first edges). Beats on ``cpl_*`` are ignored until the sweep ends. APB queue
+       commands answer with ``apb_pslverr``.
    * - rst_fab_n
      - the fabric's control bits in both stages
      - ``fab_out_ctl`` low, ``fab_in_*`` ignored
    * - rst_apb_n
      - APB registers and the pclk side of the handshake
-     - ``apb_pready`` low; a command that clk_core had already taken completes there, and ``COMMAND``
-       reads busy until it has
+     - ``apb_pready`` low. A command that clk_core had already taken completes there, and ``COMMAND``
+       reads busy until it has. A ``COMMAND`` write while clk_core still runs that command waits
+       until it has completed.
 
-The reset reaches the ports through the core reset synchronizer, so ``rd_valid``, ``ent_valid`` and
-``hd_valid`` may stay high for up to four clk_core edges after rst_core_n falls. ``db_ready`` rises 256
-to 320 clk_core cycles after rst_core_n rises. A core reset clears the drop counters. Reading the status
-does not clear them.
+clk_core keeps running through a core reset, which reaches the ports through a synchronizer and a
+register in clk_core. ``db_ready``, ``rd_valid``, ``ent_valid`` and ``hd_valid`` may therefore stay
+high for up to four clk_core edges after rst_core_n falls, and are low from then until the sweep ends.
+rst_core_n must be held for at least four clk_core edges. A reset that falls during the pause of a
+switch must last until clk_core has resumed and given four edges (the bench holds it 20 ns and more).
+``db_ready`` rises 256 to 320 clk_core cycles after rst_core_n rises. A core reset clears the drop
+counters and the stopped status. Reading the status does not clear them.
 
-A core reset turns both clock legs off, and the mux then turns on the leg that ``pm_low_req`` asks for,
-so clk_core pauses for a few cycles but never changes its source. Each leg keeps a count that is loaded
-while its reset is asserted and runs out only while that leg drives clk_core (or while it is not the
-requested leg). The core reset is held until both counts have run out, so the core sees at least six
-cycles of reset on a running clk_core after every reset and after power-up. This also covers power-up
-with clk_a stopped, ``pm_low_req`` high and a leg-A enable that powers up at one: the core stays in reset
-until clk_a has run, leg A has turned off, leg B has turned on and clk_core has run for those cycles.
+A core reset with FULL requested returns clk_core to leg A, so the handshake of the clock mux is in a
+known state after it. Each leg keeps a count that is loaded while its reset is asserted and runs out
+only while that leg drives clk_core (or while it is not the requested leg). The core reset is held until
+the requested leg's count has run out and eight clk_core cycles more, so the core sees at least eight
+cycles of reset on a running clk_core after every reset and after power-up. At power-up with clk_a
+stopped and ``pm_low_req`` high, the core therefore stays in reset until leg B has taken clk_core over
+and driven it for those cycles.
 
 Software creates its queues again after a core reset. The PCIe controller drops its outstanding reads
 when rst_core_n is asserted, because a tag issued after the reset could otherwise meet an old completion.
