@@ -130,9 +130,9 @@ Clocks
      - clk_core for the command processor and the completion engine.
 
 The forwarded clocks are two matched buffered branches of the clock mux output, ahead of the block's
-own tree, so they pause with the block during a clock switch and a core reset. The block's registers
-are clocked later than the forwarded pins, so each neighbour must add insertion on its side until its
-interface registers are clocked at the block's mean register arrival:
+own tree, so they pause with the block during a clock switch and run on through a core reset. The
+block's registers are clocked later than the forwarded pins, so each neighbour must add insertion on
+its side until its interface registers are clocked at the block's mean register arrival:
 
     neighbour insertion = register arrival - forwarded clock arrival
 
@@ -250,14 +250,18 @@ The power manager selects clk_core's source with ``pm_low_req`` and sees the res
 Both are asynchronous: the block synchronizes the request in each clock leg, and the power manager must
 synchronize the acknowledge.
 
-1. To enter LOW, raise ``pm_low_req``. The block turns leg A off, then leg B on, and raises
-   ``pm_low_ack`` once clk_b drives clk_core. Stop the core PLL only after ``pm_low_ack`` has risen.
-2. To return to FULL, start the core PLL and let clk_a run, then lower ``pm_low_req``. The block turns
-   leg B off, lowers ``pm_low_ack``, and then turns leg A on.
+1. To enter LOW, raise ``pm_low_req``. Leg A releases clk_core after its last pulse, leg B then turns
+   on, and ``pm_low_ack`` rises once clk_b drives clk_core. Stop the core PLL only after
+   ``pm_low_ack`` has risen.
+2. To return to FULL, start the core PLL and let clk_a run, then lower ``pm_low_req``.
+   ``pm_low_ack`` falls when leg B sees the request fall, leg B returns clk_core after its last
+   pulse, and leg A then turns on.
 
-Both legs stay low together for at least three periods of the new source, so no phase of clk_core is
-shorter than 555 ps, and the neighbours on the forwarded clocks only pause. Traffic needs no drain
-before a switch. ``pm_low_ack`` is low at every other time, including while ``test_mode`` is high.
+A request that you withdraw before ``pm_low_ack`` rises still completes the handover to leg B and
+back, and gives at most one clk_b pulse. At each change of source clk_core stays low for the time that
+the specification's Clocks section gives, so no phase of clk_core is shorter than 555 ps, and the
+neighbours on the forwarded clocks only pause. Traffic needs no drain before a switch.
+``pm_low_ack`` is low at every other time, including while ``test_mode`` is high.
 
 In the switch test on the released netlist (run r17, ``make switch-test``, see
 runs/switch-test.rst), ``pm_low_ack`` rose at most 12.2 ns after ``pm_low_req`` rose and fell at most
@@ -269,22 +273,24 @@ the two clocks, so the power manager must wait for the acknowledge rather than f
 Power-up and reset
 ------------------
 
-Each reset is asynchronous, active low, and must be held for at least four cycles of its clock. The
-order is:
+Each reset is asynchronous, active low, and must be held for at least four cycles of its clock. For
+``rst_core_n`` these are clk_core edges, which stop during the pause of a switch (see the
+specification's Resets). The order is:
 
 1. Assert ``rst_core_n``, ``rst_fab_n`` and ``rst_apb_n`` and hold ``pm_low_req`` high from power-up.
    Hold ``test_mode`` and ``scan_en`` low.
 2. Start clk_b, clk_fab and pclk, and the core PLL. clk_a must run before ``pm_low_req`` falls.
-3. Release the resets in any order. The block keeps its core reset asserted until clk_core has run
-   for several cycles on the requested leg, so a late clk_a needs no longer ``rst_core_n``.
+3. Release the resets in any order. The block keeps its core reset asserted until the requested leg
+   has driven clk_core for a few cycles, so the core reset ends on a running clk_core.
 4. Lower ``pm_low_req`` for FULL, or keep it high to stay in LOW.
 5. After ``rst_core_n`` rises, the block sweeps its queue state for 256 cycles. ``db_ready`` rises 256
    to 320 clk_core cycles after the release, and a queue command before that answers with an error.
    Firmware then creates the queues.
 
-A reset of one domain alone is allowed at any time. A core reset deletes every queue, and the PCIe
-controller must drop every read that it has outstanding when ``rst_core_n`` is asserted, because a tag
-issued after the reset could otherwise meet an old completion. A fabric reset holds ``fab_out_ctl``
+A reset of one domain alone is allowed at any time. clk_core keeps running through a core reset, and a
+core reset with ``pm_low_req`` low returns clk_core to clk_a. A core reset deletes every queue, and the
+PCIe controller must drop every read that it has outstanding when ``rst_core_n`` is asserted, because a
+tag issued after the reset could otherwise meet an old completion. A fabric reset holds ``fab_out_ctl``
 low. An APB reset holds ``apb_pready`` low, and a command that clk_core had already taken completes.
 
 Supplies and IR drop
