@@ -31,6 +31,8 @@ module sqf_clock_reset (
   logic leg_b_returned;
   logic leg_a_hold;
   logic leg_b_hold;
+  logic leg_a_clear;
+  logic leg_b_clear;
 
   // leg A synchronizers
   logic leg_a_reset_n;
@@ -53,7 +55,7 @@ module sqf_clock_reset (
 
   sqf_synchronizer u_leg_a_other_sync (
     .clk      (clk_a),
-    .reset    (1'b0),
+    .reset    (leg_a_clear),
     .data_in  (leg_b_returned),
     .data_out (leg_a_sees_return)
   );
@@ -79,7 +81,7 @@ module sqf_clock_reset (
 
   sqf_synchronizer u_leg_b_other_sync (
     .clk      (clk_b),
-    .reset    (1'b0),
+    .reset    (leg_b_clear),
     .data_in  (leg_a_released),
     .data_out (leg_b_sees_release)
   );
@@ -95,23 +97,44 @@ module sqf_clock_reset (
   end
 
   always_ff @(posedge clk_a) begin
-    leg_a_released <= ~leg_a_sees_return & (leg_a_released | (leg_a_low_request & ~leg_a_enable));
+    leg_a_released <= ~leg_a_clear & ~leg_a_sees_return
+                    & (leg_a_released | (leg_a_low_request & ~leg_a_enable));
   end
 
   always_ff @(posedge clk_b) begin
     leg_b_enable <= leg_b_sees_release & ~leg_b_returned & leg_b_low_request;
   end
 
-  // A core reset with FULL requested also returns clk_core, so that every handshake register has a
-  // known value after the reset in a four-state simulation. Leg A then owns clk_core.
-  logic leg_b_can_return;
+  always_ff @(posedge clk_b) begin
+    leg_b_returned <= ~leg_b_clear & leg_b_sees_release
+                    & (leg_b_returned | (~leg_b_low_request & ~leg_b_enable));
+  end
 
-  assign leg_b_can_return = ~leg_b_low_request & ~leg_b_enable;
+  // Clear the handshake in a long core reset with FULL requested, so that every register of the mux
+  // is known after reset in a four-state simulation. Leg B clears its side once it has seen the reset
+  // and FULL for 16 clk_b edges (35 ns), and leg A its own once it sees that through a synchronizer.
+  // By then the handshake has settled with leg A owning clk_core, which takes at most about seven
+  // clk_b and six clk_a edges (22 ns), so the clear changes nothing in a running design. Leg A keeps
+  // driving clk_core through the reset.
+  logic [15:0] leg_b_settle;
+  logic        leg_a_sees_clear;
 
   always_ff @(posedge clk_b) begin
-    leg_b_returned <= (leg_b_sees_release & (leg_b_returned | leg_b_can_return))
-                    | (~leg_b_reset_n & leg_b_can_return);
+    leg_b_settle <= {leg_b_settle[14:0], ~leg_b_reset_n & ~leg_b_low_request};
   end
+
+  always_ff @(posedge clk_b) begin
+    leg_b_clear <= &leg_b_settle;
+  end
+
+  sqf_synchronizer u_leg_a_clear_sync (
+    .clk      (clk_a),
+    .reset    (1'b0),
+    .data_in  (leg_b_clear),
+    .data_out (leg_a_sees_clear)
+  );
+
+  assign leg_a_clear = leg_a_sees_clear & ~leg_a_reset_n & ~leg_a_low_request;
 
   // hold counts, running while the leg drives clk_core or is not the requested one
   logic [3:0] leg_a_count;
