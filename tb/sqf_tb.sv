@@ -661,6 +661,8 @@ module sqf_tb;
 
   // power-up: every reset asserted, then released in turn
   task automatic power_on(bit low_start);
+    ports_open = 0;
+    core_reset();
     model_start();
     forget_shadow();
     for (int qid = 0; qid < QUEUES; qid++) begin
@@ -1821,10 +1823,13 @@ module sqf_tb;
     status_expect();
   endtask
 
-  // run settings from the plusargs, then the test
+  // run settings from the plusargs, then the tests, which a run may list with commas
+  string test_list [$];
+
   initial begin
     int low_ps;
     int period_ps;
+    int from;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1834,124 +1839,48 @@ module sqf_tb;
     phase_limit = low_ps;
     clk_a_low = real'(low_ps) / 1000.0;
     clk_a_high = real'(period_ps - low_ps) / 1000.0;
-    case (test_name)
-      "workload":     watchdog_ns = 80000;
-      "single_entry": watchdog_ns = 80000;
-      "switch":       watchdog_ns = 80000;
-      default:        watchdog_ns = 60000;
-    endcase
+    from = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_list.push_back(test_name.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+    watchdog_ns = 0;
+    foreach (test_list[index]) begin
+      case (test_list[index])
+        "workload":     watchdog_ns += 80000;
+        "single_entry": watchdog_ns += 80000;
+        "switch":       watchdog_ns += 80000;
+        default:        watchdog_ns += 60000;
+      endcase
+    end
     $display("test %s, seed %0d, clk_a phases %0d and %0d ps", test_name, seed, period_ps - low_ps, low_ps);
     test_start = 1;
   end
 
-  // each test in its own process
-
+  // run the listed tests in turn, each from its own power-up
   initial begin
     wait (test_start);
-    case (test_name)
-      "workload", "latency", "switch", "reset_core", "reset_fab", "reset_apb",
-      "single_entry", "bad_doorbell", "apb", "fabric", "delete", "powerup": ;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_test();
-      end
-    endcase
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_test();
+    foreach (test_list[index]) begin
+      $display("test %s begins", test_list[index]);
+      case (test_list[index])
+        "workload":     test_workload();
+        "latency":      test_latency();
+        "switch":       test_switch();
+        "reset_core":   test_reset_core();
+        "reset_fab":    test_reset_fab();
+        "reset_apb":    test_reset_apb();
+        "single_entry": test_single_entry();
+        "bad_doorbell": test_bad_doorbell();
+        "apb":          test_apb();
+        "fabric":       test_fabric();
+        "delete":       test_delete();
+        "powerup":      test_powerup();
+        default:        fail($sformatf("unknown test %s", test_list[index]));
+      endcase
     end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "latency") begin
-      test_latency();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "switch") begin
-      test_switch();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "reset_fab") begin
-      test_reset_fab();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "reset_apb") begin
-      test_reset_apb();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "single_entry") begin
-      test_single_entry();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "bad_doorbell") begin
-      test_bad_doorbell();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "apb") begin
-      test_apb();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "fabric") begin
-      test_fabric();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "delete") begin
-      test_delete();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "powerup") begin
-      test_powerup();
-      finish_test();
-    end
+    finish_test();
   end
 
 endmodule
