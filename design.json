@@ -92,7 +92,7 @@
       "+test=reset_apb",
       "+test=single_entry",
       "+test=bad_doorbell",
-      "+test=apb",
+      "+test=apb,arbiter_rows",
       "+test=fabric",
       "+test=delete",
       "+test=powerup"

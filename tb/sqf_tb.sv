@@ -375,6 +375,9 @@ module sqf_tb;
   longint watchdog_ns = 200000;
   longint next_page = 40'h9C_3A50_0000;
 
+  // reads by which a queue may miss an equal share in the arbiter_rows test
+  localparam int ARBITER_SHARE_TOLERANCE = 3;
+
   // length of the flag flood
   localparam int FLOOD_CYCLES = 1500;
   bit     test_start = 0;
@@ -1823,6 +1826,109 @@ module sqf_tb;
     status_expect();
   endtask
 
+  // keep queues of one class in one bank backlogged with reads of eight entries, which the completion
+  // port paces at one every 16 cycles, and count the reads of each queue over a window
+  task automatic arbiter_shares(string label, int qids [$], int class_code, int window);
+    int     counts [$];
+    int     first;
+    int     total;
+    longint limit;
+    string  line;
+
+    // create the queues and fill each ring
+    foreach (qids[index]) begin
+      queue_create(qids[index], 256, 8'h70 + index, class_code);
+      u_host.depth[qids[index]] = 64;
+      u_host.ring(qids[index], 64);
+    end
+    u_host.traffic_queues = qids;
+    u_host.traffic = 1;
+
+    // skip the first reads, then count a window of reads
+    note($sformatf("%s: %0d backlogged queues", label, qids.size()));
+    limit = cycle + 4000 + 40 * window;
+    first = reads.size();
+    while (reads.size() < first + 2 * qids.size() && cycle < limit) begin
+      wait_core(16);
+    end
+    first = reads.size();
+    while (reads.size() < first + window && cycle < limit) begin
+      wait_core(16);
+    end
+    if (reads.size() < first + window) begin
+      fail($sformatf("%s: only %0d of %0d reads issued", label, reads.size() - first, window));
+      finish_test();
+    end
+    foreach (qids[index]) begin
+      counts.push_back(0);
+    end
+    for (int read = first; read < first + window; read++) begin
+      foreach (qids[index]) begin
+        if (reads[read].qid == qids[index]) begin
+          counts[index]++;
+        end
+      end
+    end
+    note($sformatf("%s: %0d reads in %0d cycles", label, window, reads[first + window - 1].issue_cycle - reads[first].issue_cycle));
+
+    // check that every read went to these queues
+    total = 0;
+    foreach (counts[index]) begin
+      total += counts[index];
+    end
+    if (total != window) begin
+      fail($sformatf("%s: %0d of %0d reads went to other queues", label, window - total, window));
+    end
+    line = "";
+    foreach (qids[index]) begin
+      line = {line, $sformatf(" %0d:%0d", qids[index], counts[index])};
+    end
+    note($sformatf("%s: reads by queue%s", label, line));
+
+    // A window of whole rounds gives every queue the same count, and its ends can move one read.
+    foreach (qids[index]) begin
+      if (counts[index] * qids.size() < window - ARBITER_SHARE_TOLERANCE * qids.size()
+          || counts[index] * qids.size() > window + ARBITER_SHARE_TOLERANCE * qids.size()) begin
+        fail($sformatf("%s: queue %0d has %0d of %0d reads, expected %0d within %0d", label, qids[index],
+                       counts[index], window, window / qids.size(), ARBITER_SHARE_TOLERANCE));
+      end
+    end
+    drain(20000);
+    u_host.traffic_queues.delete();
+  endtask
+
+  // test: equal shares for the queues of one class in one bank, whatever their flag rows and bits
+  task automatic test_arbiter_rows();
+    int flags_one [5] = '{4, 12, 20, 31, 9};
+    int lines_one [5] = '{3, 3, 3, 3, 6};
+    int flags_two [9] = '{2, 10, 25, 0, 17, 30, 5, 6, 29};
+    int lines_two [9] = '{1, 1, 1, 4, 4, 4, 6, 6, 6};
+    int qids [$];
+    power_on(0);
+    u_host.latency = 120;
+    u_host.latency_jitter = 0;
+    u_host.interleave = 2;
+    u_host.beat_idle_percent = 0;
+    u_host.read_ready_percent = 100;
+    u_host.doorbell_percent = 100;
+    u_host.batch_max = 8;
+    u_processor.ready_percent = 100;
+
+    // four queues in one row of bank 1, one of them on flag 31, and one in another row
+    foreach (flags_one[index]) begin
+      qids.push_back(128 * lines_one[index] + 4 * flags_one[index] + 1);
+    end
+    arbiter_shares("flag 31 and another row", qids, CLASS_HIGH, 300);
+
+    // three queues in each of three rows of bank 2
+    qids.delete();
+    foreach (flags_two[index]) begin
+      qids.push_back(128 * lines_two[index] + 4 * flags_two[index] + 2);
+    end
+    arbiter_shares("three rows of three", qids, CLASS_MEDIUM, 360);
+    status_expect();
+  endtask
+
   // run settings from the plusargs, then the tests, which a run may list with commas
   string test_list [$];
 
@@ -1877,6 +1983,7 @@ module sqf_tb;
         "fabric":       test_fabric();
         "delete":       test_delete();
         "powerup":      test_powerup();
+        "arbiter_rows": test_arbiter_rows();
         default:        fail($sformatf("unknown test %s", test_list[index]));
       endcase
     end
