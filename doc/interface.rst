@@ -387,8 +387,9 @@ Where requests meet
      - Dropped and counted.
    * - Two queues granted in one cycle
      - Cannot happen: one grant a cycle. The order among classes is admin, urgent, then weighted round
-       robin. Within a class, banks take turns, and within a bank's row the search continues after the
-       last queue granted.
+       robin. Within a class, banks take turns. Within a bank, the class's flag rows take turns, and a
+       row's turn grants each of its queues once, from the lowest flag up. Every backlogged queue of a
+       class in a bank gets the same share.
    * - ``ent_ready`` low
      - The entry waits. Later reads keep filling the buffer up to 128 rows, then reads stop issuing.
    * - ``rd_ready`` low

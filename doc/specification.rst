@@ -200,7 +200,7 @@ In every cycle the port takes the first of these that applies:
 2. the write of a merged row,
 3. a queued update, when four or more are queued and one of them is ready (its row has no access in
    flight),
-4. the write-back of a working row whose search has wrapped, lowest class first,
+4. the write-back of a working row whose turn has ended, lowest class first,
 5. a row load for a class whose working row is empty or written back, the classes in turn,
 6. a queued update, in slot order from the one after the last taken.
 
@@ -209,6 +209,13 @@ row with an access in flight. So while fewer than four updates are queued, a cla
 load wait only for the writes of accesses already in flight, however many updates arrive for other
 rows. With four or more queued, they wait until the queue falls below four or none of its updates is
 ready.
+
+A working row's turn starts at its lowest flag when the row is loaded and ends with the grant of its
+highest flag. The row is then written back if another row of the class holds flags, and without one
+the search wraps to the lowest flag. A load takes the row just written back again only when no other
+row of the class holds flags, so it waits for a fresh or busy row rather than pass it over. While a
+class waits for its write-back or its load, a set event of the class is not granted directly. Every
+backlogged queue of a class in a bank therefore gets the same share of the grants.
 
 The four banks follow this order alike, and only the admin queue (qid 0, in bank 0) sets one apart.
 So after a core reset, the same doorbells confined to one bank give the same reads at the same

@@ -63,6 +63,11 @@ delays, so clk_a is driven with phases of 556 and 555 ps.
    * - ``apb``
      - Configuration, weights, read-back and command errors. Weighted shares, and round-robin order
        within one bank's flag row and across rows.
+   * - ``arbiter_rows``
+     - Backlogged queues of one class in one bank, with eight-entry reads paced by the completion
+       port: four in one flag row (one of them on flag 31) and one in another row, then three in each
+       of three rows. Each queue's reads over a window of 300 or 360 reads must lie within three of an
+       equal share.
    * - ``fabric``
      - The exact two-cycle delay and the fabric reset, then ``test_mode`` holding clk_core on clk_a.
        The run ends with a flag flood: doorbells into the six unloaded high-class rows of one bank at
@@ -73,12 +78,16 @@ delays, so clk_a is driven with phases of 556 and 555 ps.
        so that the class needs a row load while every macro cycle could serve a queued update. The
        update queue's overflow assertion is on throughout. The run fails on
        ``tests/cases/arbiter_bank2_updates_first.patch`` (mutant 103, the reads of bank 2 differ from
-       read 52 on) and on ``tests/cases/arbiter_queue_two_entries.patch`` (the overflow assertion
+       read 27 on) and on ``tests/cases/arbiter_queue_two_entries.patch`` (the overflow assertion
        fires in bank 0 during its flood).
    * - ``delete``
      - Delete and re-create a queue with reads in flight and a doorbell waiting in a slot.
    * - ``powerup``
      - Power-up with clk_a stopped and ``pm_low_req`` high, reset released before clk_a starts.
+
+A run may list several tests, separated by commas, which run in turn, each from its own power-up.
+``design.json`` runs ``arbiter_rows`` after ``apb`` in one run, because sign-off allows the bench
+twelve runs.
 
 The single-entry figure is a steady-state one. The rate is fitted over 2,500 entries that start after
 the first 500 and end before the traffic stops, so neither the start nor the drain is in it. It reads

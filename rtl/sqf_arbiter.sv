@@ -48,7 +48,6 @@ module sqf_arbiter
   logic [FLAG_BITS-1:0]          request [ROWS];
   logic [4:0]                    index [ROWS];
   logic [ROWS-1:0]               found;
-  logic [ROWS-1:0]               wrapped;
   logic [ROWS-1:0]               restart;
   logic [ROWS-1:0]               swap_wait;
   logic [ROWS-1:0]               mask_apply;
@@ -150,13 +149,13 @@ module sqf_arbiter
 
     for (genvar k = 0; k < CLASSES; k++) begin : g_class
       sqf_arbiter_search u_search (
-        .clk     (clk),
-        .reset   (reset),
-        .request (request[b*CLASSES+k]),
-        .restart (restart[b*CLASSES+k]),
-        .advance (advance[b*CLASSES+k]),
-        .index   (index[b*CLASSES+k]),
-        .wrapped (wrapped[b*CLASSES+k])
+        .clk      (clk),
+        .reset    (reset),
+        .request  (request[b*CLASSES+k]),
+        .restart  (restart[b*CLASSES+k]),
+        .advance  (advance[b*CLASSES+k]),
+        .index    (index[b*CLASSES+k]),
+        .finished (rotate[b*CLASSES+k])
       );
     end
   end
@@ -221,7 +220,6 @@ module sqf_arbiter
     normal_row = {normal_bank, normal_class};
     for (int r = 0; r < ROWS; r++) begin
       advance[r] = !admin_ready && (class_ready != '0) && (normal_row == 4'(r));
-      rotate[r] = advance[r] && wrapped[r];
     end
   end
 
@@ -370,6 +368,7 @@ module sqf_arbiter
       assert (!grant_next || (grant_qid_next[1:0] == grant_bank));
       assert (grant_flagged);
       assert (found_matches == '1);
+      assert ((rotate & advance) == '0);
       assert (!(sweep_active && grant_next));
       assert (wrr_class_q != CLASS_URGENT);
     end

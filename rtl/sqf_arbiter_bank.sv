@@ -119,6 +119,7 @@ module sqf_arbiter_bank
   logic [2:0]                           load_line [CLASSES];
   logic [CLASSES-1:0]                   load_wanted;
   logic [CLASSES-1:0]                   writeback_wanted;
+  logic [LINES-1:0]                     elsewhere [CLASSES];
   logic [LINES-1:0]                     others [CLASSES];
   logic [CLASSES-1:0]                   others_found;
   logic [PENDING-1:0]                   pending_busy;
@@ -281,9 +282,12 @@ module sqf_arbiter_bank
   assign merge_free = !capture_valid_q;
 
   // Loads skip fresh rows: their pending write goes first, so a load never reads a stale word.
+  // A row just written back is loaded again only when no other row of its class holds flags, so a
+  // load waits for a fresh or busy row rather than pass it over.
   always_comb begin
     for (int k = 0; k < CLASSES; k++) begin
-      others[k] = summary_q[k*LINES +: LINES] & ~(loaded_q[k] ? (LINES'(1) << line_q[k]) : '0);
+      elsewhere[k] = summary_q[k*LINES +: LINES] & ~(LINES'(1) << line_q[k]);
+      others[k] = (loaded_q[k] || (elsewhere[k] != '0)) ? elsewhere[k] : summary_q[k*LINES +: LINES];
       others_found[k] = others[k] != '0;
       load_candidates[k] = others[k] & ~fresh_q[k*LINES +: LINES] & ~busy[k*LINES +: LINES];
       load_line[k] = next_line(load_candidates[k], line_q[k]);
@@ -570,7 +574,14 @@ module sqf_arbiter_bank
     end
   end
 
-  assign swap_wait = swap_q;
+  // A class also waits while a load is in flight or while none of its rows is loaded and some hold
+  // flags. A set event of the class then takes no fast grant past the queues of those rows.
+  always_comb begin
+    for (int k = 0; k < CLASSES; k++) begin
+      swap_wait[k] = swap_q[k] || loading_q[k] || (!loaded_q[k] && (summary_q[k*LINES +: LINES] != '0));
+    end
+  end
+
   assign mask_apply = apply_q;
   assign found = found_q;
 

@@ -7,10 +7,12 @@ module sqf_arbiter_search (
   input  logic        restart,
   input  logic        advance,
   output logic [4:0]  index,
-  output logic        wrapped
+  output logic        finished
 );
 
-  logic [4:0]  pointer_q;
+  // A pointer of 32 follows a grant on flag 31 and keeps no request above it.
+  logic [5:0]  pointer_q;
+  logic        advanced_q;
   logic [31:0] upper;
   logic        upper_found;
   logic [4:0]  upper_index;
@@ -20,7 +22,7 @@ module sqf_arbiter_search (
   // keep requests at or above the pointer
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      upper[i] = request[i] && (5'(i) >= pointer_q);
+      upper[i] = request[i] && (6'(i) >= pointer_q);
     end
   end
 
@@ -37,15 +39,22 @@ module sqf_arbiter_search (
     .index (lowest_index)
   );
 
-  assign wrapped = !upper_found;
   assign index = upper_found ? upper_index : lowest_index;
+
+  // The row's turn ends with the grant of its last request. That shows a cycle later as no request
+  // at or above the pointer, and the plan of that grant keeps the bank from granting meanwhile.
+  assign finished = advanced_q && !upper_found;
 
   // move past the granted queue
   always_ff @(posedge clk) begin
     if (reset || restart) begin
       pointer_q <= '0;
-    end else if (advance) begin
-      pointer_q <= index + 5'd1;
+      advanced_q <= 1'b0;
+    end else begin
+      advanced_q <= advance;
+      if (advance) begin
+        pointer_q <= {1'b0, index} + 6'd1;
+      end
     end
   end
 
