@@ -62,7 +62,8 @@ delays, so clk_a is driven with phases of 556 and 555 ps.
        grants held and then flowing, and no entry lost or repeated.
    * - ``apb``
      - Configuration, weights, read-back and command errors. Weighted shares, and round-robin order
-       within one bank's flag row and across rows.
+       within one bank's flag row and across rows, with no queue passed over by more than one read of
+       every other queue of its bank and class.
    * - ``arbiter_rows``
      - Backlogged queues of one class in one bank, with eight-entry reads paced by the completion
        port: four in one flag row (one of them on flag 31) and one in another row, then three in each

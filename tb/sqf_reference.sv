@@ -247,31 +247,18 @@ package sqf_reference_pkg;
   endfunction
 
   // start the order check once every marked queue has its entries rung and its flag set
-  // A queue of a bank and class waits at most one read of every other queue of them, plus the
-  // wrap-around read of each flag row, so the limit is the queue count plus the row count.
+  // A queue of a bank and class waits at most one read of every other queue of them.
   function automatic void order_start();
-    bit rows [4][4][8];
     for (int bank = 0; bank < 4; bank++) begin
       for (int class_code = 0; class_code < 4; class_code++) begin
-        order_limit[bank][class_code] = 0;
+        order_limit[bank][class_code] = -1;
         order_last[bank][class_code] = -1;
-        for (int line = 0; line < 8; line++) begin
-          rows[bank][class_code][line] = 0;
-        end
       end
     end
     for (int qid = 0; qid < QUEUES; qid++) begin
       order_wait[qid] = 0;
       if (order_member[qid] && has_entries(qid)) begin
         order_limit[qid % 4][rings[queue_ring[qid]].class_code]++;
-        rows[qid % 4][rings[queue_ring[qid]].class_code][qid / 128] = 1;
-      end
-    end
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int class_code = 0; class_code < 4; class_code++) begin
-        for (int line = 0; line < 8; line++) begin
-          order_limit[bank][class_code] += rows[bank][class_code][line];
-        end
       end
     end
     order_checked = 0;
