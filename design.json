@@ -87,12 +87,12 @@
       "+test=workload",
       "+test=latency",
       "+test=switch",
-      "+test=reset_core",
+      "+test=reset_core,reset_traffic",
       "+test=reset_fab",
       "+test=reset_apb",
       "+test=single_entry",
       "+test=bad_doorbell",
-      "+test=apb",
+      "+test=apb,arbiter_rows",
       "+test=fabric",
       "+test=delete",
       "+test=powerup"

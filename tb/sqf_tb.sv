@@ -464,6 +464,9 @@ module sqf_tb;
   longint watchdog_ns = 200000;
   longint next_page = 40'h9C_3A50_0000;
 
+  // reads by which a queue may miss an equal share in the arbiter_rows test
+  localparam int ARBITER_SHARE_TOLERANCE = 3;
+
   // length of the flag flood
   localparam int FLOOD_CYCLES = 1500;
   bit     test_start = 0;
@@ -750,6 +753,8 @@ module sqf_tb;
 
   // power-up: every reset asserted, then released in turn
   task automatic power_on(bit low_start);
+    ports_open = 0;
+    core_reset();
     model_start();
     forget_shadow();
     for (int qid = 0; qid < QUEUES; qid++) begin
@@ -2395,10 +2400,116 @@ module sqf_tb;
                    port_resets, port_early_transfers));
   endtask
 
-  // run settings from the plusargs, then the test
+  // keep queues of one class in one bank backlogged with reads of eight entries, which the completion
+  // port paces at one every 16 cycles, and count the reads of each queue over a window
+  task automatic arbiter_shares(string label, int qids [$], int class_code, int window);
+    int     counts [$];
+    int     first;
+    int     total;
+    longint limit;
+    string  line;
+
+    // create the queues and fill each ring
+    foreach (qids[index]) begin
+      queue_create(qids[index], 256, 8'h70 + index, class_code);
+      u_host.depth[qids[index]] = 64;
+      u_host.ring(qids[index], 64);
+    end
+    u_host.traffic_queues = qids;
+    u_host.traffic = 1;
+
+    // skip the first reads, then count a window of reads
+    note($sformatf("%s: %0d backlogged queues", label, qids.size()));
+    limit = cycle + 4000 + 40 * window;
+    first = reads.size();
+    while (reads.size() < first + 2 * qids.size() && cycle < limit) begin
+      wait_core(16);
+    end
+    first = reads.size();
+    while (reads.size() < first + window && cycle < limit) begin
+      wait_core(16);
+    end
+    if (reads.size() < first + window) begin
+      fail($sformatf("%s: only %0d of %0d reads issued", label, reads.size() - first, window));
+      finish_test();
+    end
+    foreach (qids[index]) begin
+      counts.push_back(0);
+    end
+    for (int read = first; read < first + window; read++) begin
+      foreach (qids[index]) begin
+        if (reads[read].qid == qids[index]) begin
+          counts[index]++;
+        end
+      end
+    end
+    note($sformatf("%s: %0d reads in %0d cycles", label, window, reads[first + window - 1].issue_cycle - reads[first].issue_cycle));
+
+    // check that every read went to these queues
+    total = 0;
+    foreach (counts[index]) begin
+      total += counts[index];
+    end
+    if (total != window) begin
+      fail($sformatf("%s: %0d of %0d reads went to other queues", label, window - total, window));
+    end
+    line = "";
+    foreach (qids[index]) begin
+      line = {line, $sformatf(" %0d:%0d", qids[index], counts[index])};
+    end
+    note($sformatf("%s: reads by queue%s", label, line));
+
+    // A window of whole rounds gives every queue the same count, and its ends can move one read.
+    foreach (qids[index]) begin
+      if (counts[index] * qids.size() < window - ARBITER_SHARE_TOLERANCE * qids.size()
+          || counts[index] * qids.size() > window + ARBITER_SHARE_TOLERANCE * qids.size()) begin
+        fail($sformatf("%s: queue %0d has %0d of %0d reads, expected %0d within %0d", label, qids[index],
+                       counts[index], window, window / qids.size(), ARBITER_SHARE_TOLERANCE));
+      end
+    end
+    drain(20000);
+    u_host.traffic_queues.delete();
+  endtask
+
+  // test: equal shares for the queues of one class in one bank, whatever their flag rows and bits
+  task automatic test_arbiter_rows();
+    int flags_one [5] = '{4, 12, 20, 31, 9};
+    int lines_one [5] = '{3, 3, 3, 3, 6};
+    int flags_two [9] = '{2, 10, 25, 0, 17, 30, 5, 6, 29};
+    int lines_two [9] = '{1, 1, 1, 4, 4, 4, 6, 6, 6};
+    int qids [$];
+    power_on(0);
+    u_host.latency = 120;
+    u_host.latency_jitter = 0;
+    u_host.interleave = 2;
+    u_host.beat_idle_percent = 0;
+    u_host.read_ready_percent = 100;
+    u_host.doorbell_percent = 100;
+    u_host.batch_max = 8;
+    u_processor.ready_percent = 100;
+
+    // four queues in one row of bank 1, one of them on flag 31, and one in another row
+    foreach (flags_one[index]) begin
+      qids.push_back(128 * lines_one[index] + 4 * flags_one[index] + 1);
+    end
+    arbiter_shares("flag 31 and another row", qids, CLASS_HIGH, 300);
+
+    // three queues in each of three rows of bank 2
+    qids.delete();
+    foreach (flags_two[index]) begin
+      qids.push_back(128 * lines_two[index] + 4 * flags_two[index] + 2);
+    end
+    arbiter_shares("three rows of three", qids, CLASS_MEDIUM, 360);
+    status_expect();
+  endtask
+
+  // run settings from the plusargs, then the tests, which a run may list with commas
+  string test_list [$];
+
   initial begin
     int low_ps;
     int period_ps;
+    int from;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -2416,166 +2527,64 @@ module sqf_tb;
     clk_b_period_ns = 2.0 * real'(period_ps) / 1000.0 * (1.0 + real'(clk_b_ppm) / 1.0e6);
     clk_b_start_ns = 0.1 + real'($urandom_range(2222)) / 1000.0;
     clk_b_set = 1;
-    case (test_name)
-      "workload":     watchdog_ns = 80000;
-      "single_entry": watchdog_ns = 80000;
-      "switch":       watchdog_ns = 80000 + 60 * withdraw_count;
-      "reset_core":   watchdog_ns = 150000;
-      "reset_traffic": watchdog_ns = 80000;
-      default:        watchdog_ns = 60000;
-    endcase
+    from = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_list.push_back(test_name.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+    watchdog_ns = 0;
+    foreach (test_list[index]) begin
+      case (test_list[index])
+        "workload":     watchdog_ns += 80000;
+        "single_entry": watchdog_ns += 80000;
+        "switch":       watchdog_ns += 80000 + 60 * withdraw_count;
+        "reset_traffic": watchdog_ns += 80000;
+        default:        watchdog_ns += 60000;
+      endcase
+    end
     $display("test %s, seed %0d, clk_a phases %0d and %0d ps, clk_b period %.3f ps (%0d ppm)", test_name, seed,
              period_ps - low_ps, low_ps, 1000.0 * clk_b_period_ns, clk_b_ppm);
     test_start = 1;
   end
 
-  // each test in its own process
-
+  // run the listed tests in turn, each from its own power-up
   initial begin
     wait (test_start);
-    case (test_name)
-      "workload", "latency", "switch", "reset_core", "reset_fab", "reset_apb",
-      "single_entry", "bad_doorbell", "apb", "fabric", "delete", "powerup",
-      "delete_fence", "create_stopped", "command_busy", "reset_traffic": ;
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_test();
-      end
-    endcase
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_test();
+    foreach (test_list[index]) begin
+      $display("test %s begins", test_list[index]);
+      case (test_list[index])
+        "workload":     test_workload();
+        "latency":      test_latency();
+        "switch":       test_switch();
+        "reset_core":   test_reset_core();
+        "reset_fab":    test_reset_fab();
+        "reset_apb":    test_reset_apb();
+        "single_entry": test_single_entry();
+        "bad_doorbell": test_bad_doorbell();
+        "apb":          test_apb();
+        "fabric":       test_fabric();
+        "delete":       test_delete();
+        "powerup":      test_powerup();
+        "arbiter_rows": test_arbiter_rows();
+        "reset_traffic": test_reset_traffic();
+        "delete_fence": begin
+          power_on(0);
+          delete_fence_rounds(5, 4);
+        end
+        "create_stopped": begin
+          power_on(0);
+          create_stopped_rounds(7, 4);
+        end
+        "command_busy": begin
+          power_on(0);
+          command_busy_check(6);
+        end
+        default:        fail($sformatf("unknown test %s", test_list[index]));
+      endcase
     end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "latency") begin
-      test_latency();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "switch") begin
-      test_switch();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "reset_core") begin
-      test_reset_core();
-      test_reset_traffic();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "reset_fab") begin
-      test_reset_fab();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "reset_apb") begin
-      test_reset_apb();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "single_entry") begin
-      test_single_entry();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "bad_doorbell") begin
-      test_bad_doorbell();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "apb") begin
-      test_apb();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "fabric") begin
-      test_fabric();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "delete") begin
-      test_delete();
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "powerup") begin
-      test_powerup();
-      finish_test();
-    end
-  end
-
-  // parts of the delete, reset_apb and reset_core runs, alone
-
-  initial begin
-    wait (test_start);
-    if (test_name == "delete_fence") begin
-      power_on(0);
-      delete_fence_rounds(5, 4);
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "create_stopped") begin
-      power_on(0);
-      create_stopped_rounds(7, 4);
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "command_busy") begin
-      power_on(0);
-      command_busy_check(6);
-      finish_test();
-    end
-  end
-
-  initial begin
-    wait (test_start);
-    if (test_name == "reset_traffic") begin
-      test_reset_traffic();
-      finish_test();
-    end
+    finish_test();
   end
 
 endmodule
