@@ -7,6 +7,81 @@ source flow/load.tcl
 # hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
 
+# Hold the clock mux at the corridor centre, midway between the north and south edges and below the
+# clock ports, so that the two forwarded branches and the tree roots start from the middle of the die.
+# Left to the placer, the mux followed its reset and request synchronizers to the south-west pins
+# (r19: 86 um from the south port and 222 um from the north one), and the forwarded clocks came out
+# 36.0 ps apart. The OR gate is placed last, with room for the OR2x6 that the tree stage puts there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set mux_cells {u_clock_reset/u_gate_a/u_icg u_clock_reset/u_gate_b/u_icg u_clock_reset/u_clock_or/u_or}
+set mux_width 0
+foreach name $mux_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no clock mux cell $name"
+  }
+  incr mux_width [[$inst getMaster] getWidth]
+}
+incr mux_width [expr {[[[ord::get_db] findMaster OR2x6_ASAP7_75t_L] getWidth] - [[[$block findInst u_clock_reset/u_clock_or/u_or] getMaster] getWidth]}]
+
+set mux_row {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $centre_y && [$box yMax] > $centre_y} {
+    set mux_row $row
+  }
+}
+if {$mux_row eq {}} {
+  error "no row at the core centre"
+}
+set row_box [$mux_row getBBox]
+set site [[$mux_row getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+}
+
+# the free run of sites nearest the centre
+set mux_x {}
+set start [expr {[$row_box xMin] + $site * round((double($centre_x) - $mux_width / 2 - [$row_box xMin]) / $site)}]
+for {set step 0} {$step < 2000 && $mux_x eq {}} {incr step} {
+  foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+    set end [expr {$candidate + $mux_width + 2 * $site}]
+    set free 1
+    foreach span $taken {
+      if {[lindex $span 0] < $end && [lindex $span 1] > $candidate - 2 * $site} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set mux_x $candidate
+      break
+    }
+  }
+}
+if {$mux_x eq {}} {
+  error "no free run of sites for the clock mux near the core centre"
+}
+
+set x $mux_x
+foreach name $mux_cells {
+  set inst [$block findInst $name]
+  $inst setOrient [$mux_row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  puts [format "Clock mux: %s at %.3f %.3f um" $name [expr {double($x) / $dbu}] [expr {double([$row_box yMin]) / $dbu}]]
+  incr x [[$inst getMaster] getWidth]
+}
+
 # buffer the ports
 buffer_ports -inputs -outputs
 
