@@ -48,9 +48,9 @@ what was done, and the test or run that covers it. Bench runs are named by their
      - A core reset fell back to clk_b and raised ``pm_low_ack`` unasked, giving the neighbours two
        clock switches.
      - medium
-     - A core reset turns both legs off and turns the requested leg on again. ``pm_low_ack`` answers
-       only ``pm_low_req``.
-     - ``reset_core``; the four-state simulation
+     - A core reset changes no leg. The leg that owns clk_core keeps driving it through the reset, and
+       ``pm_low_ack`` answers only ``pm_low_req``.
+     - ``reset_core``; the four-state simulation; ``make mux-model``
    * - R6
      - 552 fabric pins a side did not fit a 32 um corridor once M6 straps took their share.
      - medium
