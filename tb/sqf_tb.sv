@@ -1286,6 +1286,67 @@ module sqf_tb;
     $display("FIGURE single_entry_cycles_per_entry %.2f", rate);
   endtask
 
+  // Single-entry reads to count two-entry queues of bank 1, on flags 1 onward of its flag rows
+  // (31 fill row 0), from a power-up and with ent_ready always high. Returns the steady-state rate.
+  task automatic one_bank_rate(int count, output real rate);
+    int     qid;
+    longint start_entries;
+    power_on(0);
+    u_host.traffic_queues.delete();
+    for (int index = 1; index <= count; index++) begin
+      qid = 4 * index + 1;
+      queue_create(qid, 2, index & 255, CLASS_MEDIUM);
+      u_host.traffic_queues.push_back(qid);
+      u_host.depth[qid] = 1;
+    end
+    u_host.batch_max = 1;
+    u_host.latency = 116;
+    u_host.latency_jitter = 8;
+    u_host.interleave = 64;
+    u_host.beats_in_order = 0;
+    u_host.beat_idle_percent = 0;
+    u_host.read_ready_percent = 100;
+    u_host.doorbell_percent = 100;
+    u_processor.ready_percent = 100;
+    u_host.traffic = 1;
+
+    // skip the first 500 entries, then fit the rate over 2,500
+    start_entries = entries_delivered;
+    wait_entries(start_entries + 500, 20000);
+    start_entries = entries_delivered;
+    u_processor.start_measure();
+    wait_entries(start_entries + 2500, 40000);
+    rate = u_processor.cycles_per_entry();
+    u_processor.measure = 0;
+
+    // check the rings and counters once the traffic has drained
+    drain(20000);
+    for (int index = 1; index <= count; index += 9) begin
+      queue_expect(4 * index + 1);
+    end
+    status_expect();
+    u_host.traffic_queues.delete();
+  endtask
+
+  // test: the rate of single-entry reads confined to one bank, in one flag row and over five
+  task automatic test_one_bank();
+    real one_row;
+    real five_rows;
+    one_bank_rate(31, one_row);
+    $display("one bank: 31 queues in 1 flag row, %.2f cycles an entry", one_row);
+    one_bank_rate(128, five_rows);
+    $display("one bank: 128 queues in 5 flag rows, %.2f cycles an entry", five_rows);
+    if (one_row < 5.0 || one_row > 5.5) begin
+      fail($sformatf("one bank, one flag row: %.2f cycles an entry, outside 5.0 to 5.5", one_row));
+    end
+    if (five_rows < 5.2 || five_rows > 5.6) begin
+      fail($sformatf("one bank, five flag rows: %.2f cycles an entry, outside 5.2 to 5.6", five_rows));
+    end
+    if (five_rows <= one_row) begin
+      fail("one bank: five flag rows are no slower than one, though the class must change its loaded row");
+    end
+  endtask
+
   // test: bad tails, disabled queues and unknown tags
   task automatic test_bad_doorbell();
     int qids [$];
@@ -2539,6 +2600,7 @@ module sqf_tb;
       case (test_list[index])
         "workload":     watchdog_ns += 80000;
         "single_entry": watchdog_ns += 80000;
+        "one_bank":     watchdog_ns += 100000;
         "switch":       watchdog_ns += 80000 + 60 * withdraw_count;
         "reset_traffic": watchdog_ns += 80000;
         default:        watchdog_ns += 60000;
@@ -2562,6 +2624,7 @@ module sqf_tb;
         "reset_fab":    test_reset_fab();
         "reset_apb":    test_reset_apb();
         "single_entry": test_single_entry();
+        "one_bank":     test_one_bank();
         "bad_doorbell": test_bad_doorbell();
         "apb":          test_apb();
         "fabric":       test_fabric();
