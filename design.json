@@ -90,7 +90,7 @@
       "+test=reset_core,reset_traffic",
       "+test=reset_fab",
       "+test=reset_apb",
-      "+test=single_entry",
+      "+test=single_entry,one_bank",
       "+test=bad_doorbell",
       "+test=apb,arbiter_rows",
       "+test=fabric",
