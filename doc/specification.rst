@@ -305,11 +305,10 @@ Traffic confined to one bank is slower, because a bank holds one plan at a time 
 write. A bank also promises a grant slot only when it took no read in the cycle before, because every
 operation writes three cycles after its read. A plan therefore waits one cycle more when its read would
 meet the write of a tail update, which happens to about one plan in four. With single-entry reads one
-bank gives 5.26 to 5.27 cycles an entry while its queues share one flag row of their class, and 5.38 to
-5.42 when they spread over two to eight rows, because the class then also changes its loaded row. These
-figures come from a copy of the ``single_entry`` run with its queues replaced by 31 to 255 two-entry
-queues of one bank and ``ent_ready`` always high, on the RTL of commit 14f13f9 with seeds 1 to 3 (not
-committed).
+bank gives 5.26 cycles an entry while its queues share one flag row of their class, and 5.50 when they
+spread over five rows, because the class then also changes its loaded row. These figures come from the
+bench's ``one_bank`` test (run ``single_entry,one_bank``, seed 1), which drives 31 and then 128 two-entry
+queues of bank 1 with ``ent_ready`` always high.
 
 The idle-queue latency is at most 12 cycles, from the clk_core edge that takes the doorbell to the first
 edge at which ``rd_valid`` is high. Its stages are:

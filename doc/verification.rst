@@ -69,6 +69,11 @@ edges slide past those of clk_a in every run, and clk_a starts again at a random
      - Single-entry doorbells in one class with completions out of order, tags reused at once and
        all 64 tags in flight. Prints ``FIGURE single_entry_cycles_per_entry``, measured in steady
        state (see below).
+   * - ``one_bank``
+     - Single-entry reads confined to bank 1 with ``ent_ready`` always high, from a power-up each:
+       31 two-entry queues in one flag row of one class, then 128 spread over five rows. Prints
+       ``one bank:`` lines with the steady-state rate, which must lie within 5.0 to 5.5 cycles an
+       entry in one row and 5.2 to 5.6 over five rows, and be higher over five rows than in one.
    * - ``bad_doorbell``
      - Tails at and beyond the ring, disabled queues, merged bad tails and a beat for each of the 64
        tags while it is not in flight, with the counters and status read over APB. Sets and clears
