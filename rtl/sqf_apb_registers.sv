@@ -118,7 +118,6 @@ module sqf_apb_registers
 
   sqf_synchronizer u_acknowledge_sync (
     .clk      (pclk),
-    .reset    (1'b0),
     .data_in  (acknowledge),
     .data_out (acknowledge_seen)
   );
@@ -128,7 +127,6 @@ module sqf_apb_registers
   // reads busy from the receiver's own state as well.
   sqf_synchronizer u_receiver_busy_sync (
     .clk      (pclk),
-    .reset    (1'b0),
     .data_in  (receiver_busy),
     .data_out (receiver_busy_seen)
   );

@@ -41,21 +41,18 @@ module sqf_clock_reset (
 
   sqf_synchronizer u_leg_a_reset_sync (
     .clk      (clk_a),
-    .reset    (1'b0),
     .data_in  (rst_core_n),
     .data_out (leg_a_reset_n)
   );
 
   sqf_synchronizer u_leg_a_request_sync (
     .clk      (clk_a),
-    .reset    (1'b0),
     .data_in  (pm_low_req),
     .data_out (leg_a_low_request)
   );
 
   sqf_synchronizer u_leg_a_other_sync (
     .clk      (clk_a),
-    .reset    (leg_a_clear),
     .data_in  (leg_b_returned),
     .data_out (leg_a_sees_return)
   );
@@ -67,21 +64,18 @@ module sqf_clock_reset (
 
   sqf_synchronizer u_leg_b_reset_sync (
     .clk      (clk_b),
-    .reset    (1'b0),
     .data_in  (rst_core_n),
     .data_out (leg_b_reset_n)
   );
 
   sqf_synchronizer u_leg_b_request_sync (
     .clk      (clk_b),
-    .reset    (1'b0),
     .data_in  (pm_low_req),
     .data_out (leg_b_low_request)
   );
 
   sqf_synchronizer u_leg_b_other_sync (
     .clk      (clk_b),
-    .reset    (leg_b_clear),
     .data_in  (leg_a_released),
     .data_out (leg_b_sees_release)
   );
@@ -102,7 +96,7 @@ module sqf_clock_reset (
   end
 
   always_ff @(posedge clk_b) begin
-    leg_b_enable <= leg_b_sees_release & ~leg_b_returned & leg_b_low_request;
+    leg_b_enable <= ~leg_b_clear & leg_b_sees_release & ~leg_b_returned & leg_b_low_request;
   end
 
   always_ff @(posedge clk_b) begin
@@ -115,7 +109,8 @@ module sqf_clock_reset (
   // and FULL for 16 clk_b edges (35 ns), and leg A its own once it sees that through a synchronizer.
   // By then the handshake has settled with leg A owning clk_core, which takes at most about seven
   // clk_b and six clk_a edges (22 ns), so the clear changes nothing in a running design. Leg A keeps
-  // driving clk_core through the reset.
+  // driving clk_core through the reset, and each synchronizer of the other side's register fills
+  // with the cleared value while the clear lasts.
   logic [15:0] leg_b_settle;
   logic        leg_a_sees_clear;
 
@@ -129,7 +124,6 @@ module sqf_clock_reset (
 
   sqf_synchronizer u_leg_a_clear_sync (
     .clk      (clk_a),
-    .reset    (1'b0),
     .data_in  (leg_b_clear),
     .data_out (leg_a_sees_clear)
   );
@@ -217,28 +211,24 @@ module sqf_clock_reset (
 
   sqf_synchronizer u_core_reset_sync (
     .clk      (clk_core),
-    .reset    (1'b0),
     .data_in  (rst_core_n),
     .data_out (core_reset_n_seen)
   );
 
   sqf_synchronizer u_core_hold_a_sync (
     .clk      (clk_core),
-    .reset    (1'b0),
     .data_in  (leg_a_hold),
     .data_out (core_hold_a_seen)
   );
 
   sqf_synchronizer u_core_hold_b_sync (
     .clk      (clk_core),
-    .reset    (1'b0),
     .data_in  (leg_b_hold),
     .data_out (core_hold_b_seen)
   );
 
   sqf_synchronizer u_core_request_sync (
     .clk      (clk_core),
-    .reset    (1'b0),
     .data_in  (pm_low_req),
     .data_out (core_low_request)
   );
@@ -276,14 +266,12 @@ module sqf_clock_reset (
 
   sqf_synchronizer u_fab_reset_sync (
     .clk      (clk_fab),
-    .reset    (1'b0),
     .data_in  (rst_fab_n),
     .data_out (fab_reset_n_seen)
   );
 
   sqf_synchronizer u_apb_reset_sync (
     .clk      (pclk),
-    .reset    (1'b0),
     .data_in  (rst_apb_n),
     .data_out (apb_reset_n_seen)
   );

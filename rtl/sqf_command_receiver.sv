@@ -36,7 +36,6 @@ module sqf_command_receiver
 
   sqf_synchronizer u_request_sync (
     .clk      (clk),
-    .reset    (1'b0),
     .data_in  (request),
     .data_out (request_seen)
   );

@@ -1,11 +1,9 @@
 // Two-flop synchronizer
 
 module sqf_synchronizer #(
-  parameter int   STAGES      = 2,
-  parameter logic RESET_VALUE = 1'b0
+  parameter int STAGES = 2
 ) (
   input  logic clk,
-  input  logic reset,
   input  logic data_in,
   output logic data_out
 );
@@ -15,22 +13,14 @@ module sqf_synchronizer #(
 
   // first stage takes the foreign signal
   always_ff @(posedge clk) begin
-    if (reset) begin
-      first_stage <= RESET_VALUE;
-    end else begin
-      first_stage <= data_in;
-    end
+    first_stage <= data_in;
   end
 
   // later stages
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stage <= {(STAGES - 1){RESET_VALUE}};
-    end else begin
-      stage[0] <= first_stage;
-      for (int index = 1; index < STAGES - 1; index++) begin
-        stage[index] <= stage[index - 1];
-      end
+    stage[0] <= first_stage;
+    for (int index = 1; index < STAGES - 1; index++) begin
+      stage[index] <= stage[index - 1];
     end
   end
 
