@@ -301,6 +301,7 @@ check-final: $(RESULTS)/final.odb
 	ROUTED=1 STAGE_DB=$< $(OPENROAD) tests/check_floorplan.tcl
 
 include model/model.mk
+include model/mux.mk
 include flow/clocks.mk
 include flow/handoff.mk
 include tests/sims.mk

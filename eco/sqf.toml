@@ -95,8 +95,8 @@ reason = "the power manager's low-power request is asynchronous and enters a two
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_reset.leg_a_hold", "u_clock_reset.leg_b_hold", "u_clock_reset.leg_a_released", "u_clock_reset.leg_b_returned", "u_clock_reset.leg_b_clear"]
-reason = "the leg hold counts, the two sides of the clock mux's ownership handshake and leg B's clear of it are levels that enter two-flop synchronizers of clk_core and of the other leg; each leg turns on only after it sees the other side's level, and the bench's switch run withdraws requests before their acknowledge under free-running clocks to exercise it"
+from = ["u_clock_reset.leg_a_hold", "u_clock_reset.leg_b_hold", "u_clock_reset.leg_a_released", "u_clock_reset.leg_b_returned", "u_clock_reset.leg_b_clear", "u_clock_reset.leg_a_answer"]
+reason = "the leg hold counts, the two sides of the clock mux's ownership handshake and the two sides of its clear are levels that enter two-flop synchronizers of clk_core and of the other leg; each leg turns on only after it sees the other side's level, the bench's switch run withdraws requests before their acknowledge under free-running clocks, and make mux-model checks the handshake and its clear exhaustively for up to four request and two reset changes"
 
 [[crossing]]
 scheme = "synchroniser"

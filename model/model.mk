@@ -6,7 +6,7 @@ MODEL_CFLAGS ?= -std=c11 -O2 -mcx16
 
 .PHONY: model model-messages model-pipeline
 
-model: model-messages model-pipeline
+model: model-messages model-pipeline mux-model mux-model-bad-case
 
 # generate, compile and run one verifier, then fail on any error
 model-messages model-pipeline: model-%: model/%.m

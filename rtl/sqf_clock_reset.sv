@@ -31,8 +31,9 @@ module sqf_clock_reset (
   logic leg_b_returned;
   logic leg_a_hold;
   logic leg_b_hold;
-  logic leg_a_clear;
+  logic leg_a_sees_clear;
   logic leg_b_clear;
+  logic leg_b_held_off;
 
   // leg A synchronizers
   logic leg_a_reset_n;
@@ -91,36 +92,42 @@ module sqf_clock_reset (
   end
 
   always_ff @(posedge clk_a) begin
-    leg_a_released <= ~leg_a_clear & ~leg_a_sees_return
+    leg_a_released <= ~leg_a_sees_clear & ~leg_a_sees_return
                     & (leg_a_released | (leg_a_low_request & ~leg_a_enable));
   end
 
   always_ff @(posedge clk_b) begin
-    leg_b_enable <= ~leg_b_clear & leg_b_sees_release & ~leg_b_returned & leg_b_low_request;
+    leg_b_enable <= ~leg_b_held_off & leg_b_sees_release & ~leg_b_returned & leg_b_low_request;
   end
 
   always_ff @(posedge clk_b) begin
-    leg_b_returned <= ~leg_b_clear & leg_b_sees_release
+    leg_b_returned <= ~leg_b_held_off & leg_b_sees_release
                     & (leg_b_returned | (~leg_b_low_request & ~leg_b_enable));
   end
 
   // Clear the handshake in a long core reset with FULL requested, so that every register of the mux
-  // is known after reset in a four-state simulation. Leg B clears its side once it has seen the reset
-  // and FULL for 16 clk_b edges (35 ns), and leg A its own once it sees that through a synchronizer.
-  // By then the handshake has settled with leg A owning clk_core, which takes at most about seven
-  // clk_b and six clk_a edges (22 ns), so the clear changes nothing in a running design. Leg A keeps
-  // driving clk_core through the reset, and each synchronizer of the other side's register fills
-  // with the cleared value while the clear lasts.
+  // is known after reset in a four-state simulation. The clear is a handshake of its own. Leg B
+  // raises it once it has seen the reset and FULL for 16 clk_b edges, and from then on keeps its
+  // enable and its return low. Leg A, once it sees the clear, takes clk_core back and answers. Leg B
+  // lowers the clear once it sees the answer and the window has ended, and holds its side low until
+  // it sees the answer fall, by when its view of the release is leg A's. Leg A thus takes clk_core
+  // only while leg B is held off, and leg B starts again from a handshake that matches leg A's.
   logic [15:0] leg_b_settle;
-  logic        leg_a_sees_clear;
+  logic        leg_b_window;
+  logic        leg_b_sees_answer;
+  logic        leg_a_answer;
 
   always_ff @(posedge clk_b) begin
     leg_b_settle <= {leg_b_settle[14:0], ~leg_b_reset_n & ~leg_b_low_request};
   end
 
+  assign leg_b_window = &leg_b_settle & ~leg_b_reset_n & ~leg_b_low_request;
+
   always_ff @(posedge clk_b) begin
-    leg_b_clear <= &leg_b_settle;
+    leg_b_clear <= leg_b_window | (leg_b_clear & ~leg_b_sees_answer);
   end
+
+  assign leg_b_held_off = leg_b_clear | leg_b_sees_answer;
 
   sqf_synchronizer u_leg_a_clear_sync (
     .clk      (clk_a),
@@ -128,7 +135,15 @@ module sqf_clock_reset (
     .data_out (leg_a_sees_clear)
   );
 
-  assign leg_a_clear = leg_a_sees_clear & ~leg_a_reset_n & ~leg_a_low_request;
+  always_ff @(posedge clk_a) begin
+    leg_a_answer <= leg_a_sees_clear & ~leg_a_released;
+  end
+
+  sqf_synchronizer u_leg_b_answer_sync (
+    .clk      (clk_b),
+    .data_in  (leg_a_answer),
+    .data_out (leg_b_sees_answer)
+  );
 
   // hold counts, running while the leg drives clk_core or is not the requested one
   logic [3:0] leg_a_count;
