@@ -451,8 +451,15 @@ switch must last until clk_core has resumed and given four edges (the bench hold
 ``db_ready`` rises 256 to 320 clk_core cycles after rst_core_n rises. A core reset clears the drop
 counters and the stopped status. Reading the status does not clear them.
 
-A core reset with FULL requested returns clk_core to leg A, so the handshake of the clock mux is in a
-known state after it. Each leg keeps a count that is loaded while its reset is asserted and runs out
+A core reset with FULL requested returns clk_core to leg A through the handshake. Once leg B has seen
+the reset and FULL for 16 clk_b edges, it also clears the handshake by a handshake of its own: it holds
+its enable and its return low and raises a clear, leg A holds its release low while it sees the clear
+and answers, and leg B lowers the clear when it sees the answer and the reset has ended, and starts
+again only after the answer has fallen. In a running design the handshake has settled long before, so
+the clear changes nothing, but it gives every register of the mux a known value after a reset in FULL.
+The handshake registers have no other reset. At power-up, before clk_a has run, a leg-A enable and
+release that power up at one can let both legs pass one pulse together, while rst_core_n is asserted.
+Each leg keeps a count that is loaded while its reset is asserted and runs out
 only while that leg drives clk_core (or while it is not the requested leg). The core reset is held until
 the requested leg's count has run out and eight clk_core cycles more, so the core sees at least eight
 cycles of reset on a running clk_core after every reset and after power-up. At power-up with clk_a

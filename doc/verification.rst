@@ -1,14 +1,15 @@
 Verification
 ============
 
-The design is checked at three levels: two Murphi models of the ordering rules, a self-checking
+The design is checked at three levels: three Murphi models of the ordering rules and the clock mux, a self-checking
 top-level testbench against a reference model of the specification, and the sign-off command
 ``signoff`` with a few scripts of the project's own for what it does not measure.
 
 Models
 ------
 
-``make model`` builds and runs both models with rumur. They are not run in CI.
+``make model`` builds and runs the three models with rumur (Debian's ``rumur`` package), and the clock
+mux model's bad case. They are not run in CI.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +25,13 @@ Models
      - One bank's read-modify-write pipeline cycle by cycle, with the state, ring and flag tables, the
        forwarding, the arbiter's mask and the flag row load and write-back stalls. No lost flag, no
        stale state, no double grant, and deadlock.
+   * - ``model/clock_mux.m``
+     - The two legs of the clock mux with their synchronizers, the ownership handshake and its clear,
+       clk_a and clk_b edging in any order within their rates, and ``pm_low_req`` and ``rst_core_n``
+       changing at any moment, up to four and two times. Never both gates armed, never both gated
+       clocks high, the new leg's first pulse at least one of its periods after the other's last, and
+       ``pm_low_ack`` low while leg A passes a pulse. ``make mux-model-bad-case`` runs the mux of
+       commit 6603228 (``tests/cases/clock_mux_old.m``), which must fail.
 
 Testbench
 ---------
