@@ -578,6 +578,12 @@ stage) and, from 18:49 to 19:05, the metal-change trial on r18's database at fou
 The step times in the last column come from the clone's log and file times. The spare report's six
 sessions took 18 s together.
 
+A clean clone of commit 2e4ea60 ran ``.ci/run`` with an empty HOME from 18:25 to 18:43 UTC on
+2026-12-24 and passed in 18 minutes (``ci: make ci took 18 min``). Beside it ran r20's flow at four
+threads (synthesis to placement) and ``make switch-test`` with its two bad cases at three. The
+signoff part read bench 101 s, coverage 135 s and mutants 330 s; the bench now has the longer
+``switch``, ``reset_core,reset_traffic`` and ``single_entry,one_bank`` runs.
+
 Still open
 ~~~~~~~~~~
 

@@ -176,3 +176,6 @@ before the clock tree is built.
 :doc:`r18` is the release 1.1 candidate with spare cells: ``SIGNOFF FAIL`` with equiv (spare
 registers, a ``tool:`` row) and one slew pin open. :doc:`forwarded-clock`, :doc:`two-corner-hold`,
 :doc:`tree-offset` and :doc:`metal-change-trial` record the traces and the metal-only change trial.
+:doc:`r19` ends ``SIGNOFF PASS`` with release 1.0's RTL and the spares, and fails the own clock
+report on the forwarded clocks and clk_fab's port registers. :doc:`r20` lays out release 1.1 with
+the RTL repairs and the clock mux at the core centre, with the trials r20pre and r20b that placed it.

@@ -200,6 +200,27 @@ build took 360 s in Verilator (6.55 GB, of which its conversion took 110 s) and 
 minutes. This build was much faster than the 24 to 30 minutes that the section above gives for r5's
 netlists, with the same Verilator command; why was not looked into.
 
+Free-running clocks and withdrawn requests
+------------------------------------------
+
+Release 1.0's bench drove clk_a and clk_b phase-locked and changed ``pm_low_req`` in the same time
+step as a clock edge, so it could not show the race of the old mux. The bench now lets clk_b run
+300 ppm from twice clk_a's period (sign from the seed), moves the request between edges, and adds
+withdrawn requests: 400 in the bench's ``switch`` run and 20,000 in ``make switch-test`` on the RTL.
+On the RTL of commit 2e4ea60 (seed 1, 24 December 2026)::
+
+    withdrawn requests 13362, returns right after the acknowledge 6638, acknowledges after the request fell 3137
+    clock source changes during withdrawn requests 18844, clock legs overlapped 0, short phases 0
+    SWITCH: switches FULL to LOW 10, LOW to FULL 10, clk_core source changes 20
+    SWITCH: entries checked against the reference model 71346, bench errors 0
+    SWITCH TEST PASS
+
+``make switch-test-withdrawn-case`` builds the same RTL with the mux of commit 6603228 patched back
+in (``tests/cases/switch_withdrawn_request.patch``) and fails, as it must: clk_core low phases of
+148, 68 and 54 ps, ``SWITCH TEST FAIL: 4 misses``. ``make switch-test-bad-case`` (leg B turning on
+without the handshake) fails with ``SWITCH TEST FAIL: 3 misses``. The switch test on the final
+netlist of r20 is recorded in ``runs/r20.rst``.
+
 What is open
 ------------
 

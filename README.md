@@ -85,24 +85,31 @@ Open at the release, none of them a sign-off failure:
 ## Release 1.1 (not signed off)
 
 Release 1.1 adds 93 spare clusters of 14 cells to the base layers (specification, Floorplan and
-Scan), keeps the RTL, outline, macros, pins, constraints and locked limits of 1.0, and adds the
-metal-only change stage for the next change (`doc/metal-change.rst`). Its layout is run r18's
-(`runs/r18.rst`, files of commit 49ab562; HEAD differs from it in reports, documents and checks, and
-in no stage's input). It is not signed off:
+Scan), the metal-only change stage for the next change (`doc/metal-change.rst`), and the repairs of
+six RTL defects found at the ports after release 1.0 (below). The outline, macros, pins and locked
+limits are those of 1.0. The clock mux now stands at the core centre (commit 19e13df), because in r19 it had followed its
+reset synchronizers to the south-west pins and the forwarded clocks came out 36.0 ps apart.
 
-| Verdict | Run | Result |
+Its layout is run r20 (`runs/r20.rst`): `make signoff RECORD=1` in a clean checkout of commit 2e4ea60
+with an empty build folder, started at 18:21 UTC on 2026-12-24. It had not ended when this
+README was written; its figures go into `runs/r20.rst` and here when it does.
+
+RTL repairs, each with the bench run that failed on commit 6603228 (release 1.0's RTL) and passes now:
+
+| Defect | Repair | Run that fails on 6603228 |
 |---|---|---|
-| `make signoff RECORD=1` | r18 | `SIGNOFF FAIL sqf (not signed off): 26 passed; failed: equiv, electrical` |
-| equiv | r18 | 87 spare registers' next states undecided; `tool:` row in `signoff/pending`, the spare report stands in |
-| electrical | r18 | one pin, `u_fabric/_2333_/B`, at 335.4 ps of slew at SS against 320 ps, on a 106 um net; no ECO for it yet |
-| setup, hold | r18 | +18.1 ps at SS, +2.1 ps at FF (r17: +17.2, +2.3) |
-| own clock report, routed | r18 | passes: clk_core skew 67.8 ps and insertion 330.4 ps at SS, port registers 28.1, 25.3 and 6.4 ps |
-| `make spare-report` | r18's scan, placed, tree and global-route databases | 1,302 spares FIRM, none moved; every clk_core unit has 8 or more clusters within reach |
-| `make handoff` | r18's final database | every view written, `LEF READBACK PASS`, its bad case fails |
-| `signoff run --release`, switch test on r18's netlist | | not run |
+| A port transferred at the first clk_core edge after `rst_core_n` rose, with state from before the reset, because the clock legs stopped before the core reset reached the port registers | clk_core keeps running through a core reset (commit 74dcc09) | `reset_core` (second part, `reset_traffic`): 46 errors, the first at edge 1 after the rise |
+| A request for LOW withdrawn before `pm_low_ack` cut a clk_core phase to as little as 2 ps | ownership of clk_core passes by a four-phase handshake, and its clear at reset is a handshake of its own (74dcc09, 2e4ea60); `make mux-model` checks it exhaustively for up to four request and two reset changes | `switch`: phases of 8 to 331 ps over seeds 1 to 10, with clk_b free-running at 300 ppm |
+| A queue on flag 31 starved its class's other rows in a bank, and each row's lowest queue had a double share | a six-bit search pointer, a row's turn ends at its highest flag, and the load and fast path wait for a row in flight (5866d21) | `apb,arbiter_rows`: 3 of 300 reads against 60 expected |
+| The delete fence ended while the last entry of a read still waited at the entry port | rows count until their entry is taken at the port (fcdb34c) | `delete` (`delete_fence`): delete completed with entries still owed |
+| A stopped queue created again received reads and head reports of its old ring | a create runs the same three-step fence before its write (2cf7d4b) | `delete` (`create_stopped`) |
+| `COMMAND` read not busy after an APB reset while clk_core still ran the command | the receiver's busy level reaches pclk through a synchronizer (8a7fe75) | `reset_apb` (`command_busy`) |
 
-The metal-only change stage was tried on a copy of r17's database with two spares added
-(`runs/metal-change-trial.rst`): `--only frozen` passes, and fails on its moved-cell bad case.
+The switch test now lets clk_b run free at 300 ppm from twice clk_a and changes `pm_low_req`
+between clock edges, with 400 withdrawn requests in the bench run and 20,000 in `make switch-test`;
+the phase-locked clocks of release 1.0's bench could not show the fault. The crossing of the two leg
+enables, listed as `other` in release 1.0, is gone with the direct term it described; the handshake's
+registers enter two-flop synchronizers and are listed with them in `signoff/sqf.toml`.
 
 ## What is closed and what is open
 
@@ -123,7 +130,8 @@ without overflow (trial r12b in `runs/r12.rst`), so the plan's placement of stag
 which r12 does not keep, is not taken up: release 1.1 keeps both stages at the east end (see the
 specification, Floorplan).
 
-The RTL is frozen since commit 5b8455d, and the outline with it (see the specification, Floorplan).
+The RTL was frozen at commit 5b8455d for release 1.0, and changed again for the six repairs of release
+1.1 above. The outline is unchanged (see the specification, Floorplan).
 Closed: the specification and interface, two Murphi models (`make model`), the RTL at full size with
 all 21 macros, the self-checking testbench, coverage and mutants at their bars, constraints for FULL,
 LOW and SHIFT, the flow from synthesis to the GDS, static IR drop, the switch test and the hand-off
@@ -174,9 +182,9 @@ Closed for release 1.1 (issue items 6 to 11):
 - **Forwarded clocks.** The 12.6 and 11.9 ps are the late arrival against the midpoint of early and
   late (`runs/forwarded-clock.rst`); `doc/integration.rst` gives one figure a clock with its reference,
   corner and derate.
-- **CI time.** A whole `.ci/run` on a clean clone of commit 1c90d58 with an empty HOME passed in
-  16.7 minutes (1,001 s, `runs/ci-time.rst`), within the 20-minute aim, with other runs on the
-  machine. The spare report now walks each net once (commit 5f08d13); its six sessions took 18 s,
+- **CI time.** A whole `.ci/run` on a clean clone with an empty HOME passed in 18 minutes at commit
+  2e4ea60 and in 16.7 minutes at 1c90d58 (`runs/ci-time.rst`), within the 20-minute aim, with other
+  runs on the machine. The spare report now walks each net once (commit 5f08d13); its six sessions took 18 s,
   against 54 minutes at f62509f.
 - **Fabric placement.** Both stages stay at the east end, as in 1.0, because clk_fab's port registers
   must stay within 30 ps of their mean, fenced columns at the pins overflowed (r7, r8b), and the inputs
@@ -184,11 +192,24 @@ Closed for release 1.1 (issue items 6 to 11):
 
 Open:
 
-- **Release 1.1, run r19** (`runs/r19.rst`, files of commit c36995c). signoff ends `SIGNOFF PASS
-  sqf: 28 passed` (setup +13.1 ps at SS, hold +2.5 ps at FF); r18's equiv and slew misses are
-  mended by commits 95be729 and c36995c. The own clock report fails at SS: forwarded clocks 36.0 ps
-  apart (limit 30) and clk_fab port registers 38.0 ps from their mean (limit 30), cause not traced.
-  `--release`, `make handoff` and the switch test were not run on r19, so 1.1 is not signed off.
+- **Release 1.1, run r20.** The layout run of commit 2e4ea60 had not ended at this README, so release
+  1.1 is not signed off; `signoff run --release`, `make handoff` and the switch test on its netlist
+  follow it. Release 1.0 (commit 6c2c455) stays the signed-off release.
+- **Run r19** (`runs/r19.rst`, commit c36995c, release 1.0's RTL with the spares) ended `SIGNOFF PASS
+  sqf: 28 passed`, but the own clock report failed at SS on the forwarded clocks (36.0 ps apart) and
+  clk_fab's port registers (38.0 ps from their mean). The first was traced to the mux's placement and
+  answered by commit 19e13df; at the tree stage of the trial r20b (`runs/r20.rst`) clk_fab's port
+  registers stood within 10.7 ps, against 34.1 ps with the mux where the placer put it.
+- **Power-up pulse.** The mux's handshake registers have no reset of their own. At power-up, before
+  clk_a has run, a leg-A enable and release that power up at one can let both legs pass one pulse
+  together while rst_core_n is asserted (specification, Resets). The Murphi model starts from a
+  settled state and does not cover power-up.
+- **Mux model bounds.** `make mux-model` covers any order of clock edges within the rates and any
+  moments of up to four changes of `pm_low_req` and two of `rst_core_n`; unbounded, the search did not
+  end in 25 minutes (over 800 million states, no error found). Its handover check (the requested leg
+  drives clk_core within 17 rounds) passed on the mux of 74dcc09 but was not run on the current one.
+- **One-bank rate over several rows.** `one_bank` reads 5.50 cycles an entry over five flag rows, within
+  0.1 of its 5.6 bar; the arbiter repair costs about 0.07 there (specification, Rates and latency).
 - **Tree offset.** The tree stage aims the entry gate's registers 27.8 ps early (from r12). The route
   moved them +8.2 ps in r17 and +14.5 ps in r18 against the mean of all clk_core registers
   (`runs/tree-offset.rst`, `runs/r18.rst`), so the offset does not hold and is still in the flow.
@@ -214,7 +235,7 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages, each from the database of the one before, in `build/flow/`. A stage runs when the content of its inputs or settings has changed. |
 | `make adopt-results`, `make clean-flow` | Stamp the results of a build folder made before the stamps, or remove `build/flow/`. |
 | `make timing` | Placed timing in FULL and LOW at the slow corner. |
-| `make model` | The two Murphi models (not in CI). |
+| `make model` | The three Murphi models and the clock mux model's bad case (not in CI). `make mux-model` runs the clock mux model alone, in about five minutes on three threads. |
 | `make cts`, `make route`, `make final` | Clock trees with hold repair, global and detailed routing with the ECO in the same session (`make eco` names its database), fill, the final netlist and the GDS (`build/flow/results/final.*`). With `ECO=0` the final views come from the detailed route. |
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/sqf.toml` (ten jobs) beside the own checks with their bad cases (summary in `build/checks/summary.txt`). `RECORD=1` adds `--record`, which rewrites `runs/signoff.csv`. r17 took 2 h 34 min from synthesis to the GDS and its sign-off 27 minutes, with 45 minutes in the detailed router; r15's route session took up to 38 GB, so nothing else may run beside it. A stage's inputs must not change while it runs (`runs/r15.rst`). |
 | `make clock-report`, `make scan-shift`, `make reset-check`, `make check-final` | The own checks one at a time, on `CLOCK_DB` (by default the clock-tree database) or `DB` (by default the final database). `make signoff` runs them on the final database. |
