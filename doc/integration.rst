@@ -263,10 +263,10 @@ the specification's Clocks section gives, so no phase of clk_core is shorter tha
 neighbours on the forwarded clocks only pause. Traffic needs no drain before a switch.
 ``pm_low_ack`` is low at every other time, including while ``test_mode`` is high.
 
-In the switch test on the released netlist (run r17, ``make switch-test``, see
-runs/switch-test.rst), ``pm_low_ack`` rose at most 12.2 ns after ``pm_low_req`` rose and fell at most
-5.6 ns after it fell, and the longest clk_core cycle, which holds the pause of a switch, was 8.9 ns
-(on the RTL of ef5d9ab: 11.1, 5.6 and 8.9 ns). The shortest phase of clk_core and of both forwarded
+In ``make switch-test`` on the RTL of commit 2e4ea60 (seed 1, clk_b 300 ppm from twice clk_a, ten
+switches each way and 20,000 withdrawn requests, runs/switch-test.rst), ``pm_low_ack`` rose at most
+13.2 ns after ``pm_low_req`` rose and fell at most 6.0 ns after it fell, and the longest clk_core cycle,
+which holds the pause of a switch, was 10.0 ns. The shortest phase of clk_core and of both forwarded
 clocks was 555 ps. These times depend on where the request falls against
 the two clocks, so the power manager must wait for the acknowledge rather than for a fixed time.
 
