@@ -148,6 +148,7 @@ $(RESULTS)/5_4_hold.odb: $(call stage,5_4_hold,$(RESULTS)/5_4_hold.odb,flow/port
 	$(call stage_begin,5_4_hold)
 	$(OPENROAD) -log $(LOGS)/5_4_hold.log flow/port_hold.tcl
 	CHECK=setup $(OPENROAD) -log $(LOGS)/5_4_hold_setup.log flow/port_hold.tcl
+	CHECK=hold $(OPENROAD) -log $(LOGS)/5_4_hold_check.log flow/port_hold.tcl
 	$(call stage_done,5_4_hold)
 
 FINAL_INPUT := $(if $(filter 1,$(ECO)),5_4_hold,5_2_route)

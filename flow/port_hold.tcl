@@ -12,9 +12,9 @@
 
 set stage_input $::env(FLOW_DIR)/results/5_3_eco.odb
 set spef $::env(FLOW_DIR)/results/5_3_eco.spef
-set check [expr {[info exists ::env(CHECK)] && $::env(CHECK) eq "setup"}]
-set corners [expr {$check ? {SS} : {FF}}]
-if {$check} {
+set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : ""}]
+set corners [expr {$check eq "setup" ? {SS} : {FF}}]
+if {$check ne ""} {
   set stage_input $::env(FLOW_DIR)/results/5_4_hold.odb
 }
 source flow/load.tcl
@@ -30,12 +30,80 @@ proc worst {min_max} {
   return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]]
 }
 
-if {$check} {
+# the next faster flavor of a cell's master, or "" at SLVT or for a cell with none
+proc faster_master {master_name} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> base flavor]} {
+    return ""
+  }
+  set next [expr {$flavor eq "R" ? "L" : "SL"}]
+  set master [[ord::get_db] findMaster $base$next]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# the data path's cells of a timing path from the endpoint back, without its end and start points
+proc data_cells {path} {
+  set data_path [$path path]
+  set start_pin [[$data_path start_path] pin]
+  set cells {}
+  foreach pin [lrange [$data_path pins] 1 end] {
+    if {$pin eq $start_pin} break
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Setup at SS alone. An endpoint that misses gets a faster threshold voltage on its data cells, from
+# the endpoint back, until it meets. r20's ECO left fab_out_data[77] at -10.6 ps in this session,
+# with no hold swap made, although the ECO's session of SS and FF together had met it. The hold
+# session after this one checks that the swaps left every hold path met at FF.
+if {$check eq "setup"} {
   set setup [worst max]
   puts "Port hold: setup at SS alone after the swaps, worst slack $setup ps"
+  if {$setup < 0} {
+    set swaps 0
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+      lappend endpoints [get_full_name [$path pin]] [[$path pin] is_top_level_port]
+    }
+    foreach {endpoint is_port} $endpoints {
+      set object [expr {$is_port ? [get_ports $endpoint] : [get_pins $endpoint]}]
+      set path [lindex [find_timing_paths -path_delay max -to $object -group_path_count 1] 0]
+      set slack [sta::time_sta_ui [$path slack]]
+      foreach inst [data_cells $path] {
+        while {$slack < 1.0} {
+          set master [faster_master [[$inst getMaster] getName]]
+          if {$master eq ""} break
+          set old [[$inst getMaster] getName]
+          $inst swapMaster $master
+          incr swaps
+          set slack [get_property $object slack_max]
+          puts [format "Port hold: setup %s %s to %s, %s at %.1f ps" [$inst getName] $old [$master getName] $endpoint $slack]
+        }
+        if {$slack >= 1.0} break
+      }
+    }
+    set setup [worst max]
+    puts "Port hold: $swaps setup swaps; SS alone after, worst setup slack $setup ps"
+    write_db $results/5_4_hold.odb
+  }
   report_checks -path_delay max -group_path_count 3 -format end
   if {$setup < 0} {
     error "setup misses at SS after the threshold voltage swaps: $setup ps"
+  }
+  exit
+}
+
+# hold at FF alone once more, after the setup swaps
+if {$check eq "hold"} {
+  set hold [worst min]
+  puts "Port hold: FF alone after the setup swaps, worst hold slack $hold ps"
+  report_checks -path_delay min -group_path_count 3 -format end
+  if {$hold < 0} {
+    error "hold misses at FF after the setup swaps: $hold ps"
   }
   exit
 }
