@@ -172,6 +172,15 @@ before the clock tree is built.
      - 0 after 6 extra iterations
      - router: 0 after nine passes; signoff drc and lvs failed on the ECO's GDS and passed on the route's
      - 17,640 um², 58 %
+   * - :doc:`r20`
+     - 2e4ea60, clean checkout; port hold stage of 689950a
+     - ECO database; the port hold stage stopped on setup at SS alone (-10.6 ps, ``fab_out_data[77]``), final and sign-off not run
+     - ECO: -9.8 (SS and FF together), extracted
+     - not recorded
+     - +2.0 after the ECO's FF round
+     - 0
+     - router: 0 after the detailed route
+     - 17,985 um², 59 %
 
 :doc:`r18` is the release 1.1 candidate with spare cells: ``SIGNOFF FAIL`` with equiv (spare
 registers, a ``tool:`` row) and one slew pin open. :doc:`forwarded-clock`, :doc:`two-corner-hold`,

@@ -70,5 +70,57 @@ stopped and started again from an empty build folder.
 The run, commit 2e4ea60
 -----------------------
 
-The run started at 18:21 UTC on 2026-12-24 from an empty build folder. Its results follow here
-when it ends.
+The run started at 18:21 UTC on 2026-12-24 from an empty build folder. Global routing had no overflow
+(906,464 um) and met setup after repair; the two slew misses left there (the clock gate's ``SE`` pin at
+366.4 ps, on the ``test_mode`` net that now runs to the core centre, and one more at 340.6 ps) were
+under the ECO's 290 ps after routing. The detailed route ended with no violation (763,279 um) at
+20:00. The ECO then missed (``runs/excerpts/r20_eco.txt``)::
+
+   ECO: clknet_leaf_2_clk_fab, 24 pins up to 184.6 ps at TT, 24 registers over 190.5 um, split
+   ECO: net13457, 21 pins up to 125.7 ps at TT, 21 registers over 200.9 um, split
+   ECO: 5 leaf nets split for clock-pin slew; 3 leaf nets over 55 ps at TT after
+   ECO after the FF hold buffers: worst setup slack -9.8 ps, worst hold slack 2.0 ps, 2 slew and 0 capacitance misses
+
+The port hold stage's session at SS alone then read ``fab_out_data[77]`` at -10.6 ps and stopped the
+run at 21:25. Commit 689950a gives that session a round of faster threshold voltages on a missing
+path; on r20 it made no swap, because every data cell of the path is already SLVT. The path's own
+report shows the cause in the clock: the launching register ``u_fabric/fab_out_data[77]`` is clocked
+at 378.6 ps through ``wire13457`` (a BUFx10 that repair put on a clk_fab leaf net, 146.99 ps of slew
+at the clock pin), 125 ps after the capturing reference register. The own clock report on the ECO's
+database, FULL at SS (``runs/excerpts/r20_clock_report_eco.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (limit)
+     - r19, final
+     - r20, ECO database
+   * - forwarded clocks, north against south (30 ps)
+     - 36.0 (FAIL)
+     - 7.7
+   * - clk_core skew (80 ps)
+     - 47.5
+     - 80.0 (FAIL)
+   * - clk_core insertion from the mux (350 ps)
+     - 294.1
+     - 338.9
+   * - clk_fab skew (80 ps)
+     - 63.0
+     - 147.9 (FAIL)
+   * - clk_core port registers from their mean (30 ps)
+     - 26.5
+     - 39.6 (FAIL)
+   * - clk_fab port registers from their mean (30 ps)
+     - 38.0 (FAIL)
+     - 125.4 (FAIL)
+
+The mux at the core centre brought the forwarded clocks within 7.7 ps, as intended. clk_fab's tree,
+though, has leaf nets that span 190 to 200 um of the corridor, one of them behind ``wire13457``, a
+name that design repair gives its wire buffers, and its port registers fall 125 ps apart. Which stage
+inserted that buffer, and why the trees of r20b
+(clk_fab port registers within 10.7 ps at the tree stage) came out so differently after routing,
+was not traced before the session ended. The layout picture of the ECO's database is
+``runs/figures/r20_eco.png``.
+
+Not run on r20: the final stage, ``signoff``, the own checks, ``--release``, ``make handoff`` and the
+switch test on a netlist. r20 is not signed off, and release 1.1 is not either.

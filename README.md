@@ -90,9 +90,22 @@ six RTL defects found at the ports after release 1.0 (below). The outline, macro
 limits are those of 1.0. The clock mux now stands at the core centre (commit 19e13df), because in r19 it had followed its
 reset synchronizers to the south-west pins and the forwarded clocks came out 36.0 ps apart.
 
-Its layout is run r20 (`runs/r20.rst`): `make signoff RECORD=1` in a clean checkout of commit 2e4ea60
-with an empty build folder, started at 18:21 UTC on 2026-12-24. It had not ended when this
-README was written; its figures go into `runs/r20.rst` and here when it does.
+Its layout run is r20 (`runs/r20.rst`): `make signoff RECORD=1` in a clean checkout of commit 2e4ea60
+with an empty build folder. It routed without violations, but the ECO ended at -9.8 ps of setup with
+two slew misses, and the port hold stage stopped the run on `fab_out_data[77]` at -10.6 ps at SS. The
+cause is in clk_fab's tree: leaf nets of 190 to 200 um, one behind a repair buffer (`wire13457`, 147 ps
+of slew at a clock pin), so that clk_fab's port registers stand 125 ps apart (limit 30). r20 has no
+final database and no sign-off run, so release 1.1 is not signed off.
+
+| Figure (limit), own clock report, FULL at SS | r19, final | r20, ECO database |
+|---|---|---|
+| forwarded clocks, north against south (30 ps) | 36.0, FAIL | 7.7 |
+| clk_core skew (80 ps) | 47.5 | 80.0, FAIL |
+| clk_fab skew (80 ps) | 63.0 | 147.9, FAIL |
+| clk_core port registers from their mean (30 ps) | 26.5 | 39.6, FAIL |
+| clk_fab port registers from their mean (30 ps) | 38.0, FAIL | 125.4, FAIL |
+
+![r20's ECO database](runs/figures/r20_eco.png)
 
 RTL repairs, each with the bench run that failed on commit 6603228 (release 1.0's RTL) and passes now:
 
@@ -192,14 +205,17 @@ Closed for release 1.1 (issue items 6 to 11):
 
 Open:
 
-- **Release 1.1, run r20.** The layout run of commit 2e4ea60 had not ended at this README, so release
-  1.1 is not signed off; `signoff run --release`, `make handoff` and the switch test on its netlist
-  follow it. Release 1.0 (commit 6c2c455) stays the signed-off release.
+- **Release 1.1, run r20.** Not signed off: the ECO and the port hold stage miss setup by 9.8 and
+  10.6 ps, and the own clock report fails on both trees (table above). Next: find the stage that put
+  `wire13457` on a clk_fab leaf net and keep design repair off the clock nets, then route again. The
+  switch test on a final netlist, `signoff run --release` and `make handoff` wait for that run. Release
+  1.0 (commit 6c2c455) stays the signed-off release.
 - **Run r19** (`runs/r19.rst`, commit c36995c, release 1.0's RTL with the spares) ended `SIGNOFF PASS
   sqf: 28 passed`, but the own clock report failed at SS on the forwarded clocks (36.0 ps apart) and
   clk_fab's port registers (38.0 ps from their mean). The first was traced to the mux's placement and
-  answered by commit 19e13df; at the tree stage of the trial r20b (`runs/r20.rst`) clk_fab's port
-  registers stood within 10.7 ps, against 34.1 ps with the mux where the placer put it.
+  answered by commit 19e13df (7.7 ps in r20). clk_fab's port registers stood within 10.7 ps at the tree
+  stage of the trial r20b, against 34.1 ps with the mux where the placer put it, but r20's routed tree
+  put them 125.4 ps apart; the second miss is open.
 - **Power-up pulse.** The mux's handshake registers have no reset of their own. At power-up, before
   clk_a has run, a leg-A enable and release that power up at one can let both legs pass one pulse
   together while rst_core_n is asserted (specification, Resets). The Murphi model starts from a
