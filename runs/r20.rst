@@ -115,9 +115,14 @@ database, FULL at SS (``runs/excerpts/r20_clock_report_eco.txt``):
      - 125.4 (FAIL)
 
 The mux at the core centre brought the forwarded clocks within 7.7 ps, as intended. clk_fab's tree,
-though, has leaf nets that span 190 to 200 um of the corridor, one of them behind ``wire13457``, a
-name that design repair gives its wire buffers, and its port registers fall 125 ps apart. Which stage
-inserted that buffer, and why the trees of r20b
+though, has leaf nets that span 190 to 200 um of the corridor, and its port registers fall 125 ps
+apart. ``wire13457`` is not in the placed database and is in the tree stage's: the tree builder's
+repair of long clock wires put it on ``clknet_leaf_45_clk_fab`` (``RSZ-0047 Found 4 long wires``,
+``RSZ-0048 Inserted 7 buffers in 4 nets`` in ``5_1_cts.log``), and the stage's own step that lifts
+registers off inner tree nets then moved 18 of stage A's registers (``u_fabric/stage_a_data[...]``)
+onto that buffer's output as their nearest leaf (``CTS: ... moved from clknet_leaf_45_clk_fab to the
+leaf net13457``). The next run should keep the lifting step to the leaves that the builder made and
+keep a leaf net under its clustering diameter. Why the trees of r20b
 (clk_fab port registers within 10.7 ps at the tree stage) came out so differently after routing,
 was not traced before the session ended. The layout picture of the ECO's database is
 ``runs/figures/r20_eco.png``.

@@ -206,8 +206,10 @@ Closed for release 1.1 (issue items 6 to 11):
 Open:
 
 - **Release 1.1, run r20.** Not signed off: the ECO and the port hold stage miss setup by 9.8 and
-  10.6 ps, and the own clock report fails on both trees (table above). Next: find the stage that put
-  `wire13457` on a clk_fab leaf net and keep design repair off the clock nets, then route again. The
+  10.6 ps, and the own clock report fails on both trees (table above). The tree builder's long-wire
+  repair put `wire13457` on a 200 um clk_fab leaf net, and the tree stage's lifting step then moved
+  18 of stage A's registers onto it (`runs/r20.rst`). Next: keep that step to the builder's own leaves
+  and the leaf nets within the clustering diameter, then route again. The
   switch test on a final netlist, `signoff run --release` and `make handoff` wait for that run. Release
   1.0 (commit 6c2c455) stays the signed-off release.
 - **Run r19** (`runs/r19.rst`, commit c36995c, release 1.0's RTL with the spares) ended `SIGNOFF PASS
