@@ -155,6 +155,245 @@ proc nearest_net {nets x y} {
   return $best
 }
 
+# Wide leaves. The builder's clustering keeps most leaves within its 30 um diameter, but not every
+# one: on r20's placement clknet_leaf_2_clk_fab held 24 registers over 190.5 um, and
+# clknet_leaf_45_clk_fab 18 registers at the west end of the clk_fab corridor with three at the east
+# end. The builder's long-wire repair then put a buffer (wire13457) midway on the second, and after
+# routing the port registers of clk_fab stood 125.4 ps apart (runs/r20.rst). Leaves a little over the
+# diameter cost skew too: clknet_leaf_210_clk_core_regs, 24 registers over 47.8 um with a spare
+# register 32 um from its buffer, clocked the port register u_completion/port_data[222] 39.6 ps after
+# the port mean on r20's ECO database. So a repair buffer that drives only registers from a leaf is
+# taken out and its registers clocked from the leaf again, and a leaf whose registers span over 45 um
+# is cut at its widest gaps, along the longer side each time, into groups of at most 40 um. On r20's
+# placement, cutting at 45 um rather than 60 um took global routing's clk_core skew from 75.2 to
+# 53.5 ps and its clk_core port registers from 37.2 to 25.0 ps from their mean (runs/r21.rst). The
+# group nearest the leaf buffer keeps it, and every other group gets a leaf buffer of its own. Each
+# buffer stands at its group's centre and is fed from the tree net one level above the leaves whose
+# driver is nearest, so that every group passes as many buffers as the other leaves.
+source flow/clock_split.tcl
+set db_for_branches [ord::get_db]
+
+proc clocks_register {iterm} {
+  expr {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]}
+}
+
+# nets driven by the builder's own buffers
+proc builder_net {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]}]
+}
+
+# groups of sinks ({iterm x y} entries) of at most max_span um each, cut at the widest gap along the
+# longer side of their box
+proc span_groups {sinks max_span} {
+  if {[llength $sinks] < 2 || [sinks_span $sinks] <= $max_span} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set cut 0
+  set widest -1
+  for {set i 0} {$i < [llength $sorted] - 1} {incr i} {
+    set gap [expr {[lindex $sorted [expr {$i + 1}] $axis] - [lindex $sorted $i $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [span_groups [lrange $sorted 0 $cut] $max_span] \
+                 [span_groups [lrange $sorted [expr {$cut + 1}] end] $max_span]]
+}
+
+proc sinks_centre {sinks} {
+  set x_sum 0
+  set y_sum 0
+  foreach sink $sinks {
+    incr x_sum [lindex $sink 1]
+    incr y_sum [lindex $sink 2]
+  }
+  return [list [expr {$x_sum / [llength $sinks]}] [expr {$y_sum / [llength $sinks]}]]
+}
+
+set collapsed 0
+foreach net [$block getNets] {
+  if {![builder_net $net]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match clkbuf_* $inst_name]
+        || [string match clkload* $inst_name]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set registers {}
+    set others 0
+    foreach load [$output getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      if {[clocks_register $load]} {
+        lappend registers $load
+      } else {
+        incr others
+      }
+    }
+    if {$others || ![llength $registers]} continue
+    foreach load $registers {
+      $load disconnect
+      $load connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts "CTS: repair buffer $inst_name taken off the leaf [$net getName], its [llength $registers] registers clocked from the leaf"
+    incr collapsed
+  }
+}
+puts "CTS: $collapsed repair buffers taken off leaf nets"
+
+set wide 0
+set feeds_of {}
+foreach net [$block getNets] {
+  if {![builder_net $net]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[clocks_register $iterm]} {
+      lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {[llength $sinks] < 2 || [sinks_span $sinks] <= 45.0} continue
+  set span [sinks_span $sinks]
+  set groups [span_groups $sinks 40.0]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set kept [lindex [lsort -real -index 0 [lmap group $groups {
+    lassign [sinks_centre $group] x y
+    list [expr {double(abs($x - $driver_x) + abs($y - $driver_y))}] $group
+  }]] 0 1]
+  set root $net
+  while {[set up [parent_net $root]] ne ""} {
+    set root $up
+  }
+  if {![dict exists $feeds_of [$root getName]]} {
+    dict set feeds_of [$root getName] [tree_level [leaf_nets $root] 1]
+  }
+  set feeds [dict get $feeds_of [$root getName]]
+  if {![llength $feeds]} {
+    error "no tree net above the leaves of [$root getName] to feed a part of [$net getName]"
+  }
+  foreach group $groups {
+    lassign [sinks_centre $group] x y
+    set feed [nearest_net $feeds $x $y]
+    if {$group eq $kept} {
+      set buffer $driver
+      [$buffer findITerm A] disconnect
+    } else {
+      set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_wide_$wide"]
+      set output [odb::dbNet_create $block "clknet_wide_$wide"]
+      $output setSigType CLOCK
+      [$buffer findITerm Y] connect $output
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $output
+      }
+      incr wide
+    }
+    [$buffer findITerm A] connect $feed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "CTS: %d registers of %s on %s at (%.1f, %.1f) um, fed from %s" [llength $group] \
+            [$net getName] [$buffer getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [$feed getName]]
+  }
+  puts [format "CTS: leaf %s, %d registers over %.1f um, cut into %d groups" [$net getName] \
+          [llength $sinks] $span [llength $groups]]
+}
+puts "CTS: $wide leaf buffers added for wide leaves"
+
+# Far leaves. Where a clock's registers stand in two places, the builder's tree serves the smaller
+# one through long wires from tree nets placed for the larger: on r20's placement 78 stage A
+# registers of clk_fab stand at the corridor's west end and the rest at its east end, and the west
+# leaf buffers hung on tree nets driven 134 to 142 um away, one of them behind a repair buffer. The
+# tree stage then read those leaves up to 120 ps after the clock's other leaves, and 430 ps of slew at
+# their inputs. So the leaf buffers more than 90 um from the driver of their tree net are grouped by
+# that net and fed by a branch of their own: from the topmost buffered net of their tree, a chain of
+# as many buffers as stood between that net and the leaf buffers, evenly spaced on the way to the
+# leaf buffers' centre. A tree net left without loads is removed with its buffer.
+set far {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  set feed [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $feed eq "NULL"} continue
+  set registers 0
+  foreach iterm [$output getITerms] {
+    if {[clocks_register $iterm]} {
+      incr registers
+    }
+  }
+  if {!$registers} continue
+  set feed_location [driver_location $feed]
+  if {![llength $feed_location]} continue
+  lassign [$inst getLocation] x y
+  lassign $feed_location feed_x feed_y
+  if {abs($x - $feed_x) + abs($y - $feed_y) <= 90 * $dbu} continue
+  dict lappend far [$feed getName] $inst
+}
+set branches 0
+dict for {feed_name leaf_buffers} $far {
+  set feed [$block findNet $feed_name]
+  set top $feed
+  set depth 0
+  while {[set up [parent_net $top]] ne "" && [llength [driver_location $up]]} {
+    set top $up
+    incr depth
+  }
+  if {$depth == 0} {
+    puts "CTS: $feed_name is its tree's top net, and its [llength $leaf_buffers] far leaf buffers keep it"
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  foreach inst $leaf_buffers {
+    lassign [$inst getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set centre_x [expr {$x_sum / [llength $leaf_buffers]}]
+  set centre_y [expr {$y_sum / [llength $leaf_buffers]}]
+  lassign [driver_location $top] top_x top_y
+  set net $top
+  for {set step 1} {$step <= $depth} {incr step} {
+    set name "clkbuf_branch_${branches}_$step"
+    set buffer [odb::dbInst_create $block [$db_for_branches findMaster BUFx12f_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block "clknet_branch_${branches}_$step"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$top_x + ($centre_x - $top_x) * $step / $depth}] \
+      [expr {$top_y + ($centre_y - $top_y) * $step / $depth}]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  foreach inst $leaf_buffers {
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+  }
+  puts [format "CTS: %d leaf buffers far from %s fed by a branch of %d buffers from %s to (%.1f, %.1f) um" \
+          [llength $leaf_buffers] $feed_name $depth [$top getName] [expr {double($centre_x) / $dbu}] \
+          [expr {double($centre_y) / $dbu}]]
+  set loads [lmap iterm [$feed getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {![llength $loads]} {
+    set driver [[$feed getFirstOutput] getInst]
+    puts "CTS: $feed_name has no loads left, and its driver [$driver getName] is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $feed
+  }
+  incr branches
+}
+puts "CTS: $branches branches for far leaves"
+
 # Clock each SRAM through two buffers of its own: a tap beside the driver of a tree net two levels
 # above the leaves, and a buffer beside the macro's clock pins. The tap keeps the wire to the macro
 # off the tree net, whose leaves r5's routed layout showed 80 ps late when a macro buffer hung on it
@@ -317,7 +556,6 @@ set entry_gate [$block findInst u_dispatcher/u_entry_gate/u_icg]
 if {$entry_gate eq "NULL"} {
   error "no entry clock gate u_dispatcher/u_entry_gate/u_icg"
 }
-source flow/clock_split.tcl
 
 # Other long leaf nets are split after routing, where their slew can be read (flow/eco.tcl): split
 # here, ahead of the balance below, the completion data gate's two longest leaves moved the entry
@@ -413,7 +651,8 @@ dict for {inst_name tap_entry} $macro_taps {
 # net. Such a net counts as a leaf in the balance below, and the delay that its few registers ask for
 # then holds up every leaf beneath it: on r18's first tree one port register on
 # clknet_5_17__leaf_clk_core_regs drew three delay buffers ahead of twelve leaves, which came out
-# 50 ps after the others.
+# 50 ps after the others. Only the tree's own leaf buffers (clkbuf_*) count as leaves: on r20's tree
+# a repair buffer 87 um from the leaf that it hung on was taken as the nearest leaf of 18 registers.
 proc clocks_registers {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"
@@ -433,7 +672,8 @@ foreach net [$block getNets] {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]} {
       lappend registers $iterm
-    } elseif {[regexp {^BUF} $master] && [[$iterm getMTerm] getName] eq "A"} {
+    } elseif {[regexp {^BUF} $master] && [[$iterm getMTerm] getName] eq "A"
+              && [string match clkbuf_* [$inst getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && [clocks_registers $output]} {
         lappend leaves [list $output {*}[$inst getLocation]]

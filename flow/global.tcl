@@ -88,6 +88,47 @@ buffer_ports -inputs -outputs
 # place for timing and routability
 global_placement -timing_driven -routability_driven -density 0.62
 
+# Keep the fabric's registers at the corridor's east end, where the specification's floorplan puts both
+# stages. The scan chains, stitched before placement, enter some of them from the scan_in pins at the
+# south-west corner: on r20's placement 78 stage A registers and one stage B register stood at the
+# west end (u_fabric/stage_a_data[13] takes SI from a scan_in buffer), and clk_fab's tree served the
+# two ends, 200 um apart, through long wires. Each fabric register west of the core centre is set on
+# the east-end fabric register nearest to it in y, each of those taking at most one, and is
+# legalized with the repairs below. Its fab_in net then crosses the die as the others do.
+set east {}
+set west {}
+foreach inst [$block getInsts] {
+  if {![string match u_fabric/* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  if {$x < $centre_x} {
+    lappend west $inst
+  } else {
+    lappend east [list $inst $x $y]
+  }
+}
+set east [lsort -integer -index 2 $east]
+set moved 0
+foreach inst $west {
+  lassign [$inst getLocation] x y
+  set best -1
+  set best_distance 0
+  for {set i 0} {$i < [llength $east]} {incr i} {
+    set distance [expr {abs([lindex $east $i 2] - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $i
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    error "no fabric register east of the core centre to move [$inst getName] beside"
+  }
+  lassign [lindex $east $best] anchor anchor_x anchor_y
+  set east [lreplace $east $best $best]
+  $inst setLocation $anchor_x $anchor_y
+  incr moved
+}
+puts "Fabric: $moved fabric registers moved from the west half to the east end"
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
