@@ -141,10 +141,17 @@ $(ROUTE_OUTPUTS) &: $(call stage,5_2_route,$(ROUTE_OUTPUTS),flow/droute.tcl flow
 	ECO=$(ECO) $(ROUTER) -log $(LOGS)/5_2_route.log flow/droute.tcl
 	$(call stage_done,5_2_route)
 
-# The hold of the ports at FF alone, by threshold voltage swaps that leave the routed wires as they
-# are, then setup at SS alone (flow/port_hold.tcl). The ECO's extraction comes with its database.
+# The port registers' clock arrivals trimmed by threshold voltage swaps on clock buffers
+# (flow/clock_trim.tcl), then the hold of the ports at FF alone by swaps on data cells, then setup at
+# SS alone (flow/port_hold.tcl). Swaps leave the routed wires as they are, so the ECO's extraction,
+# which comes with its database, serves every session.
 $(RESULTS)/5_3_eco.spef: $(RESULTS)/5_3_eco.odb ;
-$(RESULTS)/5_4_hold.odb: $(call stage,5_4_hold,$(RESULTS)/5_4_hold.odb,flow/port_hold.tcl $(LOAD) $(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef)
+$(RESULTS)/5_3_trim.odb: $(call stage,5_3_trim,$(RESULTS)/5_3_trim.odb,flow/clock_trim.tcl $(LOAD) $(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef)
+	$(call stage_begin,5_3_trim)
+	$(OPENROAD) -log $(LOGS)/5_3_trim.log flow/clock_trim.tcl
+	$(call stage_done,5_3_trim)
+
+$(RESULTS)/5_4_hold.odb: $(call stage,5_4_hold,$(RESULTS)/5_4_hold.odb,flow/port_hold.tcl $(LOAD) $(RESULTS)/5_3_trim.odb $(RESULTS)/5_3_eco.spef)
 	$(call stage_begin,5_4_hold)
 	$(OPENROAD) -log $(LOGS)/5_4_hold.log flow/port_hold.tcl
 	CHECK=setup $(OPENROAD) -log $(LOGS)/5_4_hold_setup.log flow/port_hold.tcl

@@ -4,13 +4,14 @@
 # slow corner's latency up to the mux at FF too, which cancels between two clk_core registers but not
 # at a port. The ECO therefore leaves the clk_core ports' hold to the hold stage's 30 ps, and in r13
 # the route took one of them, cpl_data[206] into u_completion/port_data[206], to -4.0 ps at FF in
-# sign-off (runs/r13.rst). This stage times the ECO's database at FF alone over its extracted wires,
+# sign-off (runs/r13.rst). This stage times the ECO's database, with the clock trim stage's swaps
+# (flow/clock_trim.tcl), at FF alone over the ECO's extracted wires,
 # as sign-off does, and gives each path whose hold slack is under the margin a slower threshold
 # voltage on its data cells (SLVT to LVT to RVT), from the endpoint back, until it meets. A cell of
 # another flavor has the same footprint and pins, so the routed wires stay as they are. Setup is
 # then checked at SS alone in a session of its own, and the stage fails if it misses.
 
-set stage_input $::env(FLOW_DIR)/results/5_3_eco.odb
+set stage_input $::env(FLOW_DIR)/results/5_3_trim.odb
 set spef $::env(FLOW_DIR)/results/5_3_eco.spef
 set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : ""}]
 set corners [expr {$check eq "setup" ? {SS} : {FF}}]

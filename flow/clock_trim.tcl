@@ -1,0 +1,227 @@
+# Port registers' clock arrivals, trimmed by threshold voltage on the routed wires
+#
+# The architecture holds each port register within 30 ps of its clock's mean register arrival. The
+# tree stage balances leaves on estimated wires, and the routed wires move them: on r21's placement
+# the global routes put the entry registers 19.2 ps before the clk_core mean, and one of them 45.8 ps
+# before it, where the tree stage's estimate had aimed them 27.8 ps early on purpose. This stage
+# times the ECO's database at SS alone over its extracted wires, in FULL, and moves the leaves whose
+# port registers stand over 20 ps from their clock's mean: a leaf buffer whose port registers are
+# early gets the next slower threshold voltage (SLVT to LVT to RVT), and one whose port registers
+# are late the next faster, as long as no port register on the leaf then stands farther out on the
+# other side. A leaf buffer with no slower or faster flavor left passes the change to the buffer
+# that drives it, if every port register below that one is early (or late) enough. A cell of
+# another flavor has the same footprint and pins, so the routed wires stay as they are. Each round
+# times the changes, for at most eight rounds. The port hold stage after this one repairs hold at FF
+# and checks setup at SS on the result, and the own clock report judges every mode and corner.
+
+set stage_input $::env(FLOW_DIR)/results/5_3_eco.odb
+set spef $::env(FLOW_DIR)/results/5_3_eco.spef
+set corners {SS}
+source flow/load.tcl
+if {![file exists $spef]} {
+  error "no extracted parasitics $spef"
+}
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc constraints/full.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ps from the clock's mean at which a leaf is moved, and the most that a move may leave on the other
+# side
+set threshold 20.0
+set limit 26.0
+
+# port groups of each clock, as the own clock report takes them (flow/clock_report.tcl)
+set port_groups {
+  clk_core {db_* rd_* cpl_* ent_* hd_*}
+  clk_fab {fab_in_* fab_out_*}
+  pclk {apb_*}
+}
+
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e6 || abs($late) > 1e6} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc clock_of {pin} {
+  return [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
+# every register clock pin of a clock by its database instance name
+proc register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    if {[clock_of $pin] ne $clock} continue
+    dict set pins [[sta::sta_to_db_inst [$pin instance]] getName] $pin
+  }
+  if {![dict size $pins]} {
+    error "no register clocked by $clock"
+  }
+  return $pins
+}
+
+# register clock pins that take data from a port of the group or drive one
+proc port_register_pins {patterns} {
+  set found {}
+  set inputs [get_ports -quiet $patterns -filter "direction == input"]
+  set outputs [get_ports -quiet $patterns -filter "direction == output"]
+  if {[llength $inputs]} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+      if {[$pin is_top_level_port]} continue
+      foreach clock_pin [get_pins -of_objects [$pin instance] -filter "is_clock == 1"] {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+      if {![$pin is_top_level_port]} {
+        dict set found [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [lmap pin [dict values $found] {
+    expr {[string match ICG* [get_property [$pin instance] ref_name]] ? [continue] : $pin}
+  }]
+}
+
+# the next slower or faster flavor of a buffer's master, or "" at the end or for a cell with none
+proc next_master {master_name direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> base flavor]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch -exact $order $flavor] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $base[lindex $order $index]]
+  return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# the clock buffer that drives a pin's net, or "" when no buffer drives it
+proc driving_buffer {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  return [expr {[regexp {^BUF} [[$inst getMaster] getName]] ? $inst : ""}]
+}
+
+# names of the registers below a buffer, through buffers
+proc registers_below {buffer registers} {
+  set below {}
+  set pending [list [[$buffer findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[dict exists $registers [$inst getName]]} {
+        lappend below [$inst getName]
+      } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $below
+}
+
+set swaps 0
+dict for {clock patterns} $port_groups {
+  set registers [register_pins $clock]
+  set port_names {}
+  foreach pin [port_register_pins $patterns] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $registers $name]} {
+      dict set port_names $name 1
+    }
+  }
+  if {![dict size $port_names]} {
+    error "no port registers found for $clock"
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    # every register's offset from the clock's mean register arrival
+    set arrivals {}
+    set sum 0.0
+    dict for {name pin} $registers {
+      set time [arrival $pin]
+      dict set arrivals $name $time
+      set sum [expr {$sum + $time}]
+    }
+    set mean [expr {$sum / [dict size $registers]}]
+    set offsets {}
+    dict for {name time} $arrivals {
+      dict set offsets $name [expr {$time - $mean}]
+    }
+    set all_sorted [lsort -real [dict values $offsets]]
+    set earliest [lindex $all_sorted 0]
+    set latest [lindex $all_sorted end]
+    set port_sorted [lsort -real [lmap name [dict keys $port_names] {dict get $offsets $name}]]
+    puts [format "Clock trim: %s round %d, mean %.1f ps, registers from %.1f to %.1f ps, port registers from %.1f to %.1f ps" \
+            $clock $round $mean $earliest $latest [lindex $port_sorted 0] [lindex $port_sorted end]]
+    # the buffers to move: each port register's leaf buffer, or the first buffer above it with a
+    # flavor left in the direction of the move
+    set moves {}
+    foreach name [dict keys $port_names] {
+      set offset [dict get $offsets $name]
+      if {abs($offset) <= $threshold} continue
+      set direction [expr {$offset < 0 ? "slower" : "faster"}]
+      set buffer [driving_buffer [[$block findInst $name] findITerm CLK]]
+      while {$buffer ne "" && [next_master [[$buffer getMaster] getName] $direction] eq ""} {
+        set buffer [driving_buffer [$buffer findITerm A]]
+      }
+      if {$buffer eq "" || [dict exists $moves [$buffer getName]]} continue
+      dict set moves [$buffer getName] [list $buffer $direction]
+    }
+    set changed 0
+    dict for {buffer_name move} $moves {
+      lassign $move buffer direction
+      # A flavor step moves a leaf by about 8 ps at SS (BUFx12f, LVT to RVT, at 25 fF), taken as 10.
+      # No port register below the buffer may pass the limit in the direction of the move, and no
+      # register below it may pass the clock's earliest or latest register, so that skew does not
+      # grow.
+      set ok 1
+      foreach name [registers_below $buffer $registers] {
+        set moved [expr {[dict get $offsets $name] + ($direction eq "slower" ? 10.0 : -10.0)}]
+        if {[dict exists $port_names $name]
+            && (($direction eq "slower" && $moved > $limit) || ($direction eq "faster" && $moved < -$limit))} {
+          set ok 0
+          puts "Clock trim: $buffer_name is not moved $direction: port register $name would stand at [format %.1f $moved] ps"
+          break
+        }
+        if {$moved > $latest || $moved < $earliest} {
+          set ok 0
+          puts "Clock trim: $buffer_name is not moved $direction: register $name would stand at [format %.1f $moved] ps, past the clock's range"
+          break
+        }
+      }
+      if {!$ok} continue
+      set master [next_master [[$buffer getMaster] getName] $direction]
+      puts "Clock trim: $buffer_name [[$buffer getMaster] getName] to [$master getName] ($direction)"
+      $buffer swapMaster $master
+      incr changed
+      incr swaps
+    }
+    if {!$changed} break
+  }
+}
+puts "Clock trim: $swaps clock buffer swaps"
+report_clock_skew
+write_db $results/5_3_trim.odb
