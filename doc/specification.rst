@@ -626,14 +626,15 @@ own share of the drop, because the two add.
 Fabric placement
 ~~~~~~~~~~~~~~~~
 
-The fabric's registers are not fenced (since commit d07b5d0), and the placer puts both stages at the
-east end of the corridor, stage A beside stage B. Each ``fab_in`` net therefore crosses the die from
-the west pins to stage A, buffered by the design repairs, and the hop from stage A to stage B is
-short. In release 1.0's final database (run r17), 486 of stage A's 512 data registers stand at x 187
-to 211 um and 551 of stage B's 552 registers at x 194 to 219 um. Stage A's 40 control registers and
-26 of its data registers stand at the west pins (x 1 to 22 um), and one register of stage B at x 42 um.
-Release 1.1 keeps this placement. The plan first put stage A beside the west pins, which is not
-done, for three reasons.
+The fabric's registers are not fenced (since commit d07b5d0), and both stages stand at the east end of
+the corridor, stage A beside stage B. Each ``fab_in`` net therefore crosses the die from the west pins
+to stage A, buffered by the design repairs, and the hop from stage A to stage B is short. The placer
+leaves most of them there by itself, but not all: the scan chains, which are stitched before placement,
+enter some fabric registers from the ``scan_in`` pins at the south-west corner, and in release 1.0's
+final database (run r17) stage A's 40 control registers and 26 of its data registers stood at the west
+pins, and one register of stage B at x 42 um. After global placement the flow therefore moves every
+fabric register west of the core centre onto the east end (``flow/global.tcl``), where the repairs
+legalise it. The plan first put stage A beside the west pins, which is not done, for three reasons.
 
 * All of clk_fab's 1,104 registers are port registers, so every one of them must be clocked within
   30 ps of their mean. Placed as above, they sit within 28.4 ps at SS (r17). Split between the two
@@ -819,18 +820,31 @@ Clock trees
 -----------
 
 The clock tree stage builds one tree for each clock net from large LVT buffers (BUFx16f at the root,
-BUFx12f below), with register clusters of at most 20 sinks and 30 um across. Three steps follow the tree
-builder, because it handles macros, clock gates and forwarded clocks poorly:
+BUFx12f below), with register clusters of at most 24 sinks and 30 um across. Its own steps follow the
+tree builder, because the builder handles macros, clock gates, forwarded clocks and scattered
+registers poorly:
 
-* Every SRAM gets a BUFx12f beside its clock pins, driven from the net that feeds the nearest leaf
-  buffer, so that the macro is clocked with the registers. Hung on a leaf net, the macro's clock came
-  about 50 ps late, which the macros' 50 ps input hold cannot afford.
+* A repair buffer that the builder put on a leaf net for registers alone is taken out. A leaf whose
+  registers span over 45 um is cut at its widest gaps into groups of at most 40 um, each with a leaf
+  buffer at its centre fed from the nearest tree net one level above the leaves. Leaf buffers over
+  90 um from the driver of their tree net get a branch of their own with as many buffers as their
+  old path.
+* Every SRAM is clocked through two BUFx12f of its own: a tap beside the driver of a tree net two
+  levels above the leaves, and a buffer beside the macro's clock pins, so that the macro is clocked
+  with the registers. Hung on a leaf net, the macro's clock came about 50 ps late, which the macros'
+  50 ps input hold cannot afford.
 * The two clock gates of the completion and dispatcher hang near the mux output. Their branches are
   longer than the register tree, so buffers ahead of the register tree's root delay it until the mean
-  arrival of the gated registers is within 10 ps of the others.
+  arrival of the gated registers is within 10 ps of the others. The entry gate's leaves are split in
+  two, and leaves that arrive early get delay buffers until they are within 6 ps of the clock's
+  target.
 * One buffer beside the mux drives both forwarded branches, each about 70 um long to its buffer next to
   the ``clk_core_north`` or ``clk_core_south`` pin. The mux gate is sized up to an OR2x6 for the tree
-  roots.
+  roots, and the mux stands FIRM at the core centre from global placement on.
+
+After the detailed route and the ECO, the clock trim stage (``flow/clock_trim.tcl``) times the routed
+wires at SS and moves each leaf buffer whose port registers stand over 20 ps from their clock's mean
+register arrival one threshold voltage slower or faster. Such a swap keeps the routed wires.
 
 Hold is repaired at the fast corner alone, after setup at the slow corner. With both corners loaded in
 one session, the generated clk_core takes the slow latency up to the mux at the fast corner too.
