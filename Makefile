@@ -149,6 +149,7 @@ $(RESULTS)/5_3_eco.spef: $(RESULTS)/5_3_eco.odb ;
 $(RESULTS)/5_3_trim.odb: $(call stage,5_3_trim,$(RESULTS)/5_3_trim.odb,flow/clock_trim.tcl $(LOAD) $(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef)
 	$(call stage_begin,5_3_trim)
 	$(OPENROAD) -log $(LOGS)/5_3_trim.log flow/clock_trim.tcl
+	CHECK=hold $(OPENROAD) -log $(LOGS)/5_3_trim_hold.log flow/clock_trim.tcl
 	$(call stage_done,5_3_trim)
 
 $(RESULTS)/5_4_hold.odb: $(call stage,5_4_hold,$(RESULTS)/5_4_hold.odb,flow/port_hold.tcl $(LOAD) $(RESULTS)/5_3_trim.odb $(RESULTS)/5_3_eco.spef)

@@ -11,12 +11,17 @@
 # other side. A leaf buffer with no slower or faster flavor left passes the change to the buffer
 # that drives it, if every port register below that one is early (or late) enough. A cell of
 # another flavor has the same footprint and pins, so the routed wires stay as they are. Each round
-# times the changes, for at most eight rounds. The port hold stage after this one repairs hold at FF
-# and checks setup at SS on the result, and the own clock report judges every mode and corner.
+# times the changes, for at most eight rounds. A session at FF alone then takes back the swaps that
+# cost hold (below). The port hold stage after this one repairs hold at FF and checks setup at SS on
+# the result, and the own clock report judges every mode and corner.
 
 set stage_input $::env(FLOW_DIR)/results/5_3_eco.odb
 set spef $::env(FLOW_DIR)/results/5_3_eco.spef
-set corners {SS}
+set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : ""}]
+set corners [expr {$check eq "hold" ? {FF} : {SS}}]
+if {$check eq "hold"} {
+  set stage_input $::env(FLOW_DIR)/results/5_3_trim.odb
+}
 source flow/load.tcl
 if {![file exists $spef]} {
   error "no extracted parasitics $spef"
@@ -143,7 +148,82 @@ proc registers_below {buffer registers} {
   return $below
 }
 
+# Hold at FF alone, in a session of its own (CHECK=hold). A swap moves every register on its leaf,
+# and a slower capture clock or a faster launch clock takes hold slack: on r21's first trim a slower
+# entry leaf left the scan path into u_dispatcher/ent_data[350]/SI at -3.4 ps at FF, and its data
+# path had no slower flavor left for the port hold stage. Each endpoint under the port hold stage's
+# 2 ps whose capture clock passes a buffer that this stage made slower, or whose launch clock passes
+# one that it made faster, gets that buffer's old master back, the nearest first, until it meets or
+# no such buffer is left. The port hold stage then repairs what remains on the data cells.
+if {$check eq "hold"} {
+  set margin 2.0
+  set list_file $results/5_3_trim_swaps.txt
+  if {![file exists $list_file]} {
+    error "no swap list $list_file"
+  }
+  set swapped {}
+  set channel [open $list_file]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name old_master new_master direction
+    dict set swapped $name [list $old_master $direction]
+  }
+  close $channel
+  proc worst_hold {} {
+    return [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
+  puts "Clock trim: FF alone, [dict size $swapped] swaps, worst hold slack [worst_hold] ps"
+  # the swapped buffers on a register's clock path, nearest first, that moved in the given direction
+  proc swapped_above {inst direction} {
+    set found {}
+    set buffer [driving_buffer [$inst findITerm CLK]]
+    while {$buffer ne ""} {
+      set name [$buffer getName]
+      if {[dict exists $::swapped $name] && [lindex [dict get $::swapped $name] 1] eq $direction} {
+        lappend found $buffer
+      }
+      set buffer [driving_buffer [$buffer findITerm A]]
+    }
+    return $found
+  }
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    if {[[$path pin] is_top_level_port]} continue
+    lappend endpoints [get_full_name [$path pin]]
+  }
+  puts "Clock trim: [llength $endpoints] register endpoints under $margin ps at FF"
+  set reverted 0
+  foreach endpoint $endpoints {
+    set pin [get_pins $endpoint]
+    while {[get_property $pin slack_min] < $margin} {
+      set path [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+      set capture [sta::sta_to_db_inst [$pin instance]]
+      set start [[[$path path] start_path] pin]
+      set candidates [swapped_above $capture slower]
+      if {![$start is_top_level_port]} {
+        set launch [sta::sta_to_db_inst [$start instance]]
+        if {[$launch findITerm CLK] ne "NULL"} {
+          lappend candidates {*}[swapped_above $launch faster]
+        }
+      }
+      if {![llength $candidates]} break
+      set buffer [lindex $candidates 0]
+      set name [$buffer getName]
+      set old_master [lindex [dict get $swapped $name] 0]
+      $buffer swapMaster [[ord::get_db] findMaster $old_master]
+      dict unset swapped $name
+      incr reverted
+      puts [format "Clock trim: %s back to %s for %s, now %.1f ps" $name $old_master $endpoint \
+              [get_property $pin slack_min]]
+    }
+  }
+  puts "Clock trim: $reverted swaps taken back; FF alone after, worst hold slack [worst_hold] ps"
+  write_db $results/5_3_trim.odb
+  exit
+}
+
 set swaps 0
+set trimmed {}
 dict for {clock patterns} $port_groups {
   set registers [register_pins $clock]
   set port_names {}
@@ -215,6 +295,9 @@ dict for {clock patterns} $port_groups {
       if {!$ok} continue
       set master [next_master [[$buffer getMaster] getName] $direction]
       puts "Clock trim: $buffer_name [[$buffer getMaster] getName] to [$master getName] ($direction)"
+      if {![dict exists $trimmed $buffer_name]} {
+        dict set trimmed $buffer_name [list [[$buffer getMaster] getName] $direction]
+      }
       $buffer swapMaster $master
       incr changed
       incr swaps
@@ -224,4 +307,11 @@ dict for {clock patterns} $port_groups {
 }
 puts "Clock trim: $swaps clock buffer swaps"
 report_clock_skew
+# each swapped buffer with its master before this stage, its master now and the direction
+set channel [open $results/5_3_trim_swaps.txt w]
+dict for {name entry} $trimmed {
+  lassign $entry old_master direction
+  puts $channel [list $name $old_master [[[$block findInst $name] getMaster] getName] $direction]
+}
+close $channel
 write_db $results/5_3_trim.odb
