@@ -1,24 +1,26 @@
 # Port registers' clock arrivals, trimmed by threshold voltage on the routed wires
 #
 # The architecture holds each port register within 30 ps of its clock's mean register arrival. The
-# tree stage balances leaves on estimated wires, and the routed wires move them: on r21's placement
-# the global routes put the entry registers 19.2 ps before the clk_core mean, and one of them 45.8 ps
-# before it, where the tree stage's estimate had aimed them 27.8 ps early on purpose. This stage
-# times the ECO's database at SS alone over its extracted wires, in FULL, and moves the leaves whose
-# port registers stand over 20 ps from their clock's mean: a leaf buffer whose port registers are
-# early gets the next slower threshold voltage (SLVT to LVT to RVT), and one whose port registers
-# are late the next faster, as long as no port register on the leaf then stands farther out on the
-# other side. A leaf buffer with no slower or faster flavor left passes the change to the buffer
-# that drives it, if every port register below that one is early (or late) enough. A cell of
-# another flavor has the same footprint and pins, so the routed wires stay as they are. Each round
-# times the changes, for at most eight rounds. A session at FF alone then takes back the swaps that
-# cost hold (below). The port hold stage after this one repairs hold at FF and checks setup at SS on
-# the result, and the own clock report judges every mode and corner.
+# tree stage balances leaves on estimated wires at SS, and the routed wires and the fast corner move
+# them: on r21's ECO database the entry registers stood up to 43.1 ps before the clk_core mean at SS
+# and up to 46.3 ps after it at FF, because their long leaf wires weigh more against the faster
+# cells. This stage times the ECO's database at SS and FF over its extracted wires, in FULL, and
+# moves the leaves whose port registers stand over 20 ps from their clock's mean at either corner: a
+# leaf buffer whose port registers are early gets the next slower threshold voltage (SLVT to LVT to
+# RVT), and one whose port registers are late the next faster, as long as no port register on the
+# leaf then passes 26 ps the other way and no register passes the clock's earliest or latest one, at
+# either corner. With both corners loaded, clk_core takes the slow latency up to the mux at FF too,
+# which cancels in offsets between two of its registers. A leaf buffer with no flavor left in that
+# direction passes the change to the buffer that drives it. A cell of another flavor has the same
+# footprint and pins, so the routed wires stay as they are. Each round times the changes, for at
+# most eight rounds. A session at FF alone then takes back the swaps that cost hold (below). The
+# port hold stage after this one repairs hold at FF and checks setup at SS on the result, and the
+# own clock report judges every mode and corner.
 
 set stage_input $::env(FLOW_DIR)/results/5_3_eco.odb
 set spef $::env(FLOW_DIR)/results/5_3_eco.spef
 set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : ""}]
-set corners [expr {$check eq "hold" ? {FF} : {SS}}]
+set corners [expr {$check eq "hold" ? {FF} : {SS FF}}]
 if {$check eq "hold"} {
   set stage_input $::env(FLOW_DIR)/results/5_3_trim.odb
 }
@@ -26,7 +28,9 @@ source flow/load.tcl
 if {![file exists $spef]} {
   error "no extracted parasitics $spef"
 }
-read_spef $spef
+foreach corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/full.sdc
 set_propagated_clock [all_clocks]
@@ -45,14 +49,21 @@ set port_groups {
   pclk {apb_*}
 }
 
-proc arrival {pin} {
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]
-      || abs($early) > 1e6 || abs($late) > 1e6} {
-    error "no clock arrival at [get_full_name $pin]"
+# a clock pin's arrival at each loaded corner in ps, the midpoint of early and late, as the tree
+# stage takes it
+proc corner_arrivals {pin clock} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found $clock]} {
+    error "no $clock arrival at [get_full_name $pin]"
   }
-  return [expr {($early + $late) / 2.0}]
+  set times {}
+  foreach corner $::corners {
+    if {![dict exists $found $clock $corner]} {
+      error "no $clock arrival at $corner at [get_full_name $pin]"
+    }
+    lappend times [expr {1e12 * [dict get $found $clock $corner]}]
+  }
+  return $times
 }
 
 proc clock_of {pin} {
@@ -237,31 +248,42 @@ dict for {clock patterns} $port_groups {
     error "no port registers found for $clock"
   }
   for {set round 0} {$round < 8} {incr round} {
-    # every register's offset from the clock's mean register arrival
+    # every register's offsets from the clock's mean register arrival, one for each corner
+    # The path iterator below reads arrivals as they stand, so the swaps are timed first.
+    sta::worst_slack_cmd max
     set arrivals {}
-    set sum 0.0
+    set sums [lrepeat [llength $corners] 0.0]
     dict for {name pin} $registers {
-      set time [arrival $pin]
-      dict set arrivals $name $time
-      set sum [expr {$sum + $time}]
+      set times [corner_arrivals $pin $clock]
+      dict set arrivals $name $times
+      set sums [lmap sum $sums time $times {expr {$sum + $time}}]
     }
-    set mean [expr {$sum / [dict size $registers]}]
+    set means [lmap sum $sums {expr {$sum / [dict size $registers]}}]
     set offsets {}
-    dict for {name time} $arrivals {
-      dict set offsets $name [expr {$time - $mean}]
+    dict for {name times} $arrivals {
+      dict set offsets $name [lmap time $times mean $means {expr {$time - $mean}}]
     }
-    set all_sorted [lsort -real [dict values $offsets]]
-    set earliest [lindex $all_sorted 0]
-    set latest [lindex $all_sorted end]
-    set port_sorted [lsort -real [lmap name [dict keys $port_names] {dict get $offsets $name}]]
-    puts [format "Clock trim: %s round %d, mean %.1f ps, registers from %.1f to %.1f ps, port registers from %.1f to %.1f ps" \
-            $clock $round $mean $earliest $latest [lindex $port_sorted 0] [lindex $port_sorted end]]
-    # the buffers to move: each port register's leaf buffer, or the first buffer above it with a
-    # flavor left in the direction of the move
+    set earliest {}
+    set latest {}
+    set summary {}
+    for {set corner 0} {$corner < [llength $corners]} {incr corner} {
+      set all_sorted [lsort -real [lmap {name values} $offsets {lindex $values $corner}]]
+      set port_sorted [lsort -real [lmap name [dict keys $port_names] {lindex [dict get $offsets $name] $corner}]]
+      lappend earliest [lindex $all_sorted 0]
+      lappend latest [lindex $all_sorted end]
+      lappend summary [format "%s registers %.1f to %.1f, ports %.1f to %.1f" [lindex $corners $corner] \
+                         [lindex $all_sorted 0] [lindex $all_sorted end] [lindex $port_sorted 0] [lindex $port_sorted end]]
+    }
+    puts "Clock trim: $clock round $round, ps from the mean: [join $summary {; }]"
+    # The buffers to move: each port register's leaf buffer, or the first buffer above it with a
+    # flavor left in the direction of the move. The direction follows the corner at which the
+    # register stands farthest out.
     set moves {}
     foreach name [dict keys $port_names] {
-      set offset [dict get $offsets $name]
-      if {abs($offset) <= $threshold} continue
+      set values [dict get $offsets $name]
+      set worst [lindex [lsort -real -decreasing [lmap value $values {expr {abs($value)}}]] 0]
+      if {$worst <= $threshold} continue
+      set offset [lindex $values [lsearch -exact [lmap value $values {expr {abs($value)}}] $worst]]
       set direction [expr {$offset < 0 ? "slower" : "faster"}]
       set buffer [driving_buffer [[$block findInst $name] findITerm CLK]]
       while {$buffer ne "" && [next_master [[$buffer getMaster] getName] $direction] eq ""} {
@@ -273,24 +295,27 @@ dict for {clock patterns} $port_groups {
     set changed 0
     dict for {buffer_name move} $moves {
       lassign $move buffer direction
-      # A flavor step moves a leaf by about 8 ps at SS (BUFx12f, LVT to RVT, at 25 fF), taken as 10.
-      # No port register below the buffer may pass the limit in the direction of the move, and no
-      # register below it may pass the clock's earliest or latest register, so that skew does not
-      # grow.
+      # A flavor step moves a leaf by about 8 ps at SS (BUFx12f, LVT to RVT, at 25 fF), taken as 10
+      # at every corner. No port register below the buffer may pass the limit in the direction of
+      # the move, and no register below it may pass the clock's earliest or latest register, at any
+      # corner, so that skew does not grow.
       set ok 1
       foreach name [registers_below $buffer $registers] {
-        set moved [expr {[dict get $offsets $name] + ($direction eq "slower" ? 10.0 : -10.0)}]
-        if {[dict exists $port_names $name]
-            && (($direction eq "slower" && $moved > $limit) || ($direction eq "faster" && $moved < -$limit))} {
-          set ok 0
-          puts "Clock trim: $buffer_name is not moved $direction: port register $name would stand at [format %.1f $moved] ps"
-          break
+        foreach value [dict get $offsets $name] first $earliest last $latest corner $corners {
+          set moved [expr {$value + ($direction eq "slower" ? 10.0 : -10.0)}]
+          if {[dict exists $port_names $name]
+              && (($direction eq "slower" && $moved > $limit) || ($direction eq "faster" && $moved < -$limit))} {
+            set ok 0
+            puts "Clock trim: $buffer_name is not moved $direction: port register $name would stand at [format %.1f $moved] ps at $corner"
+            break
+          }
+          if {$moved > $last || $moved < $first} {
+            set ok 0
+            puts "Clock trim: $buffer_name is not moved $direction: register $name would stand at [format %.1f $moved] ps at $corner, past the clock's range"
+            break
+          }
         }
-        if {$moved > $latest || $moved < $earliest} {
-          set ok 0
-          puts "Clock trim: $buffer_name is not moved $direction: register $name would stand at [format %.1f $moved] ps, past the clock's range"
-          break
-        }
+        if {!$ok} break
       }
       if {!$ok} continue
       set master [next_master [[$buffer getMaster] getName] $direction]
