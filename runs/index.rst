@@ -181,10 +181,22 @@ before the clock tree is built.
      - 0
      - router: 0 after the detailed route
      - 17,985 um², 59 %
+   * - :doc:`r21`
+     - e7a6d6a to the ECO, 6a86f44 from the clock trim on; clean checkout
+     - final database and GDS; ``signoff run --record``: FAIL (26 passed; gatesim ``powerup`` from ones and one slew pin failed); own clock report FAIL at FF
+     - +6.0, extracted (sign-off)
+     - +6.0 at SS alone after the port hold stage
+     - FF +2.1 (sign-off)
+     - 0
+     - router: 0; sign-off drc and lvs passed
+     - 18,023 um², 59 %
 
 :doc:`r18` is the release 1.1 candidate with spare cells: ``SIGNOFF FAIL`` with equiv (spare
 registers, a ``tool:`` row) and one slew pin open. :doc:`forwarded-clock`, :doc:`two-corner-hold`,
 :doc:`tree-offset` and :doc:`metal-change-trial` record the traces and the metal-only change trial.
 :doc:`r19` ends ``SIGNOFF PASS`` with release 1.0's RTL and the spares, and fails the own clock
 report on the forwarded clocks and clk_fab's port registers. :doc:`r20` lays out release 1.1 with
-the RTL repairs and the clock mux at the core centre, with the trials r20pre and r20b that placed it.
+the RTL repairs and the clock mux at the core centre, with the trials r20pre and r20b that placed it. :doc:`r21`
+lays it out again with the clk_fab tree repaired, the fabric's registers at the east end and the new
+clock trim stage, and ends ``SIGNOFF FAIL`` on a power-up fault of the repaired clock mux and one
+slew pin.

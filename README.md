@@ -19,8 +19,8 @@ between them the corridor, where the fabric's registers stand at the east end.
 Each figure names the run that made it (`runs/index.rst`). The table gives release 1.0's figures,
 run r17: `make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an empty build folder,
 every stage from synthesis to the GDS and sign-off (`runs/r17.rst`). `make` at HEAD no longer builds
-r17's layout: since commit 03a6940 the floorplan places spare cells, and HEAD builds run r18's layout,
-which is not signed off (see Release 1.1 below). Sign-off figures are extracted, and every figure that
+r17's layout: since commit 03a6940 the floorplan places spare cells, and HEAD builds release 1.1's
+layout, which is not signed off (see Release 1.1 below). Sign-off figures are extracted, and every figure that
 involves a macro rests on its typical-only model, so those are estimates.
 
 | Target (specification) | Measured | Run | State |
@@ -90,22 +90,37 @@ six RTL defects found at the ports after release 1.0 (below). The outline, macro
 limits are those of 1.0. The clock mux now stands at the core centre (commit 19e13df), because in r19 it had followed its
 reset synchronizers to the south-west pins and the forwarded clocks came out 36.0 ps apart.
 
-Its layout run is r20 (`runs/r20.rst`): `make signoff RECORD=1` in a clean checkout of commit 2e4ea60
-with an empty build folder. It routed without violations, but the ECO ended at -9.8 ps of setup with
-two slew misses, and the port hold stage stopped the run on `fab_out_data[77]` at -10.6 ps at SS. The
-cause is in clk_fab's tree: leaf nets of 190 to 200 um, one behind a repair buffer (`wire13457`, 147 ps
-of slew at a clock pin), so that clk_fab's port registers stand 125 ps apart (limit 30). r20 has no
-final database and no sign-off run, so release 1.1 is not signed off.
+Its layout run is r21 (`runs/r21.rst`): `make signoff RECORD=1` in a clean checkout, commit e7a6d6a
+up to the ECO and commit 6a86f44 from the clock trim stage on (the make was stopped after the ECO and
+started again at 6a86f44, whose stages before the trim are those of e7a6d6a). r20 had failed on
+clk_fab's tree, and r21 mends it three ways: the tree stage cuts leaves over 45 um, takes the
+builder's repair buffers off leaves and gives far leaves a branch of their own; global placement
+moves the fabric registers that the scan chains had pulled to the west pins onto the east end; and a
+new clock trim stage after the ECO swaps the threshold voltage of leaf buffers whose port registers
+stand over 20 ps from their clock's mean. r21's sign-off run ends `SIGNOFF FAIL sqf (not signed off):
+26 passed; failed: gatesim, electrical`, so release 1.1 is not signed off:
 
-| Figure (limit), own clock report, FULL at SS | r19, final | r20, ECO database |
-|---|---|---|
-| forwarded clocks, north against south (30 ps) | 36.0, FAIL | 7.7 |
-| clk_core skew (80 ps) | 47.5 | 80.0, FAIL |
-| clk_fab skew (80 ps) | 63.0 | 147.9, FAIL |
-| clk_core port registers from their mean (30 ps) | 26.5 | 39.6, FAIL |
-| clk_fab port registers from their mean (30 ps) | 38.0, FAIL | 125.4, FAIL |
+- gatesim: the `powerup` run fails on the synthesized and the final netlist with every flop started
+  at one (`pm_low_ack is high while clk_b does not drive clk_core`). The repaired clock mux's
+  handshake registers have no reset of their own. This needs an RTL change.
+- electrical: `u_clock_reset/u_gate_a/u_icg/SE` at 337.7 ps against 320 ps at SS, on the unbuffered
+  `test_mode` port net, which runs about 160 um to the mux at the core centre.
 
-![r20's ECO database](runs/figures/r20_eco.png)
+Setup (+6.0 ps at SS), hold (+2.1 ps at FF), drc, lvs, crossings, clocks, equiv and the other
+checks pass. The own clock report passes at SS and fails at FF on the clk_core port registers:
+
+| Figure (limit), own clock report, FULL | r20, ECO database, SS | r21, final, SS | r21, final, FF |
+|---|---|---|---|
+| forwarded clocks, north against south (30 ps) | 7.7 | 2.6 | 2.3 |
+| clk_core skew (80 ps) | 80.0, FAIL | 54.2 | 54.9 |
+| clk_fab skew (80 ps) | 147.9, FAIL | 65.1 | 51.1 |
+| clk_core port registers from their mean (30 ps) | 39.6, FAIL | 28.8 | 41.5, FAIL |
+| clk_fab port registers from their mean (30 ps) | 125.4, FAIL | 18.2 | 11.8 |
+
+![r21's final database](runs/figures/r21_final.png)
+
+Commit 67e2a76, after r21, times the clock trim at SS and FF together; it has run only as a trace on
+r21's ECO database (`runs/r21.rst`), so HEAD's flow differs from r21's in that stage.
 
 RTL repairs, each with the bench run that failed on commit 6603228 (release 1.0's RTL) and passes now:
 
@@ -199,29 +214,37 @@ Closed for release 1.1 (issue items 6 to 11):
   2e4ea60 and in 16.7 minutes at 1c90d58 (`runs/ci-time.rst`), within the 20-minute aim, with other
   runs on the machine. The spare report now walks each net once (commit 5f08d13); its six sessions took 18 s,
   against 54 minutes at f62509f.
-- **Fabric placement.** Both stages stay at the east end, as in 1.0, because clk_fab's port registers
-  must stay within 30 ps of their mean, fenced columns at the pins overflowed (r7, r8b), and the inputs
-  cross the die within their budget (specification, Floorplan).
+- **Fabric placement.** Both stages stand at the east end, because clk_fab's port registers must stay
+  within 30 ps of their mean, fenced columns at the pins overflowed (r7, r8b), and the inputs cross the
+  die within their budget (specification, Floorplan). Since r21 the flow moves the fabric registers
+  that the scan chains pull to the west pins onto the east end after global placement, and clk_fab's
+  port registers stand within 18.2 ps of their mean at SS.
 
 Open:
 
-- **Release 1.1, run r20.** Not signed off: the ECO and the port hold stage miss setup by 9.8 and
-  10.6 ps, and the own clock report fails on both trees (table above). The tree builder's long-wire
-  repair put `wire13457` on a 200 um clk_fab leaf net, and the tree stage's lifting step then moved
-  18 of stage A's registers onto it (`runs/r20.rst`). Next: keep that step to the builder's own leaves
-  and the leaf nets within the clustering diameter, then route again. The
-  switch test on a final netlist, `signoff run --release` and `make handoff` wait for that run. Release
-  1.0 (commit 6c2c455) stays the signed-off release.
+- **Release 1.1, run r21.** Not signed off (`runs/r21.rst`). Open from its sign-off run:
+  - the `powerup` gate simulation from all ones fails on the synthesized and final netlists, because
+    the clock mux's handshake registers have no reset of their own. At power-up, a leg-A enable and a
+    `pm_low_ack` that start at one let clk_core follow clk_a while the acknowledge is high. The
+    specification (Resets) names this weakness; the Murphi model starts from a settled state and does
+    not cover power-up, and the RTL bench starts from zeros. The mend is an RTL change and needs a
+    new layout.
+  - one slew pin, `u_clock_reset/u_gate_a/u_icg/SE` at 337.7 ps against 320 ps at SS: the flow leaves
+    the `test_mode` port net unbuffered (`buffer_ports` skips inputs under case analysis), and the
+    ECO's slew step skips nets driven by a port.
+  - the own clock report at FF: clk_core port registers 41.5 ps from their mean, the entry registers
+    on long leaf wires, which stand up to 30 ps later against the mean at FF than at SS. The tree stage
+    balances at SS alone, and the clock trim of r21 ran at SS alone; the trim at SS and FF (commit
+    67e2a76) reached 42.3 ps at FF in a trace on r21's ECO database.
+  - `signoff run --release` was not run, because the sign-off run failed. `make handoff` and the
+    switch test on r21's netlist ran (`runs/r21.rst`).
+
+  Release 1.0 (commit 6c2c455) stays the signed-off release.
 - **Run r19** (`runs/r19.rst`, commit c36995c, release 1.0's RTL with the spares) ended `SIGNOFF PASS
   sqf: 28 passed`, but the own clock report failed at SS on the forwarded clocks (36.0 ps apart) and
-  clk_fab's port registers (38.0 ps from their mean). The first was traced to the mux's placement and
-  answered by commit 19e13df (7.7 ps in r20). clk_fab's port registers stood within 10.7 ps at the tree
-  stage of the trial r20b, against 34.1 ps with the mux where the placer put it, but r20's routed tree
-  put them 125.4 ps apart; the second miss is open.
-- **Power-up pulse.** The mux's handshake registers have no reset of their own. At power-up, before
-  clk_a has run, a leg-A enable and release that power up at one can let both legs pass one pulse
-  together while rst_core_n is asserted (specification, Resets). The Murphi model starts from a
-  settled state and does not cover power-up.
+  clk_fab's port registers (38.0 ps from their mean). r21 answers both at SS (2.6 and 18.2 ps).
+- **Arbiter mutant.** r21's mutant check passes its bars with one survivor: bit 5 of the search
+  pointer's next value stuck at 0 in bank 1, class 2 (`rtl/sqf_arbiter_search.sv`).
 - **Mux model bounds.** `make mux-model` covers any order of clock edges within the rates and any
   moments of up to four changes of `pm_low_req` and two of `rst_core_n`; unbounded, the search did not
   end in 25 minutes (over 800 million states, no error found). Its handover check (the requested leg
@@ -230,7 +253,8 @@ Open:
   0.1 of its 5.6 bar; the arbiter repair costs about 0.07 there (specification, Rates and latency).
 - **Tree offset.** The tree stage aims the entry gate's registers 27.8 ps early (from r12). The route
   moved them +8.2 ps in r17 and +14.5 ps in r18 against the mean of all clk_core registers
-  (`runs/tree-offset.rst`, `runs/r18.rst`), so the offset does not hold and is still in the flow.
+  (`runs/tree-offset.rst`, `runs/r18.rst`), and r21's global route put them 19.2 ps early, so the
+  offset does not hold. The clock trim stage corrects the port registers after routing.
 - **Setup.** On r7's placed database the arbiter's grant loop has 17 levels and 282 ps of wire, and
   its cells are spread over 213 um of hops between registers 79 um apart (`runs/arbiter-setup.rst`).
   A fence for the loop gained 130 ps on that path at placement but, in r8, tripled the overflow at the
@@ -254,7 +278,7 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 | `make adopt-results`, `make clean-flow` | Stamp the results of a build folder made before the stamps, or remove `build/flow/`. |
 | `make timing` | Placed timing in FULL and LOW at the slow corner. |
 | `make model` | The three Murphi models and the clock mux model's bad case (not in CI). `make mux-model` runs the clock mux model alone, in about five minutes on three threads. |
-| `make cts`, `make route`, `make final` | Clock trees with hold repair, global and detailed routing with the ECO in the same session (`make eco` names its database), fill, the final netlist and the GDS (`build/flow/results/final.*`). With `ECO=0` the final views come from the detailed route. |
+| `make cts`, `make route`, `make final` | Clock trees with hold repair, global and detailed routing with the ECO in the same session (`make eco` names its database), the clock trim and port hold stages (threshold voltage swaps on the routed wires), fill, the final netlist and the GDS (`build/flow/results/final.*`). With `ECO=0` the final views come from the detailed route. |
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/sqf.toml` (ten jobs) beside the own checks with their bad cases (summary in `build/checks/summary.txt`). `RECORD=1` adds `--record`, which rewrites `runs/signoff.csv`. r17 took 2 h 34 min from synthesis to the GDS and its sign-off 27 minutes, with 45 minutes in the detailed router; r15's route session took up to 38 GB, so nothing else may run beside it. A stage's inputs must not change while it runs (`runs/r15.rst`). |
 | `make clock-report`, `make scan-shift`, `make reset-check`, `make check-final` | The own checks one at a time, on `CLOCK_DB` (by default the clock-tree database) or `DB` (by default the final database). `make signoff` runs them on the final database. |
 | `make bank-stress` | The arbiter bank's update queue at the event rate bound for 1.2 million cycles. |
