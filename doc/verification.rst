@@ -95,8 +95,11 @@ edges slide past those of clk_a in every run, and clk_a starts again at a random
    * - ``arbiter_rows``
      - Backlogged queues of one class in one bank, with eight-entry reads paced by the completion
        port: four in one flag row (one of them on flag 31) and one in another row, then three in each
-       of three rows. Each queue's reads over a window of 300 or 360 reads must lie within three of an
-       equal share.
+       of three rows. Then each class in turn has three queues in every bank: flag 31 and a lower flag
+       of one row, and a flag of another row. With the search pointer of any bank and class wrapping
+       after flag 31, the row's turn would not end and the queue in the other row would get no read.
+       Each queue's reads over a window of 300, 360 or 144 reads must lie within three of an equal
+       share.
    * - ``fabric``
      - The exact two-cycle delay and the fabric reset, then ``test_mode`` holding clk_core on clk_a.
        The run ends with a flag flood: doorbells into the six unloaded high-class rows of one bank at

@@ -2538,6 +2538,9 @@ module sqf_tb;
     int lines_one [5] = '{3, 3, 3, 3, 6};
     int flags_two [9] = '{2, 10, 25, 0, 17, 30, 5, 6, 29};
     int lines_two [9] = '{1, 1, 1, 4, 4, 4, 6, 6, 6};
+    int classes [4] = '{CLASS_URGENT, CLASS_HIGH, CLASS_MEDIUM, CLASS_LOW};
+    int flags_lower [4] = '{7, 14, 21, 3};
+    int flags_other [4] = '{16, 23, 8, 1};
     int qids [$];
     power_on(0);
     u_host.latency = 120;
@@ -2561,6 +2564,18 @@ module sqf_tb;
       qids.push_back(128 * lines_two[index] + 4 * flags_two[index] + 2);
     end
     arbiter_shares("three rows of three", qids, CLASS_MEDIUM, 360);
+
+    // in every bank, flag 31 and a lower flag of one row, and a flag of another row, each class in turn
+    foreach (classes[class_index]) begin
+      qids.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        qids.push_back(128 * (2 * class_index) + 4 * 31 + bank);
+        qids.push_back(128 * (2 * class_index) + 4 * flags_lower[class_index] + bank);
+        qids.push_back(128 * (2 * class_index + 1) + 4 * flags_other[class_index] + bank);
+      end
+      arbiter_shares($sformatf("flag 31 of class %0d in every bank", classes[class_index]), qids,
+                     classes[class_index], 144);
+    end
     status_expect();
   endtask
 
@@ -2601,6 +2616,7 @@ module sqf_tb;
         "workload":     watchdog_ns += 80000;
         "single_entry": watchdog_ns += 80000;
         "one_bank":     watchdog_ns += 100000;
+        "arbiter_rows": watchdog_ns += 120000;
         "switch":       watchdog_ns += 80000 + 60 * withdraw_count;
         "reset_traffic": watchdog_ns += 80000;
         default:        watchdog_ns += 60000;
