@@ -2532,7 +2532,7 @@ module sqf_tb;
     u_host.traffic_queues.delete();
   endtask
 
-  // test: equal shares for the queues of one class in one bank, whatever their flag rows and bits
+  // test: equal shares for the queues of one class, whatever their banks, flag rows and bits
   task automatic test_arbiter_rows();
     int flags_one [5] = '{4, 12, 20, 31, 9};
     int lines_one [5] = '{3, 3, 3, 3, 6};
