@@ -160,7 +160,9 @@ two failures:
   the repaired mux (commit 2e4ea60), and a mend changes the RTL.
 
 The mutant check passes at its bars, with one survivor: bit 5 of the arbiter search pointer's next
-value stuck at 0 in bank 1, class 2.
+value stuck at 0 in bank 1, class 2. Commit 2dc8aad, after the run, extends the ``arbiter_rows`` test to
+flag 31 of every bank and class; it fails on a hand-made copy of the RTL with that mutation and passes
+on the RTL, and the mutant check has not been run on it.
 
 Own checks
 ----------

@@ -244,7 +244,10 @@ Open:
   sqf: 28 passed`, but the own clock report failed at SS on the forwarded clocks (36.0 ps apart) and
   clk_fab's port registers (38.0 ps from their mean). r21 answers both at SS (2.6 and 18.2 ps).
 - **Arbiter mutant.** r21's mutant check passes its bars with one survivor: bit 5 of the search
-  pointer's next value stuck at 0 in bank 1, class 2 (`rtl/sqf_arbiter_search.sv`).
+  pointer's next value stuck at 0 in bank 1, class 2 (`rtl/sqf_arbiter_search.sv`). The
+  `arbiter_rows` test now grants flag 31 in every bank and class with another row waiting (commit
+  2dc8aad). On a scratch copy of the RTL with that bit cleared in bank 1, class 2 it fails (queue 673
+  gets 1 of 144 reads), and on the RTL it passes; `signoff run --only mutants` has not been run on it.
 - **Mux model bounds.** `make mux-model` covers any order of clock edges within the rates and any
   moments of up to four changes of `pm_low_req` and two of `rst_core_n`; unbounded, the search did not
   end in 25 minutes (over 800 million states, no error found). Its handover check (the requested leg
