@@ -217,3 +217,27 @@ Hand-off and switch test
 ``make handoff`` wrote every view from r21's final database, and the abstract reads back and places
 (``LEF READBACK PASS``); its bad case fails. ``signoff run --release`` was not run, because the
 sign-off run failed.
+
+``make switch-test NETLIST=build/handoff/sqf.v SWITCH_NAME=netlist`` on r21's hand-off netlist, with
+clk_b free-running at 300 ppm and 400 withdrawn requests, passed
+(``runs/excerpts/r21_switch_netlist.txt``)::
+
+   SWITCH: switches FULL to LOW 10, LOW to FULL 10, clk_core source changes 20
+   SWITCH: requests withdrawn before the acknowledge 261, lowered right after it 139, acknowledges among them 201
+   SWITCH: pm_low_req to pm_low_ack at most 13.0 ns rising, 6.6 ns falling, longest clk_core cycle 9.8 ns
+   SWITCH: entries checked against the reference model 7008, bench errors 0
+   SWITCH: shortest phase clk_core 555 ps, clk_core_north 555 ps, clk_core_south 555 ps, clk_core phases under 555 ps 0
+   SWITCH TEST PASS
+
+The netlist runs without delays, as the switch test always has, and from zero-initialised flops.
+
+Not done on r21
+---------------
+
+- ``signoff run --release``, because the sign-off run failed.
+- A run of the RTL bench from flops at one, to show the power-up fault before the gate level: the
+  RTL bench built with ``--x-initial unique`` and run with ``+verilator+rand+reset+1`` stops at 2 ns
+  on an assertion of ``sqf_arbiter_bank`` (line 655) before the clock mux is reached, so the fault
+  has been seen only in the gate simulations of the sign-off run.
+- The fix of the ``test_mode`` slew (a buffer on the port net ahead of the mux) and of the power-up
+  fault, both of which need a new layout.

@@ -231,3 +231,7 @@ What is open
 * The netlists simulate without delays, so the phase figures check the mux's sequencing, not pulse
   widths on silicon. Pulse widths and the clock paths are timed by sign-off.
 * One seed per run.
+
+On r21's hand-off netlist (commit 6a86f44's layout, seed 1, 400 withdrawn requests) the test passed:
+10 switches each way, 261 requests withdrawn before the acknowledge, 7,008 entries checked, and no
+clk_core phase under 555 ps (``runs/excerpts/r21_switch_netlist.txt``).
