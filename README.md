@@ -236,8 +236,10 @@ Open:
     on long leaf wires, which stand up to 30 ps later against the mean at FF than at SS. The tree stage
     balances at SS alone, and the clock trim of r21 ran at SS alone; the trim at SS and FF (commit
     67e2a76) reached 42.3 ps at FF in a trace on r21's ECO database.
-  - `signoff run --release` was not run, because the sign-off run failed. `make handoff` and the
-    switch test on r21's netlist ran (`runs/r21.rst`).
+  - `signoff run --release` was not run, because the sign-off run failed. `make handoff` wrote every
+    view of r21, and `make switch-test` on its netlist passed: 10 switches each way, 261 requests
+    withdrawn before the acknowledge, 7,008 entries checked, no clk_core phase under 555 ps
+    (`runs/r21.rst`).
 
   Release 1.0 (commit 6c2c455) stays the signed-off release.
 - **Run r19** (`runs/r19.rst`, commit c36995c, release 1.0's RTL with the spares) ended `SIGNOFF PASS
