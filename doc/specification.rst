@@ -458,7 +458,10 @@ and answers, and leg B lowers the clear when it sees the answer and the reset ha
 again only after the answer has fallen. In a running design the handshake has settled long before, so
 the clear changes nothing, but it gives every register of the mux a known value after a reset in FULL.
 The handshake registers have no other reset. At power-up, before clk_a has run, a leg-A enable and
-release that power up at one can let both legs pass one pulse together, while rst_core_n is asserted.
+release that power up at one can let both legs pass one pulse together, while rst_core_n is asserted,
+and ``pm_low_ack`` can start high while clk_a drives clk_core. Sign-off's gate simulation of the
+``powerup`` run with every flop started at one fails on this (run r21), so this is a defect of the
+current RTL, not only a weakness.
 Each leg keeps a count that is loaded while its reset is asserted and runs out
 only while that leg drives clk_core (or while it is not the requested leg). The core reset is held until
 the requested leg's count has run out and eight clk_core cycles more, so the core sees at least eight
