@@ -50,7 +50,9 @@ what was done, and the test or run that covers it. Bench runs are named by their
      - medium
      - A core reset changes no leg. The leg that owns clk_core keeps driving it through the reset, and
        ``pm_low_ack`` answers only ``pm_low_req``.
-     - ``reset_core``; the four-state simulation; ``make mux-model``
+     - ``reset_core``; the four-state simulation; ``make mux-model``. Open: sign-off's gate
+       simulation of ``powerup`` with every flop started at one fails on r21's netlists, with
+       ``pm_low_ack`` high while clk_a drives clk_core.
    * - R6
      - 552 fabric pins a side did not fit a 32 um corridor once M6 straps took their share.
      - medium
