@@ -584,6 +584,12 @@ threads (synthesis to placement) and ``make switch-test`` with its two bad cases
 signoff part read bench 101 s, coverage 135 s and mutants 330 s; the bench now has the longer
 ``switch``, ``reset_core,reset_traffic`` and ``single_entry,one_bank`` runs.
 
+Clean clones with an empty HOME passed at commit b5d5d8c in 21 minutes (``ci: make ci took 21 min``,
+from 23:50 UTC on 2026-12-24, beside r21's detailed route at twelve threads) and at commit 143d152 in
+19 minutes (from 02:50 UTC on 2026-12-25, beside the switch test on r21's netlist and a Verilator
+build at three threads each). Both carry the new global placement step, which moves the fabric
+registers after global placement; the flow part of CI runs it.
+
 Still open
 ~~~~~~~~~~
 
