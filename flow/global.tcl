@@ -83,7 +83,12 @@ foreach name $mux_cells {
 }
 
 # buffer the ports
+# buffer_ports skips an input under case analysis, and r21 left the test_mode port driving the clock
+# mux's gates at the core centre, about 160 um from its pin, at 337.7 ps of slew at SS (limit 320 ps).
+# The ECO's slew step does not take a net that a port drives.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports test_mode]
 
 # place for timing and routability
 global_placement -timing_driven -routability_driven -density 0.62
