@@ -231,7 +231,8 @@ Open:
     new layout.
   - one slew pin, `u_clock_reset/u_gate_a/u_icg/SE` at 337.7 ps against 320 ps at SS: the flow leaves
     the `test_mode` port net unbuffered (`buffer_ports` skips inputs under case analysis), and the
-    ECO's slew step skips nets driven by a port.
+    ECO's slew step skips nets driven by a port. Since commit 63178a0 global placement buffers the
+    port (285.0 ps at the SE pin on a placed trial); no run has routed it yet.
   - the own clock report at FF: clk_core port registers 41.5 ps from their mean, the entry registers
     on long leaf wires, which stand up to 30 ps later against the mean at FF than at SS. The tree stage
     balances at SS alone, and the clock trim of r21 ran at SS alone; the trim at SS and FF (commit
