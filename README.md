@@ -119,8 +119,10 @@ checks pass. The own clock report passes at SS and fails at FF on the clk_core p
 
 ![r21's final database](runs/figures/r21_final.png)
 
-Commit 67e2a76, after r21, times the clock trim at SS and FF together; it has run only as a trace on
-r21's ECO database (`runs/r21.rst`), so HEAD's flow differs from r21's in that stage.
+Two commits after r21 change the flow, and neither has been routed: 67e2a76 times the clock trim at
+SS and FF together (run only as a trace on r21's ECO database, `runs/r21.rst`), and 63178a0 buffers
+the `test_mode` port in global placement. So `make` at HEAD does not rebuild r21's layout; commit
+6a86f44 does.
 
 RTL repairs, each with the bench run that failed on commit 6603228 (release 1.0's RTL) and passes now:
 
