@@ -589,6 +589,8 @@ from 23:50 UTC on 2026-12-24, beside r21's detailed route at twelve threads) and
 19 minutes (from 02:50 UTC on 2026-12-25, beside the switch test on r21's netlist and a Verilator
 build at three threads each). Both carry the new global placement step, which moves the fabric
 registers after global placement; the flow part of CI runs it.
+A clean clone of commit 7e054f6, which also buffers the ``test_mode`` port in global placement,
+passed in 18 minutes (from 03:29 UTC on 2026-12-25, with no other run on the machine).
 
 Still open
 ~~~~~~~~~~
