@@ -1,7 +1,7 @@
 # Wuppertal-SQF implementation
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 4
+NUM_CORES := 8
 FLOW_DIR ?= build/flow
 RESULTS := $(FLOW_DIR)/results
 LOGS := $(FLOW_DIR)/logs

@@ -220,7 +220,7 @@ ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
     returned_next := !held_off & leg_b_sees_release
                    & (leg_b_returned | (!leg_b_low_request & !leg_b_enable));
     clear_next := window | (leg_b_clear & !leg_b_sees_answer);
-    ack_next := leg_b_low_request & (leg_b_enable | pm_low_ack);
+    ack_next := leg_b_low_request & leg_b_enable;
 
     -- count the edges with the reset and FULL seen
     settle_next := 0;

@@ -173,11 +173,12 @@ module sqf_clock_reset (
     leg_b_hold <= ~leg_b_reset_n | (leg_b_count != '0);
   end
 
-  // Raise the acknowledge once leg B drives clk_core and keep it until leg B sees the request fall.
-  // Leg B returns clk_core no earlier than that edge, so the acknowledge is never high while clk_a
-  // drives clk_core.
+  // The acknowledge follows leg B's enable one clk_b edge later, while leg B sees the request, so it
+  // is high only while leg B's gate passes clk_b. Leg B's enable falls at the edge at which leg B sees
+  // the request fall, and the acknowledge with it. The acknowledge holds no state of its own, so a
+  // power-up value is gone at the first clk_b edge.
   always_ff @(posedge clk_b) begin
-    pm_low_ack <= leg_b_low_request & ~test_mode & (leg_b_enable | pm_low_ack);
+    pm_low_ack <= leg_b_low_request & ~test_mode & leg_b_enable;
   end
 
   // leg gates, test mode runs leg A alone
