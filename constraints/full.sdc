@@ -110,7 +110,8 @@ set_max_delay 1000 -ignore_clock_latency -to [get_ports pm_low_ack]
 set_false_path -hold -to [get_ports pm_low_ack]
 
 # clock domain crossings
-# Each crossing enters a two-flop synchronizer or a register qualified by one. Its wire delay is
+# Each crossing enters a two-flop synchronizer or a register qualified by one, except leg B's hold on
+# leg A's clock gate, which is high only while leg A's enable is low (make mux-model). Its wire delay is
 # bounded to one period of the faster clock, clock latency aside, and its hold check is cut. Leg A's and leg B's hold counts enter
 # the core reset synchronizers in both modes, whichever leg drives clk_core.
 foreach {launch capture bound} {

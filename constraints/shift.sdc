@@ -81,8 +81,8 @@ set_false_path -hold -to [get_ports pm_low_ack]
 
 # clock domain crossings
 # The functional crossings stay in the netlist during shift. They enter synchronizers or qualified
-# registers whose scan input is selected, so their wire delay is bounded to a shift period and their
-# hold checks are cut.
+# registers whose scan input is selected, or leg A's clock gate, which test_mode holds open, so their
+# wire delay is bounded to a shift period and their hold checks are cut.
 foreach {launch capture} {
   clk_a    clk_b
   clk_b    clk_a

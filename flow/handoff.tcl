@@ -230,7 +230,7 @@ if {$view eq "sdc"} {
     {^set_false_path -from .*scan_in}
     "With scan_en low no register takes its scan input, so the scan inputs have no functional path. The scan outputs are gated by scan_en and stay low."
     {^set_max_delay -ignore_clock_latency -from \[get_clocks}
-    "Clock domain crossing. Each enters a two-flop synchronizer or a register qualified by one. Its wire delay is bounded to one period of the faster clock, clock latency aside."
+    "Clock domain crossing. Each enters a two-flop synchronizer or a register qualified by one, except the clock mux leg B's hold on leg A's clock gate, which is high only while leg A's enable is low. Its wire delay is bounded to one period of the faster clock, clock latency aside."
     {^set_false_path -hold -from \[get_clocks}
     "Clock domain crossing, as above. The clocks are asynchronous, so no hold check applies."
     {^set_max_delay -ignore_clock_latency -from .*pm_low_req}
@@ -248,7 +248,7 @@ if {$view eq "sdc"} {
     {^set_false_path -to }
     "The functional outputs carry shift data that the outside does not read."
     {^set_max_delay -ignore_clock_latency -from \[get_clocks}
-    "Functional clock domain crossing, left in the netlist during shift. It enters a synchronizer or a qualified register whose scan input is selected, so its wire delay is bounded to a shift period."
+    "Functional clock domain crossing, left in the netlist during shift. It enters a synchronizer, a qualified register whose scan input is selected, or leg A's clock gate, which test_mode holds open, so its wire delay is bounded to a shift period."
     {^set_false_path -hold -from \[get_clocks}
     "Functional clock domain crossing, as above. Its hold check is cut."
     {^set_max_delay -ignore_clock_latency -(from|to) .*pm_low_}

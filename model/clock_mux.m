@@ -82,6 +82,7 @@ var
   leg_b_clear : boolean;
   leg_b_enable : boolean;
   leg_b_returned : boolean;
+  leg_b_holds_a : boolean;
   pm_low_ack : boolean;
   pulse_b : boolean;
 
@@ -156,7 +157,7 @@ ruleset reset_new : boolean; request_new : boolean; return_new : boolean;
     clk_a := true;
     a_edges_since_b_edge := a_edges_since_b_edge + 1;
     b_edges_since_a_edge := 0;
-    pulse_a := leg_a_enable;
+    pulse_a := leg_a_enable & !leg_b_holds_a;
 
     -- shift the synchronizers
     leg_a_reset_n := leg_a_reset_first;
@@ -209,6 +210,7 @@ ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
     enable_next : boolean;
     returned_next : boolean;
     ack_next : boolean;
+    holds_next : boolean;
     held_off : boolean;
     window : boolean;
     clear_next : boolean;
@@ -221,6 +223,7 @@ ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
                    & (leg_b_returned | (!leg_b_low_request & !leg_b_enable));
     clear_next := window | (leg_b_clear & !leg_b_sees_answer);
     ack_next := leg_b_low_request & leg_b_enable;
+    holds_next := enable_next | leg_b_enable;
 
     -- count the edges with the reset and FULL seen
     settle_next := 0;
@@ -256,6 +259,7 @@ ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
     leg_b_settle := settle_next;
     leg_b_enable := enable_next;
     leg_b_returned := returned_next;
+    leg_b_holds_a := holds_next;
     pm_low_ack := ack_next;
 
     -- check the gap behind leg A's last pulse
@@ -333,6 +337,7 @@ begin
   leg_b_clear := false;
   leg_b_enable := false;
   leg_b_returned := false;
+  leg_b_holds_a := false;
   pm_low_ack := false;
   pulse_b := false;
 
@@ -364,6 +369,11 @@ invariant "never both gates armed"
 
 invariant "never both gated clocks high"
   !(pulse_a & pulse_b);
+
+-- Leg B's hold on leg A's gate crosses into clk_a without a synchronizer. It must never change
+-- the gate's enable in a handshake started from reset: leg A's enable is low while it is held.
+invariant "leg B holds leg A's gate only while leg A's enable is low"
+  !(leg_a_enable & leg_b_holds_a);
 
 invariant "pm_low_ack low while leg A passes a pulse"
   !(pm_low_ack & pulse_a);

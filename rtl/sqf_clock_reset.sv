@@ -96,8 +96,24 @@ module sqf_clock_reset (
                     & (leg_a_released | (leg_a_low_request & ~leg_a_enable));
   end
 
+  logic leg_b_enable_next;
+  logic leg_b_holds_a;
+
+  assign leg_b_enable_next = ~leg_b_held_off & leg_b_sees_release & ~leg_b_returned & leg_b_low_request;
+
   always_ff @(posedge clk_b) begin
-    leg_b_enable <= ~leg_b_held_off & leg_b_sees_release & ~leg_b_returned & leg_b_low_request;
+    leg_b_enable <= leg_b_enable_next;
+  end
+
+  // Leg B holds leg A's gate off from the edge at which its enable rises until one edge after it has
+  // fallen, so until leg B's last high phase has ended. In a handshake started from reset leg A's
+  // enable is already low over that whole time (make mux-model checks it), so the term changes nothing
+  // there. It acts at power-up, where the two legs' registers can disagree: clk_a is stopped, leg B may
+  // drive clk_core, and leg A's enable may have powered up high; when clk_a starts, leg A passes no
+  // pulse until leg B has let clk_core go. The register is a single flop, so its crossing into leg A's
+  // gate has no combinational hazard.
+  always_ff @(posedge clk_b) begin
+    leg_b_holds_a <= leg_b_enable_next | leg_b_enable;
   end
 
   always_ff @(posedge clk_b) begin
@@ -182,15 +198,17 @@ module sqf_clock_reset (
   end
 
   // leg gates, test mode runs leg A alone
+  logic leg_a_gate_enable;
   logic leg_b_gate_enable;
   logic gated_clk_a;
   logic gated_clk_b;
 
+  assign leg_a_gate_enable = leg_a_enable & ~leg_b_holds_a;
   assign leg_b_gate_enable = leg_b_enable & ~test_mode;
 
   sqf_clock_gate u_gate_a (
     .clk         (clk_a),
-    .enable      (leg_a_enable),
+    .enable      (leg_a_gate_enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk_a)
   );

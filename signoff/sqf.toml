@@ -67,6 +67,11 @@ from = ["u_clock_reset.leg_a_hold", "u_clock_reset.leg_b_hold", "u_clock_reset.l
 reason = "the leg hold counts, the two sides of the clock mux's ownership handshake and the two sides of its clear are levels that enter two-flop synchronizers of clk_core and of the other leg; each leg turns on only after it sees the other side's level, the bench's switch run withdraws requests before their acknowledge under free-running clocks, and make mux-model checks the handshake and its clear exhaustively for up to four request and two reset changes"
 
 [[crossing]]
+scheme = "other"
+from = ["u_clock_reset.leg_b_holds_a"]
+reason = "leg B's hold on leg A's clock gate enters that gate's enable through an AND with leg A's own enable, with no synchronizer; make mux-model checks that in a handshake started from reset leg A's enable is low whenever the hold is high, so the gate's enable never changes with it; it acts only on power-up states in which the legs' registers disagree, which make mux-powerup runs from zeros, ones and 200 random states with clk_a stopped"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_registers.request", "u_apb_registers.u_receiver.acknowledge"]
 reason = "the command request and its acknowledge are toggles of a four-phase handshake between pclk and clk_core, each through a two-flop synchronizer"
