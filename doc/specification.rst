@@ -388,7 +388,11 @@ the other's handshake register through a two-flop synchronizer:
 4. Leg A takes clk_core back, clearing its release and then raising its enable, only after it sees the
    return. Leg B clears the return when it sees the release fall.
 
-A gate takes its enable while its clock is low, so the last pulse of a leg is never cut short. The new
+A gate takes its enable while its clock is low, so the last pulse of a leg is never cut short. Leg A's
+gate also takes leg B's hold, one clk_b register that is high from the edge at which leg B's enable rises
+until one edge after it falls. It crosses into clk_a without a synchronizer. In a handshake that started
+from reset leg A's enable is already low whenever the hold is high (``make mux-model`` checks this), so
+the hold never changes the gate's enable there; it acts only at power-up (see Resets). The new
 leg's first pulse follows two synchronizer edges, its enable register, its gate and, for leg A, its
 release register, so clk_core stays low for more than 5.5 ns at every change of source. Counted in
 edges, that is more than half a clk_b period and four clk_a periods when clk_a takes over (5.56 ns), and
@@ -400,8 +404,9 @@ the last rising edge of one source to the first of the other, for which the boun
 
 A request withdrawn before leg B turns on completes the handover to leg B and back with no clk_b
 pulse. One withdrawn in the clk_b cycle in which leg B turns on gives a single clk_b pulse and no
-acknowledge. ``pm_low_ack`` rises once leg B drives clk_core and falls when leg B sees the request fall,
-so it is high only while clk_b drives clk_core. clk_a must run before ``pm_low_req`` falls. The
+acknowledge. ``pm_low_ack`` is leg B's enable registered one clk_b edge later while leg B sees the
+request: it rises once leg B drives clk_core and falls when leg B sees the request fall, so it is high
+only while clk_b drives clk_core, and it keeps no state of its own. clk_a must run before ``pm_low_req`` falls. The
 neighbours on the north and south edges run on the forwarded clocks, so a switch pauses them with the
 block and traffic only pauses.
 
@@ -457,11 +462,14 @@ its enable and its return low and raises a clear, leg A holds its release low wh
 and answers, and leg B lowers the clear when it sees the answer and the reset has ended, and starts
 again only after the answer has fallen. In a running design the handshake has settled long before, so
 the clear changes nothing, but it gives every register of the mux a known value after a reset in FULL.
-The handshake registers have no other reset. At power-up, before clk_a has run, a leg-A enable and
-release that power up at one can let both legs pass one pulse together, while rst_core_n is asserted,
-and ``pm_low_ack`` can start high while clk_a drives clk_core. Sign-off's gate simulation of the
-``powerup`` run with every flop started at one fails on this (run r21), so this is a defect of the
-current RTL, not only a weakness.
+The handshake registers have no other reset, so at power-up the two legs' registers can disagree. With
+clk_a stopped, leg B may then drive clk_core while leg A's enable has powered up high. Leg B's hold keeps
+leg A's gate off until leg B has let clk_core go, so when clk_a starts the legs do not pass pulses
+together, and ``pm_low_ack``, which keeps no state, is low at every clk_a edge. ``make mux-powerup`` runs
+the mux through this power-up from zeros, ones and 200 random register states. Two exposures remain, both
+at power-up only: if the hold itself powers up high and falls near a clk_a edge while leg A's enable is
+high, the gate's latch can take the change late; and a leg whose enable powers up high passes its clock
+until its first edges have cleared the enable, while rst_core_n holds the core in reset.
 Each leg keeps a count that is loaded while its reset is asserted and runs out
 only while that leg drives clk_core (or while it is not the requested leg). The core reset is held until
 the requested leg's count has run out and eight clk_core cycles more, so the core sees at least eight

@@ -29,9 +29,11 @@ mux model's bad case. They are not run in CI.
      - The two legs of the clock mux with their synchronizers, the ownership handshake and its clear,
        clk_a and clk_b edging in any order within their rates, and ``pm_low_req`` and ``rst_core_n``
        changing at any moment, up to four and two times. Never both gates armed, never both gated
-       clocks high, the new leg's first pulse at least one of its periods after the other's last, and
-       ``pm_low_ack`` low while leg A passes a pulse. ``make mux-model-bad-case`` runs the mux of
-       commit 6603228 (``tests/cases/clock_mux_old.m``), which must fail.
+       clocks high, the new leg's first pulse at least one of its periods after the other's last,
+       ``pm_low_ack`` low while leg A passes a pulse, and leg A's enable low while leg B's hold on leg
+       A's gate is high. The model starts from a settled state in FULL, so it says nothing about
+       power-up. ``make mux-model-bad-case`` runs the mux of commit 6603228
+       (``tests/cases/clock_mux_old.m``), which must fail.
 
 Testbench
 ---------
@@ -172,6 +174,14 @@ after it. Each one fails on a deliberate bad case in ``tests/cases``, which ``ma
    * - no unknown control output after reset
      - ``tests/reset_check_tb.sv`` in Icarus on the RTL and on the netlist of the database
      - ``reset_check_pready_no_reset.patch``: ``apb_pready`` without reset
+   * - clock mux power-up from any register state
+     - ``make mux-powerup``: ``tests/mux_powerup_tb.sv`` runs ``sqf_clock_reset`` alone in Verilator
+       through the specification's power-up (``pm_low_req`` high, clk_a stopped until 800 ns, the
+       reset released before it starts, then FULL), from zeros, ones and 200 random register states.
+       Every clk_core edge from one of the clocks, ``pm_low_ack`` low at every edge from clk_a, never
+       both legs in one high phase, no phase under 555 ps, then FULL on clk_a alone
+     - ``mux_powerup_earlier_mux.patch``: the mux of commit 2746470, run by ``mux-powerup-bad-case``;
+       it fails from ones on the acknowledge and from random states on both legs at once
    * - no overflow of an arbiter bank's update queue
      - ``make bank-stress``: ``tests/arbiter_bank_stress_tb.sv`` drives one ``sqf_arbiter_bank`` in
        Verilator at the event rate limit, with random swaps and masks, for 1.2 million cycles

@@ -569,7 +569,47 @@ foreach leaf [leaf_nets [[$entry_gate findITerm GCLK] getNet]] {
 }
 puts "CTS: $split entry gate leaf nets split"
 
-if {$split} {
+# Give the entry gate's tree one more level above its leaves. The builder gave it two nets above the
+# leaves, and the splits above hang their new leaf buffers on them too: on r21's tree
+# clkbuf_1_0_0_u_dispatcher/entry_clk drove 27 leaf buffers over 87 um, and from that buffer's input
+# its far leaves took 124 ps at the slow corner and 102 ps at the fast one, its near leaves 75 and
+# 59 ps. A wire's delay falls less than a cell's from the slow corner to the fast one, so the leaf
+# balance below, which evens the leaves out at the slow corner with buffers, left the far leaves'
+# entry registers 41.5 ps after the clk_core register mean at the fast corner and 11.3 ps at the slow
+# one (r21's clock report). So the leaf buffers on each net one level above the entry leaves are
+# grouped within 30 um, and each group is driven from that net by a buffer of its own at the group's
+# centre. Every entry leaf passes the new level, and no net of the tree carries a long wire with
+# many loads.
+set regrouped 0
+foreach parent [tree_level [leaf_nets [[$entry_gate findITerm GCLK] getNet]] 1] {
+  set loads {}
+  foreach iterm [$parent getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  set groups_here [span_groups $loads 30.0]
+  foreach group $groups_here {
+    set name "entry_group_$regrouped"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "clkbuf_$name"]
+    set net [odb::dbNet_create $block "clknet_$name"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[sinks_centre $group]
+    $buffer setPlacementStatus PLACED
+    incr regrouped
+  }
+  puts "CTS: [$parent getName] drives [llength $loads] loads through [llength $groups_here] group buffers"
+}
+puts "CTS: $regrouped entry group buffers"
+
+if {$split || $regrouped} {
   join_fence_groups
   detailed_placement
   estimate_parasitics -placement
