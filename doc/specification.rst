@@ -466,7 +466,7 @@ The handshake registers have no other reset, so at power-up the two legs' regist
 clk_a stopped, leg B may then drive clk_core while leg A's enable has powered up high. Leg B's hold keeps
 leg A's gate off until leg B has let clk_core go, so when clk_a starts the legs do not pass pulses
 together, and ``pm_low_ack``, which keeps no state, is low at every clk_a edge. ``make mux-powerup`` runs
-the mux through this power-up from zeros, ones and 200 random register states. Two exposures remain, both
+the mux through this power-up from zeros, ones and 1,000 random register states. Two exposures remain, both
 at power-up only: if the hold itself powers up high and falls near a clk_a edge while leg A's enable is
 high, the gate's latch can take the change late; and a leg whose enable powers up high passes its clock
 until its first edges have cleared the enable, while rst_core_n holds the core in reset.

@@ -177,7 +177,7 @@ after it. Each one fails on a deliberate bad case in ``tests/cases``, which ``ma
    * - clock mux power-up from any register state
      - ``make mux-powerup``: ``tests/mux_powerup_tb.sv`` runs ``sqf_clock_reset`` alone in Verilator
        through the specification's power-up (``pm_low_req`` high, clk_a stopped until 800 ns, the
-       reset released before it starts, then FULL), from zeros, ones and 200 random register states.
+       reset released before it starts, then FULL), from zeros, ones and 1,000 random register states.
        Every clk_core edge from one of the clocks, ``pm_low_ack`` low at every edge from clk_a, never
        both legs in one high phase, no phase under 555 ps, then FULL on clk_a alone
      - ``mux_powerup_earlier_mux.patch``: the mux of commit 2746470, run by ``mux-powerup-bad-case``;

@@ -78,6 +78,7 @@ var
   leg_b_sees_release : boolean;
   leg_b_answer_first : boolean;
   leg_b_sees_answer : boolean;
+  leg_b_answered : boolean;
   leg_b_settle : settle_count_t;
   leg_b_clear : boolean;
   leg_b_enable : boolean;
@@ -211,14 +212,17 @@ ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
     returned_next : boolean;
     ack_next : boolean;
     holds_next : boolean;
+    answered_next : boolean;
     held_off : boolean;
     window : boolean;
     clear_next : boolean;
     settle_next : settle_count_t;
   begin
-    held_off := leg_b_clear | leg_b_sees_answer;
+    held_off := leg_b_clear | (leg_b_sees_answer & leg_b_answered);
+    answered_next := (leg_b_clear | leg_b_answered) & leg_b_sees_answer;
     window := leg_b_settle = SETTLE_LENGTH & !leg_b_reset_n & !leg_b_low_request;
-    enable_next := !held_off & leg_b_sees_release & !leg_b_returned & leg_b_low_request;
+    enable_next := !held_off & !leg_b_returned & leg_b_low_request
+                 & (leg_b_sees_release | leg_b_enable);
     returned_next := !held_off & leg_b_sees_release
                    & (leg_b_returned | (!leg_b_low_request & !leg_b_enable));
     clear_next := window | (leg_b_clear & !leg_b_sees_answer);
@@ -260,6 +264,7 @@ ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
     leg_b_enable := enable_next;
     leg_b_returned := returned_next;
     leg_b_holds_a := holds_next;
+    leg_b_answered := answered_next;
     pm_low_ack := ack_next;
 
     -- check the gap behind leg A's last pulse
@@ -333,6 +338,7 @@ begin
   leg_b_sees_release := false;
   leg_b_answer_first := false;
   leg_b_sees_answer := false;
+  leg_b_answered := false;
   leg_b_settle := 0;
   leg_b_clear := false;
   leg_b_enable := false;
@@ -374,6 +380,14 @@ invariant "never both gated clocks high"
 -- the gate's enable in a handshake started from reset: leg A's enable is low while it is held.
 invariant "leg B holds leg A's gate only while leg A's enable is low"
   !(leg_a_enable & leg_b_holds_a);
+
+-- Leg B's enable holds itself once on. It must never need to: leg B sees the release while it is on.
+invariant "leg B sees the release while its enable is high"
+  !(leg_b_enable & !leg_b_sees_release);
+
+-- Leg B takes an answer only to its own clear. It must never see one otherwise.
+invariant "leg B sees leg A's answer only while its clear is up or answered"
+  !(leg_b_sees_answer & !leg_b_clear & !leg_b_answered);
 
 invariant "pm_low_ack low while leg A passes a pulse"
   !(pm_low_ack & pulse_a);

@@ -99,7 +99,14 @@ module sqf_clock_reset (
   logic leg_b_enable_next;
   logic leg_b_holds_a;
 
-  assign leg_b_enable_next = ~leg_b_held_off & leg_b_sees_release & ~leg_b_returned & leg_b_low_request;
+  // Leg B turns on only while it sees the release, and once on it stays on until it sees the request
+  // fall. In a handshake started from reset leg B sees the release for as long as its enable is high
+  // (make mux-model checks it), so the second term changes nothing there. At power-up leg A's
+  // synchronizers hold their power-up values for their first two clk_a edges, and can clear a release
+  // that leg B already drives on; leg A then releases again, as the request is high, and leg B keeps
+  // clk_core and pm_low_ack meanwhile.
+  assign leg_b_enable_next = ~leg_b_held_off & ~leg_b_returned & leg_b_low_request
+                           & (leg_b_sees_release | leg_b_enable);
 
   always_ff @(posedge clk_b) begin
     leg_b_enable <= leg_b_enable_next;
@@ -131,6 +138,7 @@ module sqf_clock_reset (
   logic [15:0] leg_b_settle;
   logic        leg_b_window;
   logic        leg_b_sees_answer;
+  logic        leg_b_answered;
   logic        leg_a_answer;
 
   always_ff @(posedge clk_b) begin
@@ -143,7 +151,16 @@ module sqf_clock_reset (
     leg_b_clear <= leg_b_window | (leg_b_clear & ~leg_b_sees_answer);
   end
 
-  assign leg_b_held_off = leg_b_clear | leg_b_sees_answer;
+  // Leg B takes leg A's answer only as an answer to its own clear: the answer holds it off while the
+  // clear is up or has been answered. In a handshake started from reset leg A answers only a clear
+  // (make mux-model checks that leg B sees an answer only then), so this changes nothing there. At
+  // power-up leg A's clear synchronizer holds its power-up value until clk_a has run, and the answer
+  // that it can give when clk_a starts does not turn off a leg B that drives clk_core.
+  always_ff @(posedge clk_b) begin
+    leg_b_answered <= (leg_b_clear | leg_b_answered) & leg_b_sees_answer;
+  end
+
+  assign leg_b_held_off = leg_b_clear | (leg_b_sees_answer & leg_b_answered);
 
   sqf_synchronizer u_leg_a_clear_sync (
     .clk      (clk_a),

@@ -69,7 +69,7 @@ reason = "the leg hold counts, the two sides of the clock mux's ownership handsh
 [[crossing]]
 scheme = "other"
 from = ["u_clock_reset.leg_b_holds_a"]
-reason = "leg B's hold on leg A's clock gate enters that gate's enable through an AND with leg A's own enable, with no synchronizer; make mux-model checks that in a handshake started from reset leg A's enable is low whenever the hold is high, so the gate's enable never changes with it; it acts only on power-up states in which the legs' registers disagree, which make mux-powerup runs from zeros, ones and 200 random states with clk_a stopped"
+reason = "leg B's hold on leg A's clock gate enters that gate's enable through an AND with leg A's own enable, with no synchronizer; make mux-model checks that in a handshake started from reset leg A's enable is low whenever the hold is high, so the gate's enable never changes with it; it acts only on power-up states in which the legs' registers disagree, which make mux-powerup runs from zeros, ones and 1,000 random states with clk_a stopped"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -11,6 +11,7 @@
 // - pm_low_ack is low at every rising edge of clk_core that comes from clk_a;
 // - a high phase of clk_core that starts on one clock ends on the same clock's fall (never both legs);
 // - no phase of clk_core is shorter than 555 ps;
+// - pm_low_ack, once high after the reset has settled (100 ns), stays high while pm_low_req does;
 // - after pm_low_req has fallen, pm_low_ack is low within 2 us and clk_core follows clk_a;
 // - core_reset is low 500 ns after clk_core follows clk_a.
 `timescale 1ns / 1ps
@@ -155,6 +156,26 @@ module mux_powerup_tb;
       end
     end else begin
       fail("clk_core is unknown");
+    end
+  end
+
+  // The acknowledge, once high, answers the request until the request falls. A power-up value of the
+  // acknowledge or of leg B's enable may show for a clk_b edge or two while rst_core_n is asserted, so
+  // the check starts 100 ns in, 70 ns after the reset's release.
+  localparam realtime ACK_WATCH = 100.0;
+  bit ack_seen_high = 0;
+
+  always @(posedge clk_b) begin
+    #0.1;
+    if ($realtime < ACK_WATCH) begin
+      ack_seen_high = 0;
+    end else if (pm_low_ack === 1'b1 && pm_low_req === 1'b1) begin
+      ack_seen_high = 1;
+    end else if (ack_seen_high && pm_low_req === 1'b1) begin
+      fail("pm_low_ack fell while pm_low_req stayed high");
+      ack_seen_high = 0;
+    end else if (pm_low_req !== 1'b1) begin
+      ack_seen_high = 0;
     end
   end
 

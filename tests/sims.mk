@@ -196,7 +196,7 @@ sims-bad-cases: $(SIMS_CELLS) $(SIMS_MACROS)
 MUX_POWERUP := $(SIMS_DIR)/mux_powerup
 MUX_POWERUP_RTL := rtl/sqf_clock_reset.sv rtl/sqf_clock_gate.sv rtl/sqf_clock_or.sv rtl/sqf_clock_buffer.sv \
 	rtl/sqf_synchronizer.sv
-MUX_POWERUP_SEEDS ?= 200
+MUX_POWERUP_SEEDS ?= 1000
 VERILATE_MUX := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-TIMESCALEMOD -O1 --x-initial unique --x-assign unique --top-module mux_powerup_tb -o mux_powerup
 
