@@ -50,9 +50,9 @@ what was done, and the test or run that covers it. Bench runs are named by their
      - medium
      - A core reset changes no leg. The leg that owns clk_core keeps driving it through the reset, and
        ``pm_low_ack`` answers only ``pm_low_req``.
-     - ``reset_core``; the four-state simulation; ``make mux-model``. Open: sign-off's gate
-       simulation of ``powerup`` with every flop started at one fails on r21's netlists, with
-       ``pm_low_ack`` high while clk_a drives clk_core.
+     - ``reset_core``; the four-state simulation; ``make mux-model``; ``make mux-powerup``;
+       sign-off's gate simulation of ``powerup`` (on r21's netlists it failed from all ones, with
+       ``pm_low_ack`` high while clk_a drove clk_core; the acknowledge now keeps no state of its own).
    * - R6
      - 552 fabric pins a side did not fit a 32 um corridor once M6 straps took their share.
      - medium
@@ -75,8 +75,11 @@ what was done, and the test or run that covers it. Bench runs are named by their
        resets.
      - high
      - Each leg holds the core reset with a count that runs out only while that leg drives clk_core,
-       so the core sees its reset on a running clock after power-up.
-     - ``powerup``
+       so the core sees its reset on a running clock after power-up. The handshake registers have no
+       reset, so leg B holds leg A's gate off while it drives clk_core, keeps clk_core until it sees
+       the request fall, and takes leg A's answer only to its own clear: power-up values in leg A's
+       registers then neither add clk_a pulses nor take clk_core from leg B when clk_a starts.
+     - ``powerup``; ``make mux-powerup`` (zeros, ones and 1,000 random power-up states)
    * - S2
      - A queue deleted and created again while its reads are in flight delivered the old ring's
        commands under the new queue and a head report for the wrong ring.

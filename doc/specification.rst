@@ -463,9 +463,14 @@ and answers, and leg B lowers the clear when it sees the answer and the reset ha
 again only after the answer has fallen. In a running design the handshake has settled long before, so
 the clear changes nothing, but it gives every register of the mux a known value after a reset in FULL.
 The handshake registers have no other reset, so at power-up the two legs' registers can disagree. With
-clk_a stopped, leg B may then drive clk_core while leg A's enable has powered up high. Leg B's hold keeps
-leg A's gate off until leg B has let clk_core go, so when clk_a starts the legs do not pass pulses
-together, and ``pm_low_ack``, which keeps no state, is low at every clk_a edge. ``make mux-powerup`` runs
+clk_a stopped, leg B may then drive clk_core while leg A's enable has powered up high, and leg A's
+synchronizers hold power-up values until clk_a has given them two edges. Three terms in leg B serve this
+case and change nothing in a handshake started from reset (``make mux-model`` checks an invariant for
+each): leg B's hold keeps leg A's gate off until leg B has let clk_core go, so the legs do not pass
+pulses together when clk_a starts; leg B's enable, once on, holds itself until leg B sees the request
+fall, so a release that leg A's waking synchronizers clear does not take clk_core from it; and leg B
+takes leg A's answer only while its own clear is up or answered, so an answer to a power-up clear does
+not hold it off. ``pm_low_ack``, which keeps no state, is low at every clk_a edge. ``make mux-powerup`` runs
 the mux through this power-up from zeros, ones and 1,000 random register states. Two exposures remain, both
 at power-up only: if the hold itself powers up high and falls near a clk_a edge while leg A's enable is
 high, the gate's latch can take the change late; and a leg whose enable powers up high passes its clock
