@@ -99,11 +99,17 @@ global_placement -timing_driven -routability_driven -density 0.62
 # west end (u_fabric/stage_a_data[13] takes SI from a scan_in buffer), and clk_fab's tree served the
 # two ends, 200 um apart, through long wires. Each fabric register west of the core centre is set on
 # the east-end fabric register nearest to it in y, each of those taking at most one, and is
-# legalized with the repairs below. Its fab_in net then crosses the die as the others do.
+# legalized with the repairs below. Its fab_in net then crosses the die as the others do. The two flops
+# of the fabric's reset synchronizer in u_clock_reset go with them: on the first placement of r22 they
+# stood at x = 14.9 um, the tree stage gave their leaf a branch of its own from clk_fab's root, and
+# they came out 72.8 ps after clk_fab's register mean, 80.8 ps of skew at SS against 80. Only rst_fab_n,
+# an asynchronous input, then crosses the die to them.
 set east {}
 set west {}
 foreach inst [$block getInsts] {
-  if {![string match u_fabric/* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set fabric_flop [expr {[string match u_fabric/* [$inst getName]]
+                         || [string match u_clock_reset/u_fab_reset_sync/* [$inst getName]]}]
+  if {!$fabric_flop || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   if {$x < $centre_x} {
     lappend west $inst
