@@ -592,6 +592,10 @@ registers after global placement; the flow part of CI runs it.
 A clean clone of commit 7e054f6, which also buffers the ``test_mode`` port in global placement,
 passed in 18 minutes (from 03:29 UTC on 2026-12-25, with no other run on the machine).
 
+A clean clone of commit 6dcbd57, with the clock mux power-up bench and its bad case added to the
+flow part, passed in 17 minutes (from 06:57 UTC on 2026-12-25, beside run r22's global placement and
+tree stage at eight threads).
+
 Still open
 ~~~~~~~~~~
 

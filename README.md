@@ -281,7 +281,7 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff` lock, design, bench, coverage and mutants, beside the flow through global placement with its checks, `signoff --early` and the floorplan check on its bad case. `.ci/run` runs it in an empty `build/`. |
+| `make ci` | The test command: `signoff` lock, design, bench, coverage and mutants, beside the flow through global placement with its checks, `signoff --early`, the floorplan check on its bad case and the clock mux power-up bench with its bad case. `.ci/run` runs it in an empty `build/`. |
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages, each from the database of the one before, in `build/flow/`. A stage runs when the content of its inputs or settings has changed. |
 | `make adopt-results`, `make clean-flow` | Stamp the results of a build folder made before the stamps, or remove `build/flow/`. |
 | `make timing` | Placed timing in FULL and LOW at the slow corner. |
@@ -290,6 +290,7 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/sqf.toml` (ten jobs) beside the own checks with their bad cases (summary in `build/checks/summary.txt`). `RECORD=1` adds `--record`, which rewrites `runs/signoff.csv`. r17 took 2 h 34 min from synthesis to the GDS and its sign-off 27 minutes, with 45 minutes in the detailed router; r15's route session took up to 38 GB, so nothing else may run beside it. A stage's inputs must not change while it runs (`runs/r15.rst`). |
 | `make clock-report`, `make scan-shift`, `make reset-check`, `make check-final` | The own checks one at a time, on `CLOCK_DB` (by default the clock-tree database) or `DB` (by default the final database). `make signoff` runs them on the final database. |
 | `make bank-stress` | The arbiter bank's update queue at the event rate bound for 1.2 million cycles. |
+| `make mux-powerup` | The clock mux alone through the specification's power-up, from zeros, ones and 1,000 random register states (Verilator, about 25 s); `make mux-powerup-bad-case` runs it on the mux of commit 2746470, where it must fail. Both are in `make ci` and the own checks. |
 | `make switch-test` | Ten switches FULL to LOW and back under traffic, on the RTL or on `NETLIST=`. |
 | `make handoff` | The hand-off views of `HANDOFF_DB` (by default the final database) in `build/handoff/`. |
 | `make doc-figures FIGURES_RUN=NAME` | The generated tables of `doc/integration.rst` (`doc/generated/`) from `build/handoff/` and `FIGURES_REPORT` (by default `build/signoff/report.json`). `make doc-figures-bad-case`, part of `make ci`, shows the generator stopping on a bad port table. |
