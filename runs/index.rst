@@ -190,6 +190,15 @@ before the clock tree is built.
      - 0
      - router: 0; sign-off drc and lvs passed
      - 18,023 um², 59 %
+   * - :doc:`r22`
+     - 4348d92 to scan, 6dcbd57 from global placement on; own build folder
+     - final database and GDS; ``signoff run --record``: PASS (28 passed); own clock report FAIL at FF (30.8 ps against 30)
+     - +9.0, extracted (sign-off)
+     - +9.0 at SS alone after the port hold stage
+     - FF +2.3 (sign-off)
+     - 0
+     - router: 0; sign-off drc and lvs passed
+     - 17,887 um², 59 %
 
 :doc:`r18` is the release 1.1 candidate with spare cells: ``SIGNOFF FAIL`` with equiv (spare
 registers, a ``tool:`` row) and one slew pin open. :doc:`forwarded-clock`, :doc:`two-corner-hold`,
@@ -199,4 +208,6 @@ report on the forwarded clocks and clk_fab's port registers. :doc:`r20` lays out
 the RTL repairs and the clock mux at the core centre, with the trials r20pre and r20b that placed it. :doc:`r21`
 lays it out again with the clk_fab tree repaired, the fabric's registers at the east end and the new
 clock trim stage, and ends ``SIGNOFF FAIL`` on a power-up fault of the repaired clock mux and one
-slew pin.
+slew pin. :doc:`r22` lays it out with the clock mux's power-up mended, the entry gate's
+tree one level deeper and the fabric's reset synchronizer at the east end, and ends ``SIGNOFF PASS``;
+the own clock report misses at FF by 0.8 ps.

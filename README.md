@@ -20,7 +20,7 @@ Each figure names the run that made it (`runs/index.rst`). The table gives relea
 run r17: `make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an empty build folder,
 every stage from synthesis to the GDS and sign-off (`runs/r17.rst`). `make` at HEAD no longer builds
 r17's layout: since commit 03a6940 the floorplan places spare cells, and HEAD builds release 1.1's
-layout, which is not signed off (see Release 1.1 below). Sign-off figures are extracted, and every figure that
+layout, run r22, which is signed off (see Release 1.1 below). Sign-off figures are extracted, and every figure that
 involves a macro rests on its typical-only model, so those are estimates.
 
 | Target (specification) | Measured | Run | State |
@@ -82,47 +82,58 @@ Open at the release, none of them a sign-off failure:
 - CI takes 23.3 minutes on a clean clone of f434b4a with an empty HOME (1,397 s, `runs/ci-time.rst`),
   against its 20-minute aim. This commit differs from f434b4a only in the README and that record.
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
 Release 1.1 adds 93 spare clusters of 14 cells to the base layers (specification, Floorplan and
 Scan), the metal-only change stage for the next change (`doc/metal-change.rst`), and the repairs of
-six RTL defects found at the ports after release 1.0 (below). The outline, macros, pins and locked
-limits are those of 1.0. The clock mux now stands at the core centre (commit 19e13df), because in r19 it had followed its
-reset synchronizers to the south-west pins and the forwarded clocks came out 36.0 ps apart.
+six RTL defects found at the ports after release 1.0 (below), with the clock mux's power-up mended.
+The outline, macros, pins and locked limits are those of 1.0. The clock mux stands at the core centre
+(commit 19e13df).
 
-Its layout run is r21 (`runs/r21.rst`): `make signoff RECORD=1` in a clean checkout, commit e7a6d6a
-up to the ECO and commit 6a86f44 from the clock trim stage on (the make was stopped after the ECO and
-started again at 6a86f44, whose stages before the trim are those of e7a6d6a). r20 had failed on
-clk_fab's tree, and r21 mends it three ways: the tree stage cuts leaves over 45 um, takes the
-builder's repair buffers off leaves and gives far leaves a branch of their own; global placement
-moves the fabric registers that the scan chains had pulled to the west pins onto the east end; and a
-new clock trim stage after the ECO swaps the threshold voltage of leaf buffers whose port registers
-stand over 20 ps from their clock's mean. r21's sign-off run ends `SIGNOFF FAIL sqf (not signed off):
-26 passed; failed: gatesim, electrical`, so release 1.1 is not signed off:
+Its layout run is r22 (`runs/r22.rst`): `make signoff RECORD=1` in a worktree with its own build
+folder, synthesis to scan at commit 4348d92 and every stage from global placement on at commit
+6dcbd57 (the commits between change no input of synthesis, floorplan or scan). The commits after
+6dcbd57 change documents, run records and CI's time record only, so `make signoff` at this commit
+rebuilds r22's layout (the flow is pinned to eight threads, the detailed route to twelve).
 
-- gatesim: the `powerup` run fails on the synthesized and the final netlist with every flop started
-  at one (`pm_low_ack is high while clk_b does not drive clk_core`). The repaired clock mux's
-  handshake registers have no reset of their own. This needs an RTL change.
-- electrical: `u_clock_reset/u_gate_a/u_icg/SE` at 337.7 ps against 320 ps at SS, on the unbuffered
-  `test_mode` port net, which runs about 160 um to the mux at the core centre.
+| Verdict | Run | Result |
+|---|---|---|
+| `make signoff RECORD=1`, sign-off command | r22 | `SIGNOFF PASS sqf: 28 passed` (`runs/excerpts/r22_signoff.txt`) |
+| `make signoff`, own checks | r22 | all pass but the clock report, which misses at FF by 0.8 ps (below) |
+| `signoff run signoff/sqf.toml --release` | r22's build folder | running at this commit, not yet recorded |
+| Switch test on r22's hand-off netlist | `make switch-test NETLIST=build/handoff/sqf.v` | running at this commit, not yet recorded |
+| `make handoff` | r22's final database | running at this commit, not yet recorded |
 
-Setup (+6.0 ps at SS), hold (+2.1 ps at FF), drc, lvs, crossings, clocks, equiv and the other
-checks pass. The own clock report passes at SS and fails at FF on the clk_core port registers:
+Signed off in FULL, LOW and SHIFT on one layout: setup +9.0 ps at SS in FULL and +19.6 ps in LOW,
+hold +2.3 ps at FF, no slew pin over 320 ps, static IR drop 2.29 %, gatesim 24 of 24 (`powerup`
+included, from three random starts and from all ones, on the synthesized and the final netlist),
+crossings 12 of 12, mutants with no survivor, drc and lvs.
 
-| Figure (limit), own clock report, FULL | r20, ECO database, SS | r21, final, SS | r21, final, FF |
-|---|---|---|---|
-| forwarded clocks, north against south (30 ps) | 7.7 | 2.6 | 2.3 |
-| clk_core skew (80 ps) | 80.0, FAIL | 54.2 | 54.9 |
-| clk_fab skew (80 ps) | 147.9, FAIL | 65.1 | 51.1 |
-| clk_core port registers from their mean (30 ps) | 39.6, FAIL | 28.8 | 41.5, FAIL |
-| clk_fab port registers from their mean (30 ps) | 125.4, FAIL | 18.2 | 11.8 |
+What r22 changed against r21, whose sign-off failed on gatesim and electrical (`runs/r21.rst`):
 
-![r21's final database](runs/figures/r21_final.png)
+- The clock mux's handshake registers have no reset, so at power-up the legs' registers can disagree
+  while clk_a is stopped. `pm_low_ack` keeps no state of its own; leg B holds leg A's clock gate off
+  while it drives clk_core; leg B's enable holds itself once on until it sees the request fall; and
+  leg B takes leg A's answer only to its own clear. `make mux-model` checks an invariant for each
+  term, so none changes a handshake started from reset, and `make mux-powerup` runs the mux through
+  the power-up from zeros, ones and 1,000 random states (commits d7470a0, b390ccb, 4348d92).
+- Global placement buffers the `test_mode` port (63178a0) and moves the fabric's reset synchronizer
+  to the east end with the fabric (6dcbd57).
+- The tree stage gives the entry gate's tree one more level, so that no net above its leaves carries
+  a long wire with many loads (7eae09a).
 
-Two commits after r21 change the flow, and neither has been routed: 67e2a76 times the clock trim at
-SS and FF together (run only as a trace on r21's ECO database, `runs/r21.rst`), and 63178a0 buffers
-the `test_mode` port in global placement. So `make` at HEAD does not rebuild r21's layout; commit
-6a86f44 does.
+The own clock report on r22's final database (`runs/excerpts/r22_clock_report.txt`):
+
+| Figure (limit), own clock report, FULL | r21, final, SS | r21, final, FF | r22, final, SS | r22, final, FF |
+|---|---|---|---|---|
+| clk_core skew (80 ps) | 54.2 | 54.9 | 57.3 | 44.9 |
+| clk_fab skew (80 ps) | 65.1 | 51.1 | 18.2 | 12.4 |
+| clk_core insertion from the mux (350 ps) | 322.6 | 225.2 | 306.4 | 198.5 |
+| forwarded clocks, north against south (30 ps) | 2.6 | 2.3 | 7.5 | 6.9 |
+| clk_core port registers from their mean (30 ps) | 28.8 | 41.5, FAIL | 25.7 | 30.8, FAIL |
+| clk_fab port registers from their mean (30 ps) | 18.2 | 11.8 | 11.2 | 6.9 |
+
+![r22's final database](runs/figures/r22_final.png)
 
 RTL repairs, each with the bench run that failed on commit 6603228 (release 1.0's RTL) and passes now:
 
@@ -139,11 +150,16 @@ The switch test now lets clk_b run free at 300 ppm from twice clk_a and changes 
 between clock edges, with 400 withdrawn requests in the bench run and 20,000 in `make switch-test`;
 the phase-locked clocks of release 1.0's bench could not show the fault. The crossing of the two leg
 enables, listed as `other` in release 1.0, is gone with the direct term it described; the handshake's
-registers enter two-flop synchronizers and are listed with them in `signoff/sqf.toml`.
+registers enter two-flop synchronizers and are listed with them in `signoff/sqf.toml`. One crossing
+of scheme `other` is listed: `u_clock_reset.leg_b_holds_a`, leg B's hold on leg A's clock gate, whose
+reason is the model's invariant (leg A's enable is low whenever the hold is high) and the power-up
+bench that exercises it. The constraints' crossing comment and the hand-off SDC's reason name it.
 
 ## What is closed and what is open
 
-**Signed off.** Run r17 (`make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an
+**Signed off.** Release 1.1, run r22 (`runs/r22.rst`): `SIGNOFF PASS sqf: 28 passed` in FULL, LOW
+and SHIFT on one layout, with one own check missed by 0.8 ps (the clock report's port registers at
+FF, listed under Open). Release 1.0, run r17 (`make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an
 empty build folder, `runs/r17.rst`) ends `SIGNOFF PASS sqf: 28 passed` in FULL, LOW and SHIFT on one
 layout, ECO included, and every own check passes: setup +17.2 ps at SS, hold +2.3 ps at FF, no clock
 pin over 60 ps at TT, and the routed tree meets skew, insertion and the port registers' 30 ps.
@@ -202,6 +218,10 @@ views. Since r5 these have landed:
 
 Closed for release 1.1 (issue items 6 to 11):
 
+- **Arbiter mutant.** The mutant that survived in r21 (bit 5 of the search pointer's next value stuck
+  at 0 in bank 1, class 2) is caught by `arbiter_rows`, which grants flag 31 in every bank and class
+  (commit 2dc8aad); r22's mutant check caught 50 of 50 with no survivor.
+
 - **Mutants.** The flag flood now ends the `fabric` run, one of design.json's twelve, and the
   `[[extra_bench]]` is removed (commit 7051e89): `--only bench,coverage,mutants` reads 20 of 20 in
   control with mutant 103 caught by `test=fabric`, and r18's sign-off passes mutants. `--release` was
@@ -224,35 +244,20 @@ Closed for release 1.1 (issue items 6 to 11):
 
 Open:
 
-- **Release 1.1, run r21.** Not signed off (`runs/r21.rst`). Open from its sign-off run:
-  - the `powerup` gate simulation from all ones fails on the synthesized and final netlists, because
-    the clock mux's handshake registers have no reset of their own. At power-up, a leg-A enable and a
-    `pm_low_ack` that start at one let clk_core follow clk_a while the acknowledge is high. The
-    specification (Resets) names this weakness; the Murphi model starts from a settled state and does
-    not cover power-up, and the RTL bench starts from zeros. The mend is an RTL change and needs a
-    new layout.
-  - one slew pin, `u_clock_reset/u_gate_a/u_icg/SE` at 337.7 ps against 320 ps at SS: the flow leaves
-    the `test_mode` port net unbuffered (`buffer_ports` skips inputs under case analysis), and the
-    ECO's slew step skips nets driven by a port. Since commit 63178a0 global placement buffers the
-    port (285.0 ps at the SE pin on a placed trial); no run has routed it yet.
-  - the own clock report at FF: clk_core port registers 41.5 ps from their mean, the entry registers
-    on long leaf wires, which stand up to 30 ps later against the mean at FF than at SS. The tree stage
-    balances at SS alone, and the clock trim of r21 ran at SS alone; the trim at SS and FF (commit
-    67e2a76) reached 42.3 ps at FF in a trace on r21's ECO database.
-  - `signoff run --release` was not run, because the sign-off run failed. `make handoff` wrote every
-    view of r21, and `make switch-test` on its netlist passed: 10 switches each way, 261 requests
-    withdrawn before the acknowledge, 7,008 entries checked, no clk_core phase under 555 ps
-    (`runs/r21.rst`).
-
-  Release 1.0 (commit 6c2c455) stays the signed-off release.
+- **Own clock report at FF, run r22.** clk_core's port registers stand within 30.8 ps of their mean
+  at FF against 30: `u_completion/port_data[152]`, on a register-tree leaf whose buffer the clock trim
+  had already set to SLVT, its fastest flavor; the trim only swaps threshold voltage. Not done: sizing
+  that leaf buffer up or moving the register to another leaf on the routed database. The entry
+  registers, 41.5 ps late at FF in r21, no longer set the figure. The sign-off command's clocks check
+  passes.
+- **Clock mux power-up.** Two exposures remain, both at power-up only (specification, Resets): a hold
+  register that powers up high and falls near a clk_a edge can reach leg A's gate latch late, and a
+  leg whose enable powers up high passes its clock for its first edges while `rst_core_n` holds the
+  core in reset. `make mux-model` starts from a settled state and does not cover power-up; the
+  power-up bench runs the mux alone, without delays.
 - **Run r19** (`runs/r19.rst`, commit c36995c, release 1.0's RTL with the spares) ended `SIGNOFF PASS
   sqf: 28 passed`, but the own clock report failed at SS on the forwarded clocks (36.0 ps apart) and
   clk_fab's port registers (38.0 ps from their mean). r21 answers both at SS (2.6 and 18.2 ps).
-- **Arbiter mutant.** r21's mutant check passes its bars with one survivor: bit 5 of the search
-  pointer's next value stuck at 0 in bank 1, class 2 (`rtl/sqf_arbiter_search.sv`). The
-  `arbiter_rows` test now grants flag 31 in every bank and class with another row waiting (commit
-  2dc8aad). On a scratch copy of the RTL with that bit cleared in bank 1, class 2 it fails (queue 673
-  gets 1 of 144 reads), and on the RTL it passes; `signoff run --only mutants` has not been run on it.
 - **Mux model bounds.** `make mux-model` covers any order of clock edges within the rates and any
   moments of up to four changes of `pm_low_req` and two of `rst_core_n`; unbounded, the search did not
   end in 25 minutes (over 800 million states, no error found). Its handover check (the requested leg
