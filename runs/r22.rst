@@ -147,3 +147,20 @@ route change on the routed database.
 
 The gate-level trace of the ``powerup`` run on r22's synthesized netlist passed from zeros, ones and
 16 random starts (``runs/excerpts/r22_gate_powerup.txt``); sign-off's gatesim is the judge.
+
+Release run, hand-off and switch test
+-------------------------------------
+
+- ``signoff run signoff/sqf.toml --release`` on r22's build folder ended ``SIGNOFF PASS sqf: 29
+  passed`` (``runs/excerpts/r22_release.txt``).
+- ``make handoff`` wrote every view from r22's final database; the abstract reads back and places
+  (``LEF READBACK PASS``) and its bad case fails, and the SDC of each mode carries a reason for each
+  of its 17, 17 and 18 exceptions (``runs/excerpts/r22_handoff.txt``). ``make doc-figures
+  FIGURES_RUN=r22 FIGURES_COMMIT=6dcbd57 FIGURES_REPORT=build/signoff-release/report.json`` wrote
+  ``doc/generated/``, and ``make forwarded-clock`` gave the neighbours' insertion in
+  ``doc/integration.rst`` (147.8 ps north, 155.3 ps south, FULL at SS).
+- ``make switch-test NETLIST=build/handoff/sqf.v SWITCH_NAME=netlist`` on r22's hand-off netlist, with
+  clk_b free-running at 300 ppm and 400 withdrawn requests, passed: 10 switches each way, 261
+  requests withdrawn before the acknowledge, 7,008 entries checked, no clk_core phase under 555 ps
+  (``runs/excerpts/r22_switch_netlist.txt``). On the RTL of 4348d92, ``make switch-test`` passed with
+  20,000 withdrawn requests: 71,346 entries checked, shortest phase 555 ps. Both run without delays.

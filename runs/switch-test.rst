@@ -235,3 +235,7 @@ What is open
 On r21's hand-off netlist (commit 6a86f44's layout, seed 1, 400 withdrawn requests) the test passed:
 10 switches each way, 261 requests withdrawn before the acknowledge, 7,008 entries checked, and no
 clk_core phase under 555 ps (``runs/excerpts/r21_switch_netlist.txt``).
+
+On r22's hand-off netlist (commit 6dcbd57's layout, seed 1, 400 withdrawn requests) the test passed:
+10 switches each way, 261 requests withdrawn before the acknowledge, 7,008 entries checked, and no
+clk_core phase under 555 ps (``runs/excerpts/r22_switch_netlist.txt``).

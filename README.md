@@ -66,7 +66,8 @@ earlier, but no tag is part of the landed repository, so the commit is the recor
 | `make handoff` | r17's final database | every view written; the abstract reads back and places (`LEF READBACK PASS`), its bad case fails |
 
 Signed off in FULL, LOW and SHIFT on one layout: every row of the table above that names r17. The
-integration notes (`doc/integration.rst`) take their tables from r17's views and release report.
+integration notes (`doc/integration.rst`) took their tables from r17's views and release report at
+release 1.0; since release 1.1 they take them from r22's.
 
 Open at the release, none of them a sign-off failure:
 
@@ -100,9 +101,9 @@ rebuilds r22's layout (the flow is pinned to eight threads, the detailed route t
 |---|---|---|
 | `make signoff RECORD=1`, sign-off command | r22 | `SIGNOFF PASS sqf: 28 passed` (`runs/excerpts/r22_signoff.txt`) |
 | `make signoff`, own checks | r22 | all pass but the clock report, which misses at FF by 0.8 ps (below) |
-| `signoff run signoff/sqf.toml --release` | r22's build folder | running at this commit, not yet recorded |
-| Switch test on r22's hand-off netlist | `make switch-test NETLIST=build/handoff/sqf.v` | running at this commit, not yet recorded |
-| `make handoff` | r22's final database | running at this commit, not yet recorded |
+| `signoff run signoff/sqf.toml --release` | r22's build folder | `SIGNOFF PASS sqf: 29 passed` (`runs/excerpts/r22_release.txt`) |
+| Switch test on r22's hand-off netlist | `make switch-test NETLIST=build/handoff/sqf.v` | PASS: 10 switches each way, 261 requests withdrawn before the acknowledge, 7,008 entries checked, shortest clk_core phase 555 ps (`runs/excerpts/r22_switch_netlist.txt`) |
+| `make handoff` | r22's final database | every view written; the abstract reads back and places (`LEF READBACK PASS`), its bad case fails; `doc/integration.rst` takes its tables and forwarded-clock figures from r22 |
 
 Signed off in FULL, LOW and SHIFT on one layout: setup +9.0 ps at SS in FULL and +19.6 ps in LOW,
 hold +2.3 ps at FF, no slew pin over 320 ps, static IR drop 2.29 %, gatesim 24 of 24 (`powerup`
@@ -193,7 +194,7 @@ views. Since r5 these have landed:
 - `make handoff` writes the GDS, netlist, scan DEF, LEF abstract, SPEF, the SDC of each mode and a
   Liberty model for each mode and corner, and checks that the abstract reads back and places.
   `doc/integration.rst` gives what the chip must provide; its tables are written by
-  `doc/figures.py` (`make doc-figures`) from r17's views and the release run's report.
+  `doc/figures.py` (`make doc-figures`) from r22's views and the release run's report.
 - Each queue bank now takes its index from wiring into `event_qid`, `plan_qid` and `drop_qid` instead
   of flip-flops that only ever loaded a constant (commit ff0afd2), and the `[[retimed]]` entry that r5's
   rtl check needed for them is removed from `signoff/sqf.toml`.
