@@ -239,3 +239,8 @@ clk_core phase under 555 ps (``runs/excerpts/r21_switch_netlist.txt``).
 On r22's hand-off netlist (commit 6dcbd57's layout, seed 1, 400 withdrawn requests) the test passed:
 10 switches each way, 261 requests withdrawn before the acknowledge, 7,008 entries checked, and no
 clk_core phase under 555 ps (``runs/excerpts/r22_switch_netlist.txt``).
+
+The two bad-case patches were written again for the mux of 4348d92, which they no longer applied
+to (commit after dc6a4a6): ``make switch-test-withdrawn-case`` then failed with ``SWITCH TEST FAIL: 4
+misses`` (a clk_core phase under 555 ps among them) and ``make switch-test-bad-case`` with ``SWITCH
+TEST FAIL: 3 misses``, each as it must.
