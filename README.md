@@ -178,7 +178,7 @@ which r12 does not keep, is not taken up: release 1.1 keeps both stages at the e
 specification, Floorplan).
 
 The RTL was frozen at commit 5b8455d for release 1.0, and changed again for the six repairs of release
-1.1 above. The outline is unchanged (see the specification, Floorplan).
+1.1 above and the clock mux's power-up terms (4348d92). The outline is unchanged (see the specification, Floorplan).
 Closed: the specification and interface, two Murphi models (`make model`), the RTL at full size with
 all 21 macros, the self-checking testbench, coverage and mutants at their bars, constraints for FULL,
 LOW and SHIFT, the flow from synthesis to the GDS, static IR drop, the switch test and the hand-off
@@ -263,6 +263,7 @@ Open:
   moments of up to four changes of `pm_low_req` and two of `rst_core_n`; unbounded, the search did not
   end in 25 minutes (over 800 million states, no error found). Its handover check (the requested leg
   drives clk_core within 17 rounds) passed on the mux of 74dcc09 but was not run on the current one.
+  The bounded run of the current mux took 286 s on three threads (23.9 million states).
 - **One-bank rate over several rows.** `one_bank` reads 5.50 cycles an entry over five flag rows, within
   0.1 of its 5.6 bar; the arbiter repair costs about 0.07 there (specification, Rates and latency).
 - **Tree offset.** The tree stage aims the entry gate's registers 27.8 ps early (from r12). The route
