@@ -596,6 +596,9 @@ A clean clone of commit 6dcbd57, with the clock mux power-up bench and its bad c
 flow part, passed in 17 minutes (from 06:57 UTC on 2026-12-25, beside run r22's global placement and
 tree stage at eight threads).
 
+A clean clone of commit 3655b29, after run r22, passed in 17 minutes (from 10:08 UTC on 2026-12-25,
+with no other run on the machine).
+
 Still open
 ~~~~~~~~~~
 
