@@ -226,7 +226,7 @@ ci:
 	@status=0; \
 	$(MAKE) --no-print-directory ci-signoff NUM_CORES=$(CI_SIGNOFF_JOBS) > build/ci-signoff.log 2>&1 & signoff=$$!; \
 	if $(MAKE) --no-print-directory -j $(CI_FLOW_JOBS) --output-sync=target ci-flow ci-check-bad-case doc-figures-bad-case ci-spares \
-	    mux-powerup mux-powerup-bad-case \
+	    mux-powerup mux-powerup-bad-case mux-powerup-r22-case \
 	    NUM_CORES=$(CI_FLOW_THREADS) EARLY_JOBS=$(CI_EARLY_JOBS); then \
 	  echo "ci: flow part passed"; \
 	else \
@@ -290,7 +290,7 @@ signoff-command: $(RESULTS)/final.gds
 
 # Each own check runs even when one before it failed, and the summary lists them all.
 OWN_CHECKS := check-final clock-report scan-shift reset-check spare-report ci-check-bad-case clock-report-bad-case \
-  sims-bad-cases spare-report-bad-case mux-powerup mux-powerup-bad-case
+  sims-bad-cases spare-report-bad-case mux-powerup mux-powerup-bad-case mux-powerup-r22-case
 own-checks: $(RESULTS)/final.odb
 	@mkdir -p build/checks
 	@rm -f build/checks/summary.txt

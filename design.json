@@ -94,8 +94,8 @@
       "+test=bad_doorbell",
       "+test=apb,arbiter_rows",
       "+test=fabric",
-      "+test=delete",
-      "+test=powerup"
+      "+test=powerup_return,delete",
+      "+test=powerup,low_reset"
     ]
   },
   "spec": "doc/specification.rst",

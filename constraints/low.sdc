@@ -103,8 +103,10 @@ set_output_delay {*}$fabric_outside -max 500 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # asynchronous ports
-# pm_low_req and the resets only enter synchronizers, and the power manager synchronizes pm_low_ack,
-# so their wire delay is bounded to the fastest period in the block and their hold checks are cut.
+# pm_low_req and the resets enter synchronizers and, through the clock mux's power-up hold, the enable of
+# leg A's clock gate, which they change only at power-up or while leg A's enable is low (make
+# mux-model). The power manager synchronizes pm_low_ack. Their wire delay is bounded to
+# the fastest period in the block and their hold checks are cut.
 set asynchronous_inputs [get_ports {pm_low_req rst_core_n rst_fab_n rst_apb_n}]
 set_max_delay 1000 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs

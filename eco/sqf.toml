@@ -84,6 +84,12 @@ reason = "the flow swaps every flip-flop for its scan twin and stitches the chai
 
 # clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n", "rst_apb_n", "pm_low_req"]
+to = ["u_clock_reset.u_gate_a.u_icg.ENA"]
+reason = "the clock mux's power-up hold: while all three resets are asserted and pm_low_req is high, as the integration notes have them from power-up, leg A's clock gate is held off straight from the ports, so that no power-up value of leg A's registers passes clk_a; after power-up the ports show this only while all three are asserted in LOW, which the integration notes allow only with no switch under way, and make mux-model checks that leg A's enable is then low, so the hold never changes the gate's enable; make mux-powerup runs the power-up from zeros, ones and 500 random states in each of three orders of the clocks and resets"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n", "rst_apb_n"]
 reason = "each reset port is asynchronous and enters only the two-flop synchronizers of the domains it resets"
@@ -101,7 +107,7 @@ reason = "the leg hold counts, the two sides of the clock mux's ownership handsh
 [[crossing]]
 scheme = "other"
 from = ["u_clock_reset.leg_b_holds_a"]
-reason = "leg B's hold on leg A's clock gate enters that gate's enable through an AND with leg A's own enable, with no synchronizer; make mux-model checks that in a handshake started from reset leg A's enable is low whenever the hold is high, so the gate's enable never changes with it; it acts only on power-up states in which the legs' registers disagree, which make mux-powerup runs from zeros, ones and 1,000 random states with clk_a stopped"
+reason = "leg B's hold on leg A's clock gate enters that gate's enable through an AND with leg A's own enable, with no synchronizer; make mux-model checks that in a handshake started from reset leg A's enable is low whenever the hold is high, so the gate's enable never changes with it; it acts only on power-up states in which the legs' registers disagree, which make mux-powerup runs from zeros, ones and 500 random states in each of three orders of the clocks and resets"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -234,7 +234,7 @@ if {$view eq "sdc"} {
     {^set_false_path -hold -from \[get_clocks}
     "Clock domain crossing, as above. The clocks are asynchronous, so no hold check applies."
     {^set_max_delay -ignore_clock_latency -from .*pm_low_req}
-    "pm_low_req and the resets are asynchronous and enter only synchronizers, so their wire delay is bounded to the fastest period in the block."
+    "pm_low_req and the resets are asynchronous and enter synchronizers and, through the clock mux's power-up hold, the enable of leg A's clock gate, which they change only at power-up or while leg A's enable is low. Their wire delay is bounded to the fastest period in the block."
     {^set_max_delay -ignore_clock_latency -to .*pm_low_ack}
     "The power manager synchronizes pm_low_ack, so its wire delay is bounded to the fastest period in the block."
     {^set_false_path -hold -(from|to) .*pm_low_}
@@ -252,7 +252,7 @@ if {$view eq "sdc"} {
     {^set_false_path -hold -from \[get_clocks}
     "Functional clock domain crossing, as above. Its hold check is cut."
     {^set_max_delay -ignore_clock_latency -(from|to) .*pm_low_}
-    "pm_low_req and the resets enter only synchronizers and the power manager synchronizes pm_low_ack, so their wire delay is bounded to a shift period."
+    "pm_low_req and the resets enter synchronizers and, through the clock mux's power-up hold, the enable of leg A's clock gate, and the power manager synchronizes pm_low_ack, so their wire delay is bounded to a shift period."
     {^set_false_path -hold -(from|to) .*pm_low_}
     "Asynchronous power-management and reset ports have no hold check."
   }

@@ -19,10 +19,18 @@
 -- ensure under the rate limits; with a window of 2 the search finds leg B
 -- taking the old answer for the new clear and both legs turning on.
 --
--- To end in minutes, a run lets pm_low_req change at most REQUEST_CHANGES times
--- and rst_core_n at most RESET_CHANGES times, at any moments, so the check is
--- bounded in the number of input changes, not in time. The handover check
--- (COUNT_ROUNDS) is off in the bounded run.
+-- rst_fab_n and rst_apb_n enter the mux only through its power-up terms. They
+-- are one input here, other_resets (both asserted), which leg B takes through
+-- one synchronizer; the RTL has one for each, and leg B's term needs both. The
+-- integration notes let all three resets be asserted together only while no
+-- switch is under way (pm_low_ack equals pm_low_req) and keep pm_low_req steady
+-- while they are; the input rules keep to that.
+--
+-- To end in minutes, a run lets pm_low_req change at most REQUEST_CHANGES times,
+-- rst_core_n at most RESET_CHANGES times and other_resets at most OTHER_CHANGES
+-- times, at any moments, so the check is bounded in the number of input
+-- changes, not in time. The handover check (COUNT_ROUNDS) is off in the bounded
+-- run.
 
 -- Every check is made under the rate limits. The phase check counts edges of
 -- the new leg's own clock, so its bound holds in time without them: a first
@@ -38,6 +46,8 @@ const
   COUNT_ROUNDS : false;
   REQUEST_CHANGES : 4;
   RESET_CHANGES : 2;
+  OTHER_CHANGES : 2;
+  POWERUP_LENGTH : 4;
 
 type
   rise_count_t : 0..2;
@@ -47,6 +57,8 @@ type
   round_t : 0..ROUND_LIMIT;
   request_changes_t : 0..REQUEST_CHANGES;
   reset_changes_t : 0..RESET_CHANGES;
+  other_changes_t : 0..OTHER_CHANGES;
+  powerup_count_t : 0..POWERUP_LENGTH;
 
 var
   -- clocks and asynchronous inputs
@@ -54,6 +66,7 @@ var
   clk_b : boolean;
   pm_low_req : boolean;
   rst_core_n : boolean;
+  other_resets : boolean;
 
   -- leg A
   leg_a_reset_first : boolean;
@@ -72,6 +85,9 @@ var
   -- leg B
   leg_b_reset_first : boolean;
   leg_b_reset_n : boolean;
+  leg_b_others_first : boolean;
+  leg_b_others_seen : boolean;
+  leg_b_powerup_settle : powerup_count_t;
   leg_b_request_first : boolean;
   leg_b_low_request : boolean;
   leg_b_release_first : boolean;
@@ -93,6 +109,7 @@ var
   return_at_a_edge : boolean;
   clear_at_a_edge : boolean;
   reset_at_b_edge : boolean;
+  others_at_b_edge : boolean;
   request_at_b_edge : boolean;
   release_at_b_edge : boolean;
   answer_at_b_edge : boolean;
@@ -109,6 +126,7 @@ var
   stable_rounds : round_t;
   request_changes : request_changes_t;
   reset_changes : reset_changes_t;
+  other_changes : other_changes_t;
 
 -- first synchronizer flop
 function capture(old : boolean; new : boolean; take_new : boolean) : boolean;
@@ -117,6 +135,31 @@ begin
     return new;
   end;
   return old;
+end;
+
+-- leg A's gate is held off straight from the ports while all three resets are
+-- asserted and pm_low_req is high
+function powerup_hold() : boolean;
+begin
+  return !rst_core_n & other_resets & pm_low_req;
+end;
+
+-- leg B's view of the same, through its synchronizers, and the term that acts once that view has
+-- held at POWERUP_LENGTH edges before this one (a count, like the clear's window)
+function leg_b_powerup_seen() : boolean;
+begin
+  return !leg_b_reset_n & leg_b_others_seen & leg_b_low_request;
+end;
+
+function leg_b_powerup() : boolean;
+begin
+  return leg_b_powerup_settle = POWERUP_LENGTH & leg_b_powerup_seen();
+end;
+
+-- all three resets asserted while a switch is under way, which the integration notes rule out
+function all_resets_allowed(reset_n : boolean; others : boolean) : boolean;
+begin
+  return reset_n | !others | (pm_low_req = pm_low_ack);
 end;
 
 function count_rise(count : rise_count_t) : rise_count_t;
@@ -158,7 +201,7 @@ ruleset reset_new : boolean; request_new : boolean; return_new : boolean;
     clk_a := true;
     a_edges_since_b_edge := a_edges_since_b_edge + 1;
     b_edges_since_a_edge := 0;
-    pulse_a := leg_a_enable & !leg_b_holds_a;
+    pulse_a := leg_a_enable & !leg_b_holds_a & !powerup_hold();
 
     -- shift the synchronizers
     leg_a_reset_n := leg_a_reset_first;
@@ -203,7 +246,7 @@ begin
 end;
 
 ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
-        answer_new : boolean do
+        answer_new : boolean; others_new : boolean do
   rule "clk_b rises"
     !clk_b & b_edges_since_a_edge = 0
   ==>
@@ -215,19 +258,30 @@ ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
     answered_next : boolean;
     held_off : boolean;
     window : boolean;
+    powerup : boolean;
     clear_next : boolean;
     settle_next : settle_count_t;
   begin
+    powerup := leg_b_powerup();
     held_off := leg_b_clear | (leg_b_sees_answer & leg_b_answered);
-    answered_next := (leg_b_clear | leg_b_answered) & leg_b_sees_answer;
+    answered_next := !powerup & (leg_b_clear | leg_b_answered) & leg_b_sees_answer;
     window := leg_b_settle = SETTLE_LENGTH & !leg_b_reset_n & !leg_b_low_request;
-    enable_next := !held_off & !leg_b_returned & leg_b_low_request
-                 & (leg_b_sees_release | leg_b_enable);
-    returned_next := !held_off & leg_b_sees_release
+    enable_next := leg_b_low_request
+                 & (powerup | (!held_off & !leg_b_returned & (leg_b_sees_release | leg_b_enable)));
+    returned_next := !powerup & !held_off & leg_b_sees_release
                    & (leg_b_returned | (!leg_b_low_request & !leg_b_enable));
-    clear_next := window | (leg_b_clear & !leg_b_sees_answer);
+    clear_next := !powerup & (window | (leg_b_clear & !leg_b_sees_answer));
     ack_next := leg_b_low_request & leg_b_enable;
     holds_next := enable_next | leg_b_enable;
+
+    -- count the edges with the power-up view seen
+    if leg_b_powerup_seen() then
+      if leg_b_powerup_settle < POWERUP_LENGTH then
+        leg_b_powerup_settle := leg_b_powerup_settle + 1;
+      end;
+    else
+      leg_b_powerup_settle := 0;
+    end;
 
     -- count the edges with the reset and FULL seen
     settle_next := 0;
@@ -247,6 +301,8 @@ ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
     -- shift the synchronizers
     leg_b_reset_n := leg_b_reset_first;
     leg_b_reset_first := capture(reset_at_b_edge, rst_core_n, reset_new);
+    leg_b_others_seen := leg_b_others_first;
+    leg_b_others_first := capture(others_at_b_edge, other_resets, others_new);
     leg_b_low_request := leg_b_request_first;
     leg_b_request_first := capture(request_at_b_edge, pm_low_req, request_new);
     leg_b_sees_release := leg_b_release_first;
@@ -254,6 +310,7 @@ ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
     leg_b_sees_answer := leg_b_answer_first;
     leg_b_answer_first := capture(answer_at_b_edge, leg_a_answer, answer_new);
     reset_at_b_edge := rst_core_n;
+    others_at_b_edge := other_resets;
     request_at_b_edge := pm_low_req;
     release_at_b_edge := leg_a_released;
     answer_at_b_edge := leg_a_answer;
@@ -291,7 +348,7 @@ begin
 end;
 
 rule "pm_low_req toggles"
-  request_changes < REQUEST_CHANGES
+  request_changes < REQUEST_CHANGES & (rst_core_n | !other_resets)
 ==>
 begin
   request_changes := request_changes + 1;
@@ -302,11 +359,19 @@ begin
 end;
 
 rule "rst_core_n toggles"
-  reset_changes < RESET_CHANGES
+  reset_changes < RESET_CHANGES & all_resets_allowed(!rst_core_n, other_resets)
 ==>
 begin
   reset_changes := reset_changes + 1;
   rst_core_n := !rst_core_n;
+end;
+
+rule "rst_fab_n and rst_apb_n toggle"
+  other_changes < OTHER_CHANGES & all_resets_allowed(rst_core_n, !other_resets)
+==>
+begin
+  other_changes := other_changes + 1;
+  other_resets := !other_resets;
 end;
 
 -- start in FULL with leg A running and every flop settled
@@ -316,6 +381,7 @@ begin
   clk_b := false;
   pm_low_req := false;
   rst_core_n := true;
+  other_resets := false;
 
   leg_a_reset_first := true;
   leg_a_reset_n := true;
@@ -332,6 +398,9 @@ begin
 
   leg_b_reset_first := true;
   leg_b_reset_n := true;
+  leg_b_others_first := false;
+  leg_b_others_seen := false;
+  leg_b_powerup_settle := 0;
   leg_b_request_first := false;
   leg_b_low_request := false;
   leg_b_release_first := false;
@@ -352,6 +421,7 @@ begin
   return_at_a_edge := false;
   clear_at_a_edge := false;
   reset_at_b_edge := true;
+  others_at_b_edge := false;
   request_at_b_edge := false;
   release_at_b_edge := false;
   answer_at_b_edge := false;
@@ -365,6 +435,7 @@ begin
   stable_rounds := 0;
   request_changes := 0;
   reset_changes := 0;
+  other_changes := 0;
 end;
 
 -- A gate is armed while it passes a pulse, and while its clock is low with the enable set, as it
@@ -391,6 +462,17 @@ invariant "leg B sees leg A's answer only while its clear is up or answered"
 
 invariant "pm_low_ack low while leg A passes a pulse"
   !(pm_low_ack & pulse_a);
+
+-- The power-up hold enters leg A's gate straight from the ports. It must never change the gate's
+-- enable in a run from reset: leg A's enable is low while the ports hold it.
+invariant "the power-up hold only while leg A's enable is low"
+  !(powerup_hold() & leg_a_enable);
+
+-- Leg B's power-up term must change nothing in a run from reset: while it is high, leg B already
+-- drives clk_core as the handshake has it, with no return, clear or answer up.
+invariant "leg B's power-up term only while leg B drives clk_core from a settled handshake"
+  !leg_b_powerup()
+  | (leg_b_enable & leg_b_sees_release & !leg_b_returned & !leg_b_clear & !leg_b_answered);
 
 -- The requested leg must own clk_core, alone, after ROUND_LIMIT rounds with the request unchanged.
 invariant "requested leg runs alone after the stable rounds"

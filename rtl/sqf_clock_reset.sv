@@ -81,6 +81,47 @@ module sqf_clock_reset (
     .data_out (leg_b_sees_release)
   );
 
+  // Power-up: every register of the mux powers up at an unknown value, and the integration notes hold
+  // all three resets asserted and pm_low_req high from power-up. While the ports say so, leg A's gate
+  // is held off straight from the ports, with no register between, so that no power-up value of leg A
+  // passes a clk_a pulse; and leg B, once it has seen the same through its synchronizers at five
+  // clk_b edges in a row, takes clk_core and clears its side of the handshake and of the clear, so that
+  // leg A releases and answers nothing. clk_core thus runs from clk_b alone through a power-up reset,
+  // and the handshake leaves it in the state that LOW has after a switch. A reset of one domain alone
+  // leaves both terms low. After power-up the ports show this only while all three resets are asserted
+  // in LOW, where leg A's enable is already low and leg B already drives clk_core, so the terms change
+  // nothing there (make mux-model checks both); the integration notes keep all three resets from being
+  // asserted together while a switch is under way. The five edges keep leg B from acting on views of
+  // the three resets that its synchronizers take at different edges, when one reset rises as another
+  // falls.
+  logic       leg_b_fab_reset_n;
+  logic       leg_b_apb_reset_n;
+  logic       leg_b_powerup_seen;
+  logic [3:0] leg_b_powerup_settle;
+  logic       leg_b_powerup;
+  logic       powerup_hold;
+
+  sqf_synchronizer u_leg_b_fab_reset_sync (
+    .clk      (clk_b),
+    .data_in  (rst_fab_n),
+    .data_out (leg_b_fab_reset_n)
+  );
+
+  sqf_synchronizer u_leg_b_apb_reset_sync (
+    .clk      (clk_b),
+    .data_in  (rst_apb_n),
+    .data_out (leg_b_apb_reset_n)
+  );
+
+  assign leg_b_powerup_seen = ~leg_b_reset_n & ~leg_b_fab_reset_n & ~leg_b_apb_reset_n & leg_b_low_request;
+
+  always_ff @(posedge clk_b) begin
+    leg_b_powerup_settle <= {leg_b_powerup_settle[2:0], leg_b_powerup_seen};
+  end
+
+  assign leg_b_powerup = &leg_b_powerup_settle & leg_b_powerup_seen;
+  assign powerup_hold = ~rst_core_n & ~rst_fab_n & ~rst_apb_n & pm_low_req;
+
   // Ownership of clk_core passes between the legs by a four-phase handshake, so the two legs never
   // decide on their own views of pm_low_req at the same time. Leg A releases clk_core one edge after
   // its enable has fallen, and leg B may turn on only while it sees the release and has not returned
@@ -105,8 +146,9 @@ module sqf_clock_reset (
   // synchronizers hold their power-up values for their first two clk_a edges, and can clear a release
   // that leg B already drives on; leg A then releases again, as the request is high, and leg B keeps
   // clk_core and pm_low_ack meanwhile.
-  assign leg_b_enable_next = ~leg_b_held_off & ~leg_b_returned & leg_b_low_request
-                           & (leg_b_sees_release | leg_b_enable);
+  assign leg_b_enable_next = leg_b_low_request
+                           & (leg_b_powerup
+                              | (~leg_b_held_off & ~leg_b_returned & (leg_b_sees_release | leg_b_enable)));
 
   always_ff @(posedge clk_b) begin
     leg_b_enable <= leg_b_enable_next;
@@ -124,7 +166,7 @@ module sqf_clock_reset (
   end
 
   always_ff @(posedge clk_b) begin
-    leg_b_returned <= ~leg_b_held_off & leg_b_sees_release
+    leg_b_returned <= ~leg_b_powerup & ~leg_b_held_off & leg_b_sees_release
                     & (leg_b_returned | (~leg_b_low_request & ~leg_b_enable));
   end
 
@@ -148,7 +190,7 @@ module sqf_clock_reset (
   assign leg_b_window = &leg_b_settle & ~leg_b_reset_n & ~leg_b_low_request;
 
   always_ff @(posedge clk_b) begin
-    leg_b_clear <= leg_b_window | (leg_b_clear & ~leg_b_sees_answer);
+    leg_b_clear <= ~leg_b_powerup & (leg_b_window | (leg_b_clear & ~leg_b_sees_answer));
   end
 
   // Leg B takes leg A's answer only as an answer to its own clear: the answer holds it off while the
@@ -157,7 +199,7 @@ module sqf_clock_reset (
   // power-up leg A's clear synchronizer holds its power-up value until clk_a has run, and the answer
   // that it can give when clk_a starts does not turn off a leg B that drives clk_core.
   always_ff @(posedge clk_b) begin
-    leg_b_answered <= (leg_b_clear | leg_b_answered) & leg_b_sees_answer;
+    leg_b_answered <= ~leg_b_powerup & (leg_b_clear | leg_b_answered) & leg_b_sees_answer;
   end
 
   assign leg_b_held_off = leg_b_clear | (leg_b_sees_answer & leg_b_answered);
@@ -220,7 +262,7 @@ module sqf_clock_reset (
   logic gated_clk_a;
   logic gated_clk_b;
 
-  assign leg_a_gate_enable = leg_a_enable & ~leg_b_holds_a;
+  assign leg_a_gate_enable = leg_a_enable & ~leg_b_holds_a & ~powerup_hold;
   assign leg_b_gate_enable = leg_b_enable & ~test_mode;
 
   sqf_clock_gate u_gate_a (
@@ -284,15 +326,19 @@ module sqf_clock_reset (
     .data_out (core_low_request)
   );
 
-  // Take only the requested leg's hold. The other leg's count may power up nonzero while its clock
-  // is stopped, and would otherwise keep the core in reset until that clock starts. The core count
-  // bridges a switch that moves the request to a leg whose hold has already ended.
+  // The legs' holds keep a core reset going until the requested leg has driven clk_core for its
+  // count; they never start one. A leg whose clock stops before its synchronizer sees rst_core_n rise
+  // keeps its hold high until that clock runs again, long after the core has left that reset on the
+  // other leg, so the core takes a hold only while it is still in reset. Of the two, it takes only
+  // the requested leg's: the other leg's count may be loaded while its clock is stopped. The core
+  // count bridges a switch that moves the request to a leg whose hold has already ended.
+  logic       core_running;
   logic       core_reset_load;
   logic [3:0] core_count;
 
   assign core_reset_load = ~core_reset_n_seen
-                         | (core_hold_a_seen & ~core_low_request)
-                         | (core_hold_b_seen & core_low_request);
+                         | (~core_running & core_hold_a_seen & ~core_low_request)
+                         | (~core_running & core_hold_b_seen & core_low_request);
 
   always_ff @(posedge clk_core) begin
     if (core_reset_load) begin
@@ -303,7 +349,6 @@ module sqf_clock_reset (
   end
 
   // Keep the register active low, so that a simulation that starts from zero starts in reset.
-  logic core_running;
 
   always_ff @(posedge clk_core) begin
     core_running <= ~(core_reset_load | (core_count != '0));

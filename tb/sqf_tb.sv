@@ -790,7 +790,10 @@ module sqf_tb;
   endtask
 
   // a core reset in mid-traffic, with a doorbell and a queue command in the first cycle after it
-  task automatic core_reset_in_traffic(int doorbell_qid, int create_qid);
+  // hold_ns: how long rst_core_n is held. stop_clk_a_ps: if not negative, the core PLL stops that long
+  // after rst_core_n falls, during the reset or after its release.
+  task automatic core_reset_in_traffic(int doorbell_qid, int create_qid, int hold_ns = 20,
+                                       longint stop_clk_a_ps = -1);
     longint base_page;
     bit     error;
 
@@ -811,7 +814,16 @@ module sqf_tb;
     reset_released = 0;
     ready_fell = 0;
     rst_core_n = 0;
-    #20ns;
+    if (stop_clk_a_ps >= 0) begin
+      fork
+        begin
+          #(stop_clk_a_ps * 1ps);
+          clk_a_run = 0;
+          note($sformatf("core PLL stopped %0d ps after rst_core_n fell", stop_clk_a_ps));
+        end
+      join_none
+    end
+    #(hold_ns * 1ns);
 
     // release, with a doorbell and beats waiting at the ports
     core_reset();
@@ -1069,6 +1081,115 @@ module sqf_tb;
              withdrawn_requests, quick_returns, acks_after_withdrawal);
     $display("clock source changes during withdrawn requests %0d, clock legs overlapped %0d, short phases %0d",
              withdraw_changes, legs_overlapped, short_phases);
+  endtask
+
+  // db_ready low for 200 clk_core cycles in a row outside a watched core reset means a core reset
+  // that rst_core_n did not ask for: a full coalescer frees its slots far sooner.
+  bit unasked_reset_watch = 0;
+  int ready_low_cycles = 0;
+
+  always @(posedge clk_core_north) begin
+    #50ps;
+    if (!unasked_reset_watch || quiet_watch || rst_core_n !== 1'b1 || db_ready) begin
+      ready_low_cycles = 0;
+    end else begin
+      ready_low_cycles++;
+      if (ready_low_cycles == 200) begin
+        fail("db_ready low for 200 clk_core cycles with rst_core_n high: a core reset that rst_core_n did not ask for");
+      end
+    end
+  end
+
+  // LOW traffic, then the return to FULL: the core PLL starts, and pm_low_req falls 1 ps to 9 ns after
+  // clk_a's first edge. Traffic must go on through the switch, with no core reset.
+  task automatic low_traffic_return(ref int qids [$]);
+    u_host.traffic = 1;
+    wait_core(500 + $urandom_range(1500));
+    unasked_reset_watch = 1;
+    clk_a_run = 1;
+    @(posedge clk_a);
+    note("core PLL started");
+    gap_watch = 1;
+    source_rule = SOURCE_ANY;
+    request_change(0, $urandom_range(1, 9000));
+    wait_full();
+    wait_core(1000);
+    drain(20000);
+    unasked_reset_watch = 0;
+    queue_expect(qids[0]);
+    status_expect();
+  endtask
+
+  // test: a core reset in LOW whose end leg A does not see, as the core PLL stops during it or just
+  // after it, and a quick return to FULL later
+  task automatic test_low_reset();
+    int      qids [$];
+    int      hold_ns;
+    longint  stop_ps;
+    realtime limit;
+    power_on(0);
+    pick_queues(24, -1, qids);
+    traffic_queues(qids, 8);
+    u_host.traffic = 1;
+    u_host.read_ready_percent = 85;
+    u_processor.ready_percent = 90;
+    wait_core(800);
+
+    // LOW, with the core PLL still running
+    gap_watch = 1;
+    source_rule = SOURCE_ANY;
+    ack_low_rule = 0;
+    request_change(1, $urandom_range(1, 2222));
+    limit = $realtime + 2000.0;
+    while (pm_low_ack !== 1'b1 && $realtime < limit) begin
+      #1ns;
+    end
+    if (pm_low_ack !== 1'b1) begin
+      fail("pm_low_ack did not rise within 2 us of pm_low_req");
+      finish_test();
+    end
+    source_rule = SOURCE_B;
+    wait_core(100 + $urandom_range(200));
+
+    // rst_core_n held 20 to 60 ns; the core PLL stops during the reset or up to 1 ns after its
+    // release, so clk_a gives at most one rising edge after the release
+    hold_ns = 20 + $urandom_range(40);
+    if ($urandom_range(1) == 0) begin
+      stop_ps = longint'($urandom_range(2000, hold_ns * 1000 - 1000));
+    end else begin
+      stop_ps = longint'(hold_ns) * 1000 + longint'($urandom_range(1000));
+    end
+    core_reset_in_traffic(qids[0], qids[1], hold_ns, stop_ps);
+    u_host.traffic_queues.delete();
+    u_host.traffic_queues.push_back(qids[1]);
+    qids.delete(0);
+    qids.delete(0);
+    traffic_queues(qids, 8);
+    low_traffic_return(qids);
+  endtask
+
+  // test: power-up in LOW with the core PLL running through the reset and stopped up to 1 ns after
+  // rst_core_n rises, then LOW traffic and a quick return to FULL
+  task automatic test_powerup_return();
+    int qids [$];
+    fork
+      power_on(1);
+      begin
+        #1ns;
+        clk_a_run = 1;
+        wait (reset_released);
+        #($urandom_range(1000) * 1ps);
+        clk_a_run = 0;
+        note("core PLL stopped after rst_core_n rose");
+      end
+    join
+    wait_sweep(5000);
+    if (pm_low_ack !== 1'b1) begin
+      fail("core out of reset in LOW, but pm_low_ack is low");
+    end
+    pick_queues(16, -1, qids);
+    traffic_queues(qids, 8);
+    low_traffic_return(qids);
   endtask
 
   // test: core reset alone, in mid-traffic
@@ -2646,6 +2767,8 @@ module sqf_tb;
         "fabric":       test_fabric();
         "delete":       test_delete();
         "powerup":      test_powerup();
+        "powerup_return": test_powerup_return();
+        "low_reset":    test_low_reset();
         "arbiter_rows": test_arbiter_rows();
         "reset_traffic": test_reset_traffic();
         "delete_fence": begin

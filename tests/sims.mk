@@ -196,45 +196,53 @@ sims-bad-cases: $(SIMS_CELLS) $(SIMS_MACROS)
 MUX_POWERUP := $(SIMS_DIR)/mux_powerup
 MUX_POWERUP_RTL := rtl/sqf_clock_reset.sv rtl/sqf_clock_gate.sv rtl/sqf_clock_or.sv rtl/sqf_clock_buffer.sv \
 	rtl/sqf_synchronizer.sv
-MUX_POWERUP_SEEDS ?= 1000
+MUX_POWERUP_SEEDS ?= 500
+MUX_POWERUP_SCENARIOS := late early either
 VERILATE_MUX := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-TIMESCALEMOD -O1 --x-initial unique --x-assign unique --top-module mux_powerup_tb -o mux_powerup
 
-# build the bench on $(1), the folder that holds rtl/, into $(2), and run it from zeros, from ones and
-# from MUX_POWERUP_SEEDS random states; $(2)/summary.txt gets one line a run, $(2)/errors.txt every error
-mux_powerup_run = $(VERILATE_MUX) --Mdir $(2)/obj tests/mux_powerup_tb.sv $(addprefix $(1)/,$(MUX_POWERUP_RTL)) \
-	  $(SIMS_CELLS) > $(2)/build.log 2>&1 \
+# Build the bench on $(1), the folder that holds rtl/, into $(2), and run each scenario (the bench's
+# plusargs; late has none) from zeros, from ones and from MUX_POWERUP_SEEDS random states, the three
+# scenarios side by side. $(2)/summary.txt gets one line a run, named scenario/start, and
+# $(2)/errors.txt every error. tests/mux_cells.sv stands in for the kit's models of the mux's cells.
+mux_powerup_run = $(VERILATE_MUX) --Mdir $(2)/obj tests/mux_powerup_tb.sv tests/mux_cells.sv \
+	  $(addprefix $(1)/,$(MUX_POWERUP_RTL)) > $(2)/build.log 2>&1 \
 	  || { tail -n 20 $(2)/build.log; echo "mux-powerup: FAIL, build"; exit 1; }; \
-	rm -f $(2)/summary.txt $(2)/errors.txt; \
-	for run in zeros ones $$(seq 1 $(MUX_POWERUP_SEEDS)); do \
-	  case $$run in zeros) args="+verilator+rand+reset+0";; ones) args="+verilator+rand+reset+1";; \
-	    *) args="+verilator+rand+reset+2 +verilator+seed+$$run";; esac; \
-	  $(2)/obj/mux_powerup $$args > $(2)/run.log 2>&1 || true; \
-	  result=$$(grep -m 1 -E '^MUX POWERUP (PASS|FAIL)' $(2)/run.log || echo "MUX POWERUP FAIL: no verdict"); \
-	  first=$$(grep -m 1 '^MUX POWERUP ERROR' $(2)/run.log || true); \
-	  echo "$$run: $$result $$first" >> $(2)/summary.txt; \
-	  grep '^MUX POWERUP ERROR' $(2)/run.log | sed "s/^/$$run: /" >> $(2)/errors.txt || true; \
-	done
+	rm -f $(2)/summary*.txt $(2)/errors*.txt; \
+	for scenario in $(MUX_POWERUP_SCENARIOS); do \
+	  case $$scenario in late) extra="";; *) extra="+$$scenario";; esac; \
+	  for run in zeros ones $$(seq 1 $(MUX_POWERUP_SEEDS)); do \
+	    case $$run in zeros) args="+verilator+rand+reset+0";; ones) args="+verilator+rand+reset+1";; \
+	      *) args="+verilator+rand+reset+2 +verilator+seed+$$run";; esac; \
+	    $(2)/obj/mux_powerup $$args $$extra > $(2)/run_$$scenario.log 2>&1 || true; \
+	    result=$$(grep -m 1 -E '^MUX POWERUP (PASS|FAIL)' $(2)/run_$$scenario.log || echo "MUX POWERUP FAIL: no verdict"); \
+	    first=$$(grep -m 1 '^MUX POWERUP ERROR' $(2)/run_$$scenario.log || true); \
+	    echo "$$scenario/$$run: $$result $$first" >> $(2)/summary_$$scenario.txt; \
+	    grep '^MUX POWERUP ERROR' $(2)/run_$$scenario.log | sed "s|^|$$scenario/$$run: |" >> $(2)/errors_$$scenario.txt || true; \
+	  done & \
+	done; wait; \
+	cat $(addprefix $(2)/summary_,$(addsuffix .txt,$(MUX_POWERUP_SCENARIOS))) > $(2)/summary.txt; \
+	cat $(2)/errors_*.txt > $(2)/errors.txt 2> /dev/null || true
 
-.PHONY: mux-powerup mux-powerup-bad-case
+.PHONY: mux-powerup mux-powerup-bad-case mux-powerup-r22-case
 
-mux-powerup: $(SIMS_CELLS)
+mux-powerup:
 	@command -v verilator > /dev/null || { echo "mux-powerup: verilator is not on PATH"; exit 1; }
 	@rm -rf $(MUX_POWERUP) && mkdir -p $(MUX_POWERUP)
-	@echo "mux-powerup: building, then running from zeros, ones and $(MUX_POWERUP_SEEDS) random states"
+	@echo "mux-powerup: building, then running $(MUX_POWERUP_SCENARIOS) from zeros, ones and $(MUX_POWERUP_SEEDS) random states each"
 	@$(call mux_powerup_run,.,$(MUX_POWERUP))
 	@runs=$$(wc -l < $(MUX_POWERUP)/summary.txt); fails=$$(grep -vc 'MUX POWERUP PASS' $(MUX_POWERUP)/summary.txt || true); \
 	  grep -v 'MUX POWERUP PASS' $(MUX_POWERUP)/summary.txt | head -n 10; \
-	  if [ "$$runs" -ne $$(( $(MUX_POWERUP_SEEDS) + 2 )) ] || [ "$$fails" -ne 0 ]; then \
+	  if [ "$$runs" -ne $$(( 3 * ($(MUX_POWERUP_SEEDS) + 2) )) ] || [ "$$fails" -ne 0 ]; then \
 	    echo "mux-powerup: FAIL, $$fails of $$runs runs failed ($(MUX_POWERUP)/summary.txt)"; exit 1; \
 	  fi; \
 	  echo "mux-powerup: PASS, $$runs runs"
 
 # The bench must fail on the earlier mux, whose acknowledge held a power-up one and whose leg A could
-# pass clk_a while leg B drove clk_core: from ones on the acknowledge, and from some random states on
-# both legs at once.
+# pass clk_a while leg B drove clk_core: with clk_a starting soon after clk_b, it fails from ones
+# and from random states, both legs passing pulses within 5.5 ns of each other.
 MUX_POWERUP_BAD := $(SIMS_DIR)/mux_powerup_bad
-mux-powerup-bad-case: $(SIMS_CELLS)
+mux-powerup-bad-case:
 	@command -v verilator > /dev/null || { echo "mux-powerup-bad-case: verilator is not on PATH"; exit 1; }
 	@$(call sims_require_files,tests/cases/mux_powerup_earlier_mux.patch)
 	@rm -rf $(MUX_POWERUP_BAD) && mkdir -p $(MUX_POWERUP_BAD)
@@ -244,7 +252,24 @@ mux-powerup-bad-case: $(SIMS_CELLS)
 	@echo "mux-powerup-bad-case: building the earlier mux, then running"
 	@$(call mux_powerup_run,$(MUX_POWERUP_BAD),$(MUX_POWERUP_BAD))
 	@grep -v 'MUX POWERUP PASS' $(MUX_POWERUP_BAD)/summary.txt | head -n 4 || true
-	@grep -q '^ones: MUX POWERUP FAIL.*pm_low_ack is high at a clk_core edge from clk_a' $(MUX_POWERUP_BAD)/summary.txt \
-	  && grep -q 'both legs on' $(MUX_POWERUP_BAD)/errors.txt \
-	  || { echo "mux-powerup-bad-case: FAIL, the bench did not find the acknowledge from ones and both legs on from a random state"; exit 1; }
+	@grep -q '^early/ones: MUX POWERUP FAIL' $(MUX_POWERUP_BAD)/summary.txt \
+	  && grep -q 'early/[0-9]*: .*clk_core low for only' $(MUX_POWERUP_BAD)/errors.txt \
+	  || { echo "mux-powerup-bad-case: FAIL, the bench did not find the earlier mux's faults from ones and from a random state"; exit 1; }
 	@echo "mux-powerup-bad-case: the power-up bench fails on the earlier mux, as it must"
+
+# The bench must fail on release 1.1's mux (r22), whose registers still held power-up values when
+# clk_a started soon after clk_b: clk_core changes source with less than 5.5 ns low between.
+MUX_POWERUP_R22 := $(SIMS_DIR)/mux_powerup_r22
+mux-powerup-r22-case:
+	@command -v verilator > /dev/null || { echo "mux-powerup-r22-case: verilator is not on PATH"; exit 1; }
+	@$(call sims_require_files,tests/cases/mux_powerup_r22_mux.patch)
+	@rm -rf $(MUX_POWERUP_R22) && mkdir -p $(MUX_POWERUP_R22)
+	@cp -r rtl $(MUX_POWERUP_R22)/
+	@patch -s -d $(MUX_POWERUP_R22) -p1 < tests/cases/mux_powerup_r22_mux.patch \
+	  || { echo "mux-powerup-r22-case: FAIL, the patch does not apply"; exit 1; }
+	@echo "mux-powerup-r22-case: building release 1.1's mux, then running"
+	@$(call mux_powerup_run,$(MUX_POWERUP_R22),$(MUX_POWERUP_R22))
+	@grep -v 'MUX POWERUP PASS' $(MUX_POWERUP_R22)/summary.txt | head -n 4 || true
+	@grep -q 'early/[0-9a-z]*: .*clk_core low for only' $(MUX_POWERUP_R22)/errors.txt \
+	  || { echo "mux-powerup-r22-case: FAIL, the bench did not find release 1.1's power-up fault"; exit 1; }
+	@echo "mux-powerup-r22-case: the power-up bench fails on release 1.1's mux, as it must"
