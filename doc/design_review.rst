@@ -74,12 +74,16 @@ what was done, and the test or run that covers it. Bench runs are named by their
        blocks leg B, and a reset released before clk_a starts is never seen by the core's synchronous
        resets.
      - high
-     - Each leg holds the core reset with a count that runs out only while that leg drives clk_core,
-       so the core sees its reset on a running clock after power-up. The handshake registers have no
-       reset, so leg B holds leg A's gate off while it drives clk_core, keeps clk_core until it sees
-       the request fall, and takes leg A's answer only to its own clear: power-up values in leg A's
-       registers then neither add clk_a pulses nor take clk_core from leg B when clk_a starts.
-     - ``powerup``; ``make mux-powerup`` (zeros, ones and 1,000 random power-up states)
+     - The mux takes all three resets asserted with ``pm_low_req`` high as power-up: leg A's gate is
+       held off straight from the ports and leg B takes clk_core, so clk_core runs from clk_b through
+       the power-up reset whichever clock starts first and whatever the registers power up with. Each
+       leg holds a core reset that is under way with a count that runs out only while that leg drives
+       clk_core, so the core sees its reset on a running clock; once the core runs, a count starts no
+       reset. Leg B holds leg A's gate off while it drives clk_core, keeps clk_core until it sees the
+       request fall, and takes leg A's answer only to its own clear, for clk_a starting after the
+       release.
+     - ``powerup``; ``powerup_return``; ``low_reset``; ``make mux-powerup`` (zeros, ones and 500
+       random power-up states in each of three orders of the clocks and resets); ``make mux-model``
    * - S2
      - A queue deleted and created again while its reads are in flight delivered the old ring's
        commands under the new queue and a head report for the wrong ring.

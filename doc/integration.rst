@@ -278,16 +278,23 @@ Each reset is asynchronous, active low, and must be held for at least four cycle
 specification's Resets). The order is:
 
 1. Assert ``rst_core_n``, ``rst_fab_n`` and ``rst_apb_n`` and hold ``pm_low_req`` high from power-up.
-   Hold ``test_mode`` and ``scan_en`` low.
-2. Start clk_b, clk_fab and pclk, and the core PLL. clk_a must run before ``pm_low_req`` falls.
-3. Release the resets in any order. The block keeps its core reset asserted until the requested leg
-   has driven clk_core for a few cycles, so the core reset ends on a running clk_core.
+   Hold ``test_mode`` and ``scan_en`` low. The clock mux takes all three resets asserted with
+   ``pm_low_req`` high as power-up: it keeps clk_a off clk_core and lets clk_b drive it, so the clocks
+   may start in any order.
+2. Start clk_b, clk_fab and pclk, and the core PLL. clk_a must have given four rising edges before
+   ``pm_low_req`` falls.
+3. Release the resets in any order, the first no sooner than 16 ns after clk_b's first edge: the mux
+   turns leg B on at clk_b's seventh edge, 13.3 ns after its first. ``rst_core_n`` must also have seen
+   four clk_core edges. The block keeps its core reset asserted until the requested leg has driven
+   clk_core for a few cycles, so the core reset ends on a running clk_core.
 4. Lower ``pm_low_req`` for FULL, or keep it high to stay in LOW.
 5. After ``rst_core_n`` rises, the block sweeps its queue state for 256 cycles. ``db_ready`` rises 256
    to 320 clk_core cycles after the release, and a queue command before that answers with an error.
    Firmware then creates the queues.
 
-A reset of one domain alone is allowed at any time. clk_core keeps running through a core reset, and a
+A reset of one domain alone is allowed at any time. All three resets asserted together are allowed only
+while no switch is under way (``pm_low_ack`` equal to ``pm_low_req``), and ``pm_low_req`` must not change
+while all three are asserted: the mux takes that state as power-up. clk_core keeps running through a core reset, and a
 core reset with ``pm_low_req`` low returns clk_core to clk_a. A core reset deletes every queue, and the
 PCIe controller must drop every read that it has outstanding when ``rst_core_n`` is asserted, because a
 tag issued after the reset could otherwise meet an old completion. A fabric reset holds ``fab_out_ctl``
@@ -383,8 +390,10 @@ Command processor
 Power manager
 ~~~~~~~~~~~~~
 
-* ``pm_low_req`` must be high from power-up until clk_a runs, and clk_a must run before ``pm_low_req``
-  falls. The core PLL may be stopped only after ``pm_low_ack`` has risen.
+* ``pm_low_req`` must be high from power-up until clk_a runs, and clk_a must have given four rising edges
+  before ``pm_low_req`` falls. The core PLL may be stopped only after ``pm_low_ack`` has risen.
+* ``pm_low_req`` must not change while all three resets are asserted, and the three are asserted
+  together only while ``pm_low_ack`` equals ``pm_low_req``.
 
 Firmware
 ~~~~~~~~

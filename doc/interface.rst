@@ -246,7 +246,8 @@ Clocks, resets, power management and test
    * - ``pm_low_req``
      - in
      - 1
-     - Asynchronous. High asks for clk_b as clk_core's source. Held high from power-up until clk_a runs.
+     - Asynchronous. High asks for clk_b as clk_core's source. Held high from power-up until clk_a has
+       given four rising edges, and steady while all three resets are asserted.
    * - ``pm_low_ack``
      - out
      - 1

@@ -383,16 +383,19 @@ clock. Ownership of clk_core passes between the legs by a four-phase handshake, 
 the other's handshake register through a two-flop synchronizer:
 
 1. Leg A releases clk_core one clk_a edge after its enable falls.
-2. Leg B turns on only while it sees the release and has not returned clk_core.
+2. Leg B turns on only while it sees the release and has not returned clk_core (or on its power-up
+   term, see Resets).
 3. Leg B returns clk_core one clk_b edge after its enable falls.
 4. Leg A takes clk_core back, clearing its release and then raising its enable, only after it sees the
    return. Leg B clears the return when it sees the release fall.
 
 A gate takes its enable while its clock is low, so the last pulse of a leg is never cut short. Leg A's
 gate also takes leg B's hold, one clk_b register that is high from the edge at which leg B's enable rises
-until one edge after it falls. It crosses into clk_a without a synchronizer. In a handshake that started
-from reset leg A's enable is already low whenever the hold is high (``make mux-model`` checks this), so
-the hold never changes the gate's enable there; it acts only at power-up (see Resets). The new
+until one edge after it falls, and the power-up hold, which is high while all three resets are asserted
+and ``pm_low_req`` is high, straight from the ports. Both cross into clk_a without a synchronizer. In a
+handshake that started from reset, and under the integration notes' rules for the resets, leg A's enable
+is already low whenever either is high (``make mux-model`` checks both), so neither changes the gate's
+enable there; they act only at power-up (see Resets). The new
 leg's first pulse follows two synchronizer edges, its enable register, its gate and, for leg A, its
 release register, so clk_core stays low for more than 5.5 ns at every change of source. Counted in
 edges, that is more than half a clk_b period and four clk_a periods when clk_a takes over (5.56 ns), and
@@ -406,7 +409,8 @@ A request withdrawn before leg B turns on completes the handover to leg B and ba
 pulse. One withdrawn in the clk_b cycle in which leg B turns on gives a single clk_b pulse and no
 acknowledge. ``pm_low_ack`` is leg B's enable registered one clk_b edge later while leg B sees the
 request: it rises once leg B drives clk_core and falls when leg B sees the request fall, so it is high
-only while clk_b drives clk_core, and it keeps no state of its own. clk_a must run before ``pm_low_req`` falls. The
+only while clk_b drives clk_core, and it keeps no state of its own. clk_a must have given four rising
+edges since power-up before ``pm_low_req`` falls. The
 neighbours on the north and south edges run on the forwarded clocks, so a switch pauses them with the
 block and traffic only pauses.
 
@@ -422,7 +426,8 @@ sit within 30 ps of their clock's mean arrival.
 Resets
 ------
 
-Each reset is asynchronous at its port and synchronized in its own domain. Every flip-flop has a
+Each reset is asynchronous at its port and synchronized in its own domain; the clock mux also takes all
+three, with ``pm_low_req``, as its sign of power-up (below). Every flip-flop has a
 synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset. A reset must
 be held for at least four cycles of its clock.
 
@@ -462,25 +467,44 @@ its enable and its return low and raises a clear, leg A holds its release low wh
 and answers, and leg B lowers the clear when it sees the answer and the reset has ended, and starts
 again only after the answer has fallen. In a running design the handshake has settled long before, so
 the clear changes nothing, but it gives every register of the mux a known value after a reset in FULL.
-The handshake registers have no other reset, so at power-up the two legs' registers can disagree. With
-clk_a stopped, leg B may then drive clk_core while leg A's enable has powered up high, and leg A's
-synchronizers hold power-up values until clk_a has given them two edges. Three terms in leg B serve this
-case and change nothing in a handshake started from reset (``make mux-model`` checks an invariant for
-each): leg B's hold keeps leg A's gate off until leg B has let clk_core go, so the legs do not pass
-pulses together when clk_a starts; leg B's enable, once on, holds itself until leg B sees the request
-fall, so a release that leg A's waking synchronizers clear does not take clk_core from it; and leg B
-takes leg A's answer only while its own clear is up or answered, so an answer to a power-up clear does
-not hold it off. ``pm_low_ack``, which keeps no state, is low at every clk_a edge. ``make mux-powerup`` runs
-the mux through this power-up from zeros, ones and 1,000 random register states. Two exposures remain, both
-at power-up only: if the hold itself powers up high and falls near a clk_a edge while leg A's enable is
-high, the gate's latch can take the change late; and a leg whose enable powers up high passes its clock
-until its first edges have cleared the enable, while rst_core_n holds the core in reset.
-Each leg keeps a count that is loaded while its reset is asserted and runs out
-only while that leg drives clk_core (or while it is not the requested leg). The core reset is held until
-the requested leg's count has run out and eight clk_core cycles more, so the core sees at least eight
-cycles of reset on a running clk_core after every reset and after power-up. At power-up with clk_a
-stopped and ``pm_low_req`` high, the core therefore stays in reset until leg B has taken clk_core over
-and driven it for those cycles.
+
+The mux's registers have no reset of their own and power up at any value. The power-up of the
+integration notes asserts all three resets and holds ``pm_low_req`` high, and the mux takes that state
+of its ports as power-up:
+
+- The power-up hold keeps leg A's gate off straight from the ports, with no register between, so no
+  power-up value of leg A's registers or of leg B's hold passes a clk_a pulse, whichever clock starts
+  first.
+- Leg B sees the three resets and the request through its synchronizers (one for each). Once it has
+  seen all four at five clk_b edges in a row, it turns its enable on and clears its return, its clear
+  and its answer, so it drives clk_core and leg A, as the request is high, releases clk_core and answers
+  nothing. Five edges keep leg B from acting on views that its synchronizers take at different edges
+  when one reset rises as another falls.
+
+Until then only leg B's power-up value can pass clk_b pulses, which alone break no rule of the Clocks
+section, and ``pm_low_ack``, which keeps no state, cannot be high at a clk_a edge, as leg A passes
+none. clk_core thus runs from clk_b through the power-up reset, and when the first reset rises the
+handshake stands as LOW has it after a switch, with leg A's registers settled once clk_a has given
+four edges. If clk_a starts only later, leg B's hold keeps leg A's gate off meanwhile. After power-up
+the ports show the power-up state only while all three resets are asserted in LOW, where leg A's enable
+is already low and leg B already drives clk_core from a settled handshake, so neither term changes
+anything (``make mux-model`` checks an invariant for each). A reset of one domain alone leaves both
+terms low. Three more terms in leg B change nothing in a handshake started from reset (``make
+mux-model`` checks an invariant for each) and keep the legs apart when clk_a starts after the
+release with leg A's registers at power-up values: leg B's hold keeps leg A's gate off until leg B has
+let clk_core go; leg B's enable, once on, holds itself until leg B sees the request fall; and leg B
+takes leg A's answer only while its own clear is up or answered. ``make mux-powerup`` runs the mux
+through power-up from zeros, ones and 500 random register states, with clk_a stopped until the resets
+have risen, with clk_a starting 1 to 300 ns after clk_b, and with either clock first.
+
+Each leg keeps a count that is loaded while its reset is asserted and runs out only while that leg
+drives clk_core (or while it is not the requested leg). While the core is in reset, the core reset is
+held until the requested leg's count has run out and eight clk_core cycles more, so the core sees at
+least eight cycles of reset on a running clk_core after every reset and after power-up. A leg's count
+holds a reset and never starts one: once the core runs, it takes neither leg's count. A leg whose clock
+stops before its synchronizer has seen rst_core_n rise keeps its count loaded until its clock runs
+again, long after the core has left that reset on the other leg, and a switch to that leg then causes
+no core reset.
 
 Software creates its queues again after a core reset. The PCIe controller drops its outstanding reads
 when rst_core_n is asserted, because a tag issued after the reset could otherwise meet an old completion.

@@ -27,12 +27,15 @@ mux model's bad case. They are not run in CI.
        stale state, no double grant, and deadlock.
    * - ``model/clock_mux.m``
      - The two legs of the clock mux with their synchronizers, the ownership handshake and its clear,
-       clk_a and clk_b edging in any order within their rates, and ``pm_low_req`` and ``rst_core_n``
-       changing at any moment, up to four and two times. Never both gates armed, never both gated
-       clocks high, the new leg's first pulse at least one of its periods after the other's last,
-       ``pm_low_ack`` low while leg A passes a pulse, and leg A's enable low while leg B's hold on leg
-       A's gate is high. The model starts from a settled state in FULL, so it says nothing about
-       power-up. ``make mux-model-bad-case`` runs the mux of commit 6603228
+       clk_a and clk_b edging in any order within their rates, and ``pm_low_req``, ``rst_core_n`` and
+       the other two resets (as one input) changing at any moment, up to four, two and two times,
+       under the integration notes' rule for all three resets. Never both gates armed, never both
+       gated clocks high, the new leg's first pulse at least one of its periods after the other's
+       last, ``pm_low_ack`` low while leg A passes a pulse, and invariants that keep each power-up
+       term idle after reset: leg A's enable low while leg B's hold or the power-up hold is high, and
+       leg B's power-up term only while leg B drives clk_core from a settled handshake. The model
+       starts from a settled state in FULL, so it says nothing about power-up itself, which
+       ``make mux-powerup`` simulates. ``make mux-model-bad-case`` runs the mux of commit 6603228
        (``tests/cases/clock_mux_old.m``), which must fail.
 
 Testbench
@@ -122,6 +125,17 @@ edges slide past those of clk_a in every run, and clk_a starts again at a random
        old queue may follow the command's completion.
    * - ``powerup``
      - Power-up with clk_a stopped and ``pm_low_req`` high, reset released before clk_a starts.
+   * - ``powerup_return``
+     - Power-up in LOW with clk_a running through the reset and stopped up to 1 ns after
+       ``rst_core_n`` rises, LOW traffic for 500 to 2,000 cycles, then the return to FULL with
+       ``pm_low_req`` lowered 1 ps to 9 ns after clk_a's first edge. From ``db_ready`` low for 200
+       clk_core cycles with ``rst_core_n`` high the run reports a core reset that nobody asked for.
+       Run before ``delete``.
+   * - ``low_reset``
+     - In LOW with clk_a running, ``rst_core_n`` held 20 to 60 ns in traffic while the core PLL stops
+       during the reset or up to 1 ns after it, then LOW traffic and the return to FULL as in
+       ``powerup_return``, with the same watch. Run after ``powerup``. Both runs fail on the RTL of
+       commit fa3de5b with that report.
 
 A run may list several tests, separated by commas, which run in turn, each from its own power-up.
 ``design.json`` runs ``arbiter_rows`` after ``apb`` in one run, because sign-off allows the bench
@@ -176,12 +190,18 @@ after it. Each one fails on a deliberate bad case in ``tests/cases``, which ``ma
      - ``reset_check_pready_no_reset.patch``: ``apb_pready`` without reset
    * - clock mux power-up from any register state
      - ``make mux-powerup``: ``tests/mux_powerup_tb.sv`` runs ``sqf_clock_reset`` alone in Verilator
-       through the specification's power-up (``pm_low_req`` high, clk_a stopped until 800 ns, the
-       reset released before it starts, then FULL), from zeros, ones and 1,000 random register states.
-       Every clk_core edge from one of the clocks, ``pm_low_ack`` low at every edge from clk_a, never
-       both legs in one high phase, no phase under 555 ps, then FULL on clk_a alone
-     - ``mux_powerup_earlier_mux.patch``: the mux of commit 2746470, run by ``mux-powerup-bad-case``;
-       it fails from ones on the acknowledge and from random states on both legs at once
+       through the integration notes' power-up (three resets asserted and ``pm_low_req`` high, then
+       FULL) in three orders: clk_a stopped until the resets have risen, clk_a starting 1 to 300 ns
+       after clk_b with the resets released in random order from 30 to 400 ns, and either clock
+       first. Each from zeros, ones and 500 random register states. Every clk_core edge from one of
+       the clocks, ``pm_low_ack`` low at every edge from clk_a, never both legs in one high phase, no
+       phase under 555 ps, more than 5.5 ns low at a change of source, then FULL on clk_a alone.
+       ``tests/mux_cells.sv`` models the mux's cells, with a clock gate latch that follows its input
+       from time zero, as signoff's gate simulation does.
+     - ``mux_powerup_earlier_mux.patch`` (the mux of commit 2746470, ``mux-powerup-bad-case``) fails
+       from ones and from random states with clk_a starting soon after clk_b;
+       ``mux_powerup_r22_mux.patch`` (the mux of fa3de5b, ``mux-powerup-r22-case``) fails with less
+       than 5.5 ns low at a change of source
    * - no overflow of an arbiter bank's update queue
      - ``make bank-stress``: ``tests/arbiter_bank_stress_tb.sv`` drives one ``sqf_arbiter_bank`` in
        Verilator at the event rate limit, with random swaps and masks, for 1.2 million cycles
