@@ -1183,6 +1183,7 @@ module sqf_tb;
         note("core PLL stopped after rst_core_n rose");
       end
     join
+    powerup_on_clk_b();
     wait_sweep(5000);
     if (pm_low_ack !== 1'b1) begin
       fail("core out of reset in LOW, but pm_low_ack is low");
@@ -2319,6 +2320,14 @@ module sqf_tb;
     queue_expect(qid);
   endtask
 
+  // With pm_low_req high from power-up, clk_b drives clk_core through the power-up reset whatever
+  // clk_a does, so pm_low_ack is high by the time power_on has released the resets.
+  task automatic powerup_on_clk_b();
+    if (pm_low_ack !== 1'b1) begin
+      fail("pm_low_req high from power-up, but pm_low_ack is low once the resets are released: clk_b does not drive clk_core");
+    end
+  endtask
+
   // test: power-up in LOW with clk_a stopped, then clk_a starts
   task automatic test_powerup();
     int      qids [$];
@@ -2326,6 +2335,7 @@ module sqf_tb;
     int      edges;
     sweep_upper_check = 0;
     power_on(1);
+    powerup_on_clk_b();
     #800ns;
 
     // a core that left reset on clk_b alone runs in LOW, and says so
