@@ -293,8 +293,8 @@ specification's Resets). The order is:
    Firmware then creates the queues.
 
 A reset of one domain alone is allowed at any time. All three resets asserted together are allowed only
-while no switch is under way (``pm_low_ack`` equal to ``pm_low_req``), and ``pm_low_req`` must not change
-while all three are asserted: the mux takes that state as power-up. clk_core keeps running through a core reset, and a
+while no switch is under way: once ``pm_low_req`` has been steady for 40 ns and ``pm_low_ack`` equals it.
+``pm_low_req`` must not change while all three are asserted: the mux takes that state as power-up. clk_core keeps running through a core reset, and a
 core reset with ``pm_low_req`` low returns clk_core to clk_a. A core reset deletes every queue, and the
 PCIe controller must drop every read that it has outstanding when ``rst_core_n`` is asserted, because a
 tag issued after the reset could otherwise meet an old completion. A fabric reset holds ``fab_out_ctl``
@@ -393,7 +393,7 @@ Power manager
 * ``pm_low_req`` must be high from power-up until clk_a runs, and clk_a must have given four rising edges
   before ``pm_low_req`` falls. The core PLL may be stopped only after ``pm_low_ack`` has risen.
 * ``pm_low_req`` must not change while all three resets are asserted, and the three are asserted
-  together only while ``pm_low_ack`` equals ``pm_low_req``.
+  together only once ``pm_low_req`` has been steady for 40 ns and ``pm_low_ack`` equals it.
 
 Firmware
 ~~~~~~~~

@@ -22,9 +22,12 @@
 -- rst_fab_n and rst_apb_n enter the mux only through its power-up terms. They
 -- are one input here, other_resets (both asserted), which leg B takes through
 -- one synchronizer; the RTL has one for each, and leg B's term needs both. The
--- integration notes let all three resets be asserted together only while no
--- switch is under way (pm_low_ack equals pm_low_req) and keep pm_low_req steady
--- while they are; the input rules keep to that.
+-- integration notes let all three resets be asserted together only once
+-- pm_low_req has been steady for 40 ns and pm_low_ack equals it, and keep
+-- pm_low_req steady while they are; the input rules keep to that, with 40 ns
+-- taken as REQUEST_STEADY clk_b rising edges. With pm_low_ack equal to the
+-- request alone, a request lowered and raised again before leg B saw it fall
+-- let the resets meet leg B halfway through its return.
 --
 -- To end in minutes, a run lets pm_low_req change at most REQUEST_CHANGES times,
 -- rst_core_n at most RESET_CHANGES times and other_resets at most OTHER_CHANGES
@@ -48,6 +51,7 @@ const
   RESET_CHANGES : 2;
   OTHER_CHANGES : 2;
   POWERUP_LENGTH : 4;
+  REQUEST_STEADY : 12;
 
 type
   rise_count_t : 0..2;
@@ -59,6 +63,7 @@ type
   reset_changes_t : 0..RESET_CHANGES;
   other_changes_t : 0..OTHER_CHANGES;
   powerup_count_t : 0..POWERUP_LENGTH;
+  steady_count_t : 0..REQUEST_STEADY;
 
 var
   -- clocks and asynchronous inputs
@@ -127,6 +132,7 @@ var
   request_changes : request_changes_t;
   reset_changes : reset_changes_t;
   other_changes : other_changes_t;
+  request_steady : steady_count_t;
 
 -- first synchronizer flop
 function capture(old : boolean; new : boolean; take_new : boolean) : boolean;
@@ -156,10 +162,10 @@ begin
   return leg_b_powerup_settle = POWERUP_LENGTH & leg_b_powerup_seen();
 end;
 
--- all three resets asserted while a switch is under way, which the integration notes rule out
+-- all three resets asserted while a switch may be under way, which the integration notes rule out
 function all_resets_allowed(reset_n : boolean; others : boolean) : boolean;
 begin
-  return reset_n | !others | (pm_low_req = pm_low_ack);
+  return reset_n | !others | (request_steady = REQUEST_STEADY & pm_low_req = pm_low_ack);
 end;
 
 function count_rise(count : rise_count_t) : rise_count_t;
@@ -274,6 +280,11 @@ ruleset reset_new : boolean; request_new : boolean; release_new : boolean;
     ack_next := leg_b_low_request & leg_b_enable;
     holds_next := enable_next | leg_b_enable;
 
+    -- count the edges since pm_low_req last changed
+    if request_steady < REQUEST_STEADY then
+      request_steady := request_steady + 1;
+    end;
+
     -- count the edges with the power-up view seen
     if leg_b_powerup_seen() then
       if leg_b_powerup_settle < POWERUP_LENGTH then
@@ -352,6 +363,7 @@ rule "pm_low_req toggles"
 ==>
 begin
   request_changes := request_changes + 1;
+  request_steady := 0;
   pm_low_req := !pm_low_req;
   stable_rounds := 0;
   rose_a := false;
@@ -436,6 +448,7 @@ begin
   request_changes := 0;
   reset_changes := 0;
   other_changes := 0;
+  request_steady := REQUEST_STEADY;
 end;
 
 -- A gate is armed while it passes a pulse, and while its clock is low with the enable set, as it
