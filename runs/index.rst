@@ -199,6 +199,15 @@ before the clock tree is built.
      - 0
      - router: 0; sign-off drc and lvs passed
      - 17,887 um², 59 %
+   * - :doc:`r23`
+     - 8b39cab to the GDS, a09c74c for sign-off; own build folder
+     - final database and GDS; ``signoff run --record``: FAIL (27 passed; clocks: clk_core port registers 56.3 ps at TT and 61.6 at FF against 55.6); own clock report FAIL (50.1 ps at SS, 61.6 at FF against 30)
+     - +15.0, extracted (sign-off)
+     - +15.0 at SS alone after the port hold stage
+     - FF +2.3 (sign-off)
+     - 0
+     - router: 0; sign-off drc and lvs passed
+     - 17,869 um², 58 %
 
 :doc:`r18` is the release 1.1 candidate with spare cells: ``SIGNOFF FAIL`` with equiv (spare
 registers, a ``tool:`` row) and one slew pin open. :doc:`forwarded-clock`, :doc:`two-corner-hold`,
@@ -210,4 +219,6 @@ lays it out again with the clk_fab tree repaired, the fabric's registers at the 
 clock trim stage, and ends ``SIGNOFF FAIL`` on a power-up fault of the repaired clock mux and one
 slew pin. :doc:`r22` lays it out with the clock mux's power-up mended, the entry gate's
 tree one level deeper and the fabric's reset synchronizer at the east end, and ends ``SIGNOFF PASS``;
-the own clock report misses at FF by 0.8 ps.
+the own clock report misses at FF by 0.8 ps. :doc:`r23` lays out release 1.2's clock and reset
+repairs and ends ``SIGNOFF FAIL`` on the clocks check: four leaves of completion data registers
+hang on a slow tree net, and their port registers stand 61.6 ps after the port mean at FF.

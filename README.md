@@ -19,8 +19,9 @@ between them the corridor, where the fabric's registers stand at the east end.
 Each figure names the run that made it (`runs/index.rst`). The table gives release 1.0's figures,
 run r17: `make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an empty build folder,
 every stage from synthesis to the GDS and sign-off (`runs/r17.rst`). `make` at HEAD no longer builds
-r17's layout: since commit 03a6940 the floorplan places spare cells, and HEAD builds release 1.1's
-layout, run r22, which is signed off (see Release 1.1 below). Sign-off figures are extracted, and every figure that
+r17's layout: since commit 03a6940 the floorplan places spare cells. Release 1.1's layout, run r22
+(commit fa3de5b), is the last that is signed off (see Release 1.1 below). HEAD builds release 1.2's
+layout, run r23, whose sign-off fails on the clocks check (see Release 1.2 below). Sign-off figures are extracted, and every figure that
 involves a macro rests on its typical-only model, so those are estimates.
 
 | Target (specification) | Measured | Run | State |
@@ -93,9 +94,10 @@ The outline, macros, pins and locked limits are those of 1.0. The clock mux stan
 
 Its layout run is r22 (`runs/r22.rst`): `make signoff RECORD=1` in a worktree with its own build
 folder, synthesis to scan at commit 4348d92 and every stage from global placement on at commit
-6dcbd57 (the commits between change no input of synthesis, floorplan or scan). The commits after
-6dcbd57 change documents, run records and CI's time record only, so `make signoff` at this commit
-rebuilds r22's layout (the flow is pinned to eight threads, the detailed route to twelve).
+6dcbd57 (the commits between change no input of synthesis, floorplan or scan). The commits from
+6dcbd57 to fa3de5b change documents, run records and CI's time record only, so `make signoff` at
+commit fa3de5b rebuilds r22's layout (the flow is pinned to eight threads, the detailed route to
+twelve). Release 1.2's RTL changes that layout.
 
 | Verdict | Run | Result |
 |---|---|---|
@@ -156,9 +158,63 @@ of scheme `other` is listed: `u_clock_reset.leg_b_holds_a`, leg B's hold on leg 
 reason is the model's invariant (leg A's enable is low whenever the hold is high) and the power-up
 bench that exercises it. The constraints' crossing comment and the hand-off SDC's reason name it.
 
+## Release 1.2
+
+Release 1.2 mends two defects of the clock and reset unit found at the ports after release 1.1
+(issue 31), with no other change to the RTL. The outline, macros, pins, flow and locked limits are
+those of 1.1.
+
+| Defect | Repair (commit 8b39cab) | Run that fails on fa3de5b (release 1.1) and passes now |
+|---|---|---|
+| A core reset in LOW whose end leg A did not see (the core PLL stopped during it or just after it) left leg A's hold high, and a return to FULL within about 12 ns of clk_a's first edge reset the core: every queue deleted, reads and entries lost | the core takes a leg's hold only while it is itself in reset, for both legs: the holds keep a reset going and start none | bench `low_reset` and `powerup_return`: `db_ready` low for 200 clk_core cycles with `rst_core_n` high (`signoff --only bench` on fa3de5b's mux: 16 of 18 items) |
+| With clk_a starting soon after clk_b, power-up values of both legs' registers passed pulses together: phases under 555 ps, clk_core on clk_a with `pm_low_ack` high, less than 5.5 ns low at a change of source | all three resets asserted with `pm_low_req` high is the mux's power-up state: leg A's gate is held off straight from the ports, and leg B, after five clk_b edges of seeing it, takes clk_core and clears its side of the handshake | `make mux-powerup`, orders `early` and `either`: 43 and 71 of 502 runs fail on fa3de5b's mux (`make mux-powerup-r22-case`), none of 1,506 on 8b39cab |
+
+The two release 1.1 power-up exposures that the specification listed are gone with the power-up
+hold: no power-up value of leg A's registers or of leg B's hold passes a clk_a pulse while the ports
+show power-up. The integration notes gain two rules that the hold needs (all three resets together
+only with the request steady for 40 ns and `pm_low_ack` equal to it, and `pm_low_req` steady while
+they are; the first reset released no sooner than 16 ns after clk_b's first edge), and clk_a must
+have given four rising edges before `pm_low_req` falls. `make mux-model` checks that neither new term
+changes a handshake started from reset (227.4 million states, 3,316 s on four threads). The
+crossing from the four ports to leg A's clock gate is listed as scheme `other` with that reason.
+
+Its layout run is r23 (`runs/r23.rst`): `make signoff RECORD=1` in a worktree of commit 8b39cab with
+its own, empty build folder, every stage from synthesis to the GDS, moved to commit a09c74c before
+sign-off (the commits between change the bench, a bad-case patch, the mux model and documents, no
+input of a flow stage). The commits after a09c74c change documents and run records only, so `make
+signoff` at HEAD rebuilds r23's layout. **Release 1.2 is not signed off.**
+
+| Verdict | Run | Result |
+|---|---|---|
+| `make signoff RECORD=1`, sign-off command | r23 | `SIGNOFF FAIL sqf: 27 passed; failed: clocks` (`runs/excerpts/r23_signoff.txt`): clk_core port registers 56.3 ps from the port mean at TT and 61.6 ps at FF in FULL, against the command's 55.6 (5 % of the period); every other check passes |
+| `make signoff`, own checks | r23 | all pass but the clock report: clk_core port registers 50.1 ps from their mean at SS and 61.6 at FF, against 30 (`runs/excerpts/r23_clock_report.txt`) |
+| `signoff run signoff/sqf.toml --release` | | not run, since sign-off failed |
+| Switch test on r23's hand-off netlist | `make switch-test NETLIST=build/handoff/sqf.v` | PASS: 10 switches each way, 261 requests withdrawn before the acknowledge, 7,008 entries checked, shortest clk_core phase 555 ps (`runs/excerpts/r23_switch_netlist.txt`) |
+| `make handoff` | r23's final database | every view written; `LEF READBACK PASS`, its bad case fails (`runs/excerpts/r23_handoff.txt`); `doc/integration.rst` keeps r22's tables |
+
+Passed in r23's sign-off: setup +15.0 ps at SS, hold +2.3 ps at FF, electrical, gatesim 24 of 24
+(with `powerup_return,delete` and `powerup,low_reset`, from three random starts and all ones, on
+both netlists), crossings 13 of 13, mutants with no survivor, equiv, rtl, drc, lvs and IR.
+
+The miss: `u_completion/port_data[98]` and the other completion data registers on leaves 208, 209,
+211 and 212 of the register tree hang on `clkbuf_5_29_0_clk_core_regs`, which drives nine loads
+(65.1 fF) including a CKINVDCx20 load cell of the tree builder's, with the four leaves 22 um east of
+it: 78.3 ps of wire delay and 237.9 ps of slew at leaf 208's input at SS. Leaves and driver were
+already SLVT, and the clock trim only swaps threshold voltage. The same registers held r22's 0.8 ps
+miss at FF. The repair is an ECO on r23's routed database that gives the four leaves a driver of
+their own near them or takes the load cell off the net, followed by the route, extraction, hold and
+trim stages and a new sign-off; it was not done in this session.
+
+![r23's final database](runs/figures/r23_final.png)
+
 ## What is closed and what is open
 
-**Signed off.** Release 1.1, run r22 (`runs/r22.rst`): `SIGNOFF PASS sqf: 28 passed` in FULL, LOW
+**Not signed off.** Release 1.2, run r23 (`runs/r23.rst`), the layout that HEAD builds: `SIGNOFF
+FAIL` on the clocks check alone (completion port registers 61.6 ps from the port mean at FF, against
+55.6), listed under Open. Its RTL repairs pass the bench, gatesim and the switch test on its
+netlist.
+
+**Signed off.** Release 1.1, run r22 (`runs/r22.rst`, commit fa3de5b): `SIGNOFF PASS sqf: 28 passed` in FULL, LOW
 and SHIFT on one layout, with one own check missed by 0.8 ps (the clock report's port registers at
 FF, listed under Open). Release 1.0, run r17 (`make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an
 empty build folder, `runs/r17.rst`) ends `SIGNOFF PASS sqf: 28 passed` in FULL, LOW and SHIFT on one
@@ -178,7 +234,7 @@ which r12 does not keep, is not taken up: release 1.1 keeps both stages at the e
 specification, Floorplan).
 
 The RTL was frozen at commit 5b8455d for release 1.0, and changed again for the six repairs of release
-1.1 above and the clock mux's power-up terms (4348d92). The outline is unchanged (see the specification, Floorplan).
+1.1 above and the clock mux's power-up terms (4348d92), and for release 1.2's two repairs (8b39cab). The outline is unchanged (see the specification, Floorplan).
 Closed: the specification and interface, two Murphi models (`make model`), the RTL at full size with
 all 21 macros, the self-checking testbench, coverage and mutants at their bars, constraints for FULL,
 LOW and SHIFT, the flow from synthesis to the GDS, static IR drop, the switch test and the hand-off
@@ -245,17 +301,21 @@ Closed for release 1.1 (issue items 6 to 11):
 
 Open:
 
+- **Release 1.2's sign-off, run r23.** The command's clocks check fails in FULL at TT (56.3 ps) and
+  FF (61.6 ps) on the completion data registers behind leaves 208 to 212, and the own clock report
+  at SS and FF (50.1 and 61.6 ps against 30); cause and repair under Release 1.2. `--release` was not
+  run. Issue 31 stays open until a layout of its RTL signs off.
 - **Own clock report at FF, run r22.** clk_core's port registers stand within 30.8 ps of their mean
   at FF against 30: `u_completion/port_data[152]`, on a register-tree leaf whose buffer the clock trim
   had already set to SLVT, its fastest flavor; the trim only swaps threshold voltage. Not done: sizing
   that leaf buffer up or moving the register to another leaf on the routed database. The entry
   registers, 41.5 ps late at FF in r21, no longer set the figure. The sign-off command's clocks check
   passes.
-- **Clock mux power-up.** Two exposures remain, both at power-up only (specification, Resets): a hold
-  register that powers up high and falls near a clk_a edge can reach leg A's gate latch late, and a
-  leg whose enable powers up high passes its clock for its first edges while `rst_core_n` holds the
-  core in reset. `make mux-model` starts from a settled state and does not cover power-up; the
-  power-up bench runs the mux alone, without delays.
+- **Clock mux power-up evidence.** `make mux-model` starts from a settled state and does not cover
+  power-up itself; the power-up bench runs the mux alone, without delays, from 1,506 sampled
+  starts, not every one. A reset released sooner than the integration notes allow, before leg B has
+  taken clk_core, leaves a clk_a start at power-up values to the three terms of leg B, which the
+  bench exercises but no proof covers.
 - **Run r19** (`runs/r19.rst`, commit c36995c, release 1.0's RTL with the spares) ended `SIGNOFF PASS
   sqf: 28 passed`, but the own clock report failed at SS on the forwarded clocks (36.0 ps apart) and
   clk_fab's port registers (38.0 ps from their mean). r21 answers both at SS (2.6 and 18.2 ps).
@@ -263,7 +323,8 @@ Open:
   moments of up to four changes of `pm_low_req` and two of `rst_core_n`; unbounded, the search did not
   end in 25 minutes (over 800 million states, no error found). Its handover check (the requested leg
   drives clk_core within 17 rounds) passed on the mux of 74dcc09 but was not run on the current one.
-  The bounded run of the current mux took 286 s on three threads (23.9 million states).
+  The bounded run of the current mux, with the other two resets as a third input changing up to
+  twice, took 3,316 s on four threads (227.4 million states, no error found).
 - **One-bank rate over several rows.** `one_bank` reads 5.50 cycles an entry over five flag rows, within
   0.1 of its 5.6 bar; the arbiter repair costs about 0.07 there (specification, Rates and latency).
 - **Tree offset.** The tree stage aims the entry gate's registers 27.8 ps early (from r12). The route
@@ -288,16 +349,16 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff` lock, design, bench, coverage and mutants, beside the flow through global placement with its checks, `signoff --early`, the floorplan check on its bad case and the clock mux power-up bench with its bad case. `.ci/run` runs it in an empty `build/`. |
+| `make ci` | The test command: `signoff` lock, design, bench, coverage and mutants, beside the flow through global placement with its checks, `signoff --early`, the floorplan check on its bad case and the clock mux power-up bench with its two bad cases. `.ci/run` runs it in an empty `build/`. |
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages, each from the database of the one before, in `build/flow/`. A stage runs when the content of its inputs or settings has changed. |
 | `make adopt-results`, `make clean-flow` | Stamp the results of a build folder made before the stamps, or remove `build/flow/`. |
 | `make timing` | Placed timing in FULL and LOW at the slow corner. |
-| `make model` | The three Murphi models and the clock mux model's bad case (not in CI). `make mux-model` runs the clock mux model alone, in about five minutes on three threads. |
+| `make model` | The three Murphi models and the clock mux model's bad case (not in CI). `make mux-model` runs the clock mux model alone, in about an hour on four threads. |
 | `make cts`, `make route`, `make final` | Clock trees with hold repair, global and detailed routing with the ECO in the same session (`make eco` names its database), the clock trim and port hold stages (threshold voltage swaps on the routed wires), fill, the final netlist and the GDS (`build/flow/results/final.*`). With `ECO=0` the final views come from the detailed route. |
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/sqf.toml` (ten jobs) beside the own checks with their bad cases (summary in `build/checks/summary.txt`). `RECORD=1` adds `--record`, which rewrites `runs/signoff.csv`. r17 took 2 h 34 min from synthesis to the GDS and its sign-off 27 minutes, with 45 minutes in the detailed router; r15's route session took up to 38 GB, so nothing else may run beside it. A stage's inputs must not change while it runs (`runs/r15.rst`). |
 | `make clock-report`, `make scan-shift`, `make reset-check`, `make check-final` | The own checks one at a time, on `CLOCK_DB` (by default the clock-tree database) or `DB` (by default the final database). `make signoff` runs them on the final database. |
 | `make bank-stress` | The arbiter bank's update queue at the event rate bound for 1.2 million cycles. |
-| `make mux-powerup` | The clock mux alone through the specification's power-up, from zeros, ones and 1,000 random register states (Verilator, about 25 s); `make mux-powerup-bad-case` runs it on the mux of commit 2746470, where it must fail. Both are in `make ci` and the own checks. |
+| `make mux-powerup` | The clock mux alone through the integration notes' power-up in three orders of the clocks and resets, each from zeros, ones and 500 random register states (Verilator, about 3 minutes, the three side by side); `make mux-powerup-bad-case` and `make mux-powerup-r22-case` run it on the muxes of commits 2746470 and fa3de5b, where it must fail. All three are in `make ci` and the own checks. |
 | `make switch-test` | Ten switches FULL to LOW and back under traffic, on the RTL or on `NETLIST=`. |
 | `make handoff` | The hand-off views of `HANDOFF_DB` (by default the final database) in `build/handoff/`. |
 | `make doc-figures FIGURES_RUN=NAME` | The generated tables of `doc/integration.rst` (`doc/generated/`) from `build/handoff/` and `FIGURES_REPORT` (by default `build/signoff/report.json`). `make doc-figures-bad-case`, part of `make ci`, shows the generator stopping on a bad port table. |
