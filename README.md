@@ -200,8 +200,8 @@ The miss: `u_completion/port_data[98]` and the other completion data registers o
 211 and 212 of the register tree hang on `clkbuf_5_29_0_clk_core_regs`, which drives nine loads
 (65.1 fF) including a CKINVDCx20 load cell of the tree builder's, with the four leaves 22 um east of
 it: 78.3 ps of wire delay and 237.9 ps of slew at leaf 208's input at SS. Leaves and driver were
-already SLVT, and the clock trim only swaps threshold voltage. The same registers held r22's 0.8 ps
-miss at FF. The repair is an ECO on r23's routed database that gives the four leaves a driver of
+already SLVT, and the clock trim only swaps threshold voltage. r22's 0.8 ps miss at FF was on leaf
+209 of the same group. The repair is an ECO on r23's routed database that gives the four leaves a driver of
 their own near them or takes the load cell off the net, followed by the route, extraction, hold and
 trim stages and a new sign-off; it was not done in this session.
 
