@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   set input [$inst findITerm A]
   if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
   set pin [get_pins [$inst getName]/A]
-  set slew [expr {1e12 * [get_property $pin slew_max]}]
+  set slew [get_property $pin slew_max]
   if {$slew > $slew_limit} {
     dict lappend groups [[$input getNet] getName] [list $inst $slew]
     puts [format "Leaves: %s input slew %.1f ps at SS on %s" [$inst getName] $slew [[$input getNet] getName]]
