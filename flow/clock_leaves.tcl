@@ -105,12 +105,49 @@ if {[llength $new_insts]} {
   global_connect
 }
 global_route -end_incremental -congestion_report_file $reports/5_3_leaves_congestion.rpt
+# The detailed route of the ECO (flow/eco.tcl, copied here so that the route stage's script stays as
+# it is): a pin without access point (DRT-1231), on a net that nothing here touched, loses its net's
+# wires and the route runs again, up to five times.
+proc route_changed {label route_log drc_report} {
+  set block [ord::get_db_block]
+  file delete $route_log
+  set attempt 0
+  while 1 {
+    sta::redirect_file_append_begin $route_log
+    set failed [catch {
+      detailed_route \
+        -output_drc $drc_report \
+        -drc_report_iter_step 5 \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    sta::redirect_file_end
+    if {!$failed} break
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || [incr attempt] > 5} {
+      error "$label detailed route stopped with $message (attempt $attempt, see $route_log)"
+    }
+    set pin_name [lindex $pins end]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "$label detailed route: no net found for pin $pin_name of DRT-1231"
+    }
+    set net [$iterm getNet]
+    puts "$label: DRT-1231 at $pin_name on [$net getName]; its wires are removed and the route runs again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$label: detailed route done after $attempt restarts (router output in $route_log)"
+}
+
 if {[llength $new_insts]} {
-  detailed_route \
-    -output_drc $reports/5_3_leaves_drc.rpt \
-    -drc_report_iter_step 5 \
-    -droute_end_iter 64 \
-    -verbose 1
+  route_changed "Leaves" $reports/5_3_leaves_route.txt $reports/5_3_leaves_drc.rpt
   if {![design_is_routed]} {
     error "the design has unrouted nets after the leaf drivers"
   }
