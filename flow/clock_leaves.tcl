@@ -8,9 +8,15 @@
 # them. Here, each group of leaf buffers (clkbuf_leaf_*) whose input slew at SS is over 150 ps on
 # one net gets a BUFx12f SLVT buffer of its own near the group, fed from the same net, so the group's
 # long wire and the rest of the net's load no longer share one driver. The new buffer and the changed
-# nets are placed and routed incrementally, the result is extracted in a session of its own, and
-# the clock trim and port hold stages that follow time it. With no leaf over the limit the stage
-# writes the database unchanged.
+# nets are placed and routed incrementally, and the result is extracted in a session of its own.
+# With no leaf over the limit the stage writes the database unchanged.
+#
+# Not part of make: a trial, stopped for time in its detailed route (runs/r23.rst, Leaves trial).
+# Run by hand on a build folder whose ECO database stands, before the clock trim:
+#   FLOW_DIR=build/flow openroad -no_init -threads 12 -exit flow/clock_leaves.tcl
+# It writes 5_3_leaves.odb and 5_3_leaves.spef. To make it a stage, the clock trim and port hold
+# stages would read those in place of 5_3_eco.odb and 5_3_eco.spef (commit 002c485 did so, and was
+# taken back).
 
 set stage_input $::env(FLOW_DIR)/results/5_3_eco.odb
 set spef_in $::env(FLOW_DIR)/results/5_3_eco.spef
