@@ -131,3 +131,32 @@ Hand-off and switch test
   no clk_core phase under 555 ps (``runs/excerpts/r23_switch_netlist.txt``).
 
 The layout picture is ``runs/figures/r23_final.png``.
+
+Leaves trial
+------------
+
+After sign-off, ``flow/clock_leaves.tcl`` was written and started on r23's ECO database (commits
+002c485 to 39ccf73, in the run's worktree, wired into make before the clock trim). It found the
+leaf buffers whose input slew at SS was over 150 ps::
+
+   Leaves: clkbuf_leaf_208_clk_core_regs input slew 240.4 ps at SS on clknet_5_29_0_clk_core_regs
+   Leaves: clkbuf_leaf_209_clk_core_regs input slew 241.5 ps at SS on clknet_5_29_0_clk_core_regs
+   Leaves: clkbuf_leaf_210_clk_core_regs input slew 161.6 ps at SS on clknet_5_31_0_clk_core_regs
+   Leaves: clkbuf_leaf_211_clk_core_regs input slew 238.1 ps at SS on clknet_5_29_0_clk_core_regs
+   Leaves: clkbuf_leaf_212_clk_core_regs input slew 235.8 ps at SS on clknet_5_29_0_clk_core_regs
+   Leaves: 4 leaf buffers on clknet_5_29_0_clk_core_regs get clkbuf_leaf_driver_0 at (169.6, 112.2) um
+   Leaves: 1 leaf buffers on clknet_5_31_0_clk_core_regs get clkbuf_leaf_driver_1 at (169.1, 126.6) um
+
+Its first start read the slews 1e12 times too large and was stopped while it began to give every
+leaf a driver (77d2453 mends the unit). The third start's detailed route stopped twice on DRT-1231,
+at pins of nets that the stage had not touched (``flags_q[2][21]/SE`` of arbiter bank 1 and
+``data_tail[0]/SI`` of queue bank 3), and was in its third attempt at 15:41 UTC when it was stopped:
+with extraction, the trim, the port hold stage, the final stage and a 36-minute sign-off still to
+come, it could not end before the session had to land. No timing of the changed tree was read. The
+script stays in the tree outside make (fbdca35); make builds r23's layout as signed above.
+
+Left for the trial's next run: the new drivers move the completion data registers earlier by an
+amount not yet measured, and those registers launch into the completion buffer's macro inputs,
+whose hold at FF the ECO's round had already repaired by 1 to 4 buffers a pin; the trim moves a
+port register that ends up more than 20 ps early to a slower flavor, and the port hold stage swaps
+data cells, but whether that covers the hold is open.

@@ -203,7 +203,9 @@ it: 78.3 ps of wire delay and 237.9 ps of slew at leaf 208's input at SS. Leaves
 already SLVT, and the clock trim only swaps threshold voltage. r22's 0.8 ps miss at FF was on leaf
 209 of the same group. The repair is an ECO on r23's routed database that gives the four leaves a driver of
 their own near them or takes the load cell off the net, followed by the route, extraction, hold and
-trim stages and a new sign-off; it was not done in this session.
+trim stages and a new sign-off. `flow/clock_leaves.tcl` does the first on the ECO's database; its
+trial on r23 placed the two drivers and was stopped for time in its detailed route, before any
+timing was read (`runs/r23.rst`, Leaves trial). The script is not part of make.
 
 ![r23's final database](runs/figures/r23_final.png)
 
