@@ -601,14 +601,16 @@ with no other run on the machine).
 
 A clean clone of commit a09c74c, with release 1.2's RTL, the three-order power-up bench and its new
 bad case, passed in 21 minutes (1,280 s, from 13:37 UTC on 2026-12-25), with run r23's detailed route
-and ECO on the machine beside it. The commits after a09c74c change documents and run records only.
+and ECO on the machine beside it. A clean clone of commit b8f7f5b, which adds only documents, run
+records and the leaves trial's script (outside make) to a09c74c, passed in 18 minutes (1,065 s, from
+15:41 UTC), with no other run on the machine.
 
 Still open
 ~~~~~~~~~~
 
 * The whole run is within its 20-minute aim since 5f08d13 (16.7 min at 1c90d58, with other runs on
-  the machine), but took 21 minutes at a09c74c beside r23's route: with the power-up bench's three
-  orders and a heavy load beside it, it can go over.
+  the machine), but took 21 minutes at a09c74c beside r23's route and 18 at b8f7f5b alone: with the
+  power-up bench's three orders and a heavy load beside it, it can go over.
 * Global placement is the chain, 10.5 to 12.4 minutes at two threads depending on the load, and its
   first rebuffering takes 5 to 8.5 of them on one thread, in the flow as in CI.
 * The early run's tap rule and audits are judged on the scan stage's database, as listed above.
