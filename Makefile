@@ -143,16 +143,25 @@ $(ROUTE_OUTPUTS) &: $(call stage,5_2_route,$(ROUTE_OUTPUTS),flow/droute.tcl flow
 
 # The port registers' clock arrivals trimmed by threshold voltage swaps on clock buffers
 # (flow/clock_trim.tcl), then the hold of the ports at FF alone by swaps on data cells, then setup at
-# SS alone (flow/port_hold.tcl). Swaps leave the routed wires as they are, so the ECO's extraction,
-# which comes with its database, serves every session.
+# SS alone (flow/port_hold.tcl). Swaps leave the routed wires as they are, so the extraction of the
+# leaves stage, which comes with its database, serves every session.
 $(RESULTS)/5_3_eco.spef: $(RESULTS)/5_3_eco.odb ;
-$(RESULTS)/5_3_trim.odb: $(call stage,5_3_trim,$(RESULTS)/5_3_trim.odb,flow/clock_trim.tcl $(LOAD) $(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef)
+# Leaf buffers on a slow tree net get a driver of their own (flow/clock_leaves.tcl), routed and
+# extracted again; the trim and port hold stages time that database.
+$(RESULTS)/5_3_leaves.odb: $(call stage,5_3_leaves,$(RESULTS)/5_3_leaves.odb,flow/clock_leaves.tcl flow/clock_split.tcl flow/spef.tcl flow/extract.tcl $(LOAD) $(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef,$(ROUTER))
+	$(call stage_begin,5_3_leaves)
+	$(ROUTER) -log $(LOGS)/5_3_leaves.log flow/clock_leaves.tcl
+	$(call stage_done,5_3_leaves)
+
+$(RESULTS)/5_3_leaves.spef: $(RESULTS)/5_3_leaves.odb ;
+
+$(RESULTS)/5_3_trim.odb: $(call stage,5_3_trim,$(RESULTS)/5_3_trim.odb,flow/clock_trim.tcl $(LOAD) $(RESULTS)/5_3_leaves.odb $(RESULTS)/5_3_leaves.spef)
 	$(call stage_begin,5_3_trim)
 	$(OPENROAD) -log $(LOGS)/5_3_trim.log flow/clock_trim.tcl
 	CHECK=hold $(OPENROAD) -log $(LOGS)/5_3_trim_hold.log flow/clock_trim.tcl
 	$(call stage_done,5_3_trim)
 
-$(RESULTS)/5_4_hold.odb: $(call stage,5_4_hold,$(RESULTS)/5_4_hold.odb,flow/port_hold.tcl $(LOAD) $(RESULTS)/5_3_trim.odb $(RESULTS)/5_3_eco.spef)
+$(RESULTS)/5_4_hold.odb: $(call stage,5_4_hold,$(RESULTS)/5_4_hold.odb,flow/port_hold.tcl $(LOAD) $(RESULTS)/5_3_trim.odb $(RESULTS)/5_3_leaves.spef)
 	$(call stage_begin,5_4_hold)
 	$(OPENROAD) -log $(LOGS)/5_4_hold.log flow/port_hold.tcl
 	CHECK=setup $(OPENROAD) -log $(LOGS)/5_4_hold_setup.log flow/port_hold.tcl

@@ -8,15 +8,15 @@
 # them. Here, each group of leaf buffers (clkbuf_leaf_*) whose input slew at SS is over 150 ps on
 # one net gets a BUFx12f SLVT buffer of its own near the group, fed from the same net, so the group's
 # long wire and the rest of the net's load no longer share one driver. The new buffer and the changed
-# nets are placed and routed incrementally, and the result is extracted in a session of its own.
-# With no leaf over the limit the stage writes the database unchanged.
+# nets are placed and routed incrementally, the result is extracted in a session of its own, and
+# the clock trim and port hold stages that follow time it. With no leaf over the limit the stage
+# writes the database unchanged.
 #
-# Not part of make: a trial, stopped for time in its detailed route (runs/r23.rst, Leaves trial).
-# Run by hand on a build folder whose ECO database stands, before the clock trim:
-#   FLOW_DIR=build/flow openroad -no_init -threads 12 -exit flow/clock_leaves.tcl
-# It writes 5_3_leaves.odb and 5_3_leaves.spef. To make it a stage, the clock trim and port hold
-# stages would read those in place of 5_3_eco.odb and 5_3_eco.spef (commit 002c485 did so, and was
-# taken back).
+# The detailed route here runs in a session of its own, unlike the ECO's, and on r23 it stopped with
+# DRT-1231 (a pin without access point) on scan pins of registers far from the new buffers, one or
+# two new pins at each attempt. Each attempt removes the wires of every net named so far and routes
+# again; after six attempts every signal wire is removed and the whole block is routed again from
+# its guides, which the router has not failed on.
 
 set stage_input $::env(FLOW_DIR)/results/5_3_eco.odb
 set spef_in $::env(FLOW_DIR)/results/5_3_eco.spef
@@ -118,6 +118,7 @@ proc route_changed {label route_log drc_report} {
   set block [ord::get_db_block]
   file delete $route_log
   set attempt 0
+  set full_route 0
   while 1 {
     sta::redirect_file_append_begin $route_log
     set failed [catch {
@@ -132,24 +133,38 @@ proc route_changed {label route_log drc_report} {
     set channel [open $route_log]
     set text [read $channel]
     close $channel
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || [incr attempt] > 5} {
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $full_route} {
       error "$label detailed route stopped with $message (attempt $attempt, see $route_log)"
     }
-    set pin_name [lindex $pins end]
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "$label detailed route: no net found for pin $pin_name of DRT-1231"
+    incr attempt
+    if {$attempt > 6} {
+      puts "$label: DRT-1231 after six attempts; every signal wire is removed and the block routed again"
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+      }
+      set full_route 1
+      continue
     }
-    set net [$iterm getNet]
-    puts "$label: DRT-1231 at $pin_name on [$net getName]; its wires are removed and the route runs again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach pin_name [lsort -unique $pins] {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "$label detailed route: no net found for pin $pin_name of DRT-1231"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        puts "$label: DRT-1231 at $pin_name on [$net getName]; its wires are removed"
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  puts "$label: detailed route done after $attempt restarts (router output in $route_log)"
+  puts "$label: detailed route done after $attempt restarts, full route $full_route (router output in $route_log)"
 }
 
 if {[llength $new_insts]} {

@@ -17,8 +17,8 @@
 # port hold stage after this one repairs hold at FF and checks setup at SS on the result, and the
 # own clock report judges every mode and corner.
 
-set stage_input $::env(FLOW_DIR)/results/5_3_eco.odb
-set spef $::env(FLOW_DIR)/results/5_3_eco.spef
+set stage_input $::env(FLOW_DIR)/results/5_3_leaves.odb
+set spef $::env(FLOW_DIR)/results/5_3_leaves.spef
 set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : ""}]
 set corners [expr {$check eq "hold" ? {FF} : {SS FF}}]
 if {$check eq "hold"} {

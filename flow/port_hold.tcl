@@ -12,7 +12,7 @@
 # then checked at SS alone in a session of its own, and the stage fails if it misses.
 
 set stage_input $::env(FLOW_DIR)/results/5_3_trim.odb
-set spef $::env(FLOW_DIR)/results/5_3_eco.spef
+set spef $::env(FLOW_DIR)/results/5_3_leaves.spef
 set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : ""}]
 set corners [expr {$check eq "setup" ? {SS} : {FF}}]
 if {$check ne ""} {
