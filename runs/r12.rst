@@ -288,7 +288,7 @@ far as they bear on closure (the whole list is in ``runs/excerpts/r12_signoff.tx
   at FF on 224 endpoints). Setup misses in FULL at SS by 8.3 ps on one endpoint, the arbiter's grant
   loop (``u_arbiter/mask_qid_q[0][2]`` to ``mask_qid_q[1][6]``), whose launch clock arrives 75 ps
   after its capture clock (550.7 against 476.2 ps).
-* **rtl** passed with the ``[[retimed]]`` entry removed (issue item 7): 20 of 34,876 compare points
+* **rtl** passed with the ``[[retimed]]`` entry removed: 20 of 34,876 compare points
   rest on random cycles, all in ``u_apb_registers.u_receiver.answer_result``, none on a constant
   register.
 * **mutants**, **coverage**, **bench**, **gatesim**, **equiv**, **crossings**, **ir**, **power**,

@@ -4,7 +4,7 @@ r17: release 1.0 from a clean checkout
 ``make signoff RECORD=1`` on the files of commit d6a9c59, in a checkout with nothing but committed
 files (``git status --ignored`` listed only the ``build`` link) and an empty build folder. Every
 stage ran, from synthesis to the GDS, then the command's run beside the own checks. No file changed
-during the run. This is the run that issue 10's done condition and release 1.0 ask for.
+during the run. It is the signing run of release 1.0.
 
 How it ran
 ----------

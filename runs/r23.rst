@@ -1,5 +1,5 @@
-r23: release 1.2, the clock and reset repairs of issue 31
-==========================================================
+r23: release 1.2, the clock and reset repairs
+=============================================
 
 Run r23 lays out the RTL of commit 8b39cab, which mends two defects of ``sqf_clock_reset`` found at
 the ports after release 1.1 (run r22, ``runs/r22.rst``): a core reset that nobody asked for on the

@@ -160,8 +160,8 @@ bench that exercises it. The constraints' crossing comment and the hand-off SDC'
 
 ## Release 1.2
 
-Release 1.2 mends two defects of the clock and reset unit found at the ports after release 1.1
-(issue 31), with no other change to the RTL. The outline, macros, pins, flow and locked limits are
+Release 1.2 mends two defects of the clock and reset unit found at the ports after release 1.1,
+with no other change to the RTL. The outline, macros, pins, flow and locked limits are
 those of 1.1.
 
 | Defect | Repair (commit 8b39cab) | Run that fails on fa3de5b (release 1.1) and passes now |
@@ -213,7 +213,7 @@ timing was read (`runs/r23.rst`, Leaves trial). The script is not part of make.
 
 **Not signed off.** Release 1.2, run r23 (`runs/r23.rst`), the layout that HEAD builds: `SIGNOFF
 FAIL` on the clocks check alone (completion port registers 61.6 ps from the port mean at FF, against
-55.6), listed under Open. Its RTL repairs pass the bench, gatesim and the switch test on its
+55.6), listed under Open, with its three misses in `signoff/pending` (the command's two port_skew items and the own clock report). Its RTL repairs pass the bench, gatesim and the switch test on its
 netlist.
 
 **Signed off.** Release 1.1, run r22 (`runs/r22.rst`, commit fa3de5b): `SIGNOFF PASS sqf: 28 passed` in FULL, LOW
@@ -221,8 +221,8 @@ and SHIFT on one layout, with one own check missed by 0.8 ps (the clock report's
 FF, listed under Open). Release 1.0, run r17 (`make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an
 empty build folder, `runs/r17.rst`) ends `SIGNOFF PASS sqf: 28 passed` in FULL, LOW and SHIFT on one
 layout, ECO included, and every own check passes: setup +17.2 ps at SS, hold +2.3 ps at FF, no clock
-pin over 60 ps at TT, and the routed tree meets skew, insertion and the port registers' 30 ps.
-`signoff/pending` is empty. Its figures equal those of r16, which was built on r15's global route.
+pin over 60 ps at TT, and the routed tree meets skew, insertion and the port registers' 30 ps,
+with `signoff/pending` empty. Its figures equal those of r16, which was built on r15's global route.
 Two changes since r13b closed the last misses: the ECO splits each leaf net whose routed clock pins
 exceed 55 ps at TT, read in a TT session of its own, and routes and extracts the split before its
 repairs (r15); and after its route it times the result at FF alone in each mode and buffers each
@@ -275,7 +275,7 @@ views. Since r5 these have landed:
   the count by unit (run r7). The first estimate of 50,000 was made before the RTL, and the arbiter takes 29,386
   cells for its sixteen loaded flag rows, sixteen search units and four update queues.
 
-Closed for release 1.1 (issue items 6 to 11):
+Closed for release 1.1:
 
 - **Arbiter mutant.** The mutant that survived in r21 (bit 5 of the search pointer's next value stuck
   at 0 in bank 1, class 2) is caught by `arbiter_rows`, which grants flag 31 in every bank and class
@@ -306,7 +306,7 @@ Open:
 - **Release 1.2's sign-off, run r23.** The command's clocks check fails in FULL at TT (56.3 ps) and
   FF (61.6 ps) on the completion data registers behind leaves 208 to 212, and the own clock report
   at SS and FF (50.1 and 61.6 ps against 30); cause and repair under Release 1.2. `--release` was not
-  run. Issue 31 stays open until a layout of its RTL signs off.
+  run. Release 1.2 stays open until a layout of its RTL signs off.
 - **Own clock report at FF, run r22.** clk_core's port registers stand within 30.8 ps of their mean
   at FF against 30: `u_completion/port_data[152]`, on a register-tree leaf whose buffer the clock trim
   had already set to SLVT, its fastest flavor; the trim only swaps threshold voltage. Not done: sizing
