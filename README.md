@@ -20,8 +20,10 @@ Each figure names the run that made it (`runs/index.rst`). The table gives relea
 run r17: `make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an empty build folder,
 every stage from synthesis to the GDS and sign-off (`runs/r17.rst`). `make` at HEAD no longer builds
 r17's layout: since commit 03a6940 the floorplan places spare cells. Release 1.1's layout, run r22
-(commit fa3de5b), is the last that is signed off (see Release 1.1 below). HEAD builds release 1.2's
-layout, run r23, whose sign-off fails on the clocks check (see Release 1.2 below). Sign-off figures are extracted, and every figure that
+(commit fa3de5b), is the last that is signed off (see Release 1.1 below). Release 1.2's layout, run
+r23, fails sign-off on the clocks check (see Release 1.2 below). Since commit 015fd5a make adds a
+leaves stage after r23's ECO, so HEAD builds r23's routed layout with that stage's change, which no
+recorded run has signed off yet. Sign-off figures are extracted, and every figure that
 involves a macro rests on its typical-only model, so those are estimates.
 
 | Target (specification) | Measured | Run | State |
@@ -181,8 +183,8 @@ crossing from the four ports to leg A's clock gate is listed as scheme `other` w
 Its layout run is r23 (`runs/r23.rst`): `make signoff RECORD=1` in a worktree of commit 8b39cab with
 its own, empty build folder, every stage from synthesis to the GDS, moved to commit a09c74c before
 sign-off (the commits between change the bench, a bad-case patch, the mux model and documents, no
-input of a flow stage). The commits after a09c74c change documents and run records only, so `make
-signoff` at HEAD rebuilds r23's layout. **Release 1.2 is not signed off.**
+input of a flow stage). The commits after a09c74c up to 015fd5a changed documents and run records
+only; 015fd5a put the leaves stage below into make. **Release 1.2 is not signed off.**
 
 | Verdict | Run | Result |
 |---|---|---|
@@ -205,13 +207,15 @@ already SLVT, and the clock trim only swaps threshold voltage. r22's 0.8 ps miss
 their own near them or takes the load cell off the net, followed by the route, extraction, hold and
 trim stages and a new sign-off. `flow/clock_leaves.tcl` does the first on the ECO's database; its
 trial on r23 placed the two drivers and was stopped for time in its detailed route, before any
-timing was read (`runs/r23.rst`, Leaves trial). The script is not part of make.
+timing was read (`runs/r23.rst`, Leaves trial). Since 015fd5a the stage is part of make, and
+its detailed route removes the wires of every net that DRT-1231 names before it routes again.
 
 ![r23's final database](runs/figures/r23_final.png)
 
 ## What is closed and what is open
 
-**Not signed off.** Release 1.2, run r23 (`runs/r23.rst`), the layout that HEAD builds: `SIGNOFF
+**Not signed off.** Release 1.2, run r23 (`runs/r23.rst`), the last layout run, which HEAD builds
+with the leaves stage added: `SIGNOFF
 FAIL` on the clocks check alone (completion port registers 61.6 ps from the port mean at FF, against
 55.6), listed under Open, with its three misses in `signoff/pending` (the command's two port_skew items and the own clock report). Its RTL repairs pass the bench, gatesim and the switch test on its
 netlist.
