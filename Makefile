@@ -148,7 +148,7 @@ $(ROUTE_OUTPUTS) &: $(call stage,5_2_route,$(ROUTE_OUTPUTS),flow/droute.tcl flow
 $(RESULTS)/5_3_eco.spef: $(RESULTS)/5_3_eco.odb ;
 # Leaf buffers on a slow tree net get a driver of their own (flow/clock_leaves.tcl), routed and
 # extracted again; the trim and port hold stages time that database.
-$(RESULTS)/5_3_leaves.odb: $(call stage,5_3_leaves,$(RESULTS)/5_3_leaves.odb,flow/clock_leaves.tcl flow/clock_split.tcl flow/spef.tcl flow/extract.tcl $(LOAD) $(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef,$(ROUTER))
+$(RESULTS)/5_3_leaves.odb: $(call stage,5_3_leaves,$(RESULTS)/5_3_leaves.odb,flow/clock_leaves.tcl flow/clock_split.tcl flow/metal_route.tcl flow/spef.tcl flow/extract.tcl $(LOAD) $(RESULTS)/5_3_eco.odb $(RESULTS)/5_3_eco.spef,$(ROUTER))
 	$(call stage_begin,5_3_leaves)
 	$(ROUTER) -log $(LOGS)/5_3_leaves.log flow/clock_leaves.tcl
 	$(call stage_done,5_3_leaves)

@@ -12,16 +12,18 @@
 # the clock trim and port hold stages that follow time it. With no leaf over the limit the stage
 # writes the database unchanged.
 #
-# The detailed route here runs in a session of its own, unlike the ECO's, and on r23 it stopped with
-# DRT-1231 (a pin without access point) on scan pins of registers far from the new buffers, one or
-# two new pins at each attempt. Each attempt removes the wires of every net named so far and routes
-# again; after six attempts every signal wire is removed and the whole block is routed again from
-# its guides, which the router has not failed on.
+# The detailed route runs in a session of its own, unlike the ECO's. A plain detailed_route there
+# takes every routed net in (track assignment over the whole block) and, on r23, stopped with
+# DRT-1231 (a pin without access point) on scan pins far from the new buffers, one or two new pins
+# at each attempt. The route therefore uses the metal-change stage's procedures
+# (flow/metal_route.tcl): every other routed net is held as special wires, the touched nets alone
+# are routed, and the stage fails if any wire outside them changed.
 
 set stage_input $::env(FLOW_DIR)/results/5_3_eco.odb
 set spef_in $::env(FLOW_DIR)/results/5_3_eco.spef
 source flow/load.tcl
 source flow/clock_split.tcl
+source flow/metal_route.tcl
 if {![file exists $spef_in]} {
   error "no extracted parasitics $spef_in"
 }
@@ -53,6 +55,8 @@ foreach inst [$block getInsts] {
 
 set new_insts {}
 set changed_nets {}
+set pins_before [pin_signatures]
+set wires_before [wire_signatures]
 global_route -start_incremental
 set index 0
 dict for {net_name members} $groups {
@@ -103,75 +107,35 @@ if {[llength $new_insts]} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   global_connect
-}
-global_route -end_incremental -congestion_report_file $reports/5_3_leaves_congestion.rpt
-# The detailed route of the ECO (flow/eco.tcl, copied here so that the route stage's script stays as
-# it is): a pin without access point (DRT-1231), on a net that nothing here touched, loses its net's
-# wires and the route runs again, up to five times.
-proc route_changed {label route_log drc_report} {
-  set block [ord::get_db_block]
-  file delete $route_log
-  set attempt 0
-  set full_route 0
-  while 1 {
-    sta::redirect_file_append_begin $route_log
-    set failed [catch {
-      detailed_route \
-        -output_drc $drc_report \
-        -drc_report_iter_step 5 \
-        -droute_end_iter 64 \
-        -verbose 1
-    } message]
-    sta::redirect_file_end
-    if {!$failed} break
-    set channel [open $route_log]
-    set text [read $channel]
-    close $channel
-    set pins {}
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      lappend pins $pin
-    }
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $full_route} {
-      error "$label detailed route stopped with $message (attempt $attempt, see $route_log)"
-    }
-    incr attempt
-    if {$attempt > 6} {
-      puts "$label: DRT-1231 after six attempts; every signal wire is removed and the block routed again"
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-      }
-      set full_route 1
-      continue
-    }
-    foreach pin_name [lsort -unique $pins] {
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "$label detailed route: no net found for pin $pin_name of DRT-1231"
-      }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        puts "$label: DRT-1231 at $pin_name on [$net getName]; its wires are removed"
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "$label: detailed route done after $attempt restarts, full route $full_route (router output in $route_log)"
-}
-
-if {[llength $new_insts]} {
-  route_changed "Leaves" $reports/5_3_leaves_route.txt $reports/5_3_leaves_drc.rpt
+  set touched [touched_nets $pins_before [pin_signatures]]
+  puts "Leaves: [llength $touched] nets touched: [join [lsort $touched] {, }]"
+  set violations [route_touched $touched $reports/5_3_leaves_drc.rpt]
+  check_antennas -report_file $reports/5_3_leaves_antennas.rpt
   if {![design_is_routed]} {
     error "the design has unrouted nets after the leaf drivers"
   }
+  if {$violations > 0} {
+    error "the leaf drivers' route left $violations violations ($reports/5_3_leaves_drc.rpt)"
+  }
+  # Every wire outside the touched nets must be the ECO's, shape by shape.
+  set wires_after [wire_signatures]
+  set lost {}
+  set kept 0
+  dict for {name shapes} $wires_before {
+    if {$name in $touched || [$block findNet $name] eq "NULL"} continue
+    if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $shapes} {
+      lappend lost $name
+    } else {
+      incr kept
+    }
+  }
+  if {[llength $lost]} {
+    error "wires changed outside the touched nets: [lrange $lost 0 9]"
+  }
+  puts "Leaves: $kept other wires kept as they were"
+} else {
+  global_route -end_incremental
 }
 puts "Leaves: [llength $new_insts] leaf drivers added"
 write_db $results/5_3_leaves.odb
