@@ -185,9 +185,28 @@ if {$check eq "hold"} {
   }
   puts "Clock trim: FF alone, [dict size $swapped] swaps, worst hold slack [worst_hold] ps"
   # the swapped buffers on a register's clock path, nearest first, that moved in the given direction
+  # A register's clock pin is CLK; a macro's is found by its net's signal type.
+  proc clock_iterm {inst} {
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return $iterm
+      }
+    }
+    return ""
+  }
   proc swapped_above {inst direction} {
     set found {}
-    set buffer [driving_buffer [$inst findITerm CLK]]
+    set iterm [clock_iterm $inst]
+    if {$iterm eq ""} {
+      puts "Clock trim: no clock pin found on [$inst getName]; no swap above it is taken back"
+      return {}
+    }
+    set buffer [driving_buffer $iterm]
     while {$buffer ne ""} {
       set name [$buffer getName]
       if {[dict exists $::swapped $name] && [lindex [dict get $::swapped $name] 1] eq $direction} {
@@ -213,7 +232,7 @@ if {$check eq "hold"} {
       set candidates [swapped_above $capture slower]
       if {![$start is_top_level_port]} {
         set launch [sta::sta_to_db_inst [$start instance]]
-        if {[$launch findITerm CLK] ne "NULL"} {
+        if {[clock_iterm $launch] ne ""} {
           lappend candidates {*}[swapped_above $launch faster]
         }
       }
