@@ -8,10 +8,10 @@ TRACE_DIR ?= build/traces
 .PHONY: forwarded-clock tree-offset hold-corners
 
 # Forwarded clocks against the clk_core register arrival, at SS and then at FF against the same
-# reference register, as the hand-off's port tables take it. The SPEF is the ECO's extraction,
-# whose wires the final database keeps.
+# reference register, as the hand-off's port tables take it. The SPEF is the leaves stage's
+# extraction, whose wires the final database keeps.
 FORWARDED_DB ?= $(RESULTS)/final.odb
-FORWARDED_SPEF ?= $(RESULTS)/5_3_eco.spef
+FORWARDED_SPEF ?= $(RESULTS)/5_3_leaves.spef
 forwarded-clock: flow/forwarded_clock.tcl
 	@mkdir -p $(TRACE_DIR)
 	STAGE_DB=$(FORWARDED_DB) SPEF=$(FORWARDED_SPEF) CORNER=SS OUT=$(TRACE_DIR)/forwarded_ss.txt \
