@@ -155,6 +155,22 @@ $(RESULTS)/5_3_leaves.odb: $(call stage,5_3_leaves,$(RESULTS)/5_3_leaves.odb,flo
 
 $(RESULTS)/5_3_leaves.spef: $(RESULTS)/5_3_leaves.odb ;
 
+# The leaves stage must stop when a wire outside its touched nets changed: here a VDD strap box is
+# cut after its route, on a scratch folder that reads the ECO's database.
+LEAVES_BAD_DIR ?= build/leaves-bad
+.PHONY: leaves-bad-case
+leaves-bad-case: $(RESULTS)/5_3_eco.odb
+	@rm -rf $(LEAVES_BAD_DIR) && mkdir -p $(LEAVES_BAD_DIR)/results $(LEAVES_BAD_DIR)/logs
+	@ln -s $(abspath $(RESULTS)/5_3_eco.odb) $(abspath $(RESULTS)/5_3_eco.spef) $(LEAVES_BAD_DIR)/results/
+	@if FLOW_DIR=$(LEAVES_BAD_DIR) CASE=tests/cases/metal_change_cut_strap.tcl \
+	    $(ROUTER) flow/clock_leaves.tcl > $(LEAVES_BAD_DIR)/logs/leaves.log 2>&1; then \
+	  echo "the leaves stage passed a cut strap"; exit 1; \
+	fi; \
+	grep -E "^Case|^Leaves: applying|^Error" $(LEAVES_BAD_DIR)/logs/leaves.log; \
+	grep -q "wires changed outside the touched nets: VDD" $(LEAVES_BAD_DIR)/logs/leaves.log || \
+	  { echo "the leaves stage stopped without the finding"; exit 1; }; \
+	echo "the leaves stage stops on a cut strap, as it must"
+
 $(RESULTS)/5_3_trim.odb: $(call stage,5_3_trim,$(RESULTS)/5_3_trim.odb,flow/clock_trim.tcl $(LOAD) $(RESULTS)/5_3_leaves.odb $(RESULTS)/5_3_leaves.spef)
 	$(call stage_begin,5_3_trim)
 	$(OPENROAD) -log $(LOGS)/5_3_trim.log flow/clock_trim.tcl

@@ -118,6 +118,11 @@ if {[llength $new_insts]} {
   if {$violations > 0} {
     error "the leaf drivers' route left $violations violations ($reports/5_3_leaves_drc.rpt)"
   }
+  # A test case may damage the result here (make leaves-bad-case).
+  if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
+    puts "Leaves: applying [file tail $::env(CASE)]"
+    source $::env(CASE)
+  }
   # Every wire outside the touched nets must be the ECO's, shape by shape.
   set wires_after [wire_signatures]
   set lost {}
