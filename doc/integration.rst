@@ -8,7 +8,7 @@ buffer fabric's bus from west to east through the corridor. These notes tell you
 it must provide and what you get from ``make handoff``. The ports themselves are in :doc:`interface`.
 
 The tables under ``.. include::`` are written by ``doc/figures.py`` (``make doc-figures``) from the
-hand-off views and the sign-off report of the release run, r22, and each names its run and commit in
+hand-off views and the sign-off report of the release run, r24, and each names its run and commit in
 its first line. Figures in the text name the run that made them.
 
 Hand-off views
@@ -136,7 +136,7 @@ its side until its interface registers are clocked at the block's mean register 
 
     neighbour insertion = register arrival - forwarded clock arrival
 
-Plan the neighbours' trees on these figures (run r22, ``make forwarded-clock`` on the final
+Plan the neighbours' trees on these figures (run r24, ``make forwarded-clock`` on the final
 database, runs/forwarded-clock.rst):
 
 .. list-table::
@@ -146,28 +146,28 @@ database, runs/forwarded-clock.rst):
    * - Port
      - Insertion the neighbour adds
    * - ``clk_core_north``
-     - 147.8 ps
+     - 160.2 ps
    * - ``clk_core_south``
-     - 155.3 ps
+     - 163.4 ps
 
 Each figure is taken in FULL at SS and counts to the mean arrival of all 9,356 clk_core registers.
 Each arrival is the midpoint of the early and the late arrival under the constraints' derates (0.95
 early, 1.05 late, on cells and nets), which is how the mean that the port budgets count from is
 taken. The register that the hand-off SDC names as the reference pin of the clk_core ports
-(``u_arbiter/g_bank[0].g_class[2].u_search/advanced_q``) is clocked within 0.01 ps of that mean at SS, so the
+(``u_dispatcher/record_low[14]``) is clocked within 0.01 ps of that mean at SS, so the
 budgets and these figures count from the same point. Take the neighbour's own insertion the same
 way, as the midpoint of its early and late delay at SS. The project's clock report
 (``make clock-report``) reads the same two figures. In LOW the same tree carries clk_b, so the
 insertion is the same.
 
 The table below, written from the hand-off's port tables, gives late arrivals against the reference
-register instead. Its insertion rows at SS are 13.1 and 13.5 ps above the figures to plan on,
-because a late arrival carries the 1.05 derate (7.7 and 8.0 ps) and takes the upper end of each
-pin's capacitance range in the kit's Liberty (5.4 ps). At FF the difference is 5.1 and 5.4 ps
-before rounding: the late arrival adds 7.6 and 7.9 ps there, and the reference register, chosen at
-SS, is clocked 2.5 ps ahead of the FF mean (run r22, ``make forwarded-clock``). The table's arrivals
+register instead. Its insertion rows at SS are 14.7 and 14.9 ps above the figures to plan on,
+because a late arrival carries the 1.05 derate (8.3 and 8.5 ps) and takes the upper end of each
+pin's capacitance range in the kit's Liberty (6.3 ps). At FF the difference is 7.5 and 7.7 ps
+before rounding: the late arrival adds 8.3 and 8.5 ps there, and the reference register, chosen at
+SS, is clocked 0.8 ps ahead of the FF mean (run r24, ``make forwarded-clock``). The table's arrivals
 leave out the outside driving cell on ``clk_a``, so they are earlier at SS than the block's
-constraints give (21.7 ps in r17; not measured on r22); the insertion rows are not affected.
+constraints give (21.7 ps in r17; not measured on r24); the insertion rows are not affected.
 
 .. include:: generated/forwarded.rst
 

@@ -882,7 +882,10 @@ registers poorly:
   the ``clk_core_north`` or ``clk_core_south`` pin. The mux gate is sized up to an OR2x6 for the tree
   roots, and the mux stands FIRM at the core centre from global placement on.
 
-After the detailed route and the ECO, the clock trim stage (``flow/clock_trim.tcl``) times the routed
+After the detailed route and the ECO, the leaves stage (``flow/clock_leaves.tcl``) gives each group
+of leaf buffers whose input slew at SS is over 150 ps on one tree net a BUFx12f SLVT driver of its
+own near the group, fed from that net, and routes the changed nets with every other wire held. The
+clock trim stage (``flow/clock_trim.tcl``) then times the routed
 wires at SS and moves each leaf buffer whose port registers stand over 20 ps from their clock's mean
 register arrival one threshold voltage slower or faster. Such a swap keeps the routed wires.
 

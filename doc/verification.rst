@@ -214,6 +214,13 @@ about timing. The reset check holds the inputs idle, so it covers reset release,
 ``make bank-stress`` is not among the own checks that ``make signoff`` runs, while its bad case is. Its
 swaps and masks are random and not tied to grants, so it asks for more write-backs than the block can.
 
+The leaves stage (``flow/clock_leaves.tcl``) stops when any wire outside the nets that it touched
+differs from the ECO's. ``make leaves-bad-case`` runs the stage on a scratch folder that reads the
+ECO's database, cuts a VDD strap box after the route (``metal_change_cut_strap.tcl``), and must
+stop with that finding. It ran once, on run r24's ECO database (``runs/r24.rst``), and stopped as it
+must. It is not among the own checks of ``make signoff``, since it routes again (about six minutes at
+twelve threads), nor in CI, which builds no routed database.
+
 Mutants
 -------
 

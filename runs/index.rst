@@ -208,6 +208,15 @@ before the clock tree is built.
      - 0
      - router: 0; sign-off drc and lvs passed
      - 17,869 um², 58 %
+   * - :doc:`r24`
+     - r23's build folder to the ECO; 5a8bb44 from the leaves stage on, 8a2c990 for sign-off
+     - final database and GDS; ``signoff run --record``: PASS (28 passed); own checks all PASS (clock report 19.1 ps at SS, 16.7 at FF); ``--release``: PASS (29 passed)
+     - +15.0, extracted (sign-off)
+     - +15.0 at SS alone after the port hold stage
+     - FF +2.3 (sign-off)
+     - 0
+     - router: 0 (leaves stage: 0 after three iterations); sign-off drc and lvs passed
+     - 17,869 um², 58 %
 
 :doc:`r18` is the release 1.1 candidate with spare cells: ``SIGNOFF FAIL`` with equiv (spare
 registers, a ``tool:`` row) and one slew pin open. :doc:`forwarded-clock`, :doc:`two-corner-hold`,
@@ -221,4 +230,6 @@ slew pin. :doc:`r22` lays it out with the clock mux's power-up mended, the entry
 tree one level deeper and the fabric's reset synchronizer at the east end, and ends ``SIGNOFF PASS``;
 the own clock report misses at FF by 0.8 ps. :doc:`r23` lays out release 1.2's clock and reset
 repairs and ends ``SIGNOFF FAIL`` on the clocks check: four leaves of completion data registers
-hang on a slow tree net, and their port registers stand 61.6 ps after the port mean at FF.
+hang on a slow tree net, and their port registers stand 61.6 ps after the port mean at FF. :doc:`r24`
+takes r23's routed database through the new leaves stage, which gives those leaves a driver of their
+own, and ends ``SIGNOFF PASS``; it is release 1.2's layout.

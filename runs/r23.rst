@@ -152,8 +152,9 @@ leaf a driver (77d2453 mends the unit). The third start's detailed route stopped
 at pins of nets that the stage had not touched (``flags_q[2][21]/SE`` of arbiter bank 1 and
 ``data_tail[0]/SI`` of queue bank 3), and was in its third attempt at 15:41 UTC when it was stopped:
 with extraction, the trim, the port hold stage, the final stage and a 36-minute sign-off still to
-come, it could not end before the session had to land. No timing of the changed tree was read. The
-script stays in the tree outside make (fbdca35); make builds r23's layout as signed above.
+come, it could not end before the session had to land. No timing of the changed tree was read. When
+this record was written the script stood outside make (fbdca35); run r24 (``runs/r24.rst``) runs
+it as a stage after the ECO, with its route changed, and signs off.
 
 Left for the trial's next run: the new drivers move the completion data registers earlier by an
 amount not yet measured, and those registers launch into the completion buffer's macro inputs,

@@ -6,9 +6,9 @@ from host memory, and hands them to the command processor in queue order. It is 
 ASAP7 at 900 MHz (450 MHz in its low-power mode) with 21 SRAM macros, built from SystemVerilog RTL to a
 routed layout and GDS with OpenROAD-flow-scripts synthesis and the project's own OpenROAD stages.
 
-![Units of the released layout, run r17](runs/figures/r17_final_units.svg)
+![Units of the released layout, run r24](runs/figures/r24_final_units.svg)
 
-The picture shows the released layout, run r17's final database, by unit (`make unit-map
+The picture shows the released layout, run r24's final database (release 1.2), by unit (`make unit-map
 UNIT_DB=build/flow/results/final.odb`, 1.08 um bins in the colour of the unit with the most cell
 area, macros outlined): the queue-state macros and the arbiter's four flag macros along the north
 edge, the completion buffer's register files and the release records along the south edge, and
@@ -16,41 +16,38 @@ between them the corridor, where the fabric's registers stand at the east end.
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/index.rst`). The table gives release 1.0's figures,
-run r17: `make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an empty build folder,
-every stage from synthesis to the GDS and sign-off (`runs/r17.rst`). `make` at HEAD no longer builds
-r17's layout: since commit 03a6940 the floorplan places spare cells. Release 1.1's layout, run r22
-(commit fa3de5b), is the last that is signed off (see Release 1.1 below). Release 1.2's layout, run
-r23, fails sign-off on the clocks check (see Release 1.2 below). Since commit 015fd5a make adds a
-leaves stage after r23's ECO, so HEAD builds r23's routed layout with that stage's change, which no
-recorded run has signed off yet. Sign-off figures are extracted, and every figure that
-involves a macro rests on its typical-only model, so those are estimates.
+Each figure names the run that made it (`runs/index.rst`). The table gives release 1.2's figures,
+run r24 (`runs/r24.rst`): the layout that HEAD builds, signed off by `make signoff RECORD=1` at
+commit 8a2c990 (see Release 1.2 below). Releases 1.0 (run r17, commit 6c2c455) and 1.1 (run r22,
+commit fa3de5b) were signed off before; `make` at HEAD builds neither of their layouts. Sign-off
+figures are extracted, and every figure that involves a macro rests on its typical-only model, so
+those are estimates.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Setup at SS in FULL, 1.111 ns | +17.2 ps | r17 sign-off | met |
-| Setup in LOW, 2.222 ns | +91.3 ps at SS, +200.5 at TT, +260.1 at FF | r17 sign-off | met |
-| Hold at every corner | +2.3 ps at FF, after the ECO's round at FF alone (r15 without it: -3.2 ps on one scan path) | r17 sign-off | met |
-| Slew 320 ps | no pin over | r17 sign-off (electrical) | met |
-| Skew 80 ps on clk_core, FULL and LOW | 41.7 ps at SS, 29.9 at FF | r17, `flow/clock_report.tcl` on the final database | met |
-| clk_core insertion 350 ps from the mux, skew 80 ps on clk_fab | insertion 276.3 ps at SS; clk_fab skew 44.8 ps at SS | r17, `flow/clock_report.tcl` | met |
-| Port registers within 30 ps of their clock's mean | clk_core 20.3 ps, clk_fab 28.4 ps, pclk 6.7 ps at SS | r17, `flow/clock_report.tcl`; r17 sign-off passes port skew | met |
-| Clock-pin slew 60 ps at TT (the command's ASAP7 bar) | 45.7 ps worst; the ECO split the one leaf net with pins over 55 ps (74.0 ps before) | r17 sign-off | met |
-| Forwarded clocks matched | north and south 14.9 ps apart at SS, within the own report's 30 ps | r17, `flow/clock_report.tcl` | met |
-| Static IR drop 3 % per rail | 2.27 % on VDD, 2.21 % on VSS | r17 sign-off | met |
-| Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload` (r17 sign-off) | met |
-| Doorbell to first read, at most 12 cycles | 12 | bench `latency` (r17 sign-off) | met |
-| Ten switches FULL to LOW and back under traffic, no entry lost or repeated, no clk_core phase under 555 ps | 3,313 entries delivered and checked on the released netlist, shortest phase 555 ps | `make switch-test` on r17's netlist (and on the RTL of ef5d9ab); gatesim (24 runs) on r17's final netlist | met |
-| Cells: 70,812 planned (first estimate about 50,000) | 70,644 after synthesis in r5, 70,812 since the wired bank index of commit ff0afd2; the command counts 70,826 in r17's synthesized netlist | r5, r7, r17 sign-off | under the locked 100,000 |
-| SLVT at most 25 % of cells | 81 cells (0.1 %) | r17, `check-final` | met |
-| Rectangle 1.6:1 at 52 % starting utilization | core 221.184 x 138.24 um, die 222.264 x 139.32 um, 52.1 % from the synthesized cells and macros | r5 | met, frozen |
-| Full scan, chains inside one clock domain | 10,550 flip-flops on 13 chains, all 13 shift in simulation | r17, `scan-shift` | met |
-| No control output unknown after reset (Icarus) | none on the RTL or the final netlist | r17, `reset-check` | met |
-| Signals on M1 to M7 | routed on M2 to M7, routing check passed | r17 sign-off | met |
-| DRC and LVS | both passed | r17 sign-off | met |
-| RTL matches the netlist (rtl check) | passed without `[[retimed]]`; 20 of 34,876 compare points on random cycles | r17 sign-off | met |
-| Mutants: 85 % of 30, 70 % of 20 in control | 100 % and 100 % in control | r17 sign-off | met |
-| Coverage: 90 % of lines and branches | 98.9 % of lines, 98.4 % of branches | r17 sign-off | met, in CI |
+| Setup at SS in FULL, 1.111 ns | +15.0 ps | r24 sign-off | met |
+| Setup in LOW, 2.222 ns | +15.6 ps at SS, +126.9 at TT, +191.2 at FF, worst path of every clock timed in LOW | r24 sign-off | met |
+| Hold at every corner | +2.3 ps at FF, after the ECO's round and the port hold stage at FF alone | r24 sign-off | met |
+| Slew 320 ps | no pin over; worst 287.4 ps at SS | r24 sign-off (electrical) | met |
+| Skew 80 ps on clk_core, FULL and LOW | 50.9 ps at SS, 32.3 at FF | r24, `flow/clock_report.tcl` on the final database | met |
+| clk_core insertion 350 ps from the mux, skew 80 ps on clk_fab | insertion 300.0 ps at SS; clk_fab skew 7.7 ps at SS | r24, `flow/clock_report.tcl` | met |
+| Port registers within 30 ps of their clock's mean | clk_core 19.1 ps, clk_fab 4.1 ps, pclk 4.9 ps at SS; clk_core 16.7 ps at FF | r24, `flow/clock_report.tcl`; r24 sign-off passes port skew (clk_core 19.1, 12.7 and 16.7 ps at SS, TT and FF, against 55.6) | met |
+| Clock-pin slew 60 ps at TT (the command's ASAP7 bar) | 46.6 ps worst | r24 sign-off | met |
+| Forwarded clocks matched | north and south 3.2 ps apart at SS, within the own report's 30 ps | r24, `flow/clock_report.tcl` | met |
+| Static IR drop 3 % per rail | 2.28 % on VDD, 2.22 % on VSS | r24 sign-off | met |
+| Sustained rate, at most 2.0 cycles an entry | 2.00 | bench `workload` (r24 sign-off) | met |
+| Doorbell to first read, at most 12 cycles | 12 | bench `latency` (r24 sign-off) | met |
+| Ten switches FULL to LOW and back under traffic, no entry lost or repeated, no clk_core phase under 555 ps | 7,008 entries checked on the hand-off netlist with 261 requests withdrawn before the acknowledge, shortest phase 555 ps | `make switch-test` on r24's netlist; gatesim (24 runs) on r24's final netlist | met |
+| Cells: 70,812 planned (first estimate about 50,000) | the command counts 71,655 in r24's synthesized netlist (70,826 in r17's, before the repairs of releases 1.1 and 1.2) | r24 sign-off | under the locked 100,000 |
+| SLVT at most 25 % of cells | 98 cells (0.1 %) | r24, `check-final` | met |
+| Rectangle 1.6:1 at 52 % starting utilization | core 221.184 x 138.24 um, die 222.264 x 139.32 um, 52.1 % from the synthesized cells and macros; 58.4 % after routing in r24 | r5, r24 | met, frozen |
+| Full scan, chains inside one clock domain | 10,711 scan flip-flops (spare registers included) on 13 chains, all 13 shift in simulation | r24, `scan-shift` | met |
+| No control output unknown after reset (Icarus) | none on the RTL or the final netlist | r24, `reset-check` | met |
+| Signals on M1 to M7 | routed on M2 to M7, routing check passed | r24 sign-off | met |
+| DRC and LVS | both passed | r24 sign-off | met |
+| RTL matches the netlist (rtl check) | passed without `[[retimed]]`; 17 of 35,080 compare points on random cycles | r24 sign-off | met |
+| Mutants: 85 % of 30, 70 % of 20 in control | 100 % and 100 % in control | r24 sign-off | met |
+| Coverage: 90 % of lines and branches | 99.1 % of lines, 98.6 % of branches | r24 sign-off | met, in CI |
 
 ## Release 1.0
 
@@ -70,7 +67,7 @@ earlier, but no tag is part of the landed repository, so the commit is the recor
 
 Signed off in FULL, LOW and SHIFT on one layout: every row of the table above that names r17. The
 integration notes (`doc/integration.rst`) took their tables from r17's views and release report at
-release 1.0; since release 1.1 they take them from r22's.
+release 1.0, from r22's at release 1.1, and from r24's since release 1.2.
 
 Open at the release, none of them a sign-off failure:
 
@@ -107,7 +104,7 @@ twelve). Release 1.2's RTL changes that layout.
 | `make signoff`, own checks | r22 | all pass but the clock report, which misses at FF by 0.8 ps (below) |
 | `signoff run signoff/sqf.toml --release` | r22's build folder | `SIGNOFF PASS sqf: 29 passed` (`runs/excerpts/r22_release.txt`) |
 | Switch test on r22's hand-off netlist | `make switch-test NETLIST=build/handoff/sqf.v` | PASS: 10 switches each way, 261 requests withdrawn before the acknowledge, 7,008 entries checked, shortest clk_core phase 555 ps (`runs/excerpts/r22_switch_netlist.txt`) |
-| `make handoff` | r22's final database | every view written; the abstract reads back and places (`LEF READBACK PASS`), its bad case fails; `doc/integration.rst` takes its tables and forwarded-clock figures from r22 |
+| `make handoff` | r22's final database | every view written; the abstract reads back and places (`LEF READBACK PASS`), its bad case fails; `doc/integration.rst` took its tables and forwarded-clock figures from r22 at release 1.1 |
 
 Signed off in FULL, LOW and SHIFT on one layout: setup +9.0 ps at SS in FULL and +19.6 ps in LOW,
 hold +2.3 ps at FF, no slew pin over 320 ps, static IR drop 2.29 %, gatesim 24 of 24 (`powerup`
@@ -163,8 +160,8 @@ bench that exercises it. The constraints' crossing comment and the hand-off SDC'
 ## Release 1.2
 
 Release 1.2 mends two defects of the clock and reset unit found at the ports after release 1.1,
-with no other change to the RTL. The outline, macros, pins, flow and locked limits are
-those of 1.1.
+with no other change to the RTL, and adds the leaves stage to the flow. The outline, macros, pins
+and locked limits are those of 1.1.
 
 | Defect | Repair (commit 8b39cab) | Run that fails on fa3de5b (release 1.1) and passes now |
 |---|---|---|
@@ -180,49 +177,51 @@ have given four rising edges before `pm_low_req` falls. `make mux-model` checks 
 changes a handshake started from reset (227.4 million states, 3,316 s on four threads). The
 crossing from the four ports to leg A's clock gate is listed as scheme `other` with that reason.
 
-Its layout run is r23 (`runs/r23.rst`): `make signoff RECORD=1` in a worktree of commit 8b39cab with
-its own, empty build folder, every stage from synthesis to the GDS, moved to commit a09c74c before
-sign-off (the commits between change the bench, a bad-case patch, the mux model and documents, no
-input of a flow stage). The commits after a09c74c up to 015fd5a changed documents and run records
-only; 015fd5a put the leaves stage below into make. **Release 1.2 is not signed off.**
+The leaves stage (`flow/clock_leaves.tcl`, after the ECO) gives each group of clock tree leaf
+buffers whose input slew at SS is over 150 ps on one net a BUFx12f SLVT driver of its own near the
+group, and routes the changed nets with every other wire held, as the metal-change stage does. It
+answers the miss of run r23, the first layout of this RTL (`runs/r23.rst`): the completion data
+registers' leaves 208, 209, 211 and 212 hung 22 um from their driver with 237.9 ps of input slew,
+and their port registers stood 61.6 ps from the clk_core port mean at FF, over the command's 55.6.
+
+Its layout run is r24 (`runs/r24.rst`): r23's build folder, whose stages from synthesis to the ECO
+(commit 8b39cab's RTL) matched by content, taken on by `make final` at commit 5a8bb44 from the
+leaves stage on, then `make signoff RECORD=1` at 8a2c990. Commit 567c021 changed the leaves stage's
+script (a test case hook), and `make final` at 567c021 ran the leaves stage and every stage after it
+again on r24's build folder: the final netlist, DEF and databases came out the same byte for byte,
+and the GDS apart from its date fields. The commits after 567c021 change documents and run records
+only, so `make signoff` at HEAD rebuilds r24's layout.
 
 | Verdict | Run | Result |
 |---|---|---|
-| `make signoff RECORD=1`, sign-off command | r23 | `SIGNOFF FAIL sqf: 27 passed; failed: clocks` (`runs/excerpts/r23_signoff.txt`): clk_core port registers 56.3 ps from the port mean at TT and 61.6 ps at FF in FULL, against the command's 55.6 (5 % of the period); every other check passes |
-| `make signoff`, own checks | r23 | all pass but the clock report: clk_core port registers 50.1 ps from their mean at SS and 61.6 at FF, against 30 (`runs/excerpts/r23_clock_report.txt`) |
-| `signoff run signoff/sqf.toml --release` | | not run, since sign-off failed |
-| Switch test on r23's hand-off netlist | `make switch-test NETLIST=build/handoff/sqf.v` | PASS: 10 switches each way, 261 requests withdrawn before the acknowledge, 7,008 entries checked, shortest clk_core phase 555 ps (`runs/excerpts/r23_switch_netlist.txt`) |
-| `make handoff` | r23's final database | every view written; `LEF READBACK PASS`, its bad case fails (`runs/excerpts/r23_handoff.txt`); `doc/integration.rst` keeps r22's tables |
+| `make signoff RECORD=1`, sign-off command | r24 | `SIGNOFF PASS sqf: 28 passed` (`runs/excerpts/r24_signoff.txt`) |
+| `make signoff`, own checks | r24 | all pass (`runs/excerpts/r24_clock_report.txt` for the clock report) |
+| `signoff run signoff/sqf.toml --release` | r24's build folder | `SIGNOFF PASS sqf: 29 passed` (`runs/excerpts/r24_release.txt`) |
+| Switch test on r24's hand-off netlist | `make switch-test NETLIST=build/handoff/sqf.v` | PASS: 10 switches each way, 261 requests withdrawn before the acknowledge, 7,008 entries checked, shortest clk_core phase 555 ps (`runs/excerpts/r24_switch_netlist.txt`) |
+| `make handoff` | r24's final database | every view written; `LEF READBACK PASS`, its bad case fails (`runs/excerpts/r24_handoff.txt`); `doc/integration.rst` takes its tables and forwarded-clock figures from r24 |
 
-Passed in r23's sign-off: setup +15.0 ps at SS, hold +2.3 ps at FF, electrical, gatesim 24 of 24
-(with `powerup_return,delete` and `powerup,low_reset`, from three random starts and all ones, on
-both netlists), crossings 13 of 13, mutants with no survivor, equiv, rtl, drc, lvs and IR.
+Signed off in FULL, LOW and SHIFT on one layout: setup +15.0 ps at SS, hold +2.3 ps at FF,
+electrical, gatesim 24 of 24 (with `powerup_return,delete` and `powerup,low_reset`, from three random
+starts and all ones, on both netlists), crossings 13 of 13, mutants with no survivor, equiv, rtl, drc,
+lvs and IR. The own clock report puts clk_core's port registers within 19.1 ps of their mean at SS and
+16.7 at FF (r23: 50.1 and 61.6), and clk_core skew at 50.9 ps at SS (r23: 79.9).
 
-The miss: `u_completion/port_data[98]` and the other completion data registers on leaves 208, 209,
-211 and 212 of the register tree hang on `clkbuf_5_29_0_clk_core_regs`, which drives nine loads
-(65.1 fF) including a CKINVDCx20 load cell of the tree builder's, with the four leaves 22 um east of
-it: 78.3 ps of wire delay and 237.9 ps of slew at leaf 208's input at SS. Leaves and driver were
-already SLVT, and the clock trim only swaps threshold voltage. r22's 0.8 ps miss at FF was on leaf
-209 of the same group. The repair is an ECO on r23's routed database that gives the four leaves a driver of
-their own near them or takes the load cell off the net, followed by the route, extraction, hold and
-trim stages and a new sign-off. `flow/clock_leaves.tcl` does the first on the ECO's database; its
-trial on r23 placed the two drivers and was stopped for time in its detailed route, before any
-timing was read (`runs/r23.rst`, Leaves trial). Since 015fd5a the stage is part of make, and
-its detailed route removes the wires of every net that DRT-1231 names before it routes again.
+r24's first sign-off run, at 5a8bb44, ended `SIGNOFF FAIL` on the clocks check alone, because
+`signoff/pending` still held r23's two port_skew rows and nothing failed under them; 8a2c990 empties
+the list, and the second run on the same layout is the one above.
 
-![r23's final database](runs/figures/r23_final.png)
+![r24's final database](runs/figures/r24_final.png)
 
 ## What is closed and what is open
 
-**Not signed off.** Release 1.2, run r23 (`runs/r23.rst`), the last layout run, which HEAD builds
-with the leaves stage added: `SIGNOFF
-FAIL` on the clocks check alone (completion port registers 61.6 ps from the port mean at FF, against
-55.6), listed under Open, with its three misses in `signoff/pending` (the command's two port_skew items and the own clock report). Its RTL repairs pass the bench, gatesim and the switch test on its
-netlist.
+**Signed off.** Release 1.2, run r24 (`runs/r24.rst`), the layout that HEAD builds: `SIGNOFF PASS
+sqf: 28 passed` in FULL, LOW and SHIFT on one layout, every own check passing, and `signoff/pending`
+empty. Its first layout of the same RTL, run r23 (`runs/r23.rst`), failed the clocks check on the
+completion port registers, which the leaves stage mended.
 
-**Signed off.** Release 1.1, run r22 (`runs/r22.rst`, commit fa3de5b): `SIGNOFF PASS sqf: 28 passed` in FULL, LOW
+**Signed off before.** Release 1.1, run r22 (`runs/r22.rst`, commit fa3de5b): `SIGNOFF PASS sqf: 28 passed` in FULL, LOW
 and SHIFT on one layout, with one own check missed by 0.8 ps (the clock report's port registers at
-FF, listed under Open). Release 1.0, run r17 (`make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an
+FF, closed in release 1.2). Release 1.0, run r17 (`make signoff RECORD=1` in a clean checkout of commit d6a9c59 with an
 empty build folder, `runs/r17.rst`) ends `SIGNOFF PASS sqf: 28 passed` in FULL, LOW and SHIFT on one
 layout, ECO included, and every own check passes: setup +17.2 ps at SS, hold +2.3 ps at FF, no clock
 pin over 60 ps at TT, and the routed tree meets skew, insertion and the port registers' 30 ps,
@@ -256,7 +255,7 @@ views. Since r5 these have landed:
 - `make handoff` writes the GDS, netlist, scan DEF, LEF abstract, SPEF, the SDC of each mode and a
   Liberty model for each mode and corner, and checks that the abstract reads back and places.
   `doc/integration.rst` gives what the chip must provide; its tables are written by
-  `doc/figures.py` (`make doc-figures`) from r22's views and the release run's report.
+  `doc/figures.py` (`make doc-figures`) from r24's views and the release run's report.
 - Each queue bank now takes its index from wiring into `event_qid`, `plan_qid` and `drop_qid` instead
   of flip-flops that only ever loaded a constant (commit ff0afd2), and the `[[retimed]]` entry that r5's
   rtl check needed for them is removed from `signoff/sqf.toml`.
@@ -305,18 +304,21 @@ Closed for release 1.1:
   that the scan chains pull to the west pins onto the east end after global placement, and clk_fab's
   port registers stand within 18.2 ps of their mean at SS.
 
+Closed for release 1.2:
+
+- **Own clock report at FF, run r22.** clk_core's port registers stood 30.8 ps from their mean at FF
+  against 30, on a completion register leaf whose buffer was already SLVT; r23 put the same group at
+  61.6 ps. The leaves stage gave those leaves a driver of their own, and r24 reads 16.7 ps at FF and
+  19.1 at SS.
+
 Open:
 
-- **Release 1.2's sign-off, run r23.** The command's clocks check fails in FULL at TT (56.3 ps) and
-  FF (61.6 ps) on the completion data registers behind leaves 208 to 212, and the own clock report
-  at SS and FF (50.1 and 61.6 ps against 30); cause and repair under Release 1.2. `--release` was not
-  run. Release 1.2 stays open until a layout of its RTL signs off.
-- **Own clock report at FF, run r22.** clk_core's port registers stand within 30.8 ps of their mean
-  at FF against 30: `u_completion/port_data[152]`, on a register-tree leaf whose buffer the clock trim
-  had already set to SLVT, its fastest flavor; the trim only swaps threshold voltage. Not done: sizing
-  that leaf buffer up or moving the register to another leaf on the routed database. The entry
-  registers, 41.5 ps late at FF in r21, no longer set the figure. The sign-off command's clocks check
-  passes.
+- **Leaves stage reach.** Its 150 ps threshold of leaf input slew at SS was set from r23's figures,
+  and it has run on one layout (r23's ECO database, in r24), where it gave five leaves under two
+  tree nets two drivers. It places each driver a quarter of the way from the group's centre toward
+  the net's driver and does not size it. In a session of its own a plain `detailed_route` routed
+  the whole block again and stopped on DRT-1231 at untouched scan pins, so the stage holds every
+  other routed net as special wires; its `make leaves-bad-case` runs outside `make signoff` and CI.
 - **Clock mux power-up evidence.** `make mux-model` starts from a settled state and does not cover
   power-up itself; the power-up bench runs the mux alone, without delays, from 1,506 sampled
   starts, not every one. A reset released sooner than the integration notes allow, before leg B has
@@ -341,7 +343,8 @@ Open:
   its cells are spread over 213 um of hops between registers 79 um apart (`runs/arbiter-setup.rst`).
   A fence for the loop gained 130 ps on that path at placement but, in r8, tripled the overflow at the
   core centre, so it is not in the flow.
-- **Routed clk_core skew** grew from 41.7 ps (r17) to 67.8 ps (r18) at SS, inside the 80 ps limit.
+- **Routed clk_core skew** grew from 41.7 ps (r17) to 67.8 ps (r18) and 79.9 ps (r23) at SS, inside
+  the 80 ps limit; r24 reads 50.9 ps, since its latest sink is no longer a completion register.
   Traced on r18: the latest sink, one queue-state macro's clock pin, hangs below a tap net that the
   router took 140 um for 48 um between its pins, with 123.7 ps of slew at the delay buffer
   (`runs/r18.rst`). The flow has no rule against that detour yet.
