@@ -605,6 +605,11 @@ and ECO on the machine beside it. A clean clone of commit b8f7f5b, which adds on
 records and the leaves trial's script (outside make) to a09c74c, passed in 18 minutes (1,065 s, from
 15:41 UTC), with no other run on the machine.
 
+A clean clone of commit 5a8bb44, which wires the leaves stage into make, passed in 17 minutes (1,012
+s, from 17:58 UTC on 2026-12-25) beside run r24's first sign-off run. A clean clone of commit
+66a3443, which records run r24 and changes documents and run records against 567c021, passed in 18
+minutes (1,062 s, from 20:07 UTC), with no other run on the machine.
+
 Still open
 ~~~~~~~~~~
 

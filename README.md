@@ -185,8 +185,8 @@ registers' leaves 208, 209, 211 and 212 hung 22 um from their driver with 237.9 
 and their port registers stood 61.6 ps from the clk_core port mean at FF, over the command's 55.6.
 
 Its layout run is r24 (`runs/r24.rst`): r23's build folder, whose stages from synthesis to the ECO
-(commit 8b39cab's RTL) matched by content, taken on by `make final` at commit 5a8bb44 from the
-leaves stage on, then `make signoff RECORD=1` at 8a2c990. Commit 567c021 changed the leaves stage's
+(commit 8b39cab's RTL) matched by content, taken on by `make final` from the leaves stage on
+(the leaves stage at commit 0977fc7, the stages after it at 5a8bb44), then `make signoff RECORD=1` at 8a2c990. Commit 567c021 changed the leaves stage's
 script (a test case hook), and `make final` at 567c021 ran the leaves stage and every stage after it
 again on r24's build folder: the final netlist, DEF and databases came out the same byte for byte,
 and the GDS apart from its date fields. The commits after 567c021 change documents and run records
@@ -363,7 +363,7 @@ command `signoff`, which is the project's sign-off: only its `SIGNOFF PASS` coun
 | `make adopt-results`, `make clean-flow` | Stamp the results of a build folder made before the stamps, or remove `build/flow/`. |
 | `make timing` | Placed timing in FULL and LOW at the slow corner. |
 | `make model` | The three Murphi models and the clock mux model's bad case (not in CI). `make mux-model` runs the clock mux model alone, in about an hour on four threads. |
-| `make cts`, `make route`, `make final` | Clock trees with hold repair, global and detailed routing with the ECO in the same session (`make eco` names its database), the clock trim and port hold stages (threshold voltage swaps on the routed wires), fill, the final netlist and the GDS (`build/flow/results/final.*`). With `ECO=0` the final views come from the detailed route. |
+| `make cts`, `make route`, `make final` | Clock trees with hold repair, global and detailed routing with the ECO in the same session (`make eco` names its database), the leaves stage (own drivers for leaf buffers on a slow tree net, routed with every other wire held; `make leaves-bad-case` must stop on a cut strap), the clock trim and port hold stages (threshold voltage swaps on the routed wires), fill, the final netlist and the GDS (`build/flow/results/final.*`). With `ECO=0` the final views come from the detailed route. |
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/sqf.toml` (ten jobs) beside the own checks with their bad cases (summary in `build/checks/summary.txt`). `RECORD=1` adds `--record`, which rewrites `runs/signoff.csv`. r17 took 2 h 34 min from synthesis to the GDS and its sign-off 27 minutes, with 45 minutes in the detailed router; r15's route session took up to 38 GB, so nothing else may run beside it. A stage's inputs must not change while it runs (`runs/r15.rst`). |
 | `make clock-report`, `make scan-shift`, `make reset-check`, `make check-final` | The own checks one at a time, on `CLOCK_DB` (by default the clock-tree database) or `DB` (by default the final database). `make signoff` runs them on the final database. |
 | `make bank-stress` | The arbiter bank's update queue at the event rate bound for 1.2 million cycles. |
