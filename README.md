@@ -163,6 +163,9 @@ Release 1.2 mends two defects of the clock and reset unit found at the ports aft
 with no other change to the RTL, and adds the leaves stage to the flow. The outline, macros, pins
 and locked limits are those of 1.1.
 
+Release 1.2 is commit d55ce35; the commits after it change the README alone. To rebuild it, check
+out d55ce35 and run `make signoff`.
+
 | Defect | Repair (commit 8b39cab) | Run that fails on fa3de5b (release 1.1) and passes now |
 |---|---|---|
 | A core reset in LOW whose end leg A did not see (the core PLL stopped during it or just after it) left leg A's hold high, and a return to FULL within about 12 ns of clk_a's first edge reset the core: every queue deleted, reads and entries lost | the core takes a leg's hold only while it is itself in reset, for both legs: the holds keep a reset going and start none | bench `low_reset` and `powerup_return`: `db_ready` low for 200 clk_core cycles with `rst_core_n` high (`signoff --only bench` on fa3de5b's mux: 16 of 18 items) |
